@@ -1,0 +1,328 @@
+Charmeuse-TRSM specification
+============================
+
+Charmeuse-TRSM solves T X = B for one tile of the accelerator. T is a resident
+lower or upper triangular factor of order N = 8 NB, with NB from 1 to 7, kept
+in 8 x 8 blocks. B is an N x 16 right-hand-side tile, and X overwrites it. The
+block is one flat hard macro, level and top module ``trsm_tile``, with a single
+clock ``clk`` of 833 ps (1.2 GHz), four multiply-add lanes and eight SRAM
+macros. The ports, beat formats and packets are in the interface document
+(``doc/interface.rst``). This document gives the arithmetic, the order of every
+operation, the error-correcting code, the flags, reset and clocking, and the
+floorplan. The Python model in ``model/`` follows it bit for bit.
+
+Operation
+---------
+
+We solve by blocked substitution. A block row i of X is found from the block
+rows already solved, then multiplied by the inverse of its diagonal block:
+
+- T_i = B_i - sum over the off-diagonal blocks j of L_ij X_j
+- X_i = Dinv_i T_i
+
+Dinv_i is computed once, when the factor loads, and stored over the diagonal
+block. Every term is one FP32 multiply-add with a single rounding.
+
+A sequencer broadcasts one factor word per cycle to four lanes. Lane l owns
+columns 4l to 4l+3 and works on one of them at a time. A column pass p (0 to
+3) runs columns p, p+4, p+8 and p+12 in lanes 0 to 3, through all off-diagonal
+blocks of the block row and then the diagonal block. Inside a block product
+the order is k outer and r inner. The broadcast word is L[r][k], the lane's
+held operand X[k][c] stays for eight cycles, and each of the eight row
+accumulators comes round every eight cycles. The lane loop is therefore eight
+cycles long.
+
+Each lane keeps an eight-word T register. T[r] is copied into it as the row
+leaves the loop at the end of the off-diagonal blocks, and the diagonal product
+takes its held operand T[k] from there. The diagonal product issues only the
+terms inside the triangle of Dinv. The other slots of its 64 cycles pass the
+accumulator through unchanged, which keeps the row rhythm and keeps a zero of
+Dinv away from an infinity of T.
+
+Order of the terms
+~~~~~~~~~~~~~~~~~~
+
+The result depends on the order of the terms, so it is fixed here. We write
+fma(a, b, c) for one rounded a x b + c, and -L for L with its sign bit
+inverted.
+
+Lower factor, block rows i = 0, 1, ..., NB-1. For every column c and every row
+r of the block:
+
+1. acc = B[8i+r][c] (the stored word, corrected).
+2. For j = 0, 1, ..., i-1 and inside each j for k = 0, 1, ..., 7:
+   acc = fma(-L_ij[r][k], X[8j+k][c], acc).
+3. T[r] = acc.
+4. acc = -0.0. For k = 0, 1, ..., r: acc = fma(Dinv_i[r][k], T[k], acc).
+5. X[8i+r][c] = acc.
+
+Upper factor, block rows i = NB-1, NB-2, ..., 0:
+
+1. acc = B[8i+r][c].
+2. For j = NB-1, NB-2, ..., i+1 and inside each j for k = 7, 6, ..., 0:
+   acc = fma(-U_ij[r][k], X[8j+k][c], acc).
+3. T[r] = acc.
+4. acc = -0.0. For k = 7, 6, ..., r: acc = fma(Dinv_i[r][k], T[k], acc).
+5. X[8i+r][c] = acc.
+
+The upper solve is the lower solve with every index reversed (row r to N-1-r,
+block i to NB-1-i, and inside a block r to 7-r), so the hardware runs one
+schedule and mirrors its addresses. The initial addend -0.0 leaves the first
+product unchanged, including its sign when it is zero. For NB = 1, and for the
+first block row of either shape, step 2 is empty and T = B.
+
+Diagonal-block inversion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a factor has loaded, each diagonal block D is replaced by its inverse,
+column by column. For a lower block, for every column c:
+
+1. X[c][c] = recip(D[c][c]).
+2. For r = c+1, ..., 7: t = -0.0. For k = c, c+1, ..., r-1:
+   t = fma(-D[r][k], X[k][c], t). Then X[r][c] = fma(recip(D[r][r]), t, -0.0).
+
+For an upper block, for every column c:
+
+1. X[c][c] = recip(D[c][c]).
+2. For r = c-1, ..., 0: t = -0.0. For k = c, c-1, ..., r+1:
+   t = fma(-D[r][k], X[k][c], t). Then X[r][c] = fma(recip(D[r][r]), t, -0.0).
+
+X replaces D. The words outside the triangle are written as +0.0, so every
+word of an inverted block carries fresh checks. The order of columns and rows
+in time is free, because the results depend only on the terms above. Only the
+words inside the triangle (diagonal included) are read, and only their check
+errors count.
+
+Arithmetic
+----------
+
+Numbers are IEEE 754 binary32, rounded to nearest with ties to even.
+
+Multiply-add
+~~~~~~~~~~~~
+
+fma(a, b, c) is computed as follows, in this order of precedence:
+
+1. A subnormal input is taken as a zero of the same sign.
+2. If a x b is zero times infinity, the result is the canonical NaN and the
+   invalid flag is raised, whatever c is.
+3. If any input is a NaN, the result is the canonical NaN (0x7FC00000). NaN
+   inputs raise no flag, so signalling and quiet NaNs are treated alike.
+4. If a x b is infinite: the result is the canonical NaN with invalid when c
+   is the infinity of the other sign, else the infinity of the product's sign.
+5. If c is infinite, the result is c.
+6. If a x b is zero: the result is c when c is not zero. When c is zero the
+   result is -0.0 if both the product and c are negative zeros, else +0.0.
+7. Otherwise the exact sum s = a x b + c is taken. If s is zero the result is
+   +0.0. Else s is rounded once to 24 significant bits with an unbounded
+   exponent. A rounded magnitude of 2^128 or more gives the infinity of the
+   sign of s and raises overflow. A rounded magnitude below 2^-126 gives the
+   zero of the sign of s, with no flag.
+
+A pass slot of the diagonal product, or of any other schedule, leaves the
+accumulator bit for bit as it was and raises no flag.
+
+Reciprocal
+~~~~~~~~~~
+
+recip(d) is correctly rounded:
+
+1. A subnormal d is taken as a zero of the same sign.
+2. A NaN gives the canonical NaN.
+3. A zero gives the infinity of its sign and raises zero pivot.
+4. An infinity gives the zero of its sign, with no flag.
+5. Otherwise 1/d is rounded once to 24 significant bits with an unbounded
+   exponent. A rounded magnitude below 2^-126 gives the zero of the sign of d
+   and raises zero pivot. This happens for every |d| above 2^126 (about
+   8.5e37). The result cannot overflow.
+
+Error-correcting code
+---------------------
+
+Every word carries a (39,32) extended Hamming code. We follow the systematic
+construction of the reference "Novel Error Correcting Strategy for Low Power
+Fault-Tolerant Bus" (section 2, "Fault Tolerant Busses and Hamming Codes: a
+Review", and 2.1): a parity-check matrix H = [A : I] whose columns are distinct
+and non-zero, so that a syndrome points at one bit. We extend it with an
+overall parity bit for double-error detection.
+
+Check bits
+~~~~~~~~~~
+
+Data bit i (0 to 31) has the 6-bit column h_i, the (i+1)-th smallest value of
+two or more set bits: 3, 5, 6, 7, 9, 10, 11, 12, 13, 14, 15, 17, 18, ..., 31,
+33, 34, 35, 36, 37, 38. Check bit j (0 to 5) has the column 2^j.
+
+- c_j (j = 0 to 5) is the XOR of the data bits i whose h_i has bit j set.
+- c_6 is the XOR of all 32 data bits and c_0 to c_5.
+- The 7-bit check field holds c_j in bit j.
+
+Decoding
+~~~~~~~~
+
+The syndrome s is the 6-bit XOR of the received c_0 to c_5 with those
+recomputed from the received data. The parity e is the XOR of all 39 received
+bits.
+
+=======  ============  ============================================  ==============
+e        s             action                                        outcome
+=======  ============  ============================================  ==============
+0        0             none                                          clean
+1        0             c_6 was wrong, data unchanged                 corrected
+1        2^j           c_j was wrong, data unchanged                 corrected
+1        h_i           data bit i inverted                           corrected
+1        other         data used as received                         uncorrectable
+0        not 0         data used as received                         uncorrectable
+=======  ============  ============================================  ==============
+
+Stored words keep the checks they arrived with. They are decoded at every read
+(initial addend, held operand, factor broadcast, inversion, drain and the
+configuration words), and a fresh check is encoded for every word written back
+(results and inverted blocks) and for every word sent out.
+
+Flags
+-----
+
+=====  ================  ===========================================================
+bit    flag              raised by
+=====  ================  ===========================================================
+0      invalid           a multiply-add of step 2 or 4 above
+1      overflow          a multiply-add that rounds to infinity
+2      zero_pivot        a reciprocal of a zero or one that flushes to zero
+3      corrected         a single-bit error corrected at a read
+4      uncorrectable     an uncorrectable word at a tile's read or in a configuration
+5      factor_damaged    an uncorrectable word read during the inversion
+6      protocol          a dropped beat, packet or configuration
+=====  ================  ===========================================================
+
+An error flag is any flag but ``corrected``. The flags live in three places:
+
+- Each RHS slot has a tile flag set. It is cleared when a tile starts to load
+  into the slot and collects the flags of that tile's reads and multiply-adds,
+  up to and including the reads of its drain.
+- The factor flag set is cleared when a factor packet starts. It collects the
+  invalid, overflow and zero_pivot flags of the inversion, its corrected reads,
+  and factor_damaged for its uncorrectable reads. It stays with the resident
+  factor until the next factor packet.
+- The status union is cleared by a valid configuration. At each tile's
+  tc_done it takes the tile's reported flags, and it takes the protocol and
+  uncorrectable flags of discarded configurations and dropped beats.
+
+A tile reports the union of its slot's flags and the factor flags. tc_error is
+asserted with tc_done when that union holds an error flag. A tile's flags are
+captured when its last result beat is accepted, and the slot starts to load
+the next tile only after that.
+
+Reset
+-----
+
+rst_n is asynchronous and active low. It enters a two-stage synchroniser and
+is then spread through registered copies, and all logic is reset
+synchronously. Reset is ORed into every clock-gate enable so that gated
+registers see edges while it lasts. The handshake registers (in_ready and
+out_valid) are held low from the first synchronised reset cycle and released
+one cycle after the rest of the logic, so no port takes a transfer while the
+logic behind it is in reset.
+
+The minimum reset length is 16 clock cycles with rst_n low. It covers the two
+synchroniser stages, two stages of reset copies, one cycle of margin, the
+eight lane stages and three cycles of rounding up. A shorter pulse may leave
+state behind and is not supported.
+
+A reset returns the block to its state after power-up: no configuration, no
+factor, both slots empty, every flag set cleared and every beat held in the
+skid buffers lost. The SRAM contents are kept but not used again until they
+are loaded. in_ready rises at most 6 cycles after rst_n rises.
+
+Clocks and power
+----------------
+
+There is one clock, ``clk``, at 833 ps in the functional mode (``func``,
+scan_en held at 0) and 5 ns in scan shift (``shift``, scan_en held at 1).
+Clock gating has two tiers:
+
+- One gate for each lane sits near the root. Its enable is registered one
+  cycle ahead, so its path has the period less the full insertion delay.
+- Fine gates, inferred by synthesis from register enables, cover the skid
+  buffers, bank capture and write registers, configuration and the reciprocal
+  unit.
+
+At least 90% of the flops must sit behind a gate. In the idle state (factor
+resident, nothing queued) every lane is stopped and the SRAMs are disabled.
+Only the stream handshake and the sequencer's idle state stay clocked.
+
+Full scan uses 16 chains balanced to within one flop and stitched by placement.
+Every clock gate's test enable is scan_en. The SRAMs are not scanned.
+
+Lane pipeline
+-------------
+
+The lane's loop runs from the operand registers through the multiply-add and
+back to the addend select, in exactly eight register stages. The stages are
+cut by delay, at about 310 ps of logic each at the slow corner, so register
+rows sit inside the compressor tree and inside the adder. Every stage's worst
+setup path must lie within 10% of the period (83 ps) of the worst stage's.
+Stage registers are named ``stage1_*`` to ``stage8_*`` so that scripts find
+them by query.
+
+Cycle budget
+------------
+
+With four lanes a tile of N = 56 has 28 block products of 64 issue cycles for
+each of the four passes, which is 7,168 issue cycles. Each pass boundary
+costs the eight result writes on the single-port slot, the read of the next
+held operand and its correction. The initial addends of the next pass are read
+into the T register while the diagonal product runs, because that product
+does not use the RHS port. We allow 13 cycles a boundary, so a tile takes
+7,168 + 28 x 13 = 7,532 cycles against the limit of 7,600.
+
+With two lanes (LANES = 2) each lane owns eight columns, and a pass runs
+columns q and q + 8 (q = 0 to 7). A bank row then holds words of two passes,
+and the other two words are kept in a 16-word merge register filled by the
+pass's initial-addend reads, so that every write is still one whole row. A
+tile then takes about 14,336 + 56 x 13 = 15,064 cycles against 15,200.
+
+The load of one slot and the drain of the other go on while a tile is solved.
+Both take one beat a cycle, so they never limit the tile rate.
+
+Memories
+--------
+
+====================  =====================================  ==============================================
+bank                  macros                                 contents
+====================  =====================================  ==============================================
+factor                2 x fakeram_256x128, 2 x fakeram7_256x32  one factor, 16 rows a block, 448 rows for N = 56
+rhs                   2 x fakeram_256x128, 2 x fakeram7_256x32  two tile slots, one macro pair each, 224 rows
+====================  =====================================  ==============================================
+
+A 128-bit row holds four words (word w in bits 32w+31:32w), and the 32-bit row
+at the same address in the check macro holds their checks (word w in bits
+7w+6:7w, bits 31:28 written zero). The factor row of block b (in packet order),
+column k and half h is 16b + 2k + h. Rows 0 to 255 lie in pair 0 and rows 256
+to 447 in pair 1. An RHS row of matrix row r and pass p is 4r + p in its
+slot. The macros are single-port with no write mask, so every write is a whole
+row.
+
+Floorplan
+---------
+
+The eight macros take 4 x 16.72 x 84 + 4 x 8.36 x 42 = 7,022 um2. Each data
+macro faces its check macro across a channel of 12 um, so the row of four
+pairs is 4 x (16.72 + 8.36 + 12) = 148.3 um wide. With about 48,000 cells
+the core is near 155 x 155 um at 53% utilisation, which is wider than the
+macro row. The row lies along the south edge, from west to east: factor pair
+0, factor pair 1, RHS slot 0 and RHS slot 1. In each pair the data macro is
+mirrored with its pins to the east and its check macro has its pins to the
+west, and the check macro sits flush with the south edge.
+
+Above the row the factor logic lies over the factor pairs in the west and the
+RHS logic over the slots in the east, with the four lanes between them. The
+stream logic runs along the north edge (in_* on the north-west half, out_* on
+the north-east half). clk, rst_n, tc_done and tc_error are on the west edge,
+and the scan ports on the east edge.
+
+Power straps lie on M8 and M9 only, with the supply pins on M9. Below M8 there
+are only the cells' M1 rails and the via stacks that land on them and on the
+macros' M4 supply stripes. The M9 straps of each net lie at most 20 um apart,
+and every macro is crossed by a VDD and a VSS strap. Signals route on M1 to
+M7.
