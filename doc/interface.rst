@@ -57,7 +57,8 @@ type    name         direction  beats in the packet
 0x9     STATUS       out        1
 ======  ===========  =========  ============================================
 
-Any other input type is unexpected. NB is that of the configuration in force.
+Any other input type, 0x8 and 0x9 included, is unexpected. NB is that of the
+configuration in force.
 
 CONFIG
 ~~~~~~
@@ -71,7 +72,7 @@ word   bits    field
 0      3:1     NB, 1 to 7
 1      31:0    injection data mask
 2      6:0     injection check mask
-2      15:8    injection row (RHS row 4r + p inside a slot)
+2      15:8    injection row (RHS row 4r + p inside a slot, no effect from 32 NB up)
 2      17:16   injection word (0 to 3)
 2      31      injection enable
 =====  ======  ==============================================================
@@ -132,8 +133,9 @@ packet and its inversion have finished. Reset clears both, and a valid CONFIG
 clears factor resident.
 
 While a FACTOR or RHS packet is part way in, every beat of its type is taken
-into it. A beat of another type is dropped and raises protocol, and the packet
-goes on. Otherwise the beat at the head is handled by its type:
+into it. A beat of another type is dropped and raises protocol in the status
+union (not in the tile's flags), and the packet goes on. This holds for an RHS
+packet that is being dropped whole too. Otherwise the beat at the head is handled by its type:
 
 ===========  =====================  ==============================================================
 type         state                  outcome
@@ -149,9 +151,10 @@ other        any                    beat dropped, protocol
 ===========  =====================  ==============================================================
 
 A CONFIG is discarded when a word is uncorrectable (uncorrectable and protocol
-are raised) or when NB is 0 (protocol). A discarded CONFIG clears configured
-and factor resident, leaves the shape, NB and injection as they were, and
-gives one tc_done with tc_error. The host then learns of it before it sends
+are raised) or when NB, taken from the corrected word 0, is 0 (protocol). A
+discarded CONFIG clears configured and factor resident, leaves the shape, NB,
+injection and factor flags as they were, records no corrected flag, and gives
+one tc_done with tc_error. The host then learns of it before it sends
 more work: FACTOR and RHS beats are dropped until a valid CONFIG comes, and RHS
 packets until a factor has loaded after it.
 
@@ -179,8 +182,9 @@ taken on the input, and after the tc_done of every earlier tile. Dropped single
 beats give no tc_done.
 
 A STATUS beat leaves after the last RESULT beat of every tile that came before
-its request, and its union covers exactly those tiles, the factor flags and
-the drops before it. When a tile's tc_done falls in the cycle in which a later
+its request and after the tc_done of every refused packet before it. Its union
+covers exactly those tiles, the factor flags and the drops before it. Sending
+a STATUS beat does not clear the union. When a tile's tc_done falls in the cycle in which a later
 beat is taken, the tc_done belongs before that beat.
 
 Requests that meet

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+only faults that they could show with a failing case. A second review of the
+plan later added cases S1 to S4. Every finding below changed the plan, and
+each names the test or run that covers it. Bench runs are selected by
+``+test=NAME`` (``tb/trsm_tile_tb.sv``), and their cases are in
+``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Block row 1, pass 0. The diagonal term with k = 0 rewrites acc[r]
+       eight cycles after it starts, but T[r] is still needed as the held
+       operand at cycle 8r, so T[2] to T[7] are lost in every block row
+       after the first. Sending T through the bank instead costs 11 cycles a
+       pass and gives 7,768 cycles a tile.
+     - high
+     - An eight-word T register in each lane, filled as each row leaves the
+       loop. The next pass's initial addends are read into it during the
+       diagonal product, so a tile takes about 7,532 cycles.
+     - cases ``r1_t_register``, ``nb_lower`` and ``nb_upper`` (NB from 1
+       to 7, both shapes), and ``tile_cycles`` of the workload run
+   * - R2
+     - The diagonal product multiplies the zero triangle of Dinv. With
+       NB = 1, lower, B[7][c] = +inf, rows 0 to 6 get 0 x inf, a NaN and a
+       false invalid flag.
+     - high
+     - Only the terms inside the triangle are issued. The other slots pass
+       the accumulator through, which keeps the row rhythm. The order is
+       fixed in the specification and the model.
+     - case ``r2_infinities``
+   * - R3
+     - With two lanes a bank row holds words of two passes. Pass 0 writes
+       X[r][0] and X[r][8] and destroys B[r][4] and B[r][12], which pass 4
+       still needs. A read-modify-write gives about 15,456 cycles against
+       15,200.
+     - medium
+     - A 16-word merge register filled from the pass's initial-addend reads,
+       so every write is one whole row (about 15,064 cycles).
+     - the two-lane run of the same bench and cases (``make sim-lanes2``)
+   * - R4
+     - One flag set for both tiles in flight, cleared by any configuration.
+       A double-bit error in tile B during tile A's drain raises tc_error at
+       A's tc_done. A configuration word with a double-bit error is applied
+       and then clears the flag that it set.
+     - high
+     - A flag set for each RHS slot, cleared when a tile starts to load into
+       it, with tc_error valid at that tile's tc_done. An uncorrectable
+       configuration is discarded and reported. Configuration and factor
+       packets wait until earlier tiles have drained.
+     - case ``r4_slot_flags``
+   * - R5
+     - The inversion launders an uncorrectable factor word. A double-bit
+       error in a diagonal-block word is flagged once and then written back
+       with fresh checks, so every later tile is wrong with tc_error low.
+     - high
+     - A factor_damaged bit kept with the resident factor, set by an
+       uncorrectable read during the inversion and cleared only by the next
+       factor packet, reported by every tile.
+     - case ``r5_factor_damaged`` (a diagonal and an off-diagonal word)
+   * - R6
+     - A synchronous reset cannot reach gated registers, and in_ready can
+       take a beat on the reset edge. An idle lane sees no clock edge during
+       reset and keeps stale state.
+     - medium
+     - Reset is ORed into every clock-gate enable. The handshake registers
+       reset one cycle earlier and are released one cycle later. The
+       minimum reset of 16 cycles covers synchroniser, copies, margin and
+       the eight lane stages.
+     - bench run ``reset`` (mid-traffic resets at the minimum length, a beat
+       in the first cycle after reset) and the four-state reset simulation
+       (``make sim-reset-x``)
+   * - R7
+     - A finite pivot whose reciprocal flushes to zero is not flagged.
+       d = 1.0e38 gives 1/d = 0 after flushing, the solution collapses to
+       zero and tc_error stays low.
+     - medium
+     - A zero pivot is also raised when the reciprocal of a finite diagonal
+       element flushes to zero.
+     - case ``r7_zero_pivot``
+   * - R8
+     - Stages cut by function cannot meet the 10% balance. Alignment takes
+       about 650 ps while the accumulator stage has about 173 ps, 476 ps
+       below the worst against 83 ps allowed.
+     - medium
+     - The eight stages are cut by delay at about 310 ps of logic each, with
+       register rows inside the compressor tree and the adder.
+     - the lane stage balance script on placed timing at SS
+   * - R9
+     - Power straps on M2 and M5 use signal layers, against M1 to M7 for
+       signals and M8 and M9 for power.
+     - medium
+     - Straps on M8 and M9 only, with via stacks down to the M1 rails and
+       the macros' M4 stripes. M9 straps of each net at most 20 um apart,
+       and every macro crossed by a VDD and a VSS strap.
+     - the floorplan check in CI and the static IR drop of sign-off
+   * - S1
+     - Zero pivot, overflow and invalid raised during the inversion reach no
+       tile. With T[3][3] = 2^127 the reciprocal flushes to zero, and a tile
+       with B[3][0] = 2^127 returns X[3][0] = 0 with tc_error low.
+     - high
+     - The inversion's flags form the factor flag set, kept with the
+       resident factor and ORed into every tile's flags and into status.
+     - case ``r7_zero_pivot``
+   * - S2
+     - A slot's flags can be cleared before its tile reports them. Tile A's
+       last beat waits in the output skid buffer with out_ready low while
+       tile C starts to load into the same slot and clears its flags.
+     - high
+     - A slot starts to load only after its last RESULT beat has been taken
+       and its flags captured for tc_error and the status union.
+     - case ``overflow_stall`` with long out_ready stalls
+   * - S3
+     - After a discarded configuration, later tiles are solved with the old
+       settings and reported good, and with a lost NB the packet lengths are
+       wrong.
+     - high
+     - A discarded configuration gives tc_done with tc_error. FACTOR and RHS
+       beats are then dropped until a valid configuration arrives, and RHS
+       packets until a factor has loaded after it.
+     - cases ``r4_slot_flags`` and ``protocol``
+   * - S4
+     - The order of a status reply against tiles in flight was not defined,
+       so a reply could leave ahead of an earlier tile's results without its
+       overflow.
+     - medium
+     - A STATUS_REQ is answered in stream order, after the last RESULT beat
+       of every earlier tile, and covers exactly those tiles and the factor
+       flags.
+     - case ``protocol`` (status behind an overflowing tile)
+
+Also checked and found sound: the four-lane factor and RHS layouts against
+the broadcast order, bank port use in normal operation, pass ordering with
+no read-after-write hazard, 28,672 multiply-adds and 7,168 issue cycles, the
+load and drain ping-pong, the lane-gate enable timing, the port budgets, idle
+power, pin counts on each edge and the channels' room for hold buffers.
