@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+import argparse
+import random
+from pathlib import Path
+
+import fp32
+import trsm
+from trsm import LOWER, UPPER
+
+ROOT = Path(__file__).resolve().parents[1]
+SHAPE_NAMES = {LOWER: "lower", UPPER: "upper"}
+STATUS_REQUEST = trsm.pack_beat(trsm.STATUS_REQ, [0, 0, 0, 0])
+
+PLUS_INF = 0x7F800000
+MINUS_INF = 0xFF800000
+FIRST_SEED = 1000
+
+
+def codeword_bit(word, position):
+    """Beat bit of codeword bit position (0 to 31 data, 32 to 38 check) of a word."""
+    if position < 32:
+        return 32 * word + position
+    return 128 + 7 * word + position - 32
+
+
+def damage(beat, word, positions):
+    for position in positions:
+        beat ^= 1 << codeword_bit(word, position)
+    return beat
+
+
+def factor_position(shape, nb, row, column):
+    """(beat, word) of factor element [row][column] inside its packet."""
+    blocks = trsm.factor_blocks(shape, nb)
+    b = blocks.index((row // 8, column // 8))
+    return 16 * b + 2 * (column % 8) + (row % 8) // 4, row % 4
+
+
+def rhs_position(row, column):
+    return 4 * row + column % 4, column // 4
+
+
+def in_triangle(shape, row, column):
+    return column <= row if shape == LOWER else column >= row
+
+
+def first_solved_block(shape, nb):
+    return 0 if shape == LOWER else nb - 1
+
+
+# CASE RECORD
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = trsm.TrsmTile()
+        self.shape = LOWER
+        self.nb = 0
+        self.input_lines = []
+        self.output_lines = []
+        self.beat_count = 0
+        self.cycles = 0
+
+    def send(self, label, beats, cycles=None):
+        """Push beats into the model and record them with the events they cause."""
+        self.input_lines.append(f"// {label}")
+        first = len(self.model.events)
+        for beat in beats:
+            self.input_lines.append(f"{beat:040x}")
+            self.model.push(beat)
+        self.beat_count += len(beats)
+        self.cycles += len(beats) if cycles is None else cycles
+
+        events = self.model.events[first:]
+        if events:
+            self.output_lines.append(f"// {label}")
+            for kind, value in events:
+                self.output_lines.append(f"{kind:x}{value:040x}")
+        return [kind for kind, _ in events if kind != trsm.BEAT]
+
+    # RANDOM OPERANDS
+
+    def value(self, low, high):
+        return fp32.from_float(self.rng.choice((-1, 1)) * self.rng.uniform(low, high))
+
+    def random_factor(self, shape, nb, spread=None):
+        """Diagonal 1 to 4 in magnitude, other triangle words small, garbage elsewhere."""
+        n = 8 * nb
+        spread = 1 / n if spread is None else spread
+        matrix = [[0] * n for _ in range(n)]
+        for r in range(n):
+            for k in range(n):
+                if r == k:
+                    matrix[r][k] = self.value(1, 4)
+                elif in_triangle(shape, r, k):
+                    matrix[r][k] = self.value(0, spread)
+                elif r // 8 == k // 8:
+                    matrix[r][k] = self.rng.getrandbits(32)
+        return matrix
+
+    def random_rhs(self, nb):
+        return [[self.value(0, 2) for _ in range(16)] for _ in range(8 * nb)]
+
+    # STEPS
+
+    def config(self, shape, nb, injection=None, errors=(), label=None):
+        """Send a CONFIG; errors lists (word, codeword positions) to flip."""
+        beat = trsm.config_beat(shape, nb, injection)
+        for word, positions in errors:
+            beat = damage(beat, word, positions)
+        text = label or f"config {SHAPE_NAMES[shape]} NB={nb}"
+        done = self.send(text, [beat])
+        if not done:
+            self.shape, self.nb = shape, nb
+        return done
+
+    def factor(self, matrix=None, errors=(), label="factor", spread=None):
+        """Send a FACTOR; errors lists ((row, column), codeword positions)."""
+        shape, nb = self.shape, self.nb
+        if matrix is None:
+            matrix = self.random_factor(shape, nb, spread)
+        beats = trsm.factor_packet(shape, nb, matrix)
+        for (row, column), positions in errors:
+            index, word = factor_position(shape, nb, row, column)
+            beats[index] = damage(beats[index], word, positions)
+        cycles = trsm.factor_beats(nb) + 1600 * nb
+        return self.send(label, beats, cycles)
+
+    def tile(self, rhs=None, errors=(), label="tile", insert=()):
+        """Send an RHS packet; insert lists (index, beat) of foreign beats."""
+        nb = self.nb
+        if rhs is None:
+            rhs = self.random_rhs(nb)
+        beats = trsm.rhs_packet(rhs)
+        for (row, column), positions in errors:
+            index, word = rhs_position(row, column)
+            beats[index] = damage(beats[index], word, positions)
+        for index, beat in sorted(insert, reverse=True):
+            beats.insert(index, beat)
+        triangle = nb * (nb + 1) // 2
+        cycles = 32 * triangle * 4 + 60 * nb + 32 * nb + len(insert)
+        return self.send(label, beats, cycles)
+
+    def status(self, label="status request"):
+        return self.send(label, [STATUS_REQUEST])
+
+    # OUTPUT
+
+    def write(self, folder):
+        header = f"// generated by model/gen_cases.py; do not edit; seed {self.seed}\n"
+        for suffix, lines in (("in", self.input_lines), ("exp", self.output_lines)):
+            with open(folder / f"{self.name}.{suffix}.hex", "w") as out:
+                out.write(header)
+                out.write("\n".join(lines) + "\n")
+
+
+# CASES
+
+def nb_sweep(case, shape):
+    for nb in range(1, 8):
+        case.config(shape, nb)
+        case.factor()
+        assert case.tile() == [trsm.DONE]
+    case.status()
+
+
+def nb_lower(case):
+    nb_sweep(case, LOWER)
+
+
+def nb_upper(case):
+    nb_sweep(case, UPPER)
+
+
+def r1_t_register(case):
+    # Large off-diagonal words make T differ clearly from B, and the diagonal
+    # block is far from the identity, so X differs from T.
+    for shape in (LOWER, UPPER):
+        case.config(shape, 3)
+        case.factor(spread=0.5)
+        assert case.tile(label="tile 1") == [trsm.DONE]
+        assert case.tile(label="tile 2") == [trsm.DONE]
+    case.status()
+
+
+def r2_infinities(case):
+    for nb in (1, 2):
+        for shape in (LOWER, UPPER):
+            case.config(shape, nb)
+            n = 8 * nb
+            matrix = case.random_factor(shape, nb)
+            rhs = case.random_rhs(nb)
+            last_row = n - 1 if shape == LOWER else 0
+            rhs[last_row][0] = PLUS_INF
+            rhs[last_row][5] = MINUS_INF
+            rhs[3 if shape == LOWER else n - 4][11] = 0x7FA5A5A5
+
+            if nb == 2:
+                # Column 2 carries an infinity into every row of the second
+                # block row with one sign. Its diagonal block gets a positive
+                # diagonal and negative words elsewhere in the triangle, which
+                # makes the inverse positive and avoids inf - inf.
+                first = first_solved_block(shape, nb)
+                second = 1 - first
+                source = 8 * first + (7 if shape == LOWER else 0)
+                rhs[source][2] = PLUS_INF
+                matrix[source][source] = fp32.from_float(case.rng.uniform(1, 4))
+                for r in range(8 * second, 8 * second + 8):
+                    matrix[r][source] = fp32.from_float(case.rng.uniform(0.01, 0.1))
+                    for k in range(8 * second, 8 * second + 8):
+                        if r == k:
+                            matrix[r][k] = fp32.from_float(case.rng.uniform(1, 4))
+                        elif in_triangle(shape, r, k):
+                            matrix[r][k] = fp32.from_float(-case.rng.uniform(0.01, 0.1))
+
+            case.factor(matrix)
+            assert case.tile(rhs, label="tile with infinities and a NaN") == [trsm.DONE]
+            case.status()
+
+
+def r4_slot_flags(case):
+    case.config(LOWER, 2)
+    case.factor()
+    assert case.tile(label="tile A, clean") == [trsm.DONE]
+    done = case.tile(errors=[((9, 6), (3, 17))], label="tile B, double error in an RHS word")
+    assert done == [trsm.DONE_ERROR]
+
+    assert case.config(LOWER, 2, errors=[(0, (1, 2))],
+                       label="config with a double error in word 0") == [trsm.DONE_ERROR]
+    dropped = trsm.factor_packet(LOWER, 2, case.random_factor(LOWER, 2))[:3]
+    dropped += trsm.rhs_packet(case.random_rhs(2))[:5]
+    assert case.send("factor and RHS beats, dropped one by one", dropped) == []
+    case.status()
+
+    case.config(LOWER, 2)
+    assert case.tile(label="RHS packet before a factor, dropped") == [trsm.DONE_ERROR]
+    case.factor(label="factor 1")
+    assert case.tile(label="tile C") == [trsm.DONE]
+    assert case.tile(label="tile D") == [trsm.DONE]
+    case.factor(label="factor 2, behind tiles C and D")
+    assert case.tile(label="tile E") == [trsm.DONE]
+    case.status()
+
+
+def r5_factor_damaged(case):
+    case.config(LOWER, 2)
+    case.factor(errors=[((12, 9), (5, 20))], label="factor with a double error in diagonal block 1")
+    assert case.tile(label="tile 1") == [trsm.DONE_ERROR]
+    assert case.tile(label="tile 2") == [trsm.DONE_ERROR]
+    case.status()
+
+    case.factor(errors=[((10, 3), (0, 36))], label="factor with a double error in block (1,0)")
+    assert case.tile(label="tile 3") == [trsm.DONE_ERROR]
+    assert case.tile(label="tile 4") == [trsm.DONE_ERROR]
+    case.status()
+
+
+def r7_zero_pivot(case):
+    pivots = [
+        (LOWER, 0, 0x00000000, "0.0", True),
+        (UPPER, 6, 0x80000000, "-0.0", True),
+        (LOWER, 4, 0x00012345, "a subnormal", True),
+        (UPPER, 2, fp32.from_float(1.0e38), "1.0e38", True),
+        (LOWER, 3, fp32.from_float(2.0 ** 127), "2^127", True),
+        (LOWER, 7, PLUS_INF, "inf", False),
+    ]
+    for shape, position, value, text, flagged in pivots:
+        case.config(shape, 1)
+        matrix = case.random_factor(shape, 1)
+        matrix[position][position] = value
+        case.factor(matrix, label=f"factor with {text} at diagonal {position}")
+        rhs = case.random_rhs(1)
+        if value == fp32.from_float(2.0 ** 127):
+            rhs[3][0] = value
+        expected = [trsm.DONE_ERROR if flagged else trsm.DONE]
+        assert case.tile(rhs, label="tile 1") == expected
+        assert case.tile(label="tile 2") == expected
+        case.status()
+
+
+def errors(case):
+    injections = {
+        LOWER: {"held": (6, 1, 3), "drain": (12, 2, 0)},
+        UPPER: {"held": (9, 3, 1), "drain": (2, 0, 2)},
+    }
+    for shape in (LOWER, UPPER):
+        name = SHAPE_NAMES[shape]
+        nb = 2
+        n = 8 * nb
+
+        # configuration words
+        case.config(shape, nb, errors=[(0, (0,)), (1, (7,)), (2, (31,)), (3, (36,))],
+                    label=f"config {name} with a single error in every word")
+        case.status()
+        for word in (1, 3):
+            done = case.config(shape, nb, errors=[(word, (4, 33))],
+                               label=f"config with a double error in word {word}")
+            assert done == [trsm.DONE_ERROR]
+        case.status()
+
+        # factor broadcast and inversion, single errors
+        case.config(shape, nb)
+        matrix = case.random_factor(shape, nb)
+        broadcast = [(12, 2), (13, 3), (15, 7)] if shape == LOWER else [(3, 13), (4, 14), (0, 8)]
+        singles = [(broadcast[0], (21,)), (broadcast[1], (33,)), (broadcast[2], (38,)),
+                   ((5, 5), (30,)), ((11, 11), (35,))]
+        singles.append(((6, 2) if shape == LOWER else (2, 6), (9,)))
+        outside = (1, 6) if shape == LOWER else (6, 1)
+        singles.append((outside, (2, 12)))
+        case.factor(matrix, errors=singles,
+                    label="factor with single errors in broadcast and inversion words")
+
+        # initial addend
+        assert case.tile(label="tile, clean") == [trsm.DONE]
+        done = case.tile(errors=[((0, 0), (0,)), ((7, 9), (31,)), ((n - 1, 15), (34,))],
+                         label="tile with single errors in RHS words")
+        assert done == [trsm.DONE]
+        done = case.tile(errors=[((4, 10), (8, 9))], label="tile with a double error in an RHS word")
+        assert done == [trsm.DONE_ERROR]
+        case.status()
+
+        # factor broadcast, double error
+        case.factor(errors=[(broadcast[0], (1, 37))],
+                    label="factor with a double error in an off-diagonal word")
+        assert case.tile() == [trsm.DONE_ERROR]
+        case.status()
+
+        # inversion, double error
+        inside = (13, 10) if shape == LOWER else (10, 13)
+        case.factor(errors=[(inside, (14, 15))],
+                    label="factor with a double error in a diagonal-block word")
+        assert case.tile() == [trsm.DONE_ERROR]
+        case.status()
+
+        # injected errors at the held operand and the drain
+        masks = {"single": [(1 << 22, 0), (0, 1 << 4)],
+                 "double": [(1 << 22 | 1 << 29, 0), (1 << 3, 1 << 6)]}
+        for place in ("held", "drain"):
+            row, pass_index, word = injections[shape][place]
+            for strength in ("single", "double"):
+                data_mask, check_mask = masks[strength][place == "drain"]
+                injection = (data_mask, check_mask, 4 * row + pass_index, word)
+                case.config(shape, nb, injection,
+                            label=f"config {name}, {strength} error injected at RHS row "
+                                  f"{4 * row + pass_index} word {word} ({place} read)")
+                case.factor()
+                expected = [trsm.DONE] if strength == "single" else [trsm.DONE_ERROR]
+                assert case.tile() == expected
+                case.status()
+
+
+def protocol(case):
+    case.status("status request before anything")
+    unexpected = [trsm.pack_beat(kind, [kind, 0, 0, 0]) for kind in (0x0, 0x5, 0x6, 0x7, 0x8, 0x9,
+                                                                      0xA, 0xB, 0xC, 0xD, 0xE, 0xF)]
+    case.send("unexpected types", unexpected)
+    early = trsm.rhs_packet(case.random_rhs(1))[:5]
+    early += trsm.factor_packet(LOWER, 1, case.random_factor(LOWER, 1))[:3]
+    assert case.send("RHS and factor beats before any configuration", early) == []
+    case.status()
+
+    assert case.config(LOWER, 0, label="config with NB = 0") == [trsm.DONE_ERROR]
+    case.status()
+
+    case.config(LOWER, 1)
+    assert case.tile(label="RHS packet before a factor, dropped") == [trsm.DONE_ERROR]
+    case.status()
+
+    foreign = [STATUS_REQUEST, trsm.rhs_packet(case.random_rhs(1))[0],
+               trsm.pack_beat(0xC, [1, 2, 3, 4]), trsm.config_beat(UPPER, 3)]
+    shape, nb = case.shape, case.nb
+    matrix = case.random_factor(shape, nb)
+    beats = trsm.factor_packet(shape, nb, matrix)
+    for index, beat in zip((12, 9, 5, 1), foreign):
+        beats.insert(index, beat)
+    case.send("factor with beats of other types inside", beats, trsm.factor_beats(nb) + 1600 * nb)
+
+    intruders = [(3, trsm.factor_packet(shape, nb, matrix)[0]), (10, STATUS_REQUEST),
+                 (17, trsm.config_beat(UPPER, 2)), (30, trsm.pack_beat(0x0, [0] * 4))]
+    assert case.tile(insert=intruders, label="tile with beats of other types inside") == [trsm.DONE]
+    case.status()
+
+    # Dinv near 4 and B near 1e38 give results beyond the largest finite value.
+    matrix = case.random_factor(shape, nb)
+    for r in range(8):
+        matrix[r][r] = fp32.from_float(0.25)
+    case.factor(matrix, label="factor with a diagonal of 0.25")
+    rhs = case.random_rhs(nb)
+    rhs[2][6] = fp32.from_float(2.0e38)
+    assert case.tile(rhs, label="tile that overflows") == [trsm.DONE_ERROR]
+    case.status("status request directly behind the tile")
+
+
+def overflow_stall(case):
+    case.config(LOWER, 2)
+    matrix = case.random_factor(LOWER, 2)
+    matrix[0][0] = fp32.from_float(0.5)
+    case.factor(matrix)
+    rhs = case.random_rhs(2)
+    rhs[0][3] = fp32.from_float(-3.0e38)
+    assert case.tile(rhs, label="tile A, overflows") == [trsm.DONE_ERROR]
+    assert case.tile(label="tile B") == [trsm.DONE]
+    assert case.tile(label="tile C") == [trsm.DONE]
+
+
+def workload(case):
+    case.config(LOWER, 7)
+    case.factor()
+    for number in range(1, 5):
+        assert case.tile(label=f"tile {number}") == [trsm.DONE]
+
+
+CASES = [nb_lower, nb_upper, r1_t_register, r2_infinities, r4_slot_flags, r5_factor_damaged,
+         r7_zero_pivot, errors, protocol, overflow_stall, workload]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the block-level test cases.")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--seed", type=int, default=FIRST_SEED, help="seed of the first case")
+    args = parser.parse_args()
+
+    args.out.mkdir(parents=True, exist_ok=True)
+    total = 0
+    print(f"{'case':20} {'beats in':>9} {'lines out':>10} {'cycles':>9}")
+    for index, build in enumerate(CASES):
+        case = Case(build.__name__, args.seed + index)
+        build(case)
+        case.write(args.out)
+        total += case.cycles
+        lines = sum(1 for line in case.output_lines if not line.startswith("//"))
+        print(f"{case.name:20} {case.beat_count:9} {lines:10} {case.cycles:9}")
+    print(f"{'total':20} {'':9} {'':10} {total:9}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,301 @@
+import random
+from fractions import Fraction
+
+import pytest
+
+import fp32
+import secded
+import trsm
+
+ONE = 0x3F800000
+PLUS_INF = 0x7F800000
+
+
+def random_factor(rng, shape, nb):
+    n = 8 * nb
+    matrix = [[0] * n for _ in range(n)]
+    for r in range(n):
+        for k in range(n):
+            in_triangle = k <= r if shape == trsm.LOWER else k >= r
+            same_block = r // 8 == k // 8
+            if r == k:
+                value = rng.choice((-1, 1)) * rng.uniform(1, 4)
+            elif in_triangle:
+                value = rng.uniform(-1, 1) / n
+            elif same_block:
+                matrix[r][k] = rng.getrandbits(32)
+                continue
+            else:
+                continue
+            matrix[r][k] = fp32.from_float(value)
+    return matrix
+
+
+def random_rhs(rng, nb):
+    return [[fp32.from_float(rng.uniform(-2, 2)) for _ in range(16)] for _ in range(8 * nb)]
+
+
+def identity(nb):
+    n = 8 * nb
+    return [[ONE if r == k else 0 for k in range(n)] for r in range(n)]
+
+
+def exact_solve(shape, factor, rhs):
+    n = len(factor)
+    order = range(n) if shape == trsm.LOWER else range(n - 1, -1, -1)
+    solution = [[None] * 16 for _ in range(n)]
+    for c in range(16):
+        for r in order:
+            known = range(r) if shape == trsm.LOWER else range(r + 1, n)
+            total = fp32.to_fraction(rhs[r][c])
+            for k in known:
+                total -= fp32.to_fraction(factor[r][k]) * solution[k][c]
+            solution[r][c] = total / fp32.to_fraction(factor[r][r])
+    return solution
+
+
+def run_tile(shape, nb, factor, rhs, injection=None):
+    beats = [trsm.config_beat(shape, nb, injection)]
+    beats += trsm.factor_packet(shape, nb, factor)
+    beats += trsm.rhs_packet(rhs)
+    return trsm.run(beats)
+
+
+def results_of(events):
+    beats = [value for kind, value in events if kind == trsm.BEAT]
+    return trsm.tile_matrix(beats)
+
+
+def status_words(events):
+    kind, beat = events[-1]
+    assert kind == trsm.BEAT
+    beat_type, words, checks = trsm.unpack_beat(beat)
+    assert beat_type == trsm.STATUS
+    assert checks == [secded.encode(word) for word in words]
+    return words
+
+
+# SOLVES
+
+@pytest.mark.parametrize("shape", [trsm.LOWER, trsm.UPPER])
+@pytest.mark.parametrize("nb", [1, 2, 4])
+def test_solve_matches_exact(shape, nb):
+    rng = random.Random(100 * nb + shape)
+    factor = random_factor(rng, shape, nb)
+    rhs = random_rhs(rng, nb)
+    events = run_tile(shape, nb, factor, rhs)
+
+    assert len(events) == 32 * nb + 1
+    assert events[-1] == (trsm.DONE, 0)
+    computed = results_of(events[:-1])
+    exact = exact_solve(shape, factor, rhs)
+
+    unit = Fraction(1, 1 << 23)
+    for c in range(16):
+        scale = max(abs(exact[r][c]) for r in range(8 * nb))
+        for r in range(8 * nb):
+            error = abs(fp32.to_fraction(computed[r][c]) - exact[r][c])
+            assert error <= 4 * unit * scale, (r, c, float(error / (unit * scale)))
+
+
+@pytest.mark.parametrize("shape", [trsm.LOWER, trsm.UPPER])
+def test_identity_returns_rhs(shape):
+    rng = random.Random(3)
+    rhs = random_rhs(rng, 2)
+    events = run_tile(shape, 2, identity(2), rhs)
+    assert results_of(events[:-1]) == rhs
+
+
+def test_result_beats_carry_fresh_checks():
+    rng = random.Random(5)
+    events = run_tile(trsm.LOWER, 1, random_factor(rng, trsm.LOWER, 1), random_rhs(rng, 1))
+    for kind, beat in events[:-1]:
+        beat_type, words, checks = trsm.unpack_beat(beat)
+        assert beat_type == trsm.RESULT
+        assert checks == [secded.encode(word) for word in words]
+
+
+def test_inverted_block_is_triangular_with_fresh_checks():
+    rng = random.Random(7)
+    factor = random_factor(rng, trsm.UPPER, 2)
+    model = trsm.TrsmTile()
+    model.push(trsm.config_beat(trsm.UPPER, 2))
+    for beat in trsm.factor_packet(trsm.UPPER, 2, factor):
+        model.push(beat)
+    assert model.factor_resident and model.factor_flags == 0
+
+    for i in range(2):
+        inverse = [[model.factor_bank[model.factor_address((i, i), r, k)] for k in range(8)]
+                   for r in range(8)]
+        for r in range(8):
+            for k in range(8):
+                data, check = inverse[r][k]
+                assert check == secded.encode(data)
+                if k < r:
+                    assert data == 0
+        for r in range(8):
+            for c in range(8):
+                total = sum(fp32.to_fraction(inverse[r][k][0])
+                            * fp32.to_fraction(factor[8 * i + k][8 * i + c]) for k in range(r, c + 1))
+                assert abs(total - (1 if r == c else 0)) < Fraction(1, 1 << 20)
+
+
+# INFINITIES AND THE TRIANGLE
+
+def test_infinity_in_last_row_stays_there():
+    rng = random.Random(9)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    rhs = random_rhs(rng, 1)
+    rhs[7][0] = PLUS_INF
+    events = run_tile(trsm.LOWER, 1, factor, rhs)
+    results = results_of(events[:-1])
+    assert events[-1] == (trsm.DONE, 0)
+    assert all(not fp32.is_infinite(results[r][0]) for r in range(7))
+    assert fp32.is_infinite(results[7][0])
+
+
+def test_nan_in_rhs_raises_no_flag():
+    rng = random.Random(11)
+    factor = random_factor(rng, trsm.UPPER, 1)
+    rhs = random_rhs(rng, 1)
+    rhs[4][3] = 0x7FA00000
+    events = run_tile(trsm.UPPER, 1, factor, rhs)
+    results = results_of(events[:-1])
+    assert events[-1] == (trsm.DONE, 0)
+    assert [results[r][3] == fp32.CANONICAL_NAN for r in range(8)] == [True] * 5 + [False] * 3
+
+
+# FLAGS AND ERRORS
+
+def test_zero_pivot_reaches_every_tile():
+    rng = random.Random(13)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    factor[3][3] = fp32.from_float(2.0 ** 127)
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(trsm.LOWER, 1, factor)
+    beats += trsm.rhs_packet(random_rhs(rng, 1)) * 2
+    beats.append(trsm.pack_beat(trsm.STATUS_REQ, [0] * 4))
+    events = trsm.run(beats)
+    assert [kind for kind, _ in events if kind != trsm.BEAT] == [trsm.DONE_ERROR] * 2
+    words = status_words(events)
+    assert words[0] == trsm.ZERO_PIVOT and words[3] == trsm.ZERO_PIVOT
+
+
+def test_double_error_in_rhs_flags_only_its_tile():
+    rng = random.Random(15)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    damaged = trsm.rhs_packet(random_rhs(rng, 1))
+    damaged[5] ^= 0b11 << 40
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(trsm.LOWER, 1, factor)
+    beats += damaged + trsm.rhs_packet(random_rhs(rng, 1))
+    events = trsm.run(beats)
+    assert [kind for kind, _ in events if kind != trsm.BEAT] == [trsm.DONE_ERROR, trsm.DONE]
+
+
+def test_single_errors_are_corrected_everywhere():
+    rng = random.Random(17)
+    factor = random_factor(rng, trsm.UPPER, 2)
+    rhs = random_rhs(rng, 2)
+    clean = run_tile(trsm.UPPER, 2, factor, rhs)
+
+    beats = [trsm.config_beat(trsm.UPPER, 2) ^ 1 << 40]
+    factor_beats = trsm.factor_packet(trsm.UPPER, 2, factor)
+    for index in range(0, len(factor_beats), 5):
+        factor_beats[index] ^= 1 << rng.randrange(156)
+    rhs_beats = trsm.rhs_packet(rhs)
+    for index in range(0, len(rhs_beats), 3):
+        rhs_beats[index] ^= 1 << rng.randrange(156)
+    events = trsm.run(beats + factor_beats + rhs_beats + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+
+    assert events[:-1] == clean
+    assert status_words(events)[0] == trsm.CORRECTED
+
+
+def test_injected_double_error_reaches_later_block_row():
+    rng = random.Random(19)
+    factor = random_factor(rng, trsm.LOWER, 2)
+    rhs = random_rhs(rng, 2)
+    clean = results_of(run_tile(trsm.LOWER, 2, factor, rhs)[:-1])
+
+    row, pass_index, word = 5, 1, 2
+    events = run_tile(trsm.LOWER, 2, factor, rhs, injection=(0x00600000, 0, 4 * row + pass_index, word))
+    damaged = results_of(events[:-1])
+    column = pass_index + 4 * word
+
+    assert events[-1] == (trsm.DONE_ERROR, 0)
+    assert damaged[row][column] == clean[row][column] ^ 0x00600000
+    changed = {(r, c) for r in range(16) for c in range(16) if damaged[r][c] != clean[r][c]}
+    assert (row, column) in changed
+    assert all(c == column and (r == row or r >= 8) for r, c in changed)
+    assert len(changed) > 1
+
+
+def test_injected_single_error_is_corrected():
+    rng = random.Random(21)
+    factor = random_factor(rng, trsm.LOWER, 2)
+    rhs = random_rhs(rng, 2)
+    clean = run_tile(trsm.LOWER, 2, factor, rhs)
+    events = run_tile(trsm.LOWER, 2, factor, rhs, injection=(0, 0b100, 4 * 3 + 2, 1))
+    assert events == clean
+
+
+def test_garbage_outside_triangle_is_never_read():
+    rng = random.Random(23)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    rhs = random_rhs(rng, 1)
+    clean = run_tile(trsm.LOWER, 1, factor, rhs)
+    for r in range(8):
+        for k in range(r + 1, 8):
+            factor[r][k] = PLUS_INF
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(trsm.LOWER, 1, factor)
+    beats[1 + 2 * 7] ^= 0b11 << 128
+    assert trsm.run(beats + trsm.rhs_packet(rhs)) == clean
+
+
+# PROTOCOL
+
+def test_status_after_reset():
+    events = trsm.run([trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+    assert len(events) == 1
+    assert status_words(events) == [0, 0, 0, 0]
+
+
+def test_unexpected_and_early_beats_are_dropped():
+    beats = [trsm.pack_beat(kind, [1, 2, 3, 4]) for kind in (0x0, 0x2, 0x3, 0x8, 0xF)]
+    events = trsm.run(beats + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+    assert len(events) == 1
+    assert status_words(events)[0] == trsm.PROTOCOL
+
+
+def test_discarded_config_keeps_fields():
+    beats = [trsm.config_beat(trsm.UPPER, 3), trsm.config_beat(trsm.LOWER, 0),
+             trsm.config_beat(trsm.LOWER, 2) ^ 0b11 << 60,
+             trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)]
+    events = trsm.run(beats)
+    assert events[:2] == [(trsm.DONE_ERROR, 0)] * 2
+    words = status_words(events)
+    assert words[0] == trsm.PROTOCOL | trsm.UNCORRECTABLE
+    assert words[2] == trsm.UPPER | 3 << 1
+
+
+def test_rhs_without_factor_is_dropped_whole():
+    rng = random.Random(25)
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.rhs_packet(random_rhs(rng, 1))
+    beats.append(trsm.pack_beat(trsm.STATUS_REQ, [0] * 4))
+    events = trsm.run(beats)
+    assert events[0] == (trsm.DONE_ERROR, 0)
+    words = status_words(events)
+    assert words[0] == trsm.PROTOCOL and words[2] == 1 << 1 | 1 << 4
+
+
+def test_foreign_beat_inside_tile_is_dropped():
+    rng = random.Random(27)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    rhs = random_rhs(rng, 1)
+    clean = run_tile(trsm.LOWER, 1, factor, rhs)
+
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(trsm.LOWER, 1, factor)
+    tile = trsm.rhs_packet(rhs)
+    tile.insert(10, trsm.config_beat(trsm.UPPER, 1))
+    events = trsm.run(beats + tile + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+    assert events[:-1] == clean
+    assert status_words(events)[0] == trsm.PROTOCOL
