@@ -130,7 +130,8 @@ recip(d) is correctly rounded:
 1. A subnormal d is taken as a zero of the same sign.
 2. A NaN gives the canonical NaN.
 3. A zero gives the infinity of its sign and raises zero pivot.
-4. An infinity gives the zero of its sign, with no flag.
+4. An infinity gives the zero of its sign and raises zero pivot, because the
+   solution would collapse to zero as it does for a flushed reciprocal.
 5. Otherwise 1/d is rounded once to 24 significant bits with an unbounded
    exponent. A rounded magnitude below 2^-126 gives the zero of the sign of d
    and raises zero pivot. This happens for every |d| above 2^126 (about
@@ -188,7 +189,7 @@ bit    flag              raised by
 =====  ================  ===========================================================
 0      invalid           a multiply-add of step 2 or 4 above
 1      overflow          a multiply-add that rounds to infinity
-2      zero_pivot        a reciprocal of a zero or one that flushes to zero
+2      zero_pivot        a reciprocal of a zero or an infinity, or one that flushes to zero
 3      corrected         a single-bit error corrected at a read
 4      uncorrectable     an uncorrectable word at a tile's read or in a configuration
 5      factor_damaged    an uncorrectable word read during the inversion

@@ -178,8 +178,8 @@ def recip(d):
     """Return (bits, zero_pivot) of the correctly rounded 1/d.
 
     A subnormal divisor counts as a zero of its sign. A NaN gives the
-    canonical NaN, a zero gives the infinity of its sign with zero_pivot, and
-    an infinity gives the zero of its sign with no flag. A finite quotient
+    canonical NaN, a zero gives the infinity of its sign and an infinity the
+    zero of its sign, both with zero_pivot. A finite quotient
     whose rounded magnitude falls below 2^-126 (every |d| above 2^126) gives
     the zero of the sign of d and also raises zero_pivot.
     """
@@ -190,7 +190,7 @@ def recip(d):
     if is_zero(d):
         return infinity(sign_of(d)), True
     if is_infinite(d):
-        return zero(sign_of(d)), False
+        return zero(sign_of(d)), True
 
     bits, _ = round_fraction(1 / to_fraction(d))
     return bits, is_zero(bits)

@@ -264,7 +264,7 @@ def r7_zero_pivot(case):
         (LOWER, 4, 0x00012345, "a subnormal", True),
         (UPPER, 2, fp32.from_float(1.0e38), "1.0e38", True),
         (LOWER, 3, fp32.from_float(2.0 ** 127), "2^127", True),
-        (LOWER, 7, PLUS_INF, "inf", False),
+        (LOWER, 7, PLUS_INF, "inf", True),
     ]
     for shape, position, value, text, flagged in pivots:
         case.config(shape, 1)

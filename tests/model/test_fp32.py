@@ -101,7 +101,7 @@ def reference_recip(d):
     if kind == "zero":
         return sign << 31 | 0x7F800000, True
     if kind == "inf":
-        return sign << 31, False
+        return sign << 31, True
 
     # 1/(m 2^e) = (2^80 / m) 2^(-e-80), and a set sticky bit keeps ties apart.
     quotient, remainder = divmod(1 << 80, man)
@@ -229,8 +229,8 @@ def test_fma_near_overflow_matches_reference():
     (MINUS_ZERO, (MINUS_INF, True)),
     (0x00000001, (PLUS_INF, True)),
     (0x807FFFFF, (MINUS_INF, True)),
-    (PLUS_INF, (PLUS_ZERO, False)),
-    (MINUS_INF, (MINUS_ZERO, False)),
+    (PLUS_INF, (PLUS_ZERO, True)),
+    (MINUS_INF, (MINUS_ZERO, True)),
     (0x7F800001, (NAN, False)),
     (0xFFFFFFFF, (NAN, False)),
     (power(0), (power(0), False)),
