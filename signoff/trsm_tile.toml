@@ -1,0 +1,45 @@
+include = "signoff/trsm_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/trsm_tile.v"
+def = "build/flow/final/trsm_tile.def"
+gds = "build/flow/final/trsm_tile.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trsm_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trsm_tile_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, taken through a two-stage synchroniser and released synchronously"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
