@@ -1,0 +1,55 @@
+# PINNING
+CPUS ?= 0-7
+THREADS ?= 8
+PINNED := taskset -c $(CPUS)
+
+# SYNTHESIS
+# Arguments of the script: output folder, top, SDC, RTL files.
+SYNTH_TOOL := gatesyn
+define run-synthesis
+mkdir -p $(SYNTH_DIR)
+$(PINNED) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SDC_FUNC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+endef
+
+# LAYOUT
+PNR_TOOL := laypnr
+define run-stage
+mkdir -p $(BUILD)/logs
+$(PINNED) $(PNR_TOOL) -threads $(THREADS) -exit $< > $(BUILD)/logs/$(notdir $(basename $@)).log 2>&1 || (grep -E 'STAGE|ERROR|Error' $(BUILD)/logs/$(notdir $(basename $@)).log | tail -20; false)
+grep -E '^(STAGE|FLOORPLAN|GRID|SCAN|VT|worst slack|tns)' $(BUILD)/logs/$(notdir $(basename $@)).log
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. The scan
+# outputs are taken off both sides and scan_en is held low.
+EQUIV_TOOL := eqcheck
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_LIBS = $(shell echo 'source flow/settings.tcl; puts [corner_libs SS]' | tclsh)
+define run-equivalence
+rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
+perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = [^;]*;\n//mg' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: $(TOP)" \
+  "verilog_design2_top: $(TOP)" \
+  "liberty_files: [$(shell printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "budget_wall_s: 1800" \
+  "threads: $(THREADS)" \
+  "report_json: report.json" > $(EQUIV_DIR)/job.yaml
+cd $(EQUIV_DIR) && $(PINNED) $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 $(EQUIV_DIR)/equiv.log; exit $$status
+endef
+
+# SIMULATION
+SIM_TOOL := poppy
