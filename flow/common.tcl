@@ -1,0 +1,224 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(FLOW_BUILD)
+set top $::env(FLOW_TOP)
+set sdc $::env(FLOW_SDC)
+set stage_errors {}
+
+# LOADING
+proc read_libraries {} {
+    foreach lib [corner_libs SS] {
+        read_liberty $lib
+    }
+}
+
+proc read_layers {} {
+    global tech_lef cell_lefs
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+}
+
+proc set_wire_values {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops any drop
+    # analysis, so the straps get the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {name} {
+    global build_dir sdc
+    read_libraries
+    read_db $build_dir/$name.odb
+    read_constraints $sdc
+    set_wire_values
+}
+
+# CONSTRAINTS
+# Each query of the SDC that finds nothing counts as an error of the stage,
+# since the timer only warns of it.
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {file} {
+    global sdc_queries sdc_misses
+    set sdc_misses {}
+    foreach query $sdc_queries {
+        rename ::$query ::sdc_query_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::sdc_query_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                lappend ::sdc_misses "QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $sdc_queries {
+        rename ::$query {}
+        rename ::sdc_query_$query ::$query
+    }
+    if {$failed} {
+        stage_error "SDC $file: $message"
+    }
+    foreach miss $sdc_misses {
+        stage_error "SDC $file matches nothing: $miss"
+    }
+}
+
+# NETLIST EDITS
+# Removes a net's driver once nothing reads the net, and so on back through
+# buffers, inverters and tie cells.
+proc drop_unread {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            return
+        }
+    }
+    if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        return
+    }
+    if {![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} return
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        drop_unread $input
+    }
+}
+
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    if {$old eq $net} return
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    drop_unread $old
+}
+
+# CHECKS
+proc stage_error {text} {
+    global stage_errors
+    puts "STAGE ERROR: $text"
+    lappend stage_errors $text
+}
+
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints > $report
+    set lines [split [string trim [read_file $report]] "\n"]
+    if {[llength $lines] && [lindex $lines 0] ne ""} {
+        stage_error "unconstrained endpoints, see $report"
+    }
+}
+
+proc read_file {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros [macro_instances]
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+            stage_error "macro $name is not placed"
+            continue
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            stage_error "macro $name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            stage_error "macro $name is off the manufacturing grid"
+        }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set box [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set other [[lindex $macros $j] getBBox]
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+                [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+                stage_error "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+            }
+        }
+    }
+}
+
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} {
+                    stage_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a supply net"
+                }
+            }
+        }
+    }
+    if {$open > 10} {
+        stage_error "[expr {$open - 10}] more supply pins are not on a supply net"
+    }
+}
+
+proc check_grid {} {
+    global build_dir
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -error_file $build_dir/reports/grid_$net.rpt} message]} {
+            stage_error "grid $net: $message"
+        }
+    }
+}
+
+proc finish_stage {name {check_list {constrained macros supply}}} {
+    global build_dir stage_errors
+    file mkdir $build_dir/reports
+    foreach check $check_list {
+        switch $check {
+            constrained { check_constrained $build_dir/reports/${name}_unconstrained.rpt }
+            macros { check_macros }
+            supply { check_supply_pins }
+            grid { check_grid }
+        }
+    }
+    if {[llength $stage_errors]} {
+        write_db $build_dir/${name}_failed.odb
+        puts "STAGE $name FAILED with [llength $stage_errors] errors"
+        exit 1
+    }
+    write_db $build_dir/$name.odb
+    puts "STAGE $name DONE"
+}

@@ -1,0 +1,90 @@
+# PLATFORM
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+
+# Threshold flavours. The RVT files come first, so their units (ps, fF) hold
+# for every tool that reads the list.
+set vt_flavours {R L SL}
+set vt_names {R RVT L LVT SL SLVT}
+
+proc corner_libs {corner} {
+    global lib_dir vt_flavours vt_names macro_masters
+    set libs {}
+    foreach flavour $vt_flavours {
+        set vt [dict get $vt_names $flavour]
+        lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach master $macro_masters {
+        lappend libs $lib_dir/$master.lib
+    }
+    return $libs
+}
+
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    lappend cell_lefs $lef_dir/$master.lef
+}
+
+# Cells kept out of synthesis and repair. The low-drive xp cells crowd the
+# pins, DFFHQx4 and the asynchronous or falling-edge flops have no scan twin,
+# and scan flops only come in by the swap after the floorplan.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx*
+    SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+set clock_gate_cell ICGx1_ASAP7_75t_R
+
+# FLOORPLAN
+set site asap7sc7p5t
+set start_utilisation 0.53
+set max_aspect 1.2
+set core_margin 1.08                 ;# four rows between die and core
+set macro_channel 12.0               ;# data macro to check macro in a pair
+set macro_halo 1.0                   ;# keep-out round each macro
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set bank_patterns {factor *factor* rhs *rhs*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_gap 4.0                      ;# between the two stream buses at the middle of the north edge
+
+# POWER GRID
+set strap_width 1.6
+set straps_per_pair 4                ;# M9 straps of each net across one macro pair
+set max_strap_pitch 20.0             ;# M9, for each net
+set strap_inset 1.0                  ;# first VDD strap inside each check macro
+set upper_cut_pitch 0.114            ;# via arrays up to M9, for the spacing of V6 and V8
+
+# ROUTING
+set signal_layers M1-M7
+set supply_layers {M8 M9}
+
+# SCAN
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_fanout 32
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set async_inputs {rst_n}
+
+# PLACEMENT
+# Synthesis sets the share of SLVT cells, which must stay at or under 28%.
+# Repair may size within a flavour or move to RVT and LVT, never to SLVT.
+set layout_dont_use {*_ASAP7_75t_SL}
+set place_density 0.65
+set setup_margin 0                   ;# ps
