@@ -20,6 +20,14 @@ module secded_decode (
     return 6'd0;
   endfunction
 
+  function automatic logic [31:0][5:0] column_table();
+    logic [31:0][5:0] columns;
+    for (int i = 0; i < 32; i++) columns[i] = column(i);
+    return columns;
+  endfunction
+
+  localparam logic [31:0][5:0] COLUMNS = column_table();
+
   // SYNDROME AND PARITY
   /* verilator lint_off UNUSEDSIGNAL */
   logic [6:0] expected;   // c6 unused because the parity tree covers all 39 bits
@@ -39,7 +47,7 @@ module secded_decode (
   logic [31:0] flip;
 
   always_comb begin
-    for (int i = 0; i < 32; i++) flip[i] = parity && (syndrome == column(i));
+    for (int i = 0; i < 32; i++) flip[i] = parity && (syndrome == COLUMNS[i]);
   end
 
   assign corrected = data ^ flip;

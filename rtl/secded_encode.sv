@@ -21,19 +21,24 @@ module secded_encode (
 
   // COVERAGE MASKS
   // The overall parity c6 is folded into one tree over the data bits whose
-  // column has even weight, which equals all data bits XOR c0 to c5.
-  function automatic logic [31:0] coverage(input int bit_index);
-    logic [31:0] mask;
-    for (int i = 0; i < 32; i++) begin
-      if (bit_index < 6) mask[i] = column(i)[bit_index];
-      else               mask[i] = ~^column(i);
+  // column has even weight, which equals all data bits XOR c0 to c5. The
+  // masks are constants so that simulation does not rebuild them each time.
+  function automatic logic [6:0][31:0] coverage_table();
+    logic [6:0][31:0] masks;
+    for (int j = 0; j < 7; j++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (j < 6) masks[j][i] = column(i)[j];
+        else       masks[j][i] = ~^column(i);
+      end
     end
-    return mask;
+    return masks;
   endfunction
+
+  localparam logic [6:0][31:0] COVERAGE = coverage_table();
 
   // CHECK BITS
   always_comb begin
-    for (int j = 0; j < 7; j++) check[j] = ^(data & coverage(j));
+    for (int j = 0; j < 7; j++) check[j] = ^(data & COVERAGE[j]);
   end
 
 endmodule
