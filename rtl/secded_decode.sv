@@ -8,7 +8,7 @@ module secded_decode (
 );
 
   // Same column table as the encoder.
-  function automatic logic [5:0] column(input int index);
+  function automatic logic [5:0] data_column(input int index);
     int found;
     found = -1;
     for (int value = 3; value < 64; value++) begin
@@ -22,7 +22,7 @@ module secded_decode (
 
   function automatic logic [31:0][5:0] column_table();
     logic [31:0][5:0] columns;
-    for (int i = 0; i < 32; i++) columns[i] = column(i);
+    for (int i = 0; i < 32; i++) columns[i] = data_column(i);
     return columns;
   endfunction
 
