@@ -27,7 +27,7 @@ each names the test or run that covers it. Bench runs are selected by
      - high
      - An eight-word T register in each lane, filled as each row leaves the
        loop. The next pass's initial addends are read into it during the
-       diagonal product, so a tile takes about 7,532 cycles.
+       diagonal product, so a tile takes 7,210 cycles.
      - cases ``r1_t_register``, ``nb_lower`` and ``nb_upper`` (NB from 1
        to 7, both shapes), and ``tile_cycles`` of the workload run
    * - R2
@@ -45,8 +45,8 @@ each names the test or run that covers it. Bench runs are selected by
        still needs. A read-modify-write gives about 15,456 cycles against
        15,200.
      - medium
-     - A 16-word merge register filled from the pass's initial-addend reads,
-       so every write is one whole row (about 15,064 cycles).
+     - A 16-word merge register, refilled from the pass's own rows during
+       its diagonal product, so every write is one whole row (14,402 cycles).
      - the two-lane run of the same bench and cases (``make sim-lanes2``)
    * - R4
      - One flag set for both tiles in flight, cleared by any configuration.

@@ -164,7 +164,8 @@ its words had a single-bit error) into the union. It gives no tc_done.
 
 A FACTOR packet clears the factor flags when its first beat is applied. The
 input stream stops (in_ready low once the skid buffer is full) while the
-diagonal blocks are inverted, which takes at most 20,000 cycles for NB = 7.
+diagonal blocks are inverted. For NB = 7 the input takes beats again 8,356
+cycles after the first FACTOR beat.
 
 Tiles, tc_done and tc_error
 ---------------------------
@@ -177,9 +178,11 @@ taken, and tc_error is then the OR of the tile's error flags: any flag but
 corrected, of the tile's slot and of the factor.
 
 For a discarded CONFIG and a dropped RHS packet, tc_done and tc_error are high
-for one cycle within 8 cycles after the beat (the last beat of the packet) is
-taken on the input, and after the tc_done of every earlier tile. Dropped single
-beats give no tc_done.
+for one cycle after the beat (the last beat of the packet) has been taken on
+the input, once every earlier tile has had its tc_done and every earlier STATUS
+beat has been taken. With the output stream free this is within 8 cycles. Two
+such pulses are always apart by at least one low cycle. Dropped single beats
+give no tc_done.
 
 A STATUS beat leaves after the last RESULT beat of every tile that came before
 its request and after the tc_done of every refused packet before it. Its union

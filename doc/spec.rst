@@ -270,21 +270,36 @@ Cycle budget
 ------------
 
 With four lanes a tile of N = 56 has 28 block products of 64 issue cycles for
-each of the four passes, which is 7,168 issue cycles. Each pass boundary
-costs the eight result writes on the single-port slot, the read of the next
-held operand and its correction. The initial addends of the next pass are read
-into the T register while the diagonal product runs, because that product
-does not use the RHS port. We allow 13 cycles a boundary, so a tile takes
-7,168 + 28 x 13 = 7,532 cycles against the limit of 7,600.
+each of the four passes, which is 7,168 issue cycles. A pass boundary would
+cost the eight result writes on the single-port slot, the reads of the next
+initial addends and the next held operand, and their correction. We hide
+nearly all of it:
+
+- The diagonal product does not use the RHS port, so the next pass's initial
+  addends are read into the T register while it runs. T[k] is free once the
+  k-group k has loaded it as the held operand.
+- The first held operand of the next pass is read before the eight result
+  writes.
+- A pass with off-diagonal blocks keeps one bubble before its diagonal
+  product, because T[0] is visible one cycle after it leaves the loop.
+
+A tile then takes 7,168 + 24 + 18 = 7,210 cycles (24 bubbles and 18 cycles
+of start and end), against the limit of 7,600. This is the workload run's
+``tile_cycles``.
 
 With two lanes (LANES = 2) each lane owns eight columns, and a pass runs
-columns q and q + 8 (q = 0 to 7). A bank row then holds words of two passes,
-and the other two words are kept in a 16-word merge register filled by the
-pass's initial-addend reads, so that every write is still one whole row. A
-tile then takes about 14,336 + 56 x 13 = 15,064 cycles against 15,200.
+columns q and q + 8 (q = 0 to 7). A bank row then holds words of two passes.
+A 16-word merge register keeps the other two words of each row, so that every
+write is still one whole row. It is filled by reading the pass's own rows
+again while its diagonal product runs, because the next pass's initial-addend
+reads come before this pass's writes. Only the words of the pass's own lanes
+count for flags at that read. A two-lane tile takes 14,402 cycles against
+15,200.
 
 The load of one slot and the drain of the other go on while a tile is solved.
-Both take one beat a cycle, so they never limit the tile rate.
+Both take one beat a cycle, so they never limit the tile rate. A factor of
+NB = 7 takes 8,356 cycles at the input from its first beat until beats flow
+again, of which 448 are the load (the workload run's ``factor_cycles``).
 
 Memories
 --------

@@ -139,6 +139,11 @@ module trsm_tile_tb;
   int unsigned done_cycles [$];
   real         done_times [$];
   real         first_valid_after [$];
+  int unsigned factor_first_cycle = 0;
+  int unsigned factor_next_cycle = 0;
+  bit          factor_seen = 1'b0;
+  bit          factor_ended = 1'b0;
+  int          beats_after_factor = 0;
 
   // PREVIOUS CYCLE
   logic         last_out_valid = 1'b0;
@@ -458,6 +463,20 @@ module trsm_tile_tb;
 
         drive_input();
         if (in_valid && ready_now === 1'b1) begin
+          // Load and inversion time: first FACTOR beat to the next beat of another type
+          if (in_data[159:156] == 4'h2 && !factor_seen) begin
+            factor_seen = 1'b1;
+            factor_first_cycle = cycle;
+          end
+          // The two-entry skid buffer takes two more beats, so the third
+          // waits for the end of the inversion.
+          if (in_data[159:156] != 4'h2 && factor_seen && !factor_ended) begin
+            beats_after_factor++;
+            if (beats_after_factor == 3) begin
+              factor_ended = 1'b1;
+              factor_next_cycle = cycle;
+            end
+          end
           first_beat_pending = 1'b0;
           offer_pending = 1'b0;
           in_next++;
@@ -607,6 +626,7 @@ module trsm_tile_tb;
       return;
     end
     $display("FIGURE tile_cycles %0d", done_cycles[count - 1] - done_cycles[count - 2]);
+    if (factor_ended) $display("FIGURE factor_cycles %0d", factor_next_cycle - factor_first_cycle);
     $display("FIGURE busy_start_ns %0d", $rtoi(done_times[count - 2]) + 1);
     $display("FIGURE busy_end_ns %0d", $rtoi(first_valid_after[count - 2]));
     $display("FIGURE idle_start_ns %0d", $rtoi(idle_start) + 1);
