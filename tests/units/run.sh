@@ -41,7 +41,7 @@ build () {
   local top=$1
   shift
   mkdir -p "$out/obj/$top"
-  verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal --quiet \
+  ${VERILATOR:-verilator} --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal --quiet \
     --Mdir "$out/obj/$top" --top-module "$top" "$@" >"$out/$top.build.log" 2>&1 && return
   cat "$out/$top.build.log"
   record 1 "$top build"
