@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import shutil
+
+from gate_sim import ROOT, MACRO_MODELS, CheckError, cell_models, design, netlist_cells, run, simulation_netlist, verdict
+
+BENCH = "tb/trsm_tile_tb.sv"
+BENCH_TOP = "trsm_tile_tb"
+WINDOWS = {"busy": ("busy_start_ns", "busy_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+NET_LINE = re.compile(r"^\((\S+) (\(T0 \d+\) \(T1 \d+\) \(TX \d+\) \(TC \d+\))\)$")
+
+
+def bench_figures(text):
+    lines = [line for line in text.splitlines() if not line.startswith("- ")]
+    if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in text:
+        raise CheckError("the workload run on the netlist did not end with BENCH PASS")
+    figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", text, re.M))
+    missing = [name for pair in WINDOWS.values() for name in pair if name not in figures]
+    if missing:
+        raise CheckError(f"the workload run printed no {', '.join(missing)}")
+    return {name: int(value) for name, value in figures.items()}
+
+
+def saif_escape(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def pin_activity(source, target, cells, scope):
+    # The simulator records nets only, because the kit's models are leaf
+    # cells to it, while the timer reads activity from pins. Every pin on a
+    # net is given the net's record.
+    with open(source) as handle:
+        lines = [line.strip() for line in handle]
+    header, nets, stack, in_net = [], {}, [], False
+    for line in lines:
+        if line.startswith("(INSTANCE "):
+            stack.append(line.split(" ", 1)[1])
+        elif line == "(NET":
+            in_net = True
+        elif line == ")":
+            if in_net:
+                in_net = False
+            elif stack:
+                stack.pop()
+        elif in_net:
+            match = NET_LINE.match(line)
+            if not match:
+                raise CheckError(f"unparsed line in {source}: {line}")
+            if stack == scope:
+                nets[match.group(1).replace("\\", "")] = match.group(2)
+        elif not stack and line != "(SAIFILE":
+            header.append(line)
+    duration = re.search(r"\(DURATION (\d+)\)", "\n".join(header))
+    if not nets or not duration:
+        raise CheckError(f"{source} holds no nets of {'/'.join(scope)} or no duration")
+
+    annotated = missing = 0
+    out = ["(SAIFILE"] + header + [f"(INSTANCE {name}" for name in scope]
+    out += ["(NET"] + [f"({saif_escape(net)} {record})" for net, record in nets.items()] + [")"]
+    for cell, pins in cells.items():
+        entries = []
+        for pin, net in pins.items():
+            if net in nets:
+                entries.append(f"({pin} {nets[net]})")
+                annotated += 1
+            else:
+                missing += 1
+        if entries:
+            out += [f"(INSTANCE {saif_escape(cell)}", "(NET"] + entries + [")", ")"]
+    out += [")"] * len(scope) + [")"]
+    with open(target, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    return int(duration.group(1)), annotated, missing
+
+
+def same_design(cells, def_file):
+    with open(def_file) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CheckError(f"no components in {def_file}")
+    placed = {name.replace("\\", ""): master for name, master in re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M)}
+    unplaced = set(cells) - set(placed)
+    logic_only_in_def = [name for name in set(placed) - set(cells) if not re.match(r"(TAPCELL|FILL|DECAP)", placed[name])]
+    if unplaced or logic_only_in_def:
+        raise CheckError(f"the netlist and {def_file} hold different cells "
+                         f"({len(unplaced)} only in the netlist, {len(logic_only_in_def)} only in the DEF)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--simulator", required=True, help="command line, {top} for the bench")
+    parser.add_argument("--window", required=True, help="options, {file} {scope} {start_ps} {end_ps}")
+    parser.add_argument("--layout", required=True, help="command line that runs a Tcl script")
+    args = parser.parse_args()
+    os.makedirs(os.path.join(ROOT, args.out), exist_ok=True)
+    failures = []
+
+    # INPUTS
+    # The netlist and DEF are copied first, and must hold the same cells,
+    # to avoid mixing two runs of the flow.
+    def_file = os.path.join(args.out, "design.def")
+    shutil.copyfile(args.def_file, def_file)
+    netlist = simulation_netlist(args.netlist, os.path.join(args.out, "netlist.v"))
+    cells = {name: pins for name, (master, pins) in netlist_cells(netlist).items()}
+    same_design(cells, def_file)
+
+    # WORKLOAD ON THE NETLIST
+    period_ns = design()["clocks"][0]["period_ns"]
+    simulate = shlex.split(args.simulator.format(top=BENCH_TOP)) + [netlist, *cell_models(), *MACRO_MODELS, BENCH]
+    plusargs = ["+test=workload", f"+period_ns={period_ns}"]
+    status, text = run(simulate + plusargs, os.path.join(args.out, "workload.log"))
+    if status:
+        raise CheckError(f"the workload run on the netlist exited with {status}")
+    figures = bench_figures(text)
+    print("POWER windows: " + ", ".join(f"{name} {figures[name]} ns" for pair in WINDOWS.values() for name in pair))
+
+    # ACTIVITY OF EACH WINDOW
+    layout_inputs = {"CHECK_DEF": def_file, "CHECK_SPEF": args.spef}
+    for window, (start, end) in WINDOWS.items():
+        start_ps, end_ps = 1000 * figures[start], 1000 * figures[end]
+        raw = os.path.join(args.out, f"{window}.saif")
+        if os.path.exists(raw):
+            os.remove(raw)
+        options = shlex.split(args.window.format(file=raw, scope=f"{BENCH_TOP}.dut", start_ps=start_ps, end_ps=end_ps))
+        # The run is cut off at the end of the window, before the bench's
+        # verdict, so its exit status means nothing. The file and its
+        # duration are checked instead.
+        run(simulate + options + plusargs, os.path.join(args.out, f"{window}.log"))
+        if not os.path.exists(raw):
+            raise CheckError(f"the {window} run wrote no {raw}")
+        pins = os.path.join(args.out, f"{window}_pins.saif")
+        duration, annotated, missing = pin_activity(raw, pins, cells, [BENCH_TOP, "dut"])
+        print(f"POWER {window} window {duration / 1000:.0f} ns, {annotated} pins from {raw}, {missing} pins on no recorded net")
+        if abs(duration - (end_ps - start_ps)) > 0.01 * (end_ps - start_ps):
+            failures.append(f"{window} activity covers {duration} ps, the window is {end_ps - start_ps} ps")
+        layout_inputs[f"CHECK_{window.upper()}_SAIF"] = pins
+
+    # POWER
+    status, text = run(shlex.split(args.layout) + ["scripts/idle_power.tcl"], os.path.join(args.out, "power.log"), layout_inputs)
+    report = [line for line in text.splitlines() if re.match(r"^(POWER|FAIL|Error)", line)]
+    print("\n".join(report))
+    if status or not report or report[-1] != "POWER PASS":
+        failures.append(f"the power report failed (exit {status}), see {args.out}/power.log")
+    verdict("IDLE POWER", failures)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        verdict("IDLE POWER", [str(error)])

@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set def $::env(CHECK_DEF)
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set balance_share 0.10
+set lane_count 4
+set stage_count 8
+set failures {}
+
+# LOADING
+# A routed design has its clock tree, so the SDC propagates the clocks.
+read_layers
+read_libraries
+read_def $def
+if {$spef ne ""} {
+    set clock_tree_built 1
+}
+read_constraints $sdc
+set_wire_values
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "SPEF $spef, propagated clocks"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate, ideal clocks"
+}
+foreach text $stage_errors {
+    lappend failures $text
+}
+set period [get_property [get_clocks clk] period]
+set limit [expr {$balance_share * $period}]
+puts "LANES $def, $parasitics, period $period ps, balance limit [format %.1f $limit] ps"
+
+# STAGE GROUPS
+proc stage_inputs {lane stage} {
+    get_pins -quiet -regexp "u_lane\\\[$lane\\\]\\.lane\\.stage${stage}_\[^/\]*/D"
+}
+
+set stages_seen {}
+foreach cell [get_cells -quiet -regexp {u_lane\[\d+\]\.lane\.stage\d+_.*}] {
+    regexp {^u_lane\[(\d+)\]\.lane\.stage(\d+)_} [get_full_name $cell] -> lane stage
+    dict set stages_seen $lane $stage 1
+}
+set lanes [lsort -integer [dict keys $stages_seen]]
+if {[llength $lanes] != $lane_count} {
+    lappend failures "found [llength $lanes] lanes with stage registers ($lanes), expected $lane_count"
+}
+set expected_stages {}
+for {set stage 1} {$stage <= $stage_count} {incr stage} {
+    lappend expected_stages $stage
+}
+foreach lane $lanes {
+    set stages [lsort -integer [dict keys [dict get $stages_seen $lane]]]
+    if {$stages ne $expected_stages} {
+        lappend failures "lane $lane has stage groups $stages, expected $expected_stages"
+    }
+}
+
+# WORST PATH INTO EACH STAGE
+# The delay runs from the launching clock pin to the D pin, so clock skew
+# does not move it. The launch clock's arrival is taken from the path
+# report, since the clock pins also carry arrivals of gated enables. The
+# SRAM macros count as registers to the timer and are left out.
+set launch_pins {}
+foreach cell [all_registers -edge_triggered -cells] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend launch_pins {*}[get_pins -of_objects $cell -filter "is_register_clock"]
+    }
+}
+set report $::env(CHECK_REPORT)
+set paths {}
+set worst {}
+foreach lane $lanes {
+    for {set stage 1} {$stage <= $stage_count} {incr stage} {
+        set inputs [stage_inputs $lane $stage]
+        if {![llength $inputs]} {
+            continue
+        }
+        report_checks -from $launch_pins -to $inputs -path_delay max -format full > $report
+        set text [read_file $report]
+        append paths "LANE $lane STAGE $stage\n$text\n"
+        if {![regexp {Startpoint: (\S+)} $text -> from] ||
+            ![regexp {Endpoint: (\S+)} $text -> to] ||
+            ![regexp -line {^\s*\S+\s+(-?[\d.]+)\s+clock network delay} $text -> latency] ||
+            ![regexp -line {^\s*(-?[\d.]+)\s+data arrival time} $text -> arrival] ||
+            ![regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> slack]} {
+            lappend failures "lane $lane stage $stage: no register path reaches it, or its report could not be read"
+            continue
+        }
+        set delay [expr {$arrival - $latency}]
+        dict set worst $lane $stage $delay
+        puts [format "LANE %d STAGE %d  delay %6.1f ps  slack %6.1f ps  from %s  to %s" $lane $stage $delay $slack $from $to]
+    }
+}
+set channel [open $report w]
+puts -nonewline $channel $paths
+close $channel
+
+# BALANCE
+# A stage is judged by its worst path over all lanes. The spread inside each
+# lane is printed for reference only.
+set stage_worst {}
+dict for {lane delays} $worst {
+    dict for {stage delay} $delays {
+        if {![dict exists $stage_worst $stage] || $delay > [dict get $stage_worst $stage]} {
+            dict set stage_worst $stage $delay
+        }
+    }
+    set values [dict values $delays]
+    puts [format "LANE %d SPREAD  %.1f ps" $lane [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+if {[dict size $stage_worst]} {
+    set top [tcl::mathfunc::max {*}[dict values $stage_worst]]
+    set shortest [tcl::mathfunc::min {*}[dict values $stage_worst]]
+    dict for {stage delay} [lsort -stride 2 -integer -index 0 $stage_worst] {
+        puts [format "STAGE %d  worst %6.1f ps  %5.1f ps below the worst stage" $stage $delay [expr {$top - $delay}]]
+        if {$top - $delay > $limit} {
+            lappend failures [format "stage %d is %.1f ps below the worst stage, more than %.1f ps" \
+                                  $stage [expr {$top - $delay}] $limit]
+        }
+    }
+    puts [format "BALANCE  worst stage %.1f ps  spread %.1f ps  limit %.1f ps" $top [expr {$top - $shortest}] $limit]
+}
+
+# LOOP
+# Each stage group must feed only the next one, and stage 8 only stage 1,
+# so the accumulator goes round exactly eight registers.
+foreach lane $lanes {
+    set all_inputs {}
+    for {set stage 1} {$stage <= $stage_count} {incr stage} {
+        lappend all_inputs {*}[stage_inputs $lane $stage]
+    }
+    set links {}
+    for {set stage 1} {$stage <= $stage_count} {incr stage} {
+        set cells [get_cells -quiet -regexp "u_lane\\\[$lane\\\]\\.lane\\.stage${stage}_.*"]
+        set clocks [get_pins -quiet -of_objects $cells -filter "is_register_clock"]
+        if {![llength $clocks]} {
+            continue
+        }
+        set reached {}
+        foreach path [find_timing_paths -from $clocks -to $all_inputs -path_delay max \
+                          -group_path_count [llength $all_inputs] -endpoint_path_count 1] {
+            regexp {\.lane\.stage(\d+)_} [get_full_name [get_property $path endpoint]] -> reached_stage
+            dict set reached $reached_stage 1
+        }
+        set reached [lsort -integer [dict keys $reached]]
+        set next [expr {$stage % $stage_count + 1}]
+        lappend links "$stage->[join $reached ,]"
+        if {$reached ne [list $next]} {
+            lappend failures "lane $lane stage $stage feeds stage groups {$reached}, expected only $next"
+        }
+    }
+    puts "LANE $lane LOOP  [join $links {  }]"
+}
+
+# VERDICT
+foreach text $failures {
+    puts "FAIL: $text"
+}
+if {[llength $failures]} {
+    puts "LANE BALANCE FAIL"
+    exit 1
+}
+puts "LANE BALANCE PASS"
