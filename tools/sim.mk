@@ -14,16 +14,20 @@ SIM_VERILATE = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps \
                --top-module trsm_tile_tb -j $(SIM_THREADS)
 SIM_FOUR_STATE = poppy sim --timescale 1ns/1ps --top reset_x_tb --seed 1 --threads 1
 
+# Unit benches build with the simulator's Verilator mode too.
+SIM_UNIT := poppy verilate
+
 # RUNS
 SIM_CASE_RUNS := \
 	"+test=cases +cases=nb_lower +seed=1" \
 	"+test=cases +cases=nb_upper +seed=2" \
-	"+test=cases +cases=r1_t_register,r2_infinities +seed=3" \
+	"+test=cases +cases=r1_t_register,r2_infinities,fma_corners +seed=3" \
 	"+test=cases +cases=r4_slot_flags,r5_factor_damaged +seed=4" \
 	"+test=cases +cases=r7_zero_pivot,protocol +seed=5" \
 	"+test=cases +cases=errors +seed=6" \
 	"+test=cases +cases=overflow_stall +stall=long +seed=7" \
-	"+test=reset +cases=overflow_stall +seed=8"
+	"+test=reset +cases=overflow_stall +seed=8" \
+	"+test=reset +cases=factor_reset +seed=10"
 SIM_RUNS := $(SIM_CASE_RUNS) "+test=workload"
 
 # Run every plusargs string of $(3) with binary $(1), logs in $(2), extra plusargs $(4)
