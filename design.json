@@ -54,12 +54,13 @@
     "plusargs": [
       "+test=cases +cases=nb_lower +seed=1",
       "+test=cases +cases=nb_upper +seed=2",
-      "+test=cases +cases=r1_t_register,r2_infinities +seed=3",
+      "+test=cases +cases=r1_t_register,r2_infinities,fma_corners +seed=3",
       "+test=cases +cases=r4_slot_flags,r5_factor_damaged +seed=4",
       "+test=cases +cases=r7_zero_pivot,protocol +seed=5",
       "+test=cases +cases=errors +seed=6",
       "+test=cases +cases=overflow_stall +stall=long +seed=7",
       "+test=reset +cases=overflow_stall +seed=8",
+      "+test=reset +cases=factor_reset +seed=10",
       "+test=workload"
     ]
   },

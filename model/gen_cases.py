@@ -412,8 +412,49 @@ def workload(case):
         assert case.tile(label=f"tile {number}") == [trsm.DONE]
 
 
+def fma_corners(case):
+    case.config(LOWER, 1)
+    matrix = case.random_factor(LOWER, 1)
+    for r in range(8):
+        for k in range(4):
+            matrix[r][k] = fp32.from_float(1.0) if r == k else 0
+    matrix[1][0] = fp32.from_float(1.0)
+    matrix[3][2] = fp32.from_float(-2.0 ** -60)
+    matrix[3][3] = fp32.from_float(2.0 ** -60)
+    case.factor(matrix, label="factor with Dinv[1][0] = -1, Dinv[3][2] = 1 and Dinv[3][3] = 2^60")
+
+    # Row 1 adds 1.0 to -(2^25 + 4). The exact sum lies three quarters of an
+    # ulp above an even value, so only the sticky bit keeps it from a tie.
+    # Row 3 adds 2^60 x 2^60 to 2^-126, near the widest exponent gap between
+    # a finite product and a normal addend.
+    rhs = case.random_rhs(1)
+    rhs[0] = [fp32.from_float(2.0 ** 25 + 4)] * 16
+    rhs[1] = [fp32.from_float(1.0)] * 16
+    rhs[2] = [fp32.from_float(2.0 ** -126)] * 16
+    rhs[3] = [fp32.from_float(2.0 ** 60)] * 16
+    assert case.tile(rhs, label="tile with a sticky-only rounding and a 2^246 exponent gap") == [trsm.DONE]
+
+
+def factor_reset(case):
+    # The dropped beats hold the first status back until a reciprocal that a
+    # reset left running would have finished. Every pivot below flushes its
+    # reciprocal to zero, so such a reciprocal shows there as zero_pivot.
+    unexpected = [trsm.pack_beat(0x0, [0] * 4)] * 48
+    case.send("unexpected beats", unexpected)
+    case.status()
+
+    case.config(LOWER, 1)
+    matrix = case.random_factor(LOWER, 1)
+    pivots = [1.0e38, -2.0 ** 127, 3.0e38, -1.5e38, 2.0 ** 126 * 1.25, -2.5e38, 1.7e38, -3.3e38]
+    for r, pivot in enumerate(pivots):
+        matrix[r][r] = fp32.from_float(pivot)
+    case.factor(matrix, label="factor with every diagonal word above 2^126")
+    assert case.tile() == [trsm.DONE_ERROR]
+    case.status()
+
+
 CASES = [nb_lower, nb_upper, r1_t_register, r2_infinities, r4_slot_flags, r5_factor_damaged,
-         r7_zero_pivot, errors, protocol, overflow_stall, workload]
+         r7_zero_pivot, errors, protocol, overflow_stall, workload, fma_corners, factor_reset]
 
 
 def main():

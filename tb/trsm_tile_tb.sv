@@ -11,6 +11,7 @@ module trsm_tile_tb;
   localparam int TRIGGER_FACTOR = 1;
   localparam int TRIGGER_SOLVE = 2;
   localparam int TRIGGER_DRAIN = 3;
+  localparam int TRIGGER_INVERSION = 4;
 
   // PORTS
   logic         clk = 1'b0;
@@ -95,6 +96,7 @@ module trsm_tile_tb;
   logic [159:0] expected_data [$];
   int           factor_beats [$];      // input index of every FACTOR beat
   int           tile_ends [$];         // input index just past every RHS packet
+  int           factor_ends [$];       // input index just past every FACTOR packet
   int           expected_beats;
   logic [163:0] file_words [$];
 
@@ -238,6 +240,7 @@ module trsm_tile_tb;
   task automatic load_case(input string name);
     logic [2:0] nb;
     int         rhs_count;
+    int         factor_count;
 
     if (stopped) return;
     case_name = name;
@@ -246,6 +249,7 @@ module trsm_tile_tb;
     expected_data.delete();
     factor_beats.delete();
     tile_ends.delete();
+    factor_ends.delete();
 
     read_hex({case_dir, "/", name, ".in.hex"}, 40);
     foreach (file_words[i]) in_beats.push_back(file_words[i][159:0]);
@@ -263,10 +267,20 @@ module trsm_tile_tb;
     // Packet boundaries for reset points, from the raw CONFIG field
     nb = 3'd0;
     rhs_count = 0;
+    factor_count = 0;
     foreach (in_beats[i]) begin
       case (in_beats[i][159:156])
         4'h1: if (in_beats[i][3:1] != 3'd0) nb = in_beats[i][3:1];
-        4'h2: factor_beats.push_back(i);
+        4'h2: begin
+          factor_beats.push_back(i);
+          if (nb != 3'd0) begin
+            factor_count++;
+            if (factor_count == 8 * nb * (nb + 1)) begin
+              factor_ends.push_back(i + 1);
+              factor_count = 0;
+            end
+          end
+        end
         4'h3: if (nb != 3'd0) begin
           rhs_count++;
           if (rhs_count == 32 * nb) begin
@@ -334,7 +348,7 @@ module trsm_tile_tb;
   function automatic bit trigger_fires();
     case (trigger_kind)
       TRIGGER_FACTOR: return in_next > trigger_count;
-      TRIGGER_SOLVE: begin
+      TRIGGER_SOLVE, TRIGGER_INVERSION: begin
         if (in_next >= trigger_count) trigger_delay--;
         return trigger_delay < 0;
       end
@@ -547,6 +561,14 @@ module trsm_tile_tb;
         pick = random_range(0, factor_beats.size() - 2);
         trigger_count = factor_beats[pick];
       end
+      TRIGGER_INVERSION: begin
+        if (factor_ends.size() == 0) begin
+          finish_fail($sformatf("case %s has no whole FACTOR packet to interrupt", case_name));
+          return;
+        end
+        trigger_count = factor_ends[random_range(0, factor_ends.size() - 1)];
+        trigger_delay = random_range(4, 256);
+      end
       TRIGGER_SOLVE: begin
         if (tile_ends.size() == 0) begin
           finish_fail($sformatf("case %s has no RHS packet to interrupt", case_name));
@@ -582,6 +604,7 @@ module trsm_tile_tb;
     wait (running);
 
     reset_pass(TRIGGER_FACTOR, "during a factor load");
+    reset_pass(TRIGGER_INVERSION, "during an inversion");
     reset_pass(TRIGGER_SOLVE, "during a solve");
     reset_pass(TRIGGER_DRAIN, "during a drain with out_valid high");
 
