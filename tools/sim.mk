@@ -74,7 +74,7 @@ $(SIM_DIR)/lanes2/obj/Vtrsm_tile_tb: $(SIM_DIR)/lanes2/trsm_tile.sv $(SIM_DESIGN
 	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 sim-lanes2: $(SIM_DIR)/lanes2/obj/Vtrsm_tile_tb
-	$(call sim_run_all,$<,$(SIM_DIR)/lanes2/logs,$(SIM_CASE_RUNS),+cycle_scale=2)
+	$(call sim_run_all,$<,$(SIM_DIR)/lanes2/logs,$(SIM_RUNS),+cycle_scale=2)
 
 # FOUR-STATE RESET
 sim-reset-x: $(SIM_DESIGN) $(SIM_MODELS) $(SIM_RESET_X)
