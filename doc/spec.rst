@@ -261,8 +261,12 @@ Lane pipeline
 The lane's loop runs from the operand registers through the multiply-add and
 back to the addend select, in exactly eight register stages. The stages are
 cut by delay, at about 310 ps of logic each at the slow corner, so register
-rows sit inside the compressor tree and inside the adder. Every stage's worst
-setup path must lie within 10% of the period (83 ps) of the worst stage's.
+rows sit inside the compressor tree and inside the adder. A stage is the same
+register row in all four lanes. The worst setup path into each stage, taken
+over the four lanes, must lie within 10% of the period (83.3 ps) of the worst
+stage's. Paths are measured from the launching clock pin, so clock skew does
+not move them. The check also prints each lane's own spread, which placement
+moves from lane to lane.
 Stage registers are named ``stage1_*`` to ``stage8_*`` so that scripts find
 them by query.
 
@@ -294,7 +298,7 @@ write is still one whole row. It is filled by reading the pass's own rows
 again while its diagonal product runs, because the next pass's initial-addend
 reads come before this pass's writes. Only the words of the pass's own lanes
 count for flags at that read. A two-lane tile takes 14,402 cycles against
-15,200.
+15,200 (``tile_cycles`` of the two-lane workload run).
 
 The load of one slot and the drain of the other go on while a tile is solved.
 Both take one beat a cycle, so they never limit the tile rate. A factor of
