@@ -14,10 +14,12 @@ endef
 
 # LAYOUT
 PNR_TOOL := laypnr
+# The Makefile gives the stage's script (stage_script), log name (stage_log)
+# and any variables of its own (stage_env).
 define run-stage
 mkdir -p $(BUILD)/logs
-$(PINNED) $(PNR_TOOL) -threads $(THREADS) -exit $< > $(BUILD)/logs/$(notdir $(basename $@)).log 2>&1 || (grep -E 'STAGE|ERROR|Error' $(BUILD)/logs/$(notdir $(basename $@)).log | tail -20; false)
-grep -E '^(STAGE|FLOORPLAN|GRID|SCAN|VT|worst slack|tns)' $(BUILD)/logs/$(notdir $(basename $@)).log
+$(stage_env) $(PINNED) $(PNR_TOOL) -threads $(THREADS) -exit $(stage_script) > $(BUILD)/logs/$(stage_log).log 2>&1 || (grep -E 'STAGE|ERROR|Error' $(BUILD)/logs/$(stage_log).log | tail -20; false)
+grep -E '^(STAGE|FLOORPLAN|GRID|SCAN|VT|CLOCK|ROUTE|ECO|FINAL|worst slack|tns)' $(BUILD)/logs/$(stage_log).log
 endef
 
 # EQUIVALENCE
