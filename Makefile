@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/checks.mk
 
 TOP := trsm_tile
 BUILD := build/flow
@@ -8,53 +9,128 @@ SDC_FUNC := constraints/trsm_tile_func.sdc
 # The RTL files come from design.json once it lists them.
 RTL ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 
-.PHONY: all synth floorplan place ci-flow equiv early check-floorplan picture clean-flow
+.PHONY: all synth floorplan place cts route eco final gds handoff signoff signoff-inputs signoff-quick routed-picture ci-flow equiv early check-floorplan picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# CONTENT STAMPS
+# A stamp holds the hash of one input and is rewritten only when the hash
+# changes, so a step runs again for new content, never for a new date.
+STAMPS := $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+.PRECIOUS: $(STAMPS)/%.sha
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $< | cut -d ' ' -f 1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
+FORCE:
 
 # SYNTHESIS
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL) tools/synth.tcl flow/settings.tcl $(SDC_FUNC)
+$(SYNTH_NETLIST): $(call stamp,$(RTL) design.json tools/synth.tcl flow/settings.tcl $(SDC_FUNC))
 	$(run-synthesis)
 
 # LAYOUT
-# One database a stage. A stage restarts from the database of the one before.
+# One database a stage. A stage restarts from the database of the one
+# before, and its script is its first input.
 export FLOW_BUILD := $(BUILD)
 export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+stage_script = $(patsubst $(STAMPS)/%.sha,%,$<)
+stage_log = $(notdir $(basename $@))
 
-$(BUILD)/1_floorplan.odb: flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_COMMON)
+$(BUILD)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl $(SYNTH_NETLIST) $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/2_scan_swap.odb: flow/scan_swap.tcl $(BUILD)/1_floorplan.odb $(FLOW_COMMON)
+$(BUILD)/2_scan_swap.odb: $(call stamp,flow/scan_swap.tcl $(BUILD)/1_floorplan.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/3_power_grid.odb: flow/power_grid.tcl $(BUILD)/2_scan_swap.odb $(FLOW_COMMON)
+$(BUILD)/3_power_grid.odb: $(call stamp,flow/power_grid.tcl $(BUILD)/2_scan_swap.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/4_global_place.odb: flow/global_place.tcl $(BUILD)/3_power_grid.odb $(FLOW_COMMON)
+$(BUILD)/4_global_place.odb: $(call stamp,flow/global_place.tcl $(BUILD)/3_power_grid.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/5_scan_stitch.odb: flow/scan_stitch.tcl $(BUILD)/4_global_place.odb $(FLOW_COMMON)
+$(BUILD)/5_scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl $(BUILD)/4_global_place.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/6_detail_place.odb: flow/detail_place.tcl $(BUILD)/5_scan_stitch.odb $(FLOW_COMMON)
+$(BUILD)/6_detail_place.odb: $(call stamp,flow/detail_place.tcl $(BUILD)/5_scan_stitch.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/2_scan_swap.def: $(BUILD)/2_scan_swap.odb
-$(BUILD)/5_scan_stitch.v $(BUILD)/5_scan_stitch.def: $(BUILD)/5_scan_stitch.odb
-$(BUILD)/6_detail_place.v $(BUILD)/6_detail_place.def: $(BUILD)/6_detail_place.odb
+$(BUILD)/7_clock_tree.odb: $(call stamp,flow/clock_tree.tcl $(BUILD)/6_detail_place.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(BUILD)/8_global_route.odb: $(call stamp,flow/global_route.tcl $(BUILD)/7_clock_tree.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(BUILD)/9_detail_route.odb: $(call stamp,flow/detail_route.tcl $(BUILD)/8_global_route.odb $(FLOW_COMMON))
+	$(run-stage)
+
+# The ECO times the routed design on its extracted wires.
+$(BUILD)/9_extract.spef: private stage_env = FLOW_STAGE=9_detail_route FLOW_SPEF=$(BUILD)/9_extract.spef
+$(BUILD)/9_extract.spef: $(call stamp,flow/extract.tcl $(BUILD)/9_detail_route.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(BUILD)/10_eco.odb: private stage_env = FLOW_SPEF=$(BUILD)/9_extract.spef
+$(BUILD)/10_eco.odb: $(call stamp,flow/eco.tcl $(BUILD)/9_detail_route.odb $(BUILD)/9_extract.spef $(FLOW_COMMON))
+	$(run-stage)
+
+# FINAL VIEWS
+FINAL := $(BUILD)/final
+FINAL_GDS := $(FINAL)/$(TOP).gds
+CELL_GDS = $(shell echo 'source flow/settings.tcl; puts [lmap flavour $$vt_flavours {string cat $$platform_dir/gds/asap7sc7p5t_28_$${flavour}_220121a.gds}]' | tclsh)
+CELL_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
+PLATFORM = $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)
+
+$(FINAL)/$(TOP).odb: private stage_log = 11_final
+$(FINAL)/$(TOP).odb: $(call stamp,flow/final.tcl $(BUILD)/10_eco.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).odb
+
+# The macros have no layout of their own and stay empty cells.
+$(FINAL_GDS): $(call stamp,flow/merge_gds.py $(FINAL)/$(TOP).def)
+	$(PINNED) klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd empty="fakeram" > $(BUILD)/logs/12_gds.log 2>&1 || (tail -5 $(BUILD)/logs/12_gds.log; false)
+	tail -1 $(BUILD)/logs/12_gds.log
 
 floorplan: $(BUILD)/1_floorplan.odb
 ci-flow: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_detail_place.odb picture
+cts: $(BUILD)/7_clock_tree.odb
+route: $(BUILD)/9_detail_route.odb
+eco: $(BUILD)/10_eco.odb
+final: $(FINAL)/$(TOP).odb
+gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Each corner is written in a session of its own, from an SDC without the
+# driving cells, which would count into every arc of the timing model.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS FF
+
+$(HANDOFF)/$(TOP)_nodrive.sdc: $(call stamp,$(SDC_FUNC))
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
+
+$(HANDOFF)/$(TOP)_%.lib: private stage_log = 13_handoff_$*
+$(HANDOFF)/$(TOP)_%.lib: private stage_env = FLOW_CORNER=$* FLOW_HANDOFF=$(HANDOFF) FLOW_SDC=$(HANDOFF)/$(TOP)_nodrive.sdc
+$(HANDOFF)/$(TOP)_%.lib: $(call stamp,flow/handoff.tcl $(FINAL)/$(TOP).odb $(HANDOFF)/$(TOP)_nodrive.sdc $(FLOW_COMMON))
+	$(run-stage)
+
+handoff: $(FINAL_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	cp $(FINAL_GDS) $(FINAL)/$(TOP).v $(HANDOFF)/
+	cp $(SDC_FUNC) constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	ls $(HANDOFF)
 
 # CHECKS
 # The placed design that the checks read: detailed placement here, the
@@ -67,20 +143,94 @@ equiv: $(BUILD)/5_scan_stitch.v $(SYNTH_NETLIST)
 	$(run-equivalence)
 
 early: $(BUILD)/$(PLACED).def
-	$(PINNED) signoff run signoff/$(TOP).toml --early $<
+	$(PINNED) signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
 check-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 	python3 scripts/check_floorplan.py --def $< --start $(BUILD)/2_scan_swap.def --settings flow/settings.tcl
 
+# OWN CHECKS
+# Targets that sign-off does not measure. They read the placed design, or
+# the routed one with CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef.
+CHECK_DESIGN ?= $(BUILD)/$(PLACED)
+CHECK_SPEF ?=
+SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
+CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
+
+.PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift
+
+checks: check-lanes check-gating check-vt check-idle-power check-scan-shift
+
+check-lanes: $(CHECK_DESIGN).def
+	$(call run-layout-check,scripts/lane_balance.tcl,lane_balance,CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF))
+
+check-gating: $(CHECK_DESIGN).def
+	$(call run-layout-check,scripts/gated_share.tcl,gated_share,CHECK_DEF=$<)
+
+check-vt: $(CHECK_DESIGN).def
+	$(call run-layout-check,scripts/vt_share.tcl,vt_share,CHECK_DEF=$<)
+
+check-idle-power: $(CHECK_DESIGN).v $(CHECK_DESIGN).def
+	python3 scripts/idle_power.py --netlist $(CHECK_DESIGN).v --def $(CHECK_DESIGN).def --spef "$(CHECK_SPEF)" \
+	  --out $(CHECK_DIR)/power --simulator '$(CHECK_SIM)' --window '$(CHECK_SIM_WINDOW)' --layout '$(CHECK_LAYOUT)'
+
+check-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-report $(CHAIN_REPORT) \
+	  --sdc constraints/trsm_tile_shift.sdc --out $(CHECK_DIR)/scan --simulator '$(CHECK_SIM)'
+
+include tests/faults/checks.mk
+
+# SIGN-OFF
+# Sign-off reads copies of the netlist, DEF and GDS, so a layout that is
+# rebuilt while a run goes on never mixes into it. The whole run takes
+# several minutes and is started in the background.
+SIGNOFF_INPUTS := build/signoff/inputs
+SIGNOFF_CHECKS ?= slack,electrical,clocks
+# SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff-inputs: $(FINAL_GDS) $(SYNTH_NETLIST)
+	rm -rf $(SIGNOFF_INPUTS) && mkdir -p $(SIGNOFF_INPUTS)
+	cp $(SYNTH_NETLIST) $(FINAL)/$(TOP).def $(FINAL_GDS) $(SIGNOFF_INPUTS)/
+
+signoff: signoff-inputs
+	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) check-floorplan
+	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
+
+signoff-quick: signoff-inputs
+	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
+
 # PICTURE
 PICTURE = $(dir $(BUILD))$(TOP)_placed.png
+ROUTED_PICTURE = $(BUILD)/$(TOP)_routed.png
 
 picture: $(PICTURE)
+routed-picture: $(ROUTED_PICTURE)
 
-$(PICTURE): $(BUILD)/6_detail_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PICTURE=$@ $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+$(PICTURE): $(call stamp,$(BUILD)/6_detail_place.def flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_detail_place.def FLOW_PICTURE=$@ $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+$(ROUTED_PICTURE): $(call stamp,$(FINAL)/$(TOP).def flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL)/$(TOP).def FLOW_PICTURE=$@ $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 clean-flow:
-	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/logs $(BUILD)/reports $(SYNTH_DIR) $(BUILD)/equiv
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.spef $(BUILD)/logs $(BUILD)/reports $(SYNTH_DIR) \
+	  $(BUILD)/equiv $(BUILD)/stamps $(FINAL) $(HANDOFF)
 
 # TESTS
+# The README's test command. Sign-off's function checks run with a folder of
+# their own, so a full sign-off run elsewhere keeps its reports.
+.PHONY: test test-model test-units test-bench
+include tools/sim.mk
+
+test: test-model test-units test-bench sim-lanes2 sim-reset-x
+
+test-model:
+	python3 -m pytest -p no:cacheprovider -q tests/model
+
+test-units:
+	VERILATOR="$(SIM_UNIT)" bash tests/units/run.sh
+	VERILATOR="$(SIM_UNIT)" bash tests/lane/run.sh
+
+test-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)

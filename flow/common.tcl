@@ -29,9 +29,25 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc load_stage {name} {
+# From the clock tree on, setup is repaired at SS and hold at FF in one
+# session, so both corners are loaded.
+proc read_corner_libraries {} {
+    global timing_corners
+    define_corners {*}[dict keys $timing_corners]
+    dict for {corner libs} $timing_corners {
+        foreach lib [corner_libs $libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {name {corners single}} {
     global build_dir sdc
-    read_libraries
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $build_dir/$name.odb
     read_constraints $sdc
     set_wire_values
@@ -118,9 +134,22 @@ proc stage_error {text} {
 
 proc check_constrained {report} {
     check_setup -verbose -unconstrained_endpoints > $report
-    set lines [split [string trim [read_file $report]] "\n"]
-    if {[llength $lines] && [lindex $lines 0] ne ""} {
+    # Messages of the timer itself (a warning that no wires are estimated
+    # yet) land in the report too and are passed over.
+    set lines [lsearch -all -inline -not -regexp [split [string trim [read_file $report]] "\n"] {^(\[(INFO|WARNING) |$)}]
+    if {[llength $lines]} {
         stage_error "unconstrained endpoints, see $report"
+    }
+}
+
+proc check_route {report tag} {
+    set markers 0
+    if {[file exists $report]} {
+        set markers [regexp -all {violation type:} [read_file $report]]
+    }
+    puts "$tag $markers router violations"
+    if {$markers} {
+        stage_error "$markers router violations, see $report"
     }
 }
 

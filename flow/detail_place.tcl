@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 5_scan_stitch
 set_dont_use [concat $dont_use_cells $layout_dont_use]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. scan_en already drives
+# its buffer tree and is left out under case analysis.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -62,7 +62,7 @@ proc on_sites {x} {
 }
 
 set check_offset [on_sites [expr {$data_width + $macro_channel}]]
-set pair_pitch [on_sites [expr {$check_offset + $check_width}]]
+set pair_pitch [on_sites [expr {$check_offset + $check_width + $pair_gap}]]
 set row_width [expr {4 * $pair_pitch + $macro_halo}]
 
 set core_width [expr {sqrt($core_area)}]

@@ -22,26 +22,60 @@ if {$m9_pitch > $max_strap_pitch} {
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set first_strap [expr {[lindex $checks 0] + $strap_inset + $strap_width / 2}]
 set m9_offset [expr {fmod($first_strap - $core_left, $m9_pitch)}]
-set m9_spacing [expr {$m9_pitch / 2 - $strap_width}]
+# The spacing is rounded down to 10 nm. The grid builder rounds it itself
+# and then finds the pitch too small for width and spacing (PDN-0175).
+set m9_spacing [expr {floor(($m9_pitch / 2 - $strap_width) * 100) / 100}]
 puts [format "GRID M9 pitch %.3f um, offset %.3f um" $m9_pitch $m9_offset]
+puts [format "GRID M8 pitch %.3f um, offset %.3f um" $m8_pitch $m8_offset]
 
 # GRID
-# Below M9 there are only the cells' M1 rails and the via stacks that land
-# on them and on the macros' M4 stripes. M8 carries no straps: with M8 in
-# the grid, the grid builder joins the rails only under M8 straps and stops
-# on the rails between them, while the M9 straps alone reach every rail.
+# The rails reach M9 by their own via stacks. M8 runs along the rails, so an
+# M8 strap over the rows would cut off the rails of the other net beneath
+# it (PDN-0179). The M8 straps therefore lie only over the macros, where no
+# rows are, and join M9 alone.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $m9_spacing \
     -pitch $m9_pitch -offset $m9_offset -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch $upper_cut_pitch -max_columns $stack_columns
 
+# The macro grids of neighbouring pairs must not meet in the 2 um between
+# them, or an M9 strap there gets two M8 via arrays on different cut grids.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $upper_cut_pitch
+    -halo [lrepeat 4 $macro_grid_halo]
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] \
+    -pitch $m8_pitch -offset $m8_offset -starts_with POWER
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $upper_cut_pitch -max_columns $stack_columns
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 pdngen
+
+# M2 END-CAPS
+# The deck wants V1 corners 30 nm apart unless the M2 runs over 5 nm past
+# the cut (27 nm if one of them does). The stacks' M2 pads end 2 nm past
+# their last cut, where a signal via of the router can sit closer, so each
+# pad is lengthened to 10 nm.
+set end_cap [expr {round(0.010 * $dbu)}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set cuts {}
+            set pad ""
+            foreach box [$shape getViaBoxes] {
+                switch [[$box getTechLayer] getName] {
+                    V1 { lappend cuts [$box xMin] [$box xMax] }
+                    M2 { set pad $box }
+                }
+            }
+            if {$pad eq "" || ![llength $cuts]} continue
+            set left [expr {min([$pad xMin], [tcl::mathfunc::min {*}$cuts] - $end_cap)}]
+            set right [expr {max([$pad xMax], [tcl::mathfunc::max {*}$cuts] + $end_cap)}]
+            odb::dbSBox_create $swire [$pad getTechLayer] $left [$pad yMin] $right [$pad yMax] STRIPE
+        }
+    }
+}
 
 # MACRO STRAPS
 proc straps_over {net box} {
@@ -64,6 +98,26 @@ foreach inst [macro_instances] {
         set count [straps_over $net [$inst getBBox]]
         if {!$count} {
             stage_error "no $net strap crosses macro [$inst getName]"
+        }
+    }
+}
+
+# An M9 strap across a macro's edge gets the M8 via arrays of the macro
+# grid and the rail stacks of the core grid on one spot, which the router
+# then finds as cut shorts. The inset and the strap count must avoid it.
+set reach [expr {round($macro_grid_halo * $dbu)}]
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+                foreach edge [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]] {
+                    if {[$shape xMin] <= $edge && [$shape xMax] >= $edge} {
+                        stage_error "an M9 $net strap crosses the edge of macro [$inst getName]"
+                    }
+                }
+            }
         }
     }
 }

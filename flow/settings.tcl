@@ -57,6 +57,7 @@ set max_aspect 1.2
 set core_margin 1.08                 ;# four rows between die and core
 set macro_channel 12.0               ;# data macro to check macro in a pair
 set macro_halo 1.0                   ;# keep-out round each macro
+set pair_gap 2.0                     ;# check macro to the next data macro, two halos
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set bank_patterns {factor *factor* rhs *rhs*}
@@ -66,14 +67,43 @@ set pin_gap 4.0                      ;# between the two stream buses at the midd
 
 # POWER GRID
 set strap_width 1.6
-set straps_per_pair 4                ;# M9 straps of each net across one macro pair
+set straps_per_pair 5                ;# M9 straps of each net across one macro pair
 set max_strap_pitch 20.0             ;# M9, for each net
-set strap_inset 1.0                  ;# first VDD strap inside each check macro
+set strap_inset 0.75                 ;# first VDD strap inside each check macro
+set macro_grid_halo 0.1              ;# M8 straps stop this far outside each macro
+set m8_pitch 9.72                    ;# over the macros, for each net
+set m8_offset 2.0
 set upper_cut_pitch 0.114            ;# via arrays up to M9, for the spacing of V6 and V8
+set stack_columns 4                  ;# M7 pads of the via stacks stay under the 0.64 um width limit
+
+# TIMING CORNERS
+set timing_corners {slow SS fast FF}
+
+# CLOCK TREE
+# The platform prices clock wires at 51 ohm/um. The tree is estimated on
+# M5 (19 ohm/um), one of the clock routing layers below.
+set clock_wire_layer M5
+set clock_max_skew 30                ;# ps
+set clock_max_slew 45                ;# ps at SS, clock pins
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 10                   ;# ps, at FF
 
 # ROUTING
 set signal_layers M1-M7
+set route_layers M2-M7               ;# M1 holds the cells' pins and rails
+set clock_layers M4-M7
 set supply_layers {M8 M9}
+set route_adjustment 0.25
+set route_slack_floor -15            ;# ps, worst setup slack at global route
+
+# FILL
+# Each threshold flavour has its own implant, so each needs its own fillers.
+# RVT decaps, most of the rows, keep the count of fill instances down.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+foreach flavour $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # SCAN
 set scan_chains 16

@@ -1,10 +1,12 @@
 include = "signoff/trsm_tile.limits.toml"
 design = "design.json"
 
+# Copies that make signoff takes of build/flow/synth and build/flow/final,
+# so that a layout rebuilt during a run does not mix into it.
 [files]
-synth = "build/flow/synth/trsm_tile.v"
-def = "build/flow/final/trsm_tile.def"
-gds = "build/flow/final/trsm_tile.gds"
+synth = "build/signoff/inputs/trsm_tile.v"
+def = "build/signoff/inputs/trsm_tile.def"
+gds = "build/signoff/inputs/trsm_tile.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,44 @@
+Layout runs
+===========
+
+Every run of trsm_tile past placement is listed here, failed ones too. Slack
+is in ps, setup at SS and hold at FF, from sign-off where it ran and from the
+router's own timing on global routes (GR) where it did not. The commit is the
+one checked out at the time. The flow's own changes were not yet committed
+in any of these runs. Overflow counts gcell edges over their real capacity.
+DRC counts the deck's markers, or the router's where the run stopped there.
+Cell area leaves out macros, fill and taps. The figure of route_pairs
+still holds the taps.
+
+=============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
+run            date        commit   reached                          WNS        TNS  hold WNS   overflow  DRC    cell area
+=============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
+grid_m8        2026-12-22  f5a56f5  grid stage, PDN-0179             n/a        n/a  n/a        n/a       n/a    n/a
+route_pairs    2026-12-22  f5a56f5  detailed route, 12 markers       +14.0 GR   0    +10.9 GR   0         12     7,540 um2
+signoff_1      2026-12-22  6cb7af6  whole sign-off, stopped          n/a        n/a  n/a        0         n/a    n/a
+signoff_2      2026-12-22  6cb7af6  whole sign-off, FAIL             +31.3      0    +10.0      0         2,200  7,432 um2
+stacks_4       2026-12-22  d49959d  sign-off ``--only``, FAIL        +36.3      0    +11.1      0         45     7,420 um2
+straps_6       2026-12-22  d49959d  detailed route, 1,440 markers    +23.9 GR   0    +10.5 GR   0         1,440  n/a
+straps_5       2026-12-22  d49959d  sign-off ``--only``, FAIL        +32.9      0    +10.9      0         61     7,418 um2
+end_caps       2026-12-23  d49959d  sign-off ``--only drc``, PASS    n/a        n/a  n/a        0         0      7,418 um2
+signoff_3      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
+signoff_4      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
+=============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
+
+Records
+-------
+
+- ``grid_m8.rst``: M8 straps over the rows cut off the rails beneath them.
+- ``route_pairs.rst``: neighbouring macro pairs 10 nm apart, fill of every
+  threshold flavour.
+- ``signoff_1.rst``: unbuffered stream ports, and sign-off reading copies of
+  the layout.
+- ``signoff_2.rst``: clock slew at the SRAMs, M7 width and V1 corners at the
+  via stacks.
+- ``grid_stacks.rst``: IR drop of narrow stacks, M9 straps across macro
+  edges, M2 end-caps (stacks_4, straps_6, straps_5 and end_caps).
+- ``signoff_3.rst``: the passing layout, its worst paths and margins, and
+  signoff_4, the same layout from the tidied flow.
+
+Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
+signoff_3.
