@@ -327,13 +327,16 @@ Floorplan
 ---------
 
 The eight macros take 4 x 16.72 x 84 + 4 x 8.36 x 42 = 7,022 um2. Each data
-macro faces its check macro across a channel of 12 um, so the row of four
-pairs is 4 x (16.72 + 8.36 + 12) = 148.3 um wide. With about 48,000 cells
-the core is near 155 x 155 um at 53% utilisation, which is wider than the
-macro row. The row lies along the south edge, from west to east: factor pair
-0, factor pair 1, RHS slot 0 and RHS slot 1. In each pair the data macro is
-mirrored with its pins to the east and its check macro has its pins to the
-west, and the check macro sits flush with the south edge.
+macro faces its check macro across a channel of 12 um, and neighbouring pairs
+stand 2 um apart, which leaves room for both macros' halos. The row of four
+pairs is therefore 4 x (16.72 + 12 + 8.36) + 3 x 2 = 154.4 um wide. The first
+synthesis gave about 36,000 cells, 44,000 once placed with taps, clock tree
+and repair. At 53% starting utilisation that makes a core of 159.7 x 159.6 um,
+which is wider than the macro row, so the row fits along the south edge. From
+west to east it holds factor pair 0, factor pair 1, RHS slot 0 and RHS slot 1.
+In each pair the data macro is mirrored with its pins to the east and its
+check macro has its pins to the west, and the check macro sits flush with the
+south edge.
 
 Above the row the factor logic lies over the factor pairs in the west and the
 RHS logic over the slots in the east, with the four lanes between them. The
@@ -341,8 +344,18 @@ stream logic runs along the north edge (in_* on the north-west half, out_* on
 the north-east half). clk, rst_n, tc_done and tc_error are on the west edge,
 and the scan ports on the east edge.
 
-Power straps lie on M8 and M9 only, with the supply pins on M9. Below M8 there
-are only the cells' M1 rails and the via stacks that land on them and on the
-macros' M4 supply stripes. The M9 straps of each net lie at most 20 um apart,
-and every macro is crossed by a VDD and a VSS strap. Signals route on M1 to
-M7.
+Power straps lie on M8 and M9 only, with the supply pins on M9:
+
+- Each net has five M9 straps (1.6 um wide) across every macro pair, 7.82 um
+  apart, well inside the limit of 20 um. The first VDD strap lies 0.75 um
+  inside each check macro, so the narrowest macro is crossed by a VDD and a
+  VSS strap, and no strap crosses a macro edge.
+- M8 straps lie over the macros only. Over the rows an M8 strap would cut off
+  the M1 rails of the other net beneath it.
+- Below M8 there are only the cells' M1 rails and the via stacks from them and
+  from the macros' M4 stripes up to M9. The stacks are at most four cuts wide,
+  so their M7 pads stay under the 0.64 um width limit of M7, and their M2 pads
+  reach 10 nm past the outer cuts, as the V1 corner rule wants.
+
+Signals route on M2 to M7. Each SRAM clock pin (25 fF) has a buffer of its own
+on the register tree, so two of them never share a leaf.
