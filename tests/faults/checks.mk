@@ -33,3 +33,27 @@ fault-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 tests/faults/damage_scan.py $(SCAN_NETLIST) $(FAULT_DIR)/scan.v
 	python3 scripts/scan_shift.py --netlist $(FAULT_DIR)/scan.v --chain-report $(CHAIN_REPORT) \
 	  --sdc constraints/trsm_tile_shift.sdc --out $(FAULT_DIR)/scan --simulator '$(CHECK_SIM)'
+
+fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_def.py $< $(FAULT_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --def $(FAULT_DIR)/floorplan.def --start $(BUILD)/2_scan_swap.def --settings flow/settings.tcl
+
+# A fault target passes here only when its check fails with its own verdict,
+# so a crash or a missing file is not taken for a catch.
+FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-lanes-balance fault-lanes-loop sim-reset-x-fault
+FAULT_VERDICTS := ^ERROR|^BENCH FAIL|FAILED| FAIL$$
+
+.PHONY: fault-floorplan faults
+faults:
+	@mkdir -p $(FAULT_DIR); caught=0; missed=0; \
+	for target in $(FAULT_TARGETS); do \
+	  log=$(FAULT_DIR)/$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
+	    missed=$$((missed + 1)); echo "MISSED  $$target: the check passed on a damaged input"; \
+	  elif grep -q -E '$(FAULT_VERDICTS)' $$log; then \
+	    caught=$$((caught + 1)); echo "CAUGHT  $$target: $$(grep -m 1 -E '$(FAULT_VERDICTS)' $$log | cut -c 1-120)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED  $$target: failed without a verdict, see $$log"; \
+	  fi; \
+	done; echo "$$caught passed, $$missed failed"; [ $$missed -eq 0 ]
