@@ -13,6 +13,7 @@ still holds the taps.
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 run            date        commit   reached                          WNS        TNS  hold WNS   overflow  DRC    cell area
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
+place_1        2026-12-22  33b5516  detailed placement               +46.5 pl   0    n/a        n/a       n/a    6,505 um2
 grid_m8        2026-12-22  f5a56f5  grid stage, PDN-0179             n/a        n/a  n/a        n/a       n/a    n/a
 route_pairs    2026-12-22  f5a56f5  detailed route, 12 markers       +14.0 GR   0    +10.9 GR   0         12     7,540 um2
 signoff_1      2026-12-22  6cb7af6  whole sign-off, stopped          n/a        n/a  n/a        0         n/a    n/a
@@ -28,6 +29,8 @@ signoff_4      2026-12-23  f09566d  whole sign-off, PASS             +33.6      
 Records
 -------
 
+- ``first_placement.rst``: cell count, the choice of four lanes, and placed
+  timing with ideal clocks (place_1, pl: the placer's own timing).
 - ``grid_m8.rst``: M8 straps over the rows cut off the rails beneath them.
 - ``route_pairs.rst``: neighbouring macro pairs 10 nm apart, fill of every
   threshold flavour.
