@@ -24,6 +24,7 @@ straps_5       2026-12-22  d49959d  sign-off ``--only``, FAIL        +32.9      
 end_caps       2026-12-23  d49959d  sign-off ``--only drc``, PASS    n/a        n/a  n/a        0         0      7,418 um2
 signoff_3      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
 signoff_4      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
+signoff_5      2026-12-23  7137877  clean checkout, whole, PASS      +33.6      0    +10.7      0         0      7,418 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records

@@ -13,7 +13,7 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 ## Targets and results
 
 Figures come from the whole sign-off run `signoff_5` of `make signoff` on a
-clean checkout of commit RUNCOMMIT (record in `runs/`), and from the runs named in
+clean checkout of commit 7137877 (record in `runs/`), and from the runs named in
 the last column. Setup is at SS (0.63 V, 100 C) with 5% OCV and 25 ps
 uncertainty, hold at FF with 8 ps.
 
