@@ -5,7 +5,7 @@ Every run of trsm_tile past placement is listed here, failed ones too. Slack
 is in ps, setup at SS and hold at FF, from sign-off where it ran and from the
 router's own timing on global routes (GR) where it did not. The commit is the
 one checked out at the time. The flow's own changes were not yet committed
-in any of these runs. Overflow counts gcell edges over their real capacity.
+in any of these runs before signoff_5. Overflow counts gcell edges over their real capacity.
 DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps. The figure of route_pairs
 still holds the taps.
