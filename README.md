@@ -48,6 +48,11 @@ The block signs off: one whole run of the sign-off command gave SIGNOFF
 PASS in both modes and at every corner, and the project's own checks pass on
 the routed layout. `signoff/pending` is empty.
 
+RTL freeze: the RTL in `rtl/` as of commit 6fa5152 is frozen. It synthesises
+to 35,899 cells, and the routed core is 159.7 x 159.6 um (25,480 um2). Every
+later RTL change must name, in its commit, the report, review finding or
+failing test that calls for it.
+
 Margins are thin: 33.6 ps of setup at SS, 10.7 ps of hold at FF and 0.26
 points of IR drop on VDD. Other weaknesses that are known and left open:
 
