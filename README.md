@@ -46,7 +46,7 @@ uncertainty, hold at FF with 8 ps.
 
 The block signs off: one whole run of the sign-off command gave SIGNOFF
 PASS in both modes and at every corner, and the project's own checks pass on
-the routed layout. `signoff/pending` is empty.
+the routed layout. No item is open, so there is no `signoff/pending`.
 
 RTL freeze: the RTL in `rtl/` as of commit 6fa5152 is frozen. It synthesises
 to 35,899 cells, and the routed core is 159.7 x 159.6 um (25,480 um2). Every
