@@ -234,3 +234,14 @@ test-units:
 
 test-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# PROOFS
+# The two mutants that the bench cannot catch are proved harmless. The
+# sequencer proof takes about seven minutes, so it runs outside CI.
+.PHONY: prove-survivors prove-survivors-fault
+
+prove-survivors:
+	bash tests/formal/run.sh
+
+prove-survivors-fault:
+	OUT=$(abspath build/formal_fault) bash tests/formal/run.sh fault

@@ -58,9 +58,12 @@ change an output under any supported input sequence:
   start of a tile. The counter wraps from 7 back to 0 at the end of every
   block, so it is already 0 whenever a tile begins.
 
-Both arguments were also proved with SymbiYosys in development runs (the
-first assuming every reset lasts at least 8 cycles). Those proof files are
-not kept in the repository.
+``make prove-survivors`` proves both with SymbiYosys (``tests/formal/``). The
+lane proof shows the invariant behind the first argument, assuming a first
+reset and every later reset of at least 8 cycles. The sequencer proof is an
+equivalence miter of the sequencer against a copy without the clear, and
+takes about seven minutes. ``make prove-survivors-fault`` sets the counter to
+1 instead of clearing it, and the miter must then fail.
 
 Mutants 9, 14 and 15 of the first draw survived until the cases
 ``fma_corners`` (a sum rounded up by the sticky bit alone, and an exponent
