@@ -211,12 +211,13 @@ Reset
 
 The minimum reset is 16 cycles with rst_n low. rst_n is synchronised, so the
 block may still take or offer a beat in the first three cycles after rst_n
-falls. Such a beat belongs to the traffic that the reset ends: an input beat is
-lost, and an output beat is a true beat of the tile in progress. From then
-until reset ends in_ready, out_valid, tc_done and tc_error are low. After
-reset the block is unconfigured with no factor, and in_ready rises within 6
-cycles after rst_n rises, so a beat offered in the first cycle after reset is
-taken within those cycles.
+falls, counting the cycle in which it falls as the first. Such a beat belongs
+to the traffic that the reset ends: an input beat is lost, and an output beat
+is a true beat of the tile in progress. From the third rising edge after rst_n
+falls until reset ends, in_ready, out_valid, tc_done and tc_error are low and
+no transfer happens. After reset the block is unconfigured with no factor.
+in_ready is high by the sixth rising edge after rst_n rises, so a beat offered
+in the first cycle after reset is taken by the seventh.
 
 Scan
 ----

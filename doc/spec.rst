@@ -233,7 +233,7 @@ state behind and is not supported.
 A reset returns the block to its state after power-up: no configuration, no
 factor, both slots empty, every flag set cleared and every beat held in the
 skid buffers lost. The SRAM contents are kept but not used again until they
-are loaded. in_ready rises at most 6 cycles after rst_n rises.
+are loaded. in_ready is high by the sixth rising edge after rst_n rises.
 
 Clocks and power
 ----------------
