@@ -9,7 +9,7 @@ Views
 -----
 
 ``make handoff`` builds every view from the routed database into
-``build/handoff/``. None of them is committed.
+``build/flow/handoff/``. None of them is committed.
 
 =====================  ==========================================================
 view                   contents

@@ -81,7 +81,7 @@ points of IR drop on VDD. Other weaknesses that are known and left open:
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
 | `make checks` | the project's own target checks (lane stages, gated flops, SLVT share, idle power, scan shift) |
 | `make signoff` | rebuilds everything to GDS, ECO included, and runs the whole sign-off and the own checks |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC under `build/flow/handoff/` |
 
 The project needs the sign-off command `signoff` (read `signoff help`), which
 judges the design from `signoff/trsm_tile.toml` against the locked limits in
