@@ -51,7 +51,7 @@ lane near the root.
 Power
 -----
 
-VDD and VSS are on M9 straps. The chip grid connects to them on M9 or M10.
+VDD and VSS are pins on the M9 straps, where the chip grid connects to them.
 The static drop inside the block is part of the chip's budget of 3% per rail,
 so the chip's own share must leave room for it. Sign-off counts 3 mW for each
 256x128 macro and 1 mW for each 256x32 macro, because their views carry no
