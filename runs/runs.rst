@@ -25,6 +25,7 @@ end_caps       2026-12-23  d49959d  sign-off ``--only drc``, PASS    n/a        
 signoff_3      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
 signoff_4      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
 signoff_5      2026-12-23  7137877  clean checkout, whole, PASS      +33.6      0    +10.7      0         0      7,418 um2
+hold_limited   2026-12-23  549ae69  whole sign-off on a copy, PASS   +33.0      0    +5.0       0         0      7,336 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records

@@ -60,8 +60,11 @@ points of IR drop on VDD. Other weaknesses that are known and left open:
   lane, lane 0 spreads 134 ps across its stages after routing, lane 1 92 ps
   and lane 2 88 ps, over the 83.3 ps limit. Placement moves those paths from
   lane to lane.
-- The final netlist holds 4,264 hold buffers, 2,619 of them on functional
-  paths. Why so many is not yet understood.
+- The final netlist holds 4,264 hold buffers. About 2,716 serve the SRAM
+  inputs and 665 register paths, and the hold repairs pad endpoints that
+  already meet the margin (`runs/hold_buffers.rst`). Limiting repair to
+  failing endpoints saved 890 buffers but halved the hold margin, so it was
+  not adopted.
 - The SRAM clock pins toggle in the idle state, although the macros are
   disabled. Their power is outside the idle-power figure, which counts
   standard cells only.
