@@ -65,3 +65,7 @@ max = 7600
 [[goal]]
 figure = "macro_area_um2"          # four 256x128 and four 256x32 macros
 min = 7022
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 53% starting utilization, 159.7 x 159.6 um core and a 1.08 um ring
+max = 26200
