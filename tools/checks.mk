@@ -1,8 +1,8 @@
 # PINNING
-# The checks keep to cores of their own, so they can run beside the flow.
-CHECK_CPUS ?= 8-11
+# The checks keep to cores of their own (CHECK_CPUS, set with the flow's
+# cores in tools.mk), so they can run beside the flow.
 CHECK_THREADS ?= 4
-CHECK_PINNED := taskset -c $(CHECK_CPUS)
+CHECK_PINNED := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 CHECK_DIR := build/checks
 
 # LAYOUT TOOL

@@ -1,7 +1,17 @@
 # PINNING
-CPUS ?= 0-7
+# Thread counts stay fixed, so runs repeat. The flow takes the first eight
+# allowed cores and the checks the next four; with fewer than twelve cores
+# nothing is pinned.
 THREADS ?= 8
-PINNED := taskset -c $(CPUS)
+ALLOWED_CPUS := $(shell python3 -c 'import os; print(" ".join(map(str, sorted(os.sched_getaffinity(0)))))')
+ifeq ($(word 12,$(ALLOWED_CPUS)),)
+CPUS ?=
+CHECK_CPUS ?=
+else
+CPUS ?= $(shell echo $(wordlist 1,8,$(ALLOWED_CPUS)) | tr ' ' ,)
+CHECK_CPUS ?= $(shell echo $(wordlist 9,12,$(ALLOWED_CPUS)) | tr ' ' ,)
+endif
+PINNED := $(if $(CPUS),taskset -c $(CPUS))
 
 # SYNTHESIS
 # Arguments of the script: output folder, top, SDC, RTL files.
