@@ -65,17 +65,22 @@ set check_offset [on_sites [expr {$data_width + $macro_channel}]]
 set pair_pitch [on_sites [expr {$check_offset + $check_width + $pair_gap}]]
 set row_width [expr {4 * $pair_pitch + $macro_halo}]
 
-set core_width [expr {sqrt($core_area)}]
+# The outline was derived once, at RTL freeze, from the starting
+# utilisation. It stays fixed, so that a later netlist change never moves the
+# die. The utilisation and aspect that it gives are printed for the check.
+lassign $core_size core_width core_height
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 if {$core_width < $row_width} {
-    set core_width $row_width
+    stage_error "the macro row of [format %.2f $row_width] um is wider than the core"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-puts [format "FLOORPLAN cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um, aspect %.3f" \
+puts [format "FLOORPLAN cell area %.0f um2, macro area %.0f um2, core %.3f x %.3f um, aspect %.3f" \
           $cell_area $macro_area $core_width $core_height $aspect]
+puts [format "FLOORPLAN starting utilisation %.1f%%, derived core %.0f um2" \
+          [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_area]
 if {$aspect > $max_aspect} {
-    stage_error "the macro row needs a core of aspect [format %.2f $aspect], over $max_aspect"
+    stage_error "the core has aspect [format %.2f $aspect], over $max_aspect"
 }
 
 set core_left $core_margin

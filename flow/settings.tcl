@@ -53,6 +53,7 @@ set clock_gate_cell ICGx1_ASAP7_75t_R
 # FLOORPLAN
 set site asap7sc7p5t
 set start_utilisation 0.53
+set core_size {159.678 159.57}       ;# um, fixed at RTL freeze from the 53% start
 set max_aspect 1.2
 set core_margin 1.08                 ;# four rows between die and core
 set macro_channel 12.0               ;# data macro to check macro in a pair
