@@ -70,6 +70,48 @@ Mutants 9, 14 and 15 of the first draw survived until the cases
 gap of 273 between product and addend) and ``factor_reset`` (a reset while a
 reciprocal of the inversion runs) were added.
 
+Lane stages and idle power
+--------------------------
+
+``make check-lanes`` times the lanes at SS, on the extracted wires when a
+SPEF is given, and writes ``build/checks/stage_report.rpt``. For each lane,
+and for the four lanes together, the report gives the worst setup path into
+each of the eight stages, measured from the launching clock pin, and the
+spread between the slowest and the fastest stage. Only the spread over the
+four lanes together is judged, against the limit in section "Lane pipeline"
+of the specification. A lane whose own spread exceeds the limit is marked in
+the report but does not fail the check. The report also lists which stage
+group each group feeds and the number of cycles around the loop from the
+operand registers back to the accumulator, which must be eight.
+
+``make check-idle-power`` runs the workload on the netlist, records the
+activity of the full-load and idle windows that the bench prints, and writes
+``build/checks/idle_power_report.rpt``. The standard-cell power of each window
+is split into clock tree, clock gates, registers and logic, summed from the
+timer's power of each cell:
+
+- The clock tree is every cell other than a gate that drives the clock
+  network propagated from ``clk``. It includes the SRAM clock buffers, which
+  are listed on a line of their own.
+- The clock gates are the ICG cells, and the registers are the timer's
+  register cells without the SRAM macros.
+- Fill, decap and tap cells are left out, and the logic is everything else.
+
+The groups must add up to the timer's standard-cell total within 0.01%, or
+the check fails. Idle power must stay within 15% of full load. The report
+also shows the share of flops behind a clock gate, which the gating check
+judges. The SRAM macros are listed beside the figure and left out of it,
+because their clock pins toggle in the idle state and their power rests on
+typical views only.
+
+Both reports name the commit they were made from (marked dirty when tracked
+files differ from it), the files read and the time of the run. ``make
+faults`` feeds each check a damaged copy of the design, which must fail: lane
+2's stage 5 registers moved to a corner of the die, lane 3's stage 8 renamed
+to stage 9, and the lane clock gates bypassed. The moved registers slow
+stage 5 only when the wires are estimated from placement, because a SPEF
+still holds the original wires.
+
 Not covered
 -----------
 

@@ -4,6 +4,8 @@ import os
 import re
 import shlex
 import shutil
+import subprocess
+import time
 
 from gate_sim import ROOT, MACRO_MODELS, CheckError, cell_models, design, netlist_cells, run, simulation_netlist, verdict
 
@@ -90,7 +92,37 @@ def same_design(cells, def_file):
                          f"({len(unplaced)} only in the netlist, {len(logic_only_in_def)} only in the DEF)")
 
 
-def main():
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                            capture_output=True, text=True)
+    if head.returncode or status.returncode:
+        raise CheckError(f"git cannot name the commit: {(head.stderr or status.stderr).strip()}")
+    return head.stdout.strip() + (" (dirty)" if status.stdout.strip() else "")
+
+
+def close_report(args, failures):
+    # A run that stopped before the power step leaves no report, so one is
+    # begun here with the inputs.
+    path = os.path.join(ROOT, args.report)
+    lines = []
+    if not os.path.exists(path):
+        try:
+            named = commit()
+        except CheckError as error:
+            named = f"unknown, {error}"
+        lines += ["Idle power of trsm_tile", "", f"{'Commit':12} {named}", f"{'Netlist':12} {args.netlist}",
+                  f"{'DEF':12} {args.def_file}",
+                  f"{'SPEF':12} {args.spef or 'none'}",
+                  f"{'Written':12} {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}", "",
+                  "No power figures: the check stopped before the power step.", ""]
+    lines += ["Verdict", ""] + [f"FAIL: {text}" for text in failures]
+    lines.append(f"IDLE POWER {'FAIL' if failures else 'PASS'}")
+    with open(path, "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -100,6 +132,11 @@ def main():
     parser.add_argument("--window", required=True, help="options, {file} {scope} {start_ps} {end_ps}")
     parser.add_argument("--layout", required=True, help="command line that runs a Tcl script")
     args = parser.parse_args()
+    args.report = os.path.join(os.path.dirname(os.path.normpath(args.out)), "idle_power_report.rpt")
+    return args
+
+
+def main(args):
     os.makedirs(os.path.join(ROOT, args.out), exist_ok=True)
     failures = []
 
@@ -123,7 +160,10 @@ def main():
     print("POWER windows: " + ", ".join(f"{name} {figures[name]} ns" for pair in WINDOWS.values() for name in pair))
 
     # ACTIVITY OF EACH WINDOW
-    layout_inputs = {"CHECK_DEF": def_file, "CHECK_SPEF": args.spef}
+    windows = " ".join(f"{window} {{{figures[start]} {figures[end]}}}" for window, (start, end) in WINDOWS.items())
+    layout_inputs = {"CHECK_DEF": def_file, "CHECK_SPEF": args.spef, "CHECK_POWER_REPORT": args.report,
+                     "CHECK_COMMIT": commit(), "CHECK_NETLIST": args.netlist, "CHECK_SOURCE_DEF": args.def_file,
+                     "CHECK_WINDOWS": windows}
     for window, (start, end) in WINDOWS.items():
         start_ps, end_ps = 1000 * figures[start], 1000 * figures[end]
         raw = os.path.join(args.out, f"{window}.saif")
@@ -146,14 +186,24 @@ def main():
     # POWER
     status, text = run(shlex.split(args.layout) + ["scripts/idle_power.tcl"], os.path.join(args.out, "power.log"), layout_inputs)
     report = [line for line in text.splitlines() if re.match(r"^(POWER|FAIL|Error)", line)]
-    print("\n".join(report))
+    print("\n".join(line for line in report if not line.startswith("FAIL: ")))
     if status or not report or report[-1] != "POWER PASS":
+        failures += [line[len("FAIL: "):] for line in report if line.startswith("FAIL: ")]
         failures.append(f"the power report failed (exit {status}), see {args.out}/power.log")
-    verdict("IDLE POWER", failures)
+    return failures
 
 
 if __name__ == "__main__":
+    options = arguments()
+    if os.path.exists(os.path.join(ROOT, options.report)):
+        os.remove(os.path.join(ROOT, options.report))
     try:
-        main()
+        found = main(options)
     except (CheckError, OSError, KeyError, ValueError) as error:
-        verdict("IDLE POWER", [str(error)])
+        found = [str(error)]
+    try:
+        close_report(options, found)
+    except OSError as error:
+        found.append(f"the report {options.report} cannot be written: {error}")
+    print(f"POWER report {options.report}")
+    verdict("IDLE POWER", found)

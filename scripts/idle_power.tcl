@@ -2,11 +2,25 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set def $::env(CHECK_DEF)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set report_file $::env(CHECK_POWER_REPORT)
 set scope trsm_tile_tb/dut
 set max_ratio 0.15
 set min_annotated 0.95
-set cell_groups {Sequential Combinational Clock}
+set min_gated 0.90
+set sum_tolerance 1e-4                ;# of the timer's total, for rounding of the instance rows
+set timer_groups {Sequential Combinational Clock}
+set groups {clock_tree clock_gates registers logic}
+set group_titles {
+    clock_tree "clock tree" sram_buffers "  SRAM clock buffers" clock_gates "clock gates"
+    registers "registers" logic "logic" filler "fill, decap, taps" macros "SRAM macros"
+}
+set power {}
+set standard_power {}
+set timer_total {}
+set annotation {}
+set sram_clock_rate {}
 set failures {}
+file delete $report_file
 
 # LOADING
 # Both windows share the libraries, corner and parasitics, so only their
@@ -31,7 +45,108 @@ foreach text $stage_errors {
 }
 puts "POWER $def, SS libraries, $parasitics"
 
+# CELL GROUPS
+# The clock tree is every cell that drives a net of the propagated clock,
+# gates aside. The timer counts those the same way, so a cell there other
+# than a buffer or inverter would mean a tree that this split does not know.
+set register_names {}
+foreach cell [all_registers -cells] {
+    dict set register_names [get_full_name $cell] 1
+}
+foreach group [concat $groups sram_buffers filler macros] {
+    dict set members $group {}
+}
+set odd_clock_cells {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set drives_clock 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+            set drives_clock 1
+        }
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        set group macros
+    } elseif {[string match ICG* $master]} {
+        set group clock_gates
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        set group filler
+    } elseif {$drives_clock} {
+        set group clock_tree
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            lappend odd_clock_cells "$name ($master)"
+        }
+    } elseif {[dict exists $register_names $name]} {
+        set group registers
+    } else {
+        set group logic
+    }
+    dict lappend members $group $cell
+}
+foreach text [lrange $odd_clock_cells 0 9] {
+    lappend failures "$text drives the clock network but is no buffer, inverter or gate"
+}
+
+set tree_cells {}
+foreach cell [dict get $members clock_tree] {
+    dict set tree_cells [get_full_name $cell] 1
+}
+foreach inst [macro_instances] {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/clk]] \
+                    -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[llength $cell] == 1 && [dict exists $tree_cells [get_full_name $cell]]} {
+        if {$cell ni [dict get $members sram_buffers]} {
+            dict lappend members sram_buffers $cell
+        }
+    } else {
+        lappend failures "the clock pin of SRAM [$inst getName] is not driven by a clock tree buffer"
+    }
+}
+set counts [lmap group [concat $groups sram_buffers filler macros] {
+    string cat "$group " [llength [dict get $members $group]]
+}]
+puts "POWER cell groups: [join $counts {, }]"
+
+# FLOPS BEHIND GATES
+# Each gate's output is followed through the tree's buffers down to the
+# register clock pins.
+set gated_names {}
+foreach gate [dict get $members clock_gates] {
+    set pins [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $pins]} {
+        set pin [lindex $pins end]
+        set pins [lrange $pins 0 end-1]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set name [get_full_name $cell]
+            if {[dict exists $tree_cells $name]} {
+                lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+            } elseif {[dict exists $register_names $name] && [get_property $load is_register_clock]} {
+                dict set gated_names $name 1
+            }
+        }
+    }
+}
+set flop_count [llength [dict get $members registers]]
+set gated_count 0
+foreach cell [dict get $members registers] {
+    if {[dict exists $gated_names [get_full_name $cell]]} {
+        incr gated_count
+    }
+}
+if {$flop_count} {
+    set gated_share [expr {double($gated_count) / $flop_count}]
+    puts [format "POWER %d of %d flops behind a clock gate, %.1f%%" $gated_count $flop_count [expr {100 * $gated_share}]]
+} else {
+    lappend failures "no registers found"
+    set gated_share 0
+}
+
 # WINDOWS
+# Each group is summed from the timer's own rows for its cells. The groups
+# and the fill must add up to the timer's standard-cell total.
 set reports [file dirname $::env(CHECK_BUSY_SAIF)]
 foreach window {busy idle} {
     set saif $::env(CHECK_[string toupper $window]_SAIF)
@@ -44,38 +159,80 @@ foreach window {busy idle} {
         continue
     }
     set share [expr {double($annotated) / ($annotated + $unannotated)}]
+    dict set annotation $window $share
     if {$share < $min_annotated} {
         lappend failures [format "%s: activity on only %.1f%% of the pins" $window [expr {100 * $share}]]
     }
 
+    lassign [get_property [get_ports clk] activity] clock_density
+    set densities [lmap inst [macro_instances] {lindex [get_property [get_pins [$inst getName]/clk] activity] 0}]
+    if {[llength $densities] && $clock_density > 0} {
+        dict set sram_clock_rate $window [expr {[tcl::mathop::+ {*}$densities] / [llength $densities] / $clock_density}]
+    }
+
     report_power -digits 5 > $reports/${window}_power.rpt
-    set cells 0
     set found {}
     foreach line [split [read_file $reports/${window}_power.rpt] "\n"] {
         set words [regexp -all -inline {\S+} $line]
-        if {[lindex $words 0] in [concat $cell_groups Macro] && [llength $words] >= 5} {
+        if {[lindex $words 0] in [concat $timer_groups Macro] && [llength $words] >= 5} {
             dict set found [lindex $words 0] [lindex $words 4]
         }
     }
-    foreach group [concat $cell_groups Macro] {
+    set timer_sum 0.0
+    foreach group [concat $timer_groups Macro] {
         if {![dict exists $found $group] || ![string is double -strict [dict get $found $group]]} {
             lappend failures "$window: no $group line in $reports/${window}_power.rpt"
             dict set found $group 0
         }
     }
-    foreach group $cell_groups {
-        set cells [expr {$cells + [dict get $found $group]}]
+    foreach group $timer_groups {
+        set timer_sum [expr {$timer_sum + [dict get $found $group]}]
     }
-    dict set power $window $cells
-    puts [format "POWER %s  standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW left out, %.1f%% of pins annotated" \
-              $window [expr {1e3 * $cells}] [expr {1e3 * [dict get $found Sequential]}] \
-              [expr {1e3 * [dict get $found Combinational]}] [expr {1e3 * [dict get $found Clock]}] \
+    dict set timer_total $window $timer_sum
+
+    foreach group [concat $groups sram_buffers filler] {
+        set cells [dict get $members $group]
+        set sum 0.0
+        if {[llength $cells]} {
+            set rows $reports/${window}_$group.rpt
+            report_power -instances $cells -digits 6 > $rows
+            set count 0
+            foreach line [lrange [split [string trim [read_file $rows]] "\n"] 3 end] {
+                set words [regexp -all -inline {\S+} $line]
+                if {[llength $words] != 5 || ![string is double -strict [lindex $words 3]]} {
+                    lappend failures "$window: unparsed line in $rows: $line"
+                    continue
+                }
+                set sum [expr {$sum + [lindex $words 3]}]
+                incr count
+            }
+            if {$count != [llength $cells]} {
+                lappend failures "$window: $rows has $count rows for [llength $cells] cells"
+            }
+        }
+        dict set power $window $group $sum
+    }
+    dict set power $window macros [dict get $found Macro]
+
+    set standard 0.0
+    foreach group $groups {
+        set standard [expr {$standard + [dict get $power $window $group]}]
+    }
+    dict set standard_power $window $standard
+    set groups_sum [expr {$standard + [dict get $power $window filler]}]
+    if {abs($groups_sum - $timer_sum) > $sum_tolerance * $timer_sum} {
+        lappend failures [format "%s: the groups add up to %.4f mW, the timer's standard cells to %.4f mW" \
+                              $window [expr {1e3 * $groups_sum}] [expr {1e3 * $timer_sum}]]
+    }
+    puts [format "POWER %s  standard cells %.3f mW (clock tree %.3f, clock gates %.3f, registers %.3f, logic %.3f), macros %.3f mW left out, %.1f%% of pins annotated" \
+              $window [expr {1e3 * $standard}] {*}[lmap group $groups {expr {1e3 * [dict get $power $window $group]}}] \
               [expr {1e3 * [dict get $found Macro]}] [expr {100 * $share}]]
 }
 
 # VERDICT
-if {[info exists power] && [dict size $power] == 2 && [dict get $power busy] > 0} {
-    set ratio [expr {[dict get $power idle] / [dict get $power busy]}]
+set ratio ""
+if {[dict size $standard_power] == 2 && [dict get $standard_power busy] > 0} {
+    set ratio [expr {[dict get $standard_power idle] / [dict get $standard_power busy]}]
     puts [format "POWER idle over full load %.1f%%, limit %.0f%%" [expr {100 * $ratio}] [expr {100 * $max_ratio}]]
     if {$ratio > $max_ratio} {
         lappend failures [format "idle power is %.1f%% of full load" [expr {100 * $ratio}]]
@@ -83,6 +240,93 @@ if {[info exists power] && [dict size $power] == 2 && [dict get $power busy] > 0
 } else {
     lappend failures "no power for both windows"
 }
+
+# REPORT
+# The verdict lines are added by the caller, which also judges the
+# simulation.
+proc milliwatts {table args} {
+    if {![dict exists $table {*}$args]} {
+        return -
+    }
+    format %.3f [expr {1e3 * [dict get $table {*}$args]}]
+}
+
+set windows $::env(CHECK_WINDOWS)
+set lines {}
+lappend lines "Idle power of trsm_tile" ""
+lappend lines [format "%-12s %s" Commit $::env(CHECK_COMMIT)]
+lappend lines [format "%-12s %s" Netlist $::env(CHECK_NETLIST)]
+lappend lines [format "%-12s %s" DEF $::env(CHECK_SOURCE_DEF)]
+lappend lines [format "%-12s %s" SPEF [expr {$spef eq "" ? "none, placement estimate" : $spef}]]
+lappend lines [format "%-12s %s" Libraries "SS, with the SRAM macros' typical views"]
+lappend lines [format "%-12s %s" Written [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]]
+lappend lines ""
+lappend lines "Windows of the workload run on the netlist (ns)" ""
+lappend lines [format "%-12s %10s %10s %8s" window start end length]
+foreach {window title} {busy "full load" idle idle} {
+    lassign [dict get $windows $window] start end
+    lappend lines [format "%-12s %10d %10d %8d" $title $start $end [expr {$end - $start}]]
+}
+lappend lines ""
+lappend lines "Standard-cell power at SS (mW)" ""
+set row "%-28s %6s %10s %10s"
+lappend lines [format $row group cells "full load" idle]
+foreach group {clock_tree sram_buffers clock_gates registers logic} {
+    lappend lines [format $row [dict get $group_titles $group] [llength [dict get $members $group]] \
+                       [milliwatts $power busy $group] [milliwatts $power idle $group]]
+}
+lappend lines [format $row "standard cells" "" [milliwatts $standard_power busy] [milliwatts $standard_power idle]]
+lappend lines [format $row "[dict get $group_titles filler], left out" [llength [dict get $members filler]] \
+                   [milliwatts $power busy filler] [milliwatts $power idle filler]]
+lappend lines [format $row "timer total" "" [milliwatts $timer_total busy] [milliwatts $timer_total idle]]
+lappend lines ""
+lappend lines "The SRAM clock buffers are counted in the clock tree. The groups are found as follows:" ""
+lappend lines "- clock tree: cells other than gates with an output on the clock network that the"
+lappend lines "  timer propagates from clk, all of them buffers or inverters"
+lappend lines "- SRAM clock buffers: the clock tree cells that drive an SRAM clock pin"
+lappend lines "- clock gates: cells of master ICG*"
+lappend lines "- registers: the timer's register cells (all_registers), the SRAM macros excepted"
+lappend lines "- logic: every other cell, with fill, decap and tap cells (TAPCELL*, FILLER*, DECAP*) left out"
+lappend lines ""
+lappend lines "Each group is the sum of the timer's rows for its cells (report_power -instances)."
+lappend lines "The groups and the fill must add up to the timer's Sequential, Combinational and Clock"
+lappend lines [format "lines (report_power) within %.2f%%, or the check fails." [expr {100 * $sum_tolerance}]]
+lappend lines ""
+lappend lines "Figures" ""
+if {$ratio ne ""} {
+    lappend lines [format "%-34s %6.1f%%   limit %.0f%%" "idle over full load" [expr {100 * $ratio}] [expr {100 * $max_ratio}]]
+} else {
+    lappend lines [format "%-34s %7s   limit %.0f%%" "idle over full load" - [expr {100 * $max_ratio}]]
+}
+lappend lines [format "%-34s %6.1f%%   limit %.0f%%, %d of %d flops" "flops behind clock gates" \
+                   [expr {100 * $gated_share}] [expr {100 * $min_gated}] $gated_count $flop_count]
+foreach window {busy idle} {
+    if {[dict exists $annotation $window]} {
+        lappend lines [format "%-34s %6.1f%%" "pins with activity, [dict get {busy {full load} idle idle} $window]" \
+                           [expr {100 * [dict get $annotation $window]}]]
+    }
+}
+lappend lines ""
+lappend lines "The share of gated flops is judged by the gating check and only shown here."
+lappend lines ""
+lappend lines "Outside the figure" ""
+lappend lines [format $row "[dict get $group_titles macros], mW" [llength [dict get $members macros]] \
+                   [milliwatts $power busy macros] [milliwatts $power idle macros]]
+set rates [lmap window {busy idle} {
+    expr {[dict exists $sram_clock_rate $window] ? [format %.0f%% [expr {100 * [dict get $sram_clock_rate $window]}]] : "-"}
+}]
+lappend lines [format $row "SRAM clock pins, rate of clk" "" {*}$rates]
+lappend lines ""
+lappend lines "The SRAM macros are left out of the figure. Their clock pins hang on the ungated"
+lappend lines "tree and toggle with clk in the idle state (the rate above is the timer's activity"
+lappend lines "on those pins), although the macros are disabled. Their power comes from views that"
+lappend lines "are typical only, so it is an estimate."
+lappend lines ""
+
+set channel [open $report_file w]
+puts $channel [join $lines "\n"]
+close $channel
+
 foreach text $failures {
     puts "FAIL: $text"
 }

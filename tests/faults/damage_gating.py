@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: writes a copy of a placed DEF or Verilog netlist in
-which every load of the four lane clock gates hangs straight on clk, as if
-the gates had been bypassed. scripts/gated_share.tcl must then find too few
-gated flops, and scripts/idle_power.py too much power while idle."""
+"""Deliberate test bug: writes a copy of a placed or routed DEF, or of a
+Verilog netlist, in which every load of the four lane clock gates hangs
+straight on clk, as if the gates had been bypassed. scripts/gated_share.tcl
+must then find too few gated flops, and scripts/idle_power.py too much power
+while idle."""
 
 import re
 import sys
@@ -18,7 +19,10 @@ def damage_def(text):
             clock_entry = index
         output = re.search(r"\( u_lane\\\[\d\\\]\.u_gate\.gate GCLK \)", entry)
         if output:
-            moved += [pin for pin in re.findall(r"\( [^()]+ \)", entry) if pin != output.group(0)]
+            # A routed net lists its wire points after the first '+', so
+            # only the pins before it are moved.
+            pins = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            moved += [pin for pin in re.findall(r"\( [^()]+ \)", pins) if pin != output.group(0)]
             name = re.match(r"\s*- (\S+)", entry).group(1)
             entries[index] = f"\n    - {name} {output.group(0)} + USE SIGNAL "
     if clock_entry is None or not moved:
