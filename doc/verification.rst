@@ -110,7 +110,7 @@ faults`` feeds each check a damaged copy of the design, which must fail: lane
 2's stage 5 registers moved to a corner of the die, lane 3's stage 8 renamed
 to stage 9, and the lane clock gates bypassed. The moved registers slow
 stage 5 only when the wires are estimated from placement, because a SPEF
-still holds the original wires.
+still holds the original wires, so that fault is always timed on estimates.
 
 Not covered
 -----------

@@ -6,10 +6,12 @@ SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift
 
+# The moved registers of the balance fault keep their old wires in a SPEF,
+# so that fault is always timed on wires estimated from the placement.
 fault-lanes-balance fault-lanes-loop: fault-lanes-%: $(CHECK_DESIGN).def
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_lanes.py $* $< $(FAULT_DIR)/lanes_$*.def
-	$(call run-layout-check,scripts/lane_balance.tcl,faults/lanes_$*,CHECK_DEF=$(FAULT_DIR)/lanes_$*.def CHECK_SPEF=$(CHECK_SPEF))
+	$(call run-layout-check,scripts/lane_balance.tcl,faults/lanes_$*,CHECK_DEF=$(FAULT_DIR)/lanes_$*.def CHECK_SPEF=$(if $(filter balance,$*),,$(CHECK_SPEF)))
 
 fault-gating: $(CHECK_DESIGN).def
 	@mkdir -p $(FAULT_DIR)
