@@ -24,6 +24,10 @@ endef
 
 # LAYOUT
 PNR_TOOL := laypnr
+# Commands and options of the layout tool's own, sourced by the flow's
+# set_wire_values.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export FLOW_HOOKS := $(abspath $(LAYOUT_HOOKS))
 # The Makefile gives the stage's script (stage_script), log name (stage_log)
 # and any variables of its own (stage_env).
 define run-stage
