@@ -43,7 +43,7 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FUNC) $(LAYOUT_HOOKS)
 stage_script = $(patsubst $(STAMPS)/%.sha,%,$<)
 stage_log = $(notdir $(basename $@))
 

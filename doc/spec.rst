@@ -252,6 +252,18 @@ At least 90% of the flops must sit behind a gate. In the idle state (factor
 resident, nothing queued) every lane is stopped and the SRAMs are disabled.
 Only the stream handshake and the sequencer's idle state stay clocked.
 
+The SRAMs need 50 ps of hold on every input at every corner, and their
+inputs come straight from port registers through one inverter. Their clock
+pins are therefore scheduled early. Each pin gets a buffer of its own, hung
+on the ancestor net of the nearest register leaf where the clock comes
+closest to 60 ps at FF ahead of the registers' mean arrival. The routed
+layout of run eco_13 has the SRAM clock pins 41 to 58 ps ahead at FF and 36 to 78 ps ahead
+at SS. The launching registers then cover the macro hold with their own
+delay, and no delay buffer is needed at an SRAM input. The read path (macro,
+correction, operand registers) gains the same time, and the write, address
+and enable paths into the macros lose it. They keep at least 275 ps of setup
+slack at SS.
+
 Full scan uses 16 chains balanced to within one flop and stitched by placement.
 Every clock gate's test enable is scan_en. The SRAMs are not scanned.
 
@@ -332,7 +344,10 @@ stand 2 um apart, which leaves room for both macros' halos. The row of four
 pairs is therefore 4 x (16.72 + 12 + 8.36) + 3 x 2 = 154.4 um wide. The first
 synthesis gave about 36,000 cells, 44,000 once placed with taps, clock tree
 and repair. At 53% starting utilisation that makes a core of 159.7 x 159.6 um,
-which is wider than the macro row, so the row fits along the south edge. From
+which is wider than the macro row, so the row fits along the south edge.
+The outline was fixed at RTL freeze at a core of 159.678 x 159.57 um inside a
+ring of 1.08 um, a die of 161.838 x 161.73 um (26,174 um2 against the limit
+of 26,200 um2). A later netlist change moves no edge. From
 west to east it holds factor pair 0, factor pair 1, RHS slot 0 and RHS slot 1.
 In each pair the data macro is mirrored with its pins to the east and its
 check macro has its pins to the west, and the check macro sits flush with the

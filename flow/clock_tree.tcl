@@ -65,12 +65,45 @@ proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM clock pin (25 fF, fifty flops' worth) gets a buffer of its own
-# on the parent net of the nearest leaf buffer. It then sees the leaf
-# latency without slowing the edges of the leaf's flops.
+# SRAM CLOCK SCHEDULE
+# The macros want 50 ps of hold at every corner. Each SRAM clock pin
+# (25 fF, fifty flops' worth) gets a buffer of its own on the net, among the
+# ancestors of the nearest leaf, where the clock comes earliest ahead of the
+# registers' mean arrival by sram_clock_lead at FF. The launching registers
+# then cover that hold with their own delay, and the bank read gains the
+# same time.
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk fast] - $sram_clock_lead - $sram_buffer_delay}]
+puts [format "CLOCK SRAM buffer inputs aimed at %.1f ps at FF" $target]
+
+proc ancestors {net} {
+    global clock_net
+    set found [list $net]
+    while {$net ne $clock_net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        lappend found $net
+    }
+    return $found
+}
+
+proc early_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+        }
+    }
+    return [get_property [get_ports clk] arrival_min_rise]
+}
+
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set gap [expr {int(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
-set index 0
+set choices {}
 foreach iterm $sram_pins {
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set best ""
@@ -80,12 +113,23 @@ foreach iterm $sram_pins {
             lassign [centre_of [[$driver getInst] getBBox]] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance [$driver getInst]]
+                set best [list $distance $net]
             }
         }
     }
-    set leaf_buffer [lindex $best 1]
-    set parent [[$leaf_buffer findITerm A] getNet]
+    set chosen ""
+    foreach net [ancestors [lindex $best 1]] {
+        set error [expr {abs([early_arrival $net] - $target)}]
+        if {$chosen eq "" || $error < [lindex $chosen 0]} {
+            set chosen [list $error $net]
+        }
+    }
+    lappend choices $iterm [lindex $chosen 1]
+}
+
+set index 0
+foreach {iterm parent} $choices {
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set name sram_clock_$index
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
@@ -103,7 +147,7 @@ foreach iterm $sram_pins {
     }
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
-    puts "CLOCK [[$iterm getInst] getName] on ${name}_buffer beside [$leaf_buffer getName]"
+    puts "CLOCK [[$iterm getInst] getName] on ${name}_buffer from [$parent getName]"
     incr index
 }
 global_connect
@@ -117,7 +161,7 @@ read_constraints $sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 
@@ -128,6 +172,11 @@ report_clock_skew > $reports/7_clock_skew.rpt
 foreach corner [dict keys $timing_corners] {
     dict set arrivals $corner [mean_clock_arrival clk $corner]
     puts [format "CLOCK mean arrival at %s %.1f ps" $corner [dict get $arrivals $corner]]
+}
+foreach inst [macro_instances] {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "CLOCK %s at %.1f ps at FF, %.1f ps at SS" [$inst getName] \
+              [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -27,6 +27,15 @@ proc set_wire_values {} {
     # analysis, so the straps get the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        source $::env(FLOW_HOOKS)
+    }
+}
+
+# HOLD REPAIR
+# FLOW_HOOKS may replace this with the layout tool's own options.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
 }
 
 # From the clock tree on, setup is repaired at SS and hold at FF in one

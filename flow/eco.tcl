@@ -20,7 +20,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set limits [regexp -all {VIOLATED} [read_file $reports/10_eco_before.rpt]]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d limit misses" $setup $hold $limits]
 
-if {$setup < 0 || $hold < 0 || $limits} {
+# The routed design is repaired to the flow's margins. Hold gets 3 ps more,
+# because sign-off's own extraction and timer read hold up to 2.4 ps lower
+# than this stage on the clock-dominated scan paths.
+if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits} {
     # REPAIR
     # Unchanged cells are locked so that legalising moves only new and
     # resized ones.
@@ -42,7 +45,7 @@ if {$setup < 0 || $hold < 0 || $limits} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $eco_hold_margin
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }

@@ -89,6 +89,9 @@ set clock_max_slew 45                ;# ps at SS, clock pins
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
+set eco_hold_margin 13               ;# ps, at FF on the routed wires
+set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
+set sram_buffer_delay 20             ;# ps at FF, the SRAM clock buffer and its wire
 
 # ROUTING
 set signal_layers M1-M7
