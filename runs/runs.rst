@@ -5,7 +5,9 @@ Every run of trsm_tile past placement is listed here, failed ones too. Slack
 is in ps, setup at SS and hold at FF, from sign-off where it ran and from the
 router's own timing on global routes (GR) where it did not. The commit is the
 one checked out at the time. The flow's own changes were not yet committed
-in any of these runs before signoff_5. Overflow counts gcell edges over their real capacity.
+in any of these runs before signoff_5, nor in lead_40 to eco_12, which ran
+with the changes of the next commit in the working tree (fl: the flow's own
+timing on its extraction). Overflow counts gcell edges over their real capacity.
 DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps. The figure of route_pairs
 still holds the taps.
@@ -26,6 +28,13 @@ signoff_3      2026-12-23  f09566d  whole sign-off, PASS             +33.6      
 signoff_4      2026-12-23  f09566d  whole sign-off, PASS             +33.6      0    +10.7      0         0      7,418 um2
 signoff_5      2026-12-23  7137877  clean checkout, whole, PASS      +33.6      0    +10.7      0         0      7,418 um2
 hold_limited   2026-12-23  549ae69  whole sign-off on a copy, PASS   +33.0      0    +5.0       0         0      7,336 um2
+lead_40        2026-12-23  01d1cb3  detailed route, ECO              +27.7 fl   0    +10.9 fl   0         0      7,219 um2
+lead_60        2026-12-23  01d1cb3  sign-off ``--only``, PASS        +34.6      0    +9.5       0         0      7,214 um2
+hook           2026-12-23  01d1cb3  sign-off ``--only`` on a copy    +34.1      0    +9.2       0         0      7,097 um2
+eco_12         2026-12-23  01d1cb3  sign-off ``--only``, PASS        +34.0      0    +9.7       0         0      7,108 um2
+eco_13         2026-12-23  ce25085  sign-off ``--only``, PASS        +34.0      0    +11.6      0         0      7,116 um2
+fanout_lanes   2026-12-23  01d1cb3  global route on a copy           +28.2 GR   0    +10.7 GR   0         n/a    7,214 um2
+fanout_shared  2026-12-23  01d1cb3  global route on a copy           +31.2 GR   0    +9.6 GR    0         n/a    7,135 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -44,6 +53,12 @@ Records
   edges, M2 end-caps (stacks_4, straps_6, straps_5 and end_caps).
 - ``signoff_3.rst``: the passing layout, its worst paths and margins, and
   signoff_4, the same layout from the tidied flow.
+- ``hold_buffers.rst``: where the hold buffers of signoff_5 go
+  (hold_limited).
+- ``hold_schedule.rst``: the SRAM clock schedule and the cause of the hold
+  repair's overshoot (lead_40 to eco_13).
+- ``broadcast_fanout.rst``: per-lane broadcast registers against one shared
+  register (fanout_lanes, fanout_shared).
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
 signoff_3.
