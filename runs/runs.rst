@@ -35,6 +35,9 @@ eco_12         2026-12-23  01d1cb3  sign-off ``--only``, PASS        +34.0      
 eco_13         2026-12-23  ce25085  sign-off ``--only``, PASS        +34.0      0    +11.6      0         0      7,116 um2
 fanout_lanes   2026-12-23  01d1cb3  global route on a copy           +28.2 GR   0    +10.7 GR   0         n/a    7,214 um2
 fanout_shared  2026-12-23  01d1cb3  global route on a copy           +31.2 GR   0    +9.6 GR    0         n/a    7,135 um2
+base_s1-5      2026-12-23  01d1cb3  GDS on copies, five seeds        +30.8 fl   0    +6.6 fl    0         0      n/a
+regions_s1-5   2026-12-23  01d1cb3  GDS on copies, five seeds        +29.4 fl   0    +8.8 fl    0         0      n/a
+head_s1-2      2026-12-23  f7c5983  GDS on copies, two seeds         n/a        n/a  n/a        0         0      n/a
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -59,6 +62,10 @@ Records
   repair's overshoot (lead_40 to eco_13).
 - ``broadcast_fanout.rst``: per-lane broadcast registers against one shared
   register (fanout_lanes, fanout_shared).
+- ``lane_regions.rst``: the cause of each lane's stage spread and a region
+  for each lane, with and without regions over five seeds (base, regions)
+  and two seeds of the later flow (head). Slack of the seed runs is the
+  worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
 signoff_3.
