@@ -96,8 +96,9 @@ def commit():
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True, text=True)
     status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
                             capture_output=True, text=True)
+    # A copy outside Git still gets its report, which then says so.
     if head.returncode or status.returncode:
-        raise CheckError(f"git cannot name the commit: {(head.stderr or status.stderr).strip()}")
+        return "unknown, " + (head.stderr or status.stderr).strip().splitlines()[0]
     return head.stdout.strip() + (" (dirty)" if status.stdout.strip() else "")
 
 

@@ -183,8 +183,8 @@ foreach lane $lanes {
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {[catch {exec git -C $root rev-parse --short HEAD 2>@1} head] ||
     [catch {exec git -C $root status --porcelain --untracked-files=no 2>@1} changes]} {
-    set commit unknown
-    lappend failures "git cannot name the commit: [lindex [split [expr {[info exists changes] ? $changes : $head}] "\n"] 0]"
+    # A copy outside Git still gets its report, which then says so.
+    set commit "unknown, [lindex [split [expr {[info exists changes] ? $changes : $head}] "\n"] 0]"
 } elseif {$changes eq ""} {
     set commit $head
 } else {
