@@ -277,8 +277,9 @@ rows sit inside the compressor tree and inside the adder. A stage is the same
 register row in all four lanes. The worst setup path into each stage, taken
 over the four lanes, must lie within 10% of the period (83.3 ps) of the worst
 stage's. Paths are measured from the launching clock pin, so clock skew does
-not move them. The check also prints each lane's own spread, which placement
-moves from lane to lane.
+not move them. The check also prints each lane's own spread. That is not
+judged, and it moves from lane to lane and from run to run, because repair
+sizes the same path differently in each lane where it has slack.
 Stage registers are named ``stage1_*`` to ``stage8_*`` so that scripts find
 them by query.
 
