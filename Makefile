@@ -116,21 +116,78 @@ gds: $(FINAL_GDS)
 # Each corner is written in a session of its own, from an SDC without the
 # driving cells, which would count into every arc of the timing model.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECK := $(HANDOFF)_check
 HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_REPORTS := stage_report.rpt idle_power_report.rpt
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_SDCS:%=_%.sdc))
+HANDOFF_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef
+MODE_SDCS := $(HANDOFF_MODES:%=constraints/$(TOP)_%.sdc)
+sdc_mode = $(firstword $(subst _, ,$*))
+sdc_corner = $(lastword $(subst _, ,$*))
 
-$(HANDOFF)/$(TOP)_nodrive.sdc: $(call stamp,$(SDC_FUNC))
+$(HANDOFF_CHECK)/$(TOP)_nodrive.sdc: $(call stamp,$(SDC_FUNC))
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
 $(HANDOFF)/$(TOP)_%.lib: private stage_log = 13_handoff_$*
-$(HANDOFF)/$(TOP)_%.lib: private stage_env = FLOW_CORNER=$* FLOW_HANDOFF=$(HANDOFF) FLOW_SDC=$(HANDOFF)/$(TOP)_nodrive.sdc
-$(HANDOFF)/$(TOP)_%.lib: $(call stamp,flow/handoff.tcl $(FINAL)/$(TOP).odb $(HANDOFF)/$(TOP)_nodrive.sdc $(FLOW_COMMON))
+$(HANDOFF)/$(TOP)_%.lib: private stage_env = FLOW_CORNER=$* FLOW_FINAL=$(FINAL) FLOW_HANDOFF=$(HANDOFF) \
+  FLOW_SDC=$(HANDOFF_CHECK)/$(TOP)_nodrive.sdc FLOW_ABSTRACT=$(HANDOFF_CHECK)/$(TOP)_abstract.lef
+$(HANDOFF)/$(TOP)_%.lib: $(call stamp,flow/handoff.tcl $(HANDOFF_INPUTS) $(HANDOFF_CHECK)/$(TOP)_nodrive.sdc $(FLOW_COMMON))
 	$(run-stage)
 
-handoff: $(FINAL_GDS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
-	cp $(FINAL_GDS) $(FINAL)/$(TOP).v $(HANDOFF)/
-	cp $(SDC_FUNC) constraints/$(TOP)_shift.sdc $(HANDOFF)/
-	ls $(HANDOFF)
+$(HANDOFF_CHECK)/$(TOP)_abstract.lef: $(HANDOFF)/$(TOP)_SS.lib
+	@test -f $@ || (echo "$@ is written with the SS model: remove $< and run again"; false)
+
+$(HANDOFF)/$(TOP).lef: scripts/handoff_lef.py $(HANDOFF_CHECK)/$(TOP)_abstract.lef
+	python3 $^ --out $@
+
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 has one set of extraction rules, so both corners get the same SPEF.
+$(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# STANDALONE CONSTRAINTS
+# The project's port budgets count from a register chosen at run time. The
+# hand-off SDC of each mode and corner states them as plain delays, and must
+# give every port the slack that the project's SDC gives it.
+$(HANDOFF)/$(TOP)_%.sdc: private stage_log = 13_handoff_sdc_$*
+$(HANDOFF)/$(TOP)_%.sdc: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_HANDOFF_SDC=$@
+$(HANDOFF)/$(TOP)_%.sdc: $(call stamp,flow/handoff_sdc.tcl $(HANDOFF_INPUTS) $(MODE_SDCS) $(FLOW_COMMON))
+	$(run-stage)
+
+$(HANDOFF_CHECK)/%_project.slack: private stage_log = 13_handoff_ports_$*_project
+$(HANDOFF_CHECK)/%_project.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_PORT_SLACKS=$@
+$(HANDOFF_CHECK)/%_project.slack: $(call stamp,flow/handoff_ports.tcl $(HANDOFF_INPUTS) $(MODE_SDCS) $(FLOW_COMMON))
+	$(run-stage)
+
+$(HANDOFF_CHECK)/%_handoff.slack: private stage_log = 13_handoff_ports_$*_handoff
+$(HANDOFF_CHECK)/%_handoff.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$*.sdc FLOW_PORT_SLACKS=$@
+$(HANDOFF_CHECK)/%_handoff.slack: $(call stamp,flow/handoff_ports.tcl $(HANDOFF_INPUTS) $(FLOW_COMMON)) $(HANDOFF)/$(TOP)_%.sdc
+	$(run-stage)
+
+.SECONDARY: $(foreach sdc,$(HANDOFF_SDCS),$(HANDOFF_CHECK)/$(sdc)_project.slack $(HANDOFF_CHECK)/$(sdc)_handoff.slack)
+
+$(HANDOFF_CHECK)/%_ports.rpt: scripts/handoff_compare_ports.py $(HANDOFF_CHECK)/%_project.slack $(HANDOFF_CHECK)/%_handoff.slack
+	python3 $^ --out $@
+
+# REPORTS
+# The own checks write these from the routed design. A missing or older
+# report stops the hand-off.
+$(HANDOFF)/%.rpt: FORCE
+	@test -f $(CHECK_DIR)/$*.rpt || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is missing; run make checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef"; false)
+	@test $(CHECK_DIR)/$*.rpt -nt $(FINAL)/$(TOP).odb || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is older than $(FINAL)/$(TOP).odb; run the checks again"; false)
+	cp $(CHECK_DIR)/$*.rpt $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --signoff build/signoff/$(TOP) \
+	  --checks $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) --out $(HANDOFF)/manifest.txt \
+	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
 
 # CHECKS
 # The placed design that the checks read: detailed placement here, the
