@@ -1,65 +1,180 @@
 Integration notes
 =================
 
-trsm_tile is delivered as one flat hard macro. The chip places 128 copies,
-each abutting the fabric router on its north edge. These notes give what the
-chip integrator needs beyond the interface document (``doc/interface.rst``).
+trsm_tile is one flat ASAP7 hard macro with a die of 161.838 x 161.73 um.
+The chip places 128 copies, each abutting the fabric router on its north
+edge. These notes give what the chip needs beyond the interface document
+(``doc/interface.rst``). Figures name the run they come from. handoff_1 is the
+read-back of the hand-off views in ``runs/handoff_readback.rst``, signoff_5
+the whole sign-off in ``runs/signoff_5.rst``.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into
-``build/flow/handoff/``. None of them is committed.
+``make handoff`` builds every view from the routed, final database into
+``build/flow/handoff/``. None of them is committed, and the tools that write
+them are named in ``tools/README.rst``.
 
-=====================  ==========================================================
-view                   contents
-=====================  ==========================================================
-GDS                    the block with the kit's cells, macros as references
-LEF                    abstract with pins on the north, west and east edges
-Liberty                timing models at SS (0.63 V, 100 C) and FF, one per corner
-netlist                the final Verilog netlist, scan chains included
-SPEF                   extracted parasitics for each corner
-SDC                    the functional and scan-shift constraints
-=====================  ==========================================================
+===============================  ==================================================================
+file                             contents
+===============================  ==================================================================
+``trsm_tile.gds``                the layout with the kit's cells, the SRAMs as empty cells
+``trsm_tile.lef``                abstract: pins, and obstructions closed over the block
+``trsm_tile_SS.lib``, ``_FF``    timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
+``trsm_tile.v``                  the final netlist, scan chains included, fill and taps left out
+``trsm_tile_SS.spef``, ``_FF``   the final extraction, one file under two names
+``trsm_tile_func_SS.sdc`` ...    standalone constraints for each mode (func, shift) and corner
+``stage_report.rpt``             the lane stage check on the routed design
+``idle_power_report.rpt``        idle and full-load power on the routed design
+``manifest.txt``                 commit, sign-off run, and the size and sha256 of every file
+===============================  ==================================================================
 
-Each Liberty view is written in a session with one corner loaded, so the fast
-view carries the fast clock-to-output delays.
+Each model is written in a session with its corner alone loaded, so the fast
+model carries the fast clock-to-output delays. Its area is the die. ASAP7 has
+one set of extraction rules, so the SS and FF SPEF are the same file. The
+hand-off stops when a view is missing, when a standalone SDC gives any port
+another slack than the project's constraints, and when a check report is
+missing or older than the database.
 
-Pins and timing budgets
------------------------
+Pins
+----
 
-- Stream pins (in_*, out_*) lie on the north edge, the input stream on the
-  western half and the output stream on the eastern half. Every one goes
-  straight to or from a register. The block assumes 300 ps outside on each
-  stream path, which leaves the router's abutting registers 533 ps.
-- tc_done and tc_error lie on the west edge with clk and rst_n, and come from
-  registers. The block assumes 290 ps outside.
-- scan_en, scan_in[15:0] and scan_out[15:0] lie on the east edge. scan_en
-  must be held low in functional use.
-- Port budgets count from the mean clock arrival at the block's registers,
-  so the chip's clock tree should deliver clk to the pin with the latency
-  that the Liberty view states.
+======================================  =====  =====  ===================================
+pins                                    edge   layer  place
+======================================  =====  =====  ===================================
+in_valid, in_ready, in_data[159:0]      north  M5     x 1.30 to 78.67 um, 0.48 um pitch
+out_valid, out_ready, out_data[159:0]   north  M5     x 83.14 to 160.51 um, 0.48 um pitch
+tc_done, tc_error, clk, rst_n           west   M4     y 105.50 to 105.79 um
+scan_en, scan_in[15:0], scan_out[15:0]  east   M4     y 3.50 to 158.21 um
+VDD, VSS                                top    M9     20 straps each, see Power
+======================================  =====  =====  ===================================
 
-Clock and reset
----------------
+A signal pin is 24 nm wide and 84 nm deep at the edge, and a chip wire
+reaches it along the pin's layer from outside. The abstract follows the
+block's metal in a 1 um band along each edge and is closed inside it on M1 to
+M9, so no chip wire passes over the block. The layout tool's router reached
+every pin of a test top with no fault (handoff_1). Every stream input goes
+straight into a register and every output comes straight from one. scan_en
+must be held low in functional use.
 
-clk is the only clock, 833 ps in functional use and 5 ns in scan shift. rst_n
-is asynchronous, active low, and synchronised inside. It must be held low for
-at least 16 clock cycles. The block's own clock tree includes one gate per
-lane near the root.
+Clock and port budgets
+----------------------
+
+clk is the only clock, 833 ps in functional use and 5 ns in scan shift. The
+block assumes 300 ps outside on each stream path and 290 ps on tc_done and
+tc_error, which leaves the router's abutting registers 533 ps. These budgets
+count from the mean clock arrival at the block's registers:
+
+==============================================  ============  ============
+figure (handoff_1), ps                          SS            FF
+==============================================  ============  ============
+mean clock arrival, clk driven by a BUFx4       303.9         166.6
+register nearest the mean, early and late       276.8, 330.9  153.0, 180.2
+model's clock tree path at 0 slew, min and max  239.0, 327.9  130.5, 175.8
+==============================================  ============  ============
+
+The standalone SDC states the budgets as plain delays against the edge at the
+clk pin. An input delay is the budget plus the late arrival, and an output
+delay the budget less the early one, so the stream inputs of the functional
+SS file have ``-max 630.9`` and the stream outputs ``-max 23.2``. The numbers
+are computed from the routed database by ``flow/handoff_sdc.tcl``, never
+typed. The files keep the project's BUFx4 driving cell and 4 fF load, and
+propagate the clock. They give each port the slack of the project's
+constraints within 0.5 ps. Under the project's constraints the layout tool's
+timer credits the clock path that an output's register shares with the
+register nearest the mean, up to 37 ps at SS, and OpenSTA takes that
+register's late arrival for an output's capture, 54 ps more at SS. Neither
+applies to a register outside the block, so the standalone files are the
+reading to use.
+
+The model's arcs count from the clk pin. It is written without driving cells,
+so the chip's own slew at clk selects them, and its clock tree path spans the
+earliest and latest register. For the budgets to hold as signed off, the
+chip's tree must clock the router's registers at the mean arrival of the
+table after the edge at the block's clk pin, which is what the standalone SDC
+assumes. Balancing them to the model's minimum clock tree path instead costs
+output setup and input hold 38 ps at SS and 23 ps at FF (handoff_1).
+
+The model must be timed with propagated clocks. With an ideal clock OpenSTA
+moves every arc by the model's clock tree path, which read each port 51 to 92
+ps optimistic at SS (handoff_1). The chip's cell delay derate must apply to
+the block's instance as to any cell, because the model's clock-to-output arcs
+are written without one, and no derate of checks, because its setup and hold
+arcs already hold the block's own (10% on SRAM paths). Scan shift is timed on
+the netlist and SPEF with the shift SDC, since the model is functional only.
+
+Reset
+-----
+
+rst_n is asynchronous and active low, and enters a two-stage synchroniser.
+It must be held low for at least 16 clock cycles. A shorter pulse may leave
+state behind and is not supported. From the third rising edge after rst_n
+falls until reset ends, in_ready, out_valid, tc_done and tc_error are low,
+and in_ready is high by the sixth rising edge after rst_n rises. A reset
+leaves the block unconfigured with no factor. The SRAM contents are kept but
+not used again until they are loaded. rst_n is bounded to one period from its
+pin to the first synchroniser stage and has no hold check, so its edges need
+no relation to clk.
+
+Scan
+----
+
+Full scan uses 16 chains of 600 or 601 flops, stitched by placement. With
+scan_en high and the clock at 5 ns, chain n shifts from scan_in[n] to
+scan_out[n]. Every clock gate's test enable is scan_en, so shift clocks every
+flop. The SRAMs are not scanned and keep their contents during shift.
+
+ASAP7's scan flops (SDFH) have only an inverting output, and each flop's QN
+feeds the next flop's SI, so a bit is inverted at every stage. scan_out[n]
+gives scan_in[n] inverted after a chain of odd length and upright after one
+of even length. Chains 2, 5, 7, 10, 13 and 15 hold 601 flops and invert,
+which the scan shift simulation of ``make checks`` confirms. The order of the
+chains is the SI wiring of the final netlist.
 
 Power
 -----
 
-VDD and VSS are pins on the M9 straps, where the chip grid connects to them.
-The static drop inside the block is part of the chip's budget of 3% per rail,
-so the chip's own share must leave room for it. Sign-off counts 3 mW for each
-256x128 macro and 1 mW for each 256x32 macro, because their views carry no
-power data.
+VDD and VSS are pins on 20 M9 straps each, 1.6 um wide, running north to
+south from y 1.04 um to 160.69 um. Each net has five straps over each macro
+pair, 7.82 um apart. Below M8 there are only the cells' rails and the via
+stacks up from them. The chip's grid lands on the straps from the layer
+above through V9, anywhere along their length. The abstract closes M9 around
+them, so a chip strap cannot run on M9 into the block.
 
-Test
-----
+Static IR drop is held to 3% per rail inside the block, with the supply
+straps as sources: 2.74% on VDD and 2.12% on VSS (signoff_5). That is the
+block's own limit. The chip sets its own share of drop up to the straps.
 
-Full scan uses 16 chains of 600 or 601 flops, balanced to within one flop. ASAP7 scan flops have only an inverting output, so a chain
-inverts the data at each stage. The SRAMs are not scanned and keep their
-contents during shift.
+In the idle state (factor resident, nothing queued) every lane is stopped and
+the SRAMs are disabled, and only the stream handshake and the sequencer's
+idle state stay clocked. Idle power is 12.0% of full load for the standard
+cells (the own checks of signoff_5). The SRAM clock pins keep toggling in the
+idle state, and their power is outside that figure. ``idle_power_report.rpt``
+holds the figures of the routed design.
+
+Estimates
+---------
+
+The SRAM timing and power views are typical only. The figures that rest on
+them are estimates:
+
+- the setup and hold of every path into or out of a macro, which get a 10%
+  derate for it;
+- the SRAM power, counted as 3 mW for each 256x128 macro and 1 mW for each
+  256x32 macro, and every full-load or energy figure that holds it.
+
+No port path passes through a macro, so the port budgets and the standalone
+SDC do not rest on them.
+
+Known weaknesses
+----------------
+
+- Margins are thin: 33.6 ps of setup at SS, 10.7 ps of hold at FF and 0.26
+  points of IR drop on VDD (signoff_5).
+- With the router's registers abutting and no wire, out_data keeps only
+  6.7 ps of hold at FF in the test top (handoff_1).
+- The SRAM clock pins toggle in the idle state.
+- Taken lane by lane, three lanes spread their stages over the 83.3 ps
+  limit. The stage balance is met over the four lanes together.
+- Only the layout tool's router has reached the pins of the abstract. The
+  chip grid landing on the M9 straps has not been drawn or checked.
