@@ -272,7 +272,7 @@ $(ROUTED_PICTURE): $(call stamp,$(FINAL)/$(TOP).def flow/picture.tcl)
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.spef $(BUILD)/logs $(BUILD)/reports $(SYNTH_DIR) \
-	  $(BUILD)/equiv $(BUILD)/stamps $(FINAL) $(HANDOFF)
+	  $(BUILD)/equiv $(BUILD)/stamps $(FINAL) $(HANDOFF) $(HANDOFF_CHECK)
 
 # TESTS
 # The README's test command. Sign-off's function checks run with a folder of

@@ -2,9 +2,9 @@ Hand-off read-back
 ==================
 
 We built the hand-off views with ``make handoff`` from a frozen copy of the
-routed layout (GDS sha256 ``993beef79740``, DEF ``8bdfab6067ad``, taken on
-23 December from commit 01d1cb3 with the SRAM clock schedule of ce25085 in
-the working tree), and read each view once in a fresh session in a scratch
+routed layout of run lead_40 (GDS sha256 ``993beef79740``, DEF
+``8bdfab6067ad``, from commit 01d1cb3 with a first SRAM clock schedule in the
+working tree), and read each view once in a fresh session in a scratch
 folder outside the repository, as a chip team would. The hand-off run is
 called handoff_1 below. Sign-off had last judged another GDS (``6c22fc4c``),
 so the block's own port timing here is the router's timer on the routed

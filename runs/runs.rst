@@ -62,6 +62,8 @@ Records
   repair's overshoot (lead_40 to eco_13).
 - ``broadcast_fanout.rst``: per-lane broadcast registers against one shared
   register (fanout_lanes, fanout_shared).
+- ``handoff_readback.rst``: the hand-off views read back in a test top and
+  against the GDS (handoff_1).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
