@@ -92,7 +92,8 @@ set tree_cells {}
 foreach cell [dict get $members clock_tree] {
     dict set tree_cells [get_full_name $cell] 1
 }
-foreach inst [macro_instances] {
+# A placed design has no tree yet, and its SRAM clock pins hang on the port.
+foreach inst [expr {$spef ne "" ? [macro_instances] : {}}] {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/clk]] \
                     -filter "direction == output"]
     set cell [get_cells -quiet -of_objects $driver]
