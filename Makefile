@@ -178,10 +178,11 @@ $(HANDOFF_CHECK)/%_ports.rpt: scripts/handoff_compare_ports.py $(HANDOFF_CHECK)/
 
 # REPORTS
 # The own checks write these from the routed design. A missing or older
-# report stops the hand-off.
+# report, or one of another design, stops the hand-off.
 $(HANDOFF)/%.rpt: FORCE
 	@test -f $(CHECK_DIR)/$*.rpt || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is missing; run make checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef"; false)
 	@test $(CHECK_DIR)/$*.rpt -nt $(FINAL)/$(TOP).odb || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is older than $(FINAL)/$(TOP).odb; run the checks again"; false)
+	@grep -q -E '^DEF +$(FINAL)/$(TOP).def$$' $(CHECK_DIR)/$*.rpt || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt was not made from $(FINAL)/$(TOP).def; run the checks on the routed design"; false)
 	cp $(CHECK_DIR)/$*.rpt $@
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
