@@ -257,12 +257,18 @@ inputs come straight from port registers through one inverter. Their clock
 pins are therefore scheduled early. Each pin gets a buffer of its own, hung
 on the ancestor net of the nearest register leaf where the clock comes
 closest to 60 ps at FF ahead of the registers' mean arrival. The routed
-layout of run eco_13 has the SRAM clock pins 41 to 58 ps ahead at FF and 36 to 78 ps ahead
-at SS. The launching registers then cover the macro hold with their own
-delay, and no delay buffer is needed at an SRAM input. The read path (macro,
-correction, operand registers) gains the same time, and the write, address
-and enable paths into the macros lose it. They keep at least 275 ps of setup
-slack at SS.
+layout of run eco_13 has the SRAM clock pins 41 to 58 ps ahead at FF and 36
+to 78 ps ahead at SS. The launching registers then cover the macro hold with
+their own delay, and no delay buffer is needed at an SRAM input. The read
+path (macro, correction, operand registers) gains the same time, and the
+write, address and enable paths into the macros lose it. They keep at least
+275 ps of setup slack at SS.
+
+Hold is repaired at FF to a margin of 10 ps before routing, because flat
+timing of a chip reads hold inside a block 4 to 6 ps worse than the block
+alone. The ECO stage repairs the routed wires to 13 ps, since sign-off's own
+extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
+flow's.
 
 Full scan uses 16 chains balanced to within one flop and stitched by placement.
 Every clock gate's test enable is scan_en. The SRAMs are not scanned.
