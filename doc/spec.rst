@@ -264,9 +264,9 @@ path (macro, correction, operand registers) gains the same time, and the
 write, address and enable paths into the macros lose it. They keep at least
 275 ps of setup slack at SS.
 
-Hold is repaired at FF to a margin of 10 ps before routing, because flat
-timing of a chip reads hold inside a block 4 to 6 ps worse than the block
-alone. The ECO stage repairs the routed wires to 13 ps, since sign-off's own
+Hold is repaired at FF to a margin of 10 ps before routing. That leaves
+room for the chip's flat timing, which can read hold inside a block a few ps
+worse than the block alone. The ECO stage repairs the routed wires to 13 ps, since sign-off's own
 extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
 flow's.
 
