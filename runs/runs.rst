@@ -38,6 +38,7 @@ fanout_shared  2026-12-23  01d1cb3  global route on a copy           +31.2 GR   
 base_s1-5      2026-12-23  01d1cb3  GDS on copies, five seeds        +30.8 fl   0    +6.6 fl    0         0      n/a
 regions_s1-5   2026-12-23  01d1cb3  GDS on copies, five seeds        +29.4 fl   0    +8.8 fl    0         0      n/a
 head_s1-2      2026-12-23  f7c5983  GDS on copies, two seeds         n/a        n/a  n/a        0         0      n/a
+closure        2026-12-23  3447c9b  clean checkout, whole, PASS      +34.0      0    +11.6      0         0      7,116 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -62,6 +63,8 @@ Records
   repair's overshoot (lead_40 to eco_13).
 - ``broadcast_fanout.rst``: per-lane broadcast registers against one shared
   register (fanout_lanes, fanout_shared).
+- ``closure.rst``: the clean-checkout sign-off with the outline goal
+  (closure), against signoff_5.
 - ``handoff_readback.rst``: the hand-off views read back in a test top and
   against the GDS (handoff_1).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
@@ -70,4 +73,5 @@ Records
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-signoff_3.
+closure (``closure.rst``), the clean-checkout sign-off of the fixed outline,
+the SRAM clock schedule and the hold repair.

@@ -5,16 +5,16 @@ trsm_tile,bench_factor_cycles,8356
 trsm_tile,bench_idle_end_ns,33467
 trsm_tile,bench_idle_start_ns,31468
 trsm_tile,bench_tile_cycles,7210
-trsm_tile,cell_area_um2,7417.5
+trsm_tile,cell_area_um2,7116.45
 trsm_tile,core_area_um2,25479.8
 trsm_tile,die_area_um2,26174.1
 trsm_tile,excepted_endpoints,4
 trsm_tile,exceptions,6
-trsm_tile,hold_slack_ns,0.010723
+trsm_tile,hold_slack_ns,0.011602
 trsm_tile,max_delays_ns,5.833
 trsm_tile,period_ns,0.833
-trsm_tile,power_mw,70.0741
-trsm_tile,setup_slack_ns,0.033553
+trsm_tile,power_mw,68.3961
+trsm_tile,setup_slack_ns,0.03402
 trsm_tile,synth_cells,35899
 trsm_tile,timed_endpoints,41728
-trsm_tile,wire_length_um,287448
+trsm_tile,wire_length_um,281508
