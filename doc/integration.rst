@@ -4,9 +4,10 @@ Integration notes
 trsm_tile is one flat ASAP7 hard macro with a die of 161.838 x 161.73 um.
 The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
-(``doc/interface.rst``). Figures name the run they come from. handoff_1 is the
-read-back of the hand-off views in ``runs/handoff_readback.rst``, signoff_5
-the whole sign-off in ``runs/signoff_5.rst``.
+(``doc/interface.rst``). Figures name the run they come from. The layout is
+that of run eco_13 (``runs/hold_schedule.rst``). handoff_2 is the read-back of
+its hand-off views in ``runs/handoff_readback.rst``, and release_1_0 the whole
+sign-off of the release.
 
 Views
 -----
@@ -53,7 +54,7 @@ A signal pin is 24 nm wide and 84 nm deep at the edge, and a chip wire
 reaches it along the pin's layer from outside. The abstract follows the
 block's metal in a 1 um band along each edge and is closed inside it on M1 to
 M9, so no chip wire passes over the block. The layout tool's router reached
-every pin of a test top with no fault (handoff_1). Every stream input goes
+every pin of a test top with no fault (handoff_2). Every stream input goes
 straight into a register and every output comes straight from one. scan_en
 must be held low in functional use.
 
@@ -66,38 +67,40 @@ tc_error, which leaves the router's abutting registers 533 ps. These budgets
 count from the mean clock arrival at the block's registers:
 
 ==============================================  ============  ============
-figure (handoff_1), ps                          SS            FF
+figure (handoff_2), ps                          SS            FF
 ==============================================  ============  ============
-mean clock arrival, clk driven by a BUFx4       303.9         166.6
-register nearest the mean, early and late       276.8, 330.9  153.0, 180.2
-model's clock tree path at 0 slew, min and max  239.0, 327.9  130.5, 175.8
+mean clock arrival, clk driven by a BUFx4       297.0         162.6
+register nearest the mean, early and late       268.8, 325.2  149.1, 176.1
+model's clock tree path at 0 slew, min and max  187.6, 335.5  105.8, 177.9
 ==============================================  ============  ============
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
 delay the budget less the early one, so the stream inputs of the functional
-SS file have ``-max 630.9`` and the stream outputs ``-max 23.2``. The numbers
+SS file have ``-max 625.2`` and the stream outputs ``-max 31.2``. The numbers
 are computed from the routed database by ``flow/handoff_sdc.tcl``, never
 typed. The files keep the project's BUFx4 driving cell and 4 fF load, and
 propagate the clock. They give each port the slack of the project's
 constraints within 0.5 ps. Under the project's constraints the layout tool's
 timer credits the clock path that an output's register shares with the
-register nearest the mean, up to 37 ps at SS, and OpenSTA takes that
-register's late arrival for an output's capture, 54 ps more at SS. Neither
-applies to a register outside the block, so the standalone files are the
-reading to use.
+register nearest the mean, up to 56 ps at SS, and OpenSTA takes that
+register's late arrival for an output's capture, 56 ps more at SS
+(handoff_2). Neither applies to a register outside the block, so the
+standalone files are the reading to use.
 
 The model's arcs count from the clk pin. It is written without driving cells,
-so the chip's own slew at clk selects them, and its clock tree path spans the
-earliest and latest register. For the budgets to hold as signed off, the
-chip's tree must clock the router's registers at the mean arrival of the
-table after the edge at the block's clk pin, which is what the standalone SDC
-assumes. Balancing them to the model's minimum clock tree path instead costs
-output setup and input hold 38 ps at SS and 23 ps at FF (handoff_1).
+so the chip's own slew at clk selects them. Its clock tree path spans the
+earliest and the latest clock pin of the block, and the earliest is an SRAM
+clock pin, since the SRAMs are clocked ahead of the registers. For the
+budgets to hold as signed off, the chip's tree must clock the router's
+registers at the mean arrival of the table after the edge at the block's clk
+pin, which is what the standalone SDC assumes. Balancing them to the model's
+minimum clock tree path instead costs output setup and input hold 81 ps at
+SS and 43 ps at FF (handoff_2).
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
-moves every arc by the model's clock tree path, which read each port 51 to 92
-ps optimistic at SS (handoff_1). The chip's cell delay derate must apply to
+moves every arc by the model's clock tree path, which read each port 67 to
+138 ps optimistic at SS (handoff_2). The chip's cell delay derate must apply to
 the block's instance as to any cell, because the model's clock-to-output arcs
 are written without one, and no derate of checks, because its setup and hold
 arcs already hold the block's own (10% on SRAM paths). Scan shift is timed on
@@ -127,8 +130,9 @@ flop. The SRAMs are not scanned and keep their contents during shift.
 ASAP7's scan flops (SDFH) have only an inverting output, and each flop's QN
 feeds the next flop's SI, so a bit is inverted at every stage. scan_out[n]
 gives scan_in[n] inverted after a chain of odd length and upright after one
-of even length. Chains 2, 5, 7, 10, 13 and 15 hold 601 flops and invert,
-which the scan shift simulation of ``make checks`` confirms. The order of the
+of even length. Chains 2, 5, 7, 10, 13 and 15 hold 601 flops and invert
+(traced in the netlist of handoff_2), which the scan shift simulation of
+``make checks`` confirms. The order of the
 chains is the SI wiring of the final netlist.
 
 Power
@@ -142,15 +146,16 @@ above through V9, anywhere along their length. The abstract closes M9 around
 them, so a chip strap cannot run on M9 into the block.
 
 Static IR drop is held to 3% per rail inside the block, with the supply
-straps as sources: 2.74% on VDD and 2.12% on VSS (signoff_5). That is the
+straps as sources: 2.74% on VDD and 2.06% on VSS (release_1_0). That is the
 block's own limit. The chip sets its own share of drop up to the straps.
 
 In the idle state (factor resident, nothing queued) every lane is stopped and
 the SRAMs are disabled, and only the stream handshake and the sequencer's
-idle state stay clocked. Idle power is 12.0% of full load for the standard
-cells (the own checks of signoff_5). The SRAM clock pins keep toggling in the
-idle state, and their power is outside that figure. ``idle_power_report.rpt``
-holds the figures of the routed design.
+idle state stay clocked. Idle power is 11.3% of full load for the standard
+cells, 2.316 of 20.416 mW at SS (release_1_0, and ``idle_power_report.rpt``
+of handoff_2). The SRAM clock pins keep toggling in the idle state, and their
+power is outside that figure. On the workload the block takes 68.4 mW, the
+SRAM estimates included (release_1_0).
 
 Estimates
 ---------
@@ -169,12 +174,14 @@ SDC do not rest on them.
 Known weaknesses
 ----------------
 
-- Margins are thin: 33.6 ps of setup at SS, 10.7 ps of hold at FF and 0.26
-  points of IR drop on VDD (signoff_5).
+- Margins are thin: 34.0 ps of setup at SS, 11.6 ps of hold at FF and 0.26
+  points of IR drop on VDD, at 2.74% (release_1_0).
 - With the router's registers abutting and no wire, out_data keeps only
-  6.7 ps of hold at FF in the test top (handoff_1).
+  6.3 ps of hold at FF in the test top (handoff_2).
 - The SRAM clock pins toggle in the idle state.
-- Taken lane by lane, three lanes spread their stages over the 83.3 ps
-  limit. The stage balance is met over the four lanes together.
+- Taken lane by lane, lane 2 alone spreads its stages over the 83.3 ps
+  limit (92.7 ps, against 80.0, 74.5 and 65.6 ps for lanes 0, 1 and 3). The
+  stage balance is met over the four lanes together at 65.6 ps
+  (release_1_0).
 - Only the layout tool's router has reached the pins of the abstract. The
   chip grid landing on the M9 straps has not been drawn or checked.

@@ -11,6 +11,10 @@ so the block's own port timing here is the router's timer on the routed
 database with the project's SDC, and OpenSTA on the DEF and SPEF where named.
 Slacks are in ps.
 
+The sections up to Not checked describe handoff_1 on the layout of lead_40.
+The views of the adopted layout of run eco_13 were read back in the same way
+afterwards (handoff_2, in the last section).
+
 Standalone SDC
 --------------
 
@@ -189,3 +193,130 @@ the shift SDC, and that was not tried in a top. The netlist was not
 simulated or proved here, nor the GDS checked against the design rules, as
 sign-off does both. The stage and idle-power reports of this run were
 stand-ins, since the checks that write them were not yet in place.
+
+Adopted layout (handoff_2)
+--------------------------
+
+After lead_40 the SRAM clocks were moved to 60 ps ahead of the registers at
+FF and hold was repaired on the routed wires (run eco_13,
+``hold_schedule.rst``), and eco_13 was adopted. We froze its hand-off views
+(GDS sha256 ``93035624d9ce``, DEF ``9fedfc60f632``, manifest of commit 27285ba
+with ``Makefile`` and ``scripts/idle_power.tcl`` changed in the working tree)
+and repeated each check of handoff_1 on them in a new scratch folder with
+the same top and scripts, but not the trials behind its fixes. The GDS,
+netlist and SPEF are byte for byte those of the routed database. The
+clean-checkout sign-off of the adopted layout judged this GDS, but the
+manifest still names the earlier sign-off (``6c22fc4c``), because it reads
+the sign-off report of the working tree.
+
+The port check of ``make handoff`` was read from its reports, not run again.
+All four files agree with the project's SDC:
+
+.. code-block:: text
+
+   func_SS_ports.rpt: PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+   func_FF_ports.rpt: PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+   shift_SS_ports.rpt: PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+   shift_FF_ports.rpt: PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+
+The top was timed as in handoff_1, with the same flop on every pin:
+
+===========  =========  =========  =========  =========  =========  =========  =========  =========
+pins         SS setup   top        SS hold    top        FF setup   top        FF hold    top
+===========  =========  =========  =========  =========  =========  =========  =========  =========
+in_data      230.9      447.2      24.6       102.4      372.3      632.5      13.7       48.7
+in_valid     168.2      352.3      38.9       146.7      318.1      564.2      20.1       70.1
+out_ready    120.1      313.8      34.3       132.3      305.9      557.3      13.8       58.8
+in_ready     191.0      484.1      164.0      134.4      359.6      657.8      71.2       54.7
+out_valid    223.3      519.4      120.2      86.8       375.7      671.5      53.1       35.2
+out_data     203.8      502.5      62.0       28.3       367.8      663.4      24.2       6.3
+tc_done      178.0      464.2      174.5      140.8      359.1      644.9      80.5       62.3
+tc_error     214.0      500.1      140.4      106.8      382.2      667.9      60.3       42.2
+===========  =========  =========  =========  =========  =========  =========  =========  =========
+
+Every figure that handoff_1 gives was measured again. A residual is the
+top's slack less the block's, the budget and the flop's own share:
+
+==============================================  ==================  ==================
+figure                                          handoff_1, lead_40  handoff_2, eco_13
+==============================================  ==================  ==================
+mean clock arrival, SS and FF                   303.9, 166.6        297.0, 162.6
+reference register early, late at SS            276.8, 330.9        268.8, 325.2
+reference register early, late at FF            153.0, 180.2        149.1, 176.1
+model's clock tree path at SS                   239.0 to 327.9      187.6 to 335.5
+model's clock tree path at FF                   130.5 to 175.8      105.8 to 177.9
+output credit of the router's timer, SS         11.8 to 36.9        11.3 to 56.4
+output credit of the router's timer, FF         6.1 to 9.4          6.2 to 16.3
+OpenSTA, project over hand-off SDC, outputs     +54.4, +27.2        +55.7, +26.6
+OpenSTA, same, inputs                           within 0.4          within 0.8
+residual, input setup at SS                     -17 to -6           -15 to -8
+residual, input hold at SS                      +13 to +20          +12 to +17
+residual, output setup at SS                    +20 to +26          +23 to +28
+residual, output hold at SS                     -22 to -16          -21 to -17
+same, clock slew and 4 fF matched, SS outputs   -4.1 to +5.3        -2.3 to +5.9
+same, matched, SS inputs                        -10 to +12          -8 to +9
+same, matched, FF                               within 5            within 4.2
+derate on the router's registers, outputs SS    24 to 26 better     20 to 28 better
+derate on the router's registers, outputs FF    13 better           10 to 14 better
+ideal clock, SS                                 51 to 92 better     67 to 138 better
+ideal clock, FF                                 23 to 50 better     29 to 70 better
+router's registers at the model's tree, SS      38 worse            81 worse
+router's registers at the model's tree, FF      23 worse            43 worse
+worst hold of the top at FF                     6.7, out_data       6.3, out_data
+same, router's registers at the model's tree    11.0, out_data      4.5, out_data
+LEF obstruction rectangles                      367                 358
+test top, router faults, pins without wire      0, 0                0, 0
+==============================================  ==================  ==================
+
+The LEF matches the GDS as before. Size and origin agree, all 363 pins agree
+in name, layer and rectangle with the GDS pins and labels, and no metal on M1
+to M9 lies outside an obstruction or a pin. The pins are the same rectangles
+as in handoff_1, and the metal areas moved with the layout (M1 3,689.6 um2,
+M7 875.6 um2). The script was seen to report 3 pin faults and 3 uncovered M2
+shapes on a copy of the LEF with one pin moved by 0.1 um and one obstruction
+taken out. The layout tool and OpenROAD read the LEF with the tech and cell
+LEFs and linked the top with no warning, and its 363 pins agree with the
+model's in name and direction. The test top routed with no fault (14,866 um
+of wire, 3,585 vias) and a wire at every block pin. Traced through the
+netlist, chains 2, 5, 7, 10, 13 and 15 hold 601 flops and invert, and the
+other ten hold 600, as in handoff_1.
+
+The differences have four causes:
+
+- The tree of eco_13 clocks the registers 7 ps earlier at SS and 4 ps at FF,
+  and the register nearest the mean is another one
+  (``u_stream_out.out_data[150]$_DFFE_PP_`` at SS,
+  ``u_ctrl_status.inject_data_mask[21]$_DFFE_PP_`` at FF).
+- The SRAMs are now clocked ahead of the registers, so the model's minimum
+  clock tree path is the clock pin of ``u_factor_bank.u_pair[0].u_check.ram``.
+  With clk undriven, that pin's early arrival is 178.2 ps at SS and 100.5 ps
+  at FF, which is the model's minimum times the early derate of 0.95. The
+  minimum moved 51.4 ps earlier at SS and 24.7 ps at FF, the reference
+  register's early arrival only 8.0 and 3.9 ps, so clocking the router's
+  registers at the model's tree costs 81.2 ps in place of 37.8 at SS, and
+  an ideal clock reads up to 137.6 ps optimistic. The latest register now
+  lies after the reference register's late arrival, so the router's
+  registers at the model's tree also lose 10.2 ps (SS) and 1.8 ps (FF) of
+  output hold, where they gained 3.0 and 4.4 ps before.
+- The SS reference register is itself an out_data register, so other
+  out_data registers share much of its clock path, and the router's timer
+  credits up to 56.4 ps on them.
+- The residuals of the top have the causes of handoff_1. The BUFx4 on clk
+  moves the mean arrival by 10.7 ps at SS and 4.9 ps at FF (the layout tool
+  with and without the driving cell). The clock slew at the clk pin is now
+  18.9 ps at SS and 9.6 ps at FF, and these were used in the matched runs.
+
+The block's own input hold fell (in_valid 79.7 to 38.9 ps at SS, out_ready
+55.0 to 34.3 ps). That fits the hold repair of eco_13, which pads only the
+ends that miss the margin, but we did not trace those paths. The stage and
+idle-power reports of handoff_2 are the checks' own, written from
+``build/flow/final/trsm_tile.def`` (lane spreads 80.0, 74.5, 92.7 and 65.6 ps,
+four lanes 65.6 ps, idle 11.3% of full load). The stage report names commit
+12d607f and the idle-power report 27285ba, both with a changed working tree.
+
+OpenROAD's pin access crashed again (signal 11 after reading the design), so
+still only the layout tool's router has reached the pins. The chip grid on
+the M9 straps, scan shift in a top, simulation and proof of the netlist and
+the design rules of the GDS were not checked in handoff_2, as in handoff_1.
+The LEF script reports faults but leaves its exit status at 0, so its output
+was read.
