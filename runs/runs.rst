@@ -39,6 +39,7 @@ base_s1-5      2026-12-23  01d1cb3  GDS on copies, five seeds        +30.8 fl   
 regions_s1-5   2026-12-23  01d1cb3  GDS on copies, five seeds        +29.4 fl   0    +8.8 fl    0         0      n/a
 head_s1-2      2026-12-23  f7c5983  GDS on copies, two seeds         n/a        n/a  n/a        0         0      n/a
 closure        2026-12-23  3447c9b  clean checkout, whole, PASS      +34.0      0    +11.6      0         0      7,116 um2
+release_1_0    2026-12-23  7d544a0  clean checkout, release, PASS    +34.0      0    +11.6      0         0      7,116 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -65,6 +66,7 @@ Records
   register (fanout_lanes, fanout_shared).
 - ``closure.rst``: the clean-checkout sign-off with the outline goal
   (closure), against signoff_5.
+- ``release_1_0.rst``: the release run of sign-off and hand-off.
 - ``handoff_readback.rst``: the hand-off views read back in a test top and
   against the GDS (handoff_1).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
