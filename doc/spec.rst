@@ -264,11 +264,11 @@ path (macro, correction, operand registers) gains the same time, and the
 write, address and enable paths into the macros lose it. They keep at least
 275 ps of setup slack at SS.
 
-Hold is repaired at FF to a margin of 10 ps before routing. That leaves
-room for the chip's flat timing, which can read hold inside a block a few ps
-worse than the block alone. The ECO stage repairs the routed wires to 13 ps, since sign-off's own
-extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
-flow's.
+Hold is repaired at FF to a margin of 10 ps before routing. That leaves room
+for the chip's flat timing, which can read hold inside a block a few ps worse
+than the block alone. The ECO stage repairs the routed wires to 13 ps, since
+sign-off's own extraction reads the clock-dominated scan paths up to 2.4 ps
+lower than the flow's.
 
 Full scan uses 16 chains balanced to within one flop and stitched by placement.
 Every clock gate's test enable is scan_en. The SRAMs are not scanned.
@@ -379,5 +379,5 @@ Power straps lie on M8 and M9 only, with the supply pins on M9:
   so their M7 pads stay under the 0.64 um width limit of M7, and their M2 pads
   reach 10 nm past the outer cuts, as the V1 corner rule wants.
 
-Signals route on M2 to M7. Each SRAM clock pin (25 fF) has a buffer of its own
-on the register tree, so two of them never share a leaf.
+Signals route on M2 to M7. Each SRAM clock pin (25 fF) has a buffer of its own,
+hung on the register tree ahead of the registers (section "Clocks and power").
