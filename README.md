@@ -75,11 +75,11 @@ Known weaknesses, left open:
   points of IR drop on VDD.
 - The stage balance is judged over the four lanes together, as the
   specification states. Taken lane by lane, lane 2 spreads 92.7 ps across
-  its stages, over the 83.3 ps limit (lanes 0, 1 and 3: 80.0, 74.5 and 65.6 ps). The
-  spread comes from repair sizing the same path differently in each lane
-  where it has slack, and it moves from seed to seed. One of five seeds of an
-  earlier flow failed the combined rule by 13.4 ps. Lane regions did not
-  make it hold (`runs/lane_regions.rst`).
+  its stages, over the 83.3 ps limit (lanes 0, 1 and 3: 80.0, 74.5 and
+  65.6 ps). The spread comes from repair sizing the same path differently in
+  each lane where it has slack, and it moves from seed to seed. One of five
+  seeds of an earlier flow failed the combined rule by 13.4 ps. Lane regions
+  did not make it hold (`runs/lane_regions.rst`).
 - About 737 hold buffers sit on scan shift paths and 354 on in_data into the
   input skid buffer, whose registers are clocked behind a gate after the
   mean arrival that the port budget counts from.
@@ -88,8 +88,12 @@ Known weaknesses, left open:
   standard cells only.
 - The SRAM timing and power views are typical only, so their 10% derate and
   every figure that rests on them are estimates.
-- With the router's registers abutting and no wire, out_data keeps 6.3
-  ps of hold at FF in the hand-off test top.
+- With the router's registers abutting and no wire, out_data keeps 6.3 ps
+  of hold at FF in the hand-off test top.
+- The SRAMs are clocked ahead of the registers, so the timing model's
+  shortest clock path ends at an SRAM pin. A chip tree balanced to that
+  instead of the mean arrival costs the ports 81 ps at SS
+  (`doc/integration.rst`).
 
 ## Using the repository
 
