@@ -81,6 +81,9 @@ From the idle-power report (mW, SS):
    standard cells                          20.416      2.316
 
 Not checked in this run: the read-back of the views, which was done on the
-same views as handoff_2, and the CI script, which last ran on commit 3447c9b.
+same views as handoff_2. The CI script ran apart from it, on a clean clone
+with an empty HOME, on commit 3447c9b (6.6 minutes) and on ea512be, a
+documents-only commit after the release (7.0 minutes), and passed both
+times.
 Figures that rest on the typical-only SRAM views (macro timing, power and IR
 drop) are estimates.
