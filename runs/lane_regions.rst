@@ -28,6 +28,18 @@ the hold repairs of the clock tree, global route and ECO stages inserted.
   ended in FAIL for want of a commit name. Their balance figures were read
   from its lines and compared with the 83.3 ps limit by hand.
 
+Placement
+---------
+
+``lanes_placed.png`` shows the detailed placement of release_1_0, drawn by
+``scripts/lane_picture.py`` (lane registers: lane 0 red, 1 green, 2 blue,
+3 orange; factor bank purple, RHS bank teal, sequencer dark grey, other
+cells light grey, SRAMs black). Each lane sits in a block of its own, so the
+lanes are not interleaved. Lane 0 lies in the west over the factor pairs,
+lane 3 in the north-west, lane 1 in the north-east, and lane 2 reaches down
+into the channel between the RHS slots. The seed runs below placed the
+lanes in the same order.
+
 Cause
 -----
 
