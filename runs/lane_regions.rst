@@ -37,8 +37,7 @@ Placement
 cells light grey, SRAMs black). Each lane sits in a block of its own, so the
 lanes are not interleaved. Lane 0 lies in the west over the factor pairs,
 lane 3 in the north-west, lane 1 in the north-east, and lane 2 reaches down
-into the channel between the RHS slots. The seed runs below placed the
-lanes in the same order.
+into the channel between the RHS slots.
 
 Cause
 -----
