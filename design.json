@@ -5,6 +5,7 @@
     "rtl/secded_decode.sv",
     "rtl/recip_unit.sv",
     "rtl/clock_gate.sv",
+    "rtl/clock_group.sv",
     "rtl/sync_cell.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x32.sv",

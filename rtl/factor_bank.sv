@@ -2,8 +2,11 @@
 module factor_bank #(
   parameter int LANES = 4
 ) (
-  input  logic                   clk,
+  input  logic                   clk,              // free, for the SRAM gates
+  input  logic                   bank_clk,
+  input  logic                   recip_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   load_write,
   input  logic [8:0]             load_row,
@@ -38,7 +41,10 @@ module factor_bank #(
   output logic                   tile_uncorrectable,
   output logic                   factor_corrected,
   output logic                   factor_damaged,
-  output logic                   factor_zero_pivot
+  output logic                   factor_zero_pivot,
+
+  output logic                   bank_pending,
+  output logic                   recip_pending
 );
 
   localparam logic [1:0] SOLVE = 2'd1;
@@ -53,14 +59,14 @@ module factor_bank #(
 
   assign reciprocal_word = reciprocal_file[reciprocal_index];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (result_row_load) result_row <= column_row;
   end
 
   // A new column starts as +0.0 with its reciprocal on the diagonal, and the
   // products fill in the rest of the triangle.
   for (genvar r = 0; r < 8; r++) begin : u_column
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (column_clear) begin
         column_word[r] <= column_row == 3'(r) ? reciprocal_word : 32'd0;
       end else if (inverting && lane_valid && result_row == 3'(r)) begin
@@ -100,7 +106,7 @@ module factor_bank #(
   assign access     = load_write || column_write || read;
   assign access_row = load_write ? load_row : (column_write ? column_address : read_address);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       port_enable <= 2'b00;
       port_write  <= 1'b0;
@@ -112,7 +118,7 @@ module factor_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (access) begin
       port_address <= access_row[7:0];
       port_pair    <= access_row[8];
@@ -121,7 +127,7 @@ module factor_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (load_write) begin
       port_data  <= load_data[127:0];
       port_check <= load_data[155:128];
@@ -135,9 +141,31 @@ module factor_bank #(
   logic [127:0] pair_data [2];
   logic [31:0]  pair_check [2];
 
+  // Each macro takes an edge only where it samples an asserted enable, and
+  // none in shift.
   for (genvar p = 0; p < 2; p++) begin : u_pair
+    logic sram_enable;
+    logic data_clk;
+    logic check_clk;
+
+    assign sram_enable = port_enable[p] && !scan_en;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (sram_enable),
+      .test_enable (1'b0),
+      .gated_clk   (data_clk)
+    );
+
+    clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (sram_enable),
+      .test_enable (1'b0),
+      .gated_clk   (check_clk)
+    );
+
     sram_256x128 u_data (
-      .clk        (clk),
+      .clk        (data_clk),
       .enable     (port_enable[p]),
       .write      (port_write),
       .address    (port_address),
@@ -146,7 +174,7 @@ module factor_bank #(
     );
 
     sram_256x32 u_check (
-      .clk        (clk),
+      .clk        (check_clk),
       .enable     (port_enable[p]),
       .write      (port_write),
       .address    (port_address),
@@ -166,7 +194,7 @@ module factor_bank #(
   logic [127:0] raw_data;
   logic [27:0]  raw_check;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       flight_kind <= 2'd0;
       raw_kind    <= 2'd0;
@@ -176,7 +204,7 @@ module factor_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (port_kind != 2'd0) begin
       flight_pair  <= port_pair;
       flight_word  <= port_word;
@@ -184,7 +212,7 @@ module factor_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (flight_kind != 2'd0) begin
       raw_data  <= pair_data[flight_pair];
       raw_check <= pair_check[flight_pair][27:0];
@@ -218,7 +246,7 @@ module factor_bank #(
   assign word_single = single_error[raw_word];
   assign word_double = double_error[raw_word];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (raw_kind != 2'd0) begin
       decoded       <= corrected;
       decoded_word  <= raw_word;
@@ -226,7 +254,7 @@ module factor_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       decoded_kind       <= 2'd0;
       tile_corrected     <= 1'b0;
@@ -243,10 +271,7 @@ module factor_bank #(
   end
 
   // RECIPROCALS
-  // The sequencer waits for done, so busy is not needed here.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic        recip_busy;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] recip_result;
   logic        recip_zero_pivot;
   logic [2:0]  recip_index;
@@ -255,7 +280,7 @@ module factor_bank #(
   assign recip_start = decoded_kind == RECIP;
 
   recip_unit u_recip (
-    .clk        (clk),
+    .clk        (recip_clk),
     .rst        (rst),
     .start      (recip_start),
     .divisor    (decoded[decoded_word]),
@@ -265,15 +290,22 @@ module factor_bank #(
     .zero_pivot (recip_zero_pivot)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (recip_start) recip_index <= decoded_index;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (recip_done) reciprocal_file[recip_index] <= recip_result;
   end
 
   assign factor_zero_pivot = recip_done && recip_zero_pivot;
+  assign recip_pending     = recip_busy || recip_done;
+
+  // PENDING WORK
+  // Reads in flight and the flags that they raise keep the bank clocked.
+  assign bank_pending = port_enable != 2'b00 || port_write || port_kind != 2'd0 || flight_kind != 2'd0
+                     || raw_kind != 2'd0 || decoded_kind != 2'd0 || tile_corrected || tile_uncorrectable
+                     || factor_corrected || factor_damaged;
 
   // BROADCAST
   logic [31:0] broadcast_next;
@@ -282,7 +314,7 @@ module factor_bank #(
                                                : decoded[broadcast_word] ^ {broadcast_negate, 31'd0};
 
   for (genvar l = 0; l < LANES; l++) begin : u_broadcast
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (broadcast_load[l]) broadcast[l] <= broadcast_next;
     end
   end

@@ -2,8 +2,10 @@
 module rhs_bank #(
   parameter int LANES = 4
 ) (
-  input  logic                   clk,
+  input  logic                   clk,              // free, for the SRAM gates
+  input  logic                   bank_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic [2:0]             nb,
 
   input  logic                   load_write,
@@ -44,7 +46,10 @@ module rhs_bank #(
   input  logic                   result_ready,
   output logic                   drain_corrected,
   output logic                   drain_uncorrectable,
-  output logic                   drain_flag_slot
+  output logic                   drain_flag_slot,
+
+  output logic                   solve_pending,
+  output logic                   drain_pending
 );
 
   localparam logic [1:0] OPERAND = 2'd1;
@@ -107,7 +112,7 @@ module rhs_bank #(
   assign drain_end   = drain_row == {nb - 3'd1, 5'b11111};
   assign drain_busy  = drain_active;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       drain_active <= 1'b0;
       drain_slot   <= 1'b0;
@@ -124,7 +129,7 @@ module rhs_bank #(
 
   // A read is issued only against a free queue entry, counting the reads
   // still on their way.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst)                     credit <= 3'(QUEUE);
     else if (drain_issue != pop) credit <= drain_issue ? credit - 3'd1 : credit + 3'd1;
   end
@@ -133,6 +138,8 @@ module rhs_bank #(
   logic [127:0] macro_data [2];
   logic [31:0]  macro_check [2];
   logic         solve_request;
+
+  logic [1:0]   port_busy;
 
   assign solve_request = solving && read;
 
@@ -147,12 +154,13 @@ module rhs_bank #(
     logic [127:0] port_data;
     logic [27:0]  port_check;
 
-    assign load_here   = load_write && load_slot == 1'(s);
-    assign result_here = solving && solve_slot == 1'(s) && lane_valid;
-    assign read_here   = solve_request && solve_slot == 1'(s);
-    assign drain_here  = drain_issue && drain_slot == 1'(s);
+    assign load_here    = load_write && load_slot == 1'(s);
+    assign result_here  = solving && solve_slot == 1'(s) && lane_valid;
+    assign read_here    = solve_request && solve_slot == 1'(s);
+    assign drain_here   = drain_issue && drain_slot == 1'(s);
+    assign port_busy[s] = port_enable || port_write;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (rst) begin
         port_enable <= 1'b0;
         port_write  <= 1'b0;
@@ -162,14 +170,14 @@ module rhs_bank #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (load_here)        port_address <= load_row;
       else if (result_here) port_address <= write_address;
       else if (read_here)   port_address <= read_address;
       else if (drain_here)  port_address <= drain_row;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (load_here) begin
         port_data  <= load_data[127:0];
         port_check <= load_data[155:128];
@@ -179,8 +187,30 @@ module rhs_bank #(
       end
     end
 
+    // The macro takes an edge only where it samples an asserted enable, and
+    // none in shift.
+    logic sram_enable;
+    logic data_clk;
+    logic check_clk;
+
+    assign sram_enable = port_enable && !scan_en;
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (sram_enable),
+      .test_enable (1'b0),
+      .gated_clk   (data_clk)
+    );
+
+    clock_gate u_check_gate (
+      .clk         (clk),
+      .enable      (sram_enable),
+      .test_enable (1'b0),
+      .gated_clk   (check_clk)
+    );
+
     sram_256x128 u_data (
-      .clk        (clk),
+      .clk        (data_clk),
       .enable     (port_enable),
       .write      (port_write),
       .address    (port_address),
@@ -189,7 +219,7 @@ module rhs_bank #(
     );
 
     sram_256x32 u_check (
-      .clk        (clk),
+      .clk        (check_clk),
       .enable     (port_enable),
       .write      (port_write),
       .address    (port_address),
@@ -218,7 +248,7 @@ module rhs_bank #(
   logic       drain_flight_last;
   logic       drain_flight_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       solve_port_kind   <= 2'd0;
       solve_flight_kind <= 2'd0;
@@ -232,14 +262,14 @@ module rhs_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (solve_request) begin
       solve_port_high <= read_high;
       solve_port_row  <= read_row;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (solve_port_kind != 2'd0) begin
       solve_flight_high <= solve_port_high;
       solve_flight_row  <= solve_port_row;
@@ -247,14 +277,14 @@ module rhs_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (drain_issue) begin
       drain_port_last <= drain_end;
       drain_port_slot <= drain_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (drain_port_read) begin
       drain_flight_last <= drain_port_last;
       drain_flight_slot <= drain_port_slot;
@@ -272,7 +302,7 @@ module rhs_bank #(
   logic         drain_read_last;
   logic         drain_read_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       solve_kind <= 2'd0;
       drain_read <= 1'b0;
@@ -282,7 +312,7 @@ module rhs_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (solve_flight_kind != 2'd0) begin
       solve_data  <= macro_data[solve_flight_slot];
       solve_check <= macro_check[solve_flight_slot][27:0];
@@ -290,7 +320,7 @@ module rhs_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (drain_flight_read) begin
       drain_data      <= macro_data[drain_flight_slot];
       drain_check     <= macro_check[drain_flight_slot][27:0];
@@ -318,18 +348,18 @@ module rhs_bank #(
     );
 
     if (l == 0) begin : u_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clk) begin
         if (reciprocal_load) operand[l] <= reciprocal_word;
         else if (solve_kind == OPERAND) operand[l] <= operand_word[l];
       end
     end else begin : u_other
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clk) begin
         if (solve_kind == OPERAND) operand[l] <= operand_word[l];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       tile_corrected     <= 1'b0;
       tile_uncorrectable <= 1'b0;
@@ -345,13 +375,13 @@ module rhs_bank #(
   if (LANES == 2) begin : u_merge
     logic [2:0] solve_row;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (solve_flight_kind != 2'd0) solve_row <= solve_flight_row;
     end
 
     for (genvar r = 0; r < 8; r++) begin : u_row
       for (genvar h = 0; h < 2; h++) begin : u_word
-        always_ff @(posedge clk) begin
+        always_ff @(posedge bank_clk) begin
           if (solve_kind == MERGE && solve_row == 3'(r)) begin
             merge_entry[r][h] <= solve_high ? {solve_check[14*h +: 7], solve_data[64*h +: 32]}
                                             : {solve_check[14*h + 7 +: 7], solve_data[64*h + 32 +: 32]};
@@ -381,7 +411,7 @@ module rhs_bank #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       drain_corrected     <= 1'b0;
       drain_uncorrectable <= 1'b0;
@@ -391,7 +421,7 @@ module rhs_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (drain_read) drain_flag_slot <= drain_read_slot;
   end
 
@@ -404,7 +434,7 @@ module rhs_bank #(
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       queue_head  <= 2'd0;
       queue_tail  <= 2'd0;
@@ -417,7 +447,7 @@ module rhs_bank #(
   end
 
   for (genvar e = 0; e < QUEUE; e++) begin : u_queue
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clk) begin
       if (drain_read && queue_tail == 2'(e)) begin
         queue_data[e] <= drain_word;
         queue_last[e] <= drain_read_last;
@@ -426,6 +456,14 @@ module rhs_bank #(
   end
 
   assign result_valid = queue_count != 3'd0;
+
+  // PENDING WORK
+  // Reads in flight, queued results and the flags that they raise keep the
+  // bank clocked.
+  assign solve_pending = |port_busy || solve_port_kind != 2'd0 || solve_flight_kind != 2'd0
+                      || solve_kind != 2'd0 || tile_corrected || tile_uncorrectable;
+  assign drain_pending = drain_active || drain_port_read || drain_flight_read || drain_read
+                      || queue_count != 3'd0 || drain_corrected || drain_uncorrectable;
   assign result_data  = queue_data[queue_head];
   assign result_last  = queue_last[queue_head];
 

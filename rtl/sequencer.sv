@@ -3,6 +3,7 @@ module sequencer #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  schedule_clk,     // gated: positions, front and issue
   input  logic                  rst,
   input  logic                  shape,
   input  logic [2:0]            nb,
@@ -17,6 +18,8 @@ module sequencer #(
   input  logic                  drain_busy,
   output logic                  drain_start,
   output logic                  drain_slot,
+  output logic                  tile_waiting,
+  output logic                  drain_waiting,
 
   output logic [LANES-1:0]      lane_active,
   output logic [LANES-1:0]      issue_term,
@@ -158,6 +161,9 @@ module sequencer #(
   assign front_active = solving || inverting;
   assign tile_begin   = solve_phase == SOLVE_IDLE && !inverting && loaded[solve_next];
 
+  assign tile_waiting  = |loaded;
+  assign drain_waiting = |solved || drain_start;
+
   for (genvar l = 0; l < LANES; l++) begin : u_active
     assign lane_active[l] = solving || (inverting && l == 0);
   end
@@ -217,9 +223,32 @@ module sequencer #(
   assign block_end       = group_end && group == 3'd7;
   assign tile_end        = solve_phase == SOLVE_EPILOGUE && epilogue_count == 4'd15;
 
+  // The phases stay on the free clock, so an idle sequencer still sees a
+  // loaded tile or factor. The positions below run on the schedule clock.
   always_ff @(posedge clk) begin
     if (rst) begin
-      solve_phase     <= SOLVE_IDLE;
+      solve_phase <= SOLVE_IDLE;
+    end else begin
+      unique case (solve_phase)
+        SOLVE_IDLE:     if (tile_begin) solve_phase <= SOLVE_PROLOGUE;
+        SOLVE_PROLOGUE: solve_phase <= SOLVE_DIAG;
+        SOLVE_OFFDIAG:  if (block_end && off_block == block_row - 3'd1) solve_phase <= SOLVE_BUBBLE;
+        SOLVE_BUBBLE:   solve_phase <= SOLVE_DIAG;
+        SOLVE_DIAG: begin
+          if (block_end) begin
+            if (!more)          solve_phase <= SOLVE_EPILOGUE;
+            else if (last_pass) solve_phase <= SOLVE_OFFDIAG;
+            else                solve_phase <= block_row == 3'd0 ? SOLVE_DIAG : SOLVE_OFFDIAG;
+          end
+        end
+        SOLVE_EPILOGUE: if (tile_end) solve_phase <= SOLVE_IDLE;
+        default:        solve_phase <= SOLVE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge schedule_clk) begin
+    if (rst) begin
       block_row       <= 3'd0;
       pass            <= 3'd0;
       off_block       <= 3'd0;
@@ -234,7 +263,6 @@ module sequencer #(
       unique case (solve_phase)
         SOLVE_IDLE: begin
           if (tile_begin) begin
-            solve_phase     <= SOLVE_PROLOGUE;
             block_row       <= 3'd0;
             pass            <= 3'd0;
             off_block       <= 3'd0;
@@ -247,26 +275,16 @@ module sequencer #(
           end
         end
 
-        SOLVE_PROLOGUE: begin
-          solve_phase <= SOLVE_DIAG;
-        end
-
         SOLVE_OFFDIAG: begin
           position <= position + 3'd1;
           if (group_end) group <= group + 3'd1;
           if (block_end) begin
             block_number <= block_number + block_step;
-            if (off_block == block_row - 3'd1) begin
-              solve_phase <= SOLVE_BUBBLE;
-            end else begin
+            if (off_block != block_row - 3'd1) begin
               off_block  <= off_block + 3'd1;
               off_stored <= off_stored + stored_step;
             end
           end
-        end
-
-        SOLVE_BUBBLE: begin
-          solve_phase <= SOLVE_DIAG;
         end
 
         SOLVE_DIAG: begin
@@ -276,17 +294,14 @@ module sequencer #(
             off_block  <= 3'd0;
             off_stored <= stored_start;
             if (!more) begin
-              solve_phase    <= SOLVE_EPILOGUE;
               epilogue_count <= 4'd0;
             end else if (last_pass) begin
-              solve_phase     <= SOLVE_OFFDIAG;
               block_row       <= block_row + 3'd1;
               row_stored      <= row_stored + stored_step;
               pass            <= 3'd0;
               block_number    <= block_number + block_step;
               row_first_block <= block_number + block_step;
             end else begin
-              solve_phase  <= block_row == 3'd0 ? SOLVE_DIAG : SOLVE_OFFDIAG;
               pass         <= pass + 3'd1;
               block_number <= row_first_block;
             end
@@ -295,10 +310,9 @@ module sequencer #(
 
         SOLVE_EPILOGUE: begin
           epilogue_count <= epilogue_count + 4'd1;
-          if (tile_end) solve_phase <= SOLVE_IDLE;
         end
 
-        default: solve_phase <= SOLVE_IDLE;
+        default: ;
       endcase
     end
   end
@@ -318,6 +332,38 @@ module sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       invert_phase   <= INVERT_IDLE;
+      inversion_done <= 1'b0;
+    end else begin
+      inversion_done <= 1'b0;
+      unique case (invert_phase)
+        INVERT_IDLE:       if (factor_loaded) invert_phase <= INVERT_RECIP_READ;
+        INVERT_RECIP_READ: invert_phase <= INVERT_RECIP_WAIT;
+        INVERT_RECIP_WAIT: if (recip_done) invert_phase <= column == 3'd7 ? INVERT_LOAD : INVERT_RECIP_READ;
+        INVERT_LOAD:       invert_phase <= column == 3'd7 ? INVERT_WAIT : INVERT_TERM;
+        INVERT_TERM:       invert_phase <= INVERT_GAP;
+        INVERT_GAP:        if (count == 4'd0) invert_phase <= last_term ? INVERT_PRODUCT : INVERT_TERM;
+        INVERT_PRODUCT:    invert_phase <= row == 3'd7 ? INVERT_WAIT : INVERT_TERM;
+        INVERT_WAIT:       if (count == 4'd0) invert_phase <= INVERT_WRITE;
+        INVERT_WRITE: begin
+          if (half) begin
+            if (column != 3'd7)                 invert_phase <= INVERT_LOAD;
+            else if (invert_block == nb - 3'd1) invert_phase <= INVERT_FINISH;
+            else                                invert_phase <= INVERT_RECIP_READ;
+          end
+        end
+        INVERT_FINISH: begin
+          if (count == 4'd0) begin
+            invert_phase   <= INVERT_IDLE;
+            inversion_done <= 1'b1;
+          end
+        end
+        default: invert_phase <= INVERT_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge schedule_clk) begin
+    if (rst) begin
       invert_block   <= 3'd0;
       diagonal_block <= 5'd0;
       column         <= 3'd0;
@@ -325,80 +371,57 @@ module sequencer #(
       inner          <= 3'd0;
       count          <= 4'd0;
       half           <= 1'b0;
-      inversion_done <= 1'b0;
     end else begin
-      inversion_done <= 1'b0;
       unique case (invert_phase)
         INVERT_IDLE: begin
           if (factor_loaded) begin
-            invert_phase   <= INVERT_RECIP_READ;
             invert_block   <= 3'd0;
             diagonal_block <= 5'd0;
             column         <= 3'd0;
           end
         end
 
-        INVERT_RECIP_READ: begin
-          invert_phase <= INVERT_RECIP_WAIT;
-        end
-
         INVERT_RECIP_WAIT: begin
-          if (recip_done) begin
-            column       <= column + 3'd1;
-            invert_phase <= column == 3'd7 ? INVERT_LOAD : INVERT_RECIP_READ;
-          end
+          if (recip_done) column <= column + 3'd1;
         end
 
         INVERT_LOAD: begin
-          row          <= column + 3'd1;
-          inner        <= column;
-          count        <= 4'd14;
-          invert_phase <= column == 3'd7 ? INVERT_WAIT : INVERT_TERM;
+          row   <= column + 3'd1;
+          inner <= column;
+          count <= 4'd14;
         end
 
         // A term waits eight cycles for the loop to bring its sum back, and
         // the product nine, for the captured sum to reach the T register.
         INVERT_TERM: begin
-          count        <= last_term ? 4'd7 : 4'd6;
-          invert_phase <= INVERT_GAP;
+          count <= last_term ? 4'd7 : 4'd6;
         end
 
         INVERT_GAP: begin
           count <= count - 4'd1;
-          if (count == 4'd0) begin
-            invert_phase <= last_term ? INVERT_PRODUCT : INVERT_TERM;
-            inner        <= inner + 3'd1;
-          end
+          if (count == 4'd0) inner <= inner + 3'd1;
         end
 
         INVERT_PRODUCT: begin
-          row          <= row + 3'd1;
-          inner        <= column;
-          count        <= 4'd14;
-          invert_phase <= row == 3'd7 ? INVERT_WAIT : INVERT_TERM;
+          row   <= row + 3'd1;
+          inner <= column;
+          count <= 4'd14;
         end
 
         // The column is written back once the last product has left the
         // lane and reached the column buffer, fifteen slots on.
         INVERT_WAIT: begin
           count <= count - 4'd1;
-          if (count == 4'd0) begin
-            invert_phase <= INVERT_WRITE;
-            half         <= 1'b0;
-          end
+          if (count == 4'd0) half <= 1'b0;
         end
 
         INVERT_WRITE: begin
           half <= 1'b1;
           if (half) begin
             column <= column + 3'd1;
-            if (column != 3'd7) begin
-              invert_phase <= INVERT_LOAD;
-            end else if (invert_block == nb - 3'd1) begin
-              invert_phase <= INVERT_FINISH;
-              count        <= 4'd7;
-            end else begin
-              invert_phase   <= INVERT_RECIP_READ;
+            if (column == 3'd7 && invert_block == nb - 3'd1) begin
+              count <= 4'd7;
+            end else if (column == 3'd7) begin
               invert_block   <= invert_block + 3'd1;
               diagonal_block <= diagonal_block + (shape ? 5'(nb - invert_block) : 5'(invert_block) + 5'd2);
             end
@@ -407,13 +430,9 @@ module sequencer #(
 
         INVERT_FINISH: begin
           count <= count - 4'd1;
-          if (count == 4'd0) begin
-            invert_phase   <= INVERT_IDLE;
-            inversion_done <= 1'b1;
-          end
         end
 
-        default: invert_phase <= INVERT_IDLE;
+        default: ;
       endcase
     end
   end
@@ -608,12 +627,12 @@ module sequencer #(
   assign column_address = {diagonal_block, column ^ flip, half};
 
   // RHS PORT REQUESTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (rst) rhs_read <= 1'b0;
     else     rhs_read <= read_rhs;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (read_rhs) begin
       rhs_address <= read_rhs_address;
       rhs_merge   <= read_rhs_merge;
@@ -625,7 +644,7 @@ module sequencer #(
   // DELAY STAGES
   slot_t stage [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (rst) begin
       for (int d = 0; d < 4; d++) stage[d] <= '0;
     end else if (front_active) begin
@@ -654,7 +673,7 @@ module sequencer #(
     assign on                = !last.first_lane || l == 0;
     assign broadcast_load[l] = last.broadcast && on;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge schedule_clk) begin
       if (rst) begin
         issue_term[l]      <= 1'b0;
         issue_b_load[l]    <= 1'b0;
@@ -692,7 +711,7 @@ module sequencer #(
   logic [2:0] result_pass;
   logic [2:0] result_row;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge schedule_clk) begin
     if (rst) begin
       result_stored <= 3'd0;
       result_pass   <= 3'd0;

@@ -16,6 +16,12 @@ module stream_in (
   input  logic         status_ready,
   input  logic         output_idle,
   input  logic         done_pending,
+  input  logic         factor_ready,      // group clocks open for the first write
+  input  logic         rhs_ready,
+  input  logic         output_ready,
+  output logic         factor_pending,
+  output logic         tile_pending,
+  output logic         status_pending,
 
   output logic [155:0] beat_data,
   output logic         factor_write,
@@ -211,19 +217,19 @@ module stream_in (
             take_config = config_fresh && tiles_idle && (config_valid || events_clear);
           end
           FACTOR: begin
-            consume      = !configured || tiles_idle;
+            consume      = !configured || (tiles_idle && factor_ready);
             beat_dropped = !configured;
-            start_factor = configured && tiles_idle;
+            start_factor = configured && tiles_idle && factor_ready;
           end
           RHS: begin
-            consume      = !configured || !factor_resident || !busy[load_slot];
+            consume      = !configured || !factor_resident || (!busy[load_slot] && rhs_ready);
             beat_dropped = !configured;
             start_drop   = configured && !factor_resident;
-            start_keep   = configured && factor_resident && !busy[load_slot];
+            start_keep   = configured && factor_resident && !busy[load_slot] && rhs_ready;
           end
           STATUS_REQ: begin
-            consume        = tiles_idle && status_ready;
-            status_request = tiles_idle && status_ready;
+            consume        = tiles_idle && status_ready && output_ready;
+            status_request = tiles_idle && status_ready && output_ready;
           end
           default: begin
             consume      = 1'b1;
@@ -271,6 +277,17 @@ module stream_in (
       packet_count  <= packet_count + 9'd1;
     end
   end
+
+  // GROUP WAKE-UP
+  // A packet at the head opens the clock groups that it writes, and a
+  // packet in progress keeps them open. The heads that wait for a group
+  // stand in the skid buffer until it is ready.
+  logic head_waiting;
+
+  assign head_waiting   = head_valid && !packet_active;
+  assign factor_pending = (head_waiting && kind == FACTOR) || (packet_active && packet_kind == FACTOR);
+  assign tile_pending   = (head_waiting && kind == RHS) || (packet_active && packet_kind == RHS && packet_keep);
+  assign status_pending = head_waiting && kind == STATUS_REQ;
 
   // INVERSION WAIT
   always_ff @(posedge clk) begin

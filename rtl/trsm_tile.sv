@@ -1,4 +1,4 @@
-// Blocked triangular-solve tile with its reset tree, lane clock gates and units.
+// Blocked triangular-solve tile with its reset tree, clock groups, lane clock gates and units.
 module trsm_tile #(
   parameter int LANES = 4
 ) (
@@ -64,6 +64,84 @@ module trsm_tile #(
 
   assign reset_handshake = reset_first || reset_handshake_hold;
 
+  // CLOCK GROUPS
+  // Each group that rests in the idle state has a gate near the root. Its
+  // wake term covers every cycle in which a register of the group may load,
+  // one cycle ahead, and the first write of a packet waits for ready.
+  logic factor_pending;
+  logic tile_pending;
+  logic status_pending;
+  logic tile_waiting;
+  logic drain_waiting;
+  logic factor_bank_pending;
+  logic recip_pending;
+  logic rhs_solve_pending;
+  logic rhs_drain_pending;
+  logic output_idle;
+  logic tile_finished;
+  logic solving;
+  logic inverting;
+  logic factor_clk;
+  logic recip_clk;
+  logic rhs_clk;
+  logic output_clk;
+  logic schedule_clk;
+  logic factor_ready;
+  logic rhs_ready;
+  logic output_ready;
+  logic job_active;
+
+  assign job_active = solving || inverting;
+
+  clock_group u_group_factor (
+    .clk       (clk),
+    .rst       (reset_stage1),
+    .scan_en   (scan_en),
+    .wake      (factor_pending || tile_pending || tile_waiting || job_active || factor_bank_pending),
+    .gated_clk (factor_clk),
+    .ready     (factor_ready)
+  );
+
+  // The reciprocal unit and the schedule first load many cycles after their
+  // wake terms rise, so nothing waits for their ready.
+  /* verilator lint_off PINCONNECTEMPTY */
+  clock_group u_group_recip (
+    .clk       (clk),
+    .rst       (reset_stage1),
+    .scan_en   (scan_en),
+    .wake      (inverting || recip_pending),
+    .gated_clk (recip_clk),
+    .ready     ()
+  );
+
+  clock_group u_group_rhs (
+    .clk       (clk),
+    .rst       (reset_stage1),
+    .scan_en   (scan_en),
+    .wake      (tile_pending || tile_waiting || job_active || drain_waiting || rhs_solve_pending || rhs_drain_pending),
+    .gated_clk (rhs_clk),
+    .ready     (rhs_ready)
+  );
+
+  clock_group u_group_output (
+    .clk       (clk),
+    .rst       (reset_stage1),
+    .scan_en   (scan_en),
+    .wake      (status_pending || !output_idle || tile_finished || drain_waiting || rhs_drain_pending),
+    .gated_clk (output_clk),
+    .ready     (output_ready)
+  );
+
+  clock_group u_group_schedule (
+    .clk       (clk),
+    .rst       (reset_stage1),
+    .scan_en   (scan_en),
+    .wake      (factor_pending || tile_pending || tile_waiting || job_active),
+    .gated_clk (schedule_clk),
+    .ready     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // UNITS
   logic [155:0] beat_data;
   logic         load_factor_write;
@@ -79,7 +157,6 @@ module trsm_tile #(
   logic         packet_dropped;
   logic         status_request;
   logic         status_ready;
-  logic         output_idle;
   logic         config_apply;
   logic         config_discard;
   logic         config_corrected;
@@ -104,10 +181,7 @@ module trsm_tile #(
   logic [5:0]   status_state;
   logic [6:0]   status_factor;
   logic         last_taken;
-  logic         tile_finished;
   logic         inversion_done;
-  logic         solving;
-  logic         inverting;
   logic         solve_slot;
   logic         drain_busy;
   logic         drain_start;
@@ -132,6 +206,12 @@ module trsm_tile #(
     .status_ready         (status_ready),
     .output_idle          (output_idle),
     .done_pending         (tc_done),
+    .factor_ready         (factor_ready),
+    .rhs_ready            (rhs_ready),
+    .output_ready         (output_ready),
+    .factor_pending       (factor_pending),
+    .tile_pending         (tile_pending),
+    .status_pending       (status_pending),
     .beat_data            (beat_data),
     .factor_write         (load_factor_write),
     .factor_row           (load_factor_row),
@@ -226,6 +306,7 @@ module trsm_tile #(
     .LANES (LANES)
   ) u_sequencer (
     .clk                  (clk),
+    .schedule_clk         (schedule_clk),
     .rst                  (reset_sequencer),
     .shape                (shape),
     .nb                   (nb),
@@ -239,6 +320,8 @@ module trsm_tile #(
     .drain_busy           (drain_busy),
     .drain_start          (drain_start),
     .drain_slot           (drain_slot),
+    .tile_waiting         (tile_waiting),
+    .drain_waiting        (drain_waiting),
     .lane_active          (lane_active),
     .issue_term           (issue_term),
     .issue_b_load         (issue_b_load),
@@ -284,7 +367,10 @@ module trsm_tile #(
     .LANES (LANES)
   ) u_factor_bank (
     .clk                  (clk),
+    .bank_clk             (factor_clk),
+    .recip_clk            (recip_clk),
     .rst                  (reset_factor),
+    .scan_en              (scan_en),
     .load_write           (load_factor_write),
     .load_row             (load_factor_row),
     .load_data            (beat_data),
@@ -313,14 +399,18 @@ module trsm_tile #(
     .tile_uncorrectable   (factor_tile_uncorrectable),
     .factor_corrected     (factor_corrected),
     .factor_damaged       (factor_damaged),
-    .factor_zero_pivot    (factor_zero_pivot)
+    .factor_zero_pivot    (factor_zero_pivot),
+    .bank_pending         (factor_bank_pending),
+    .recip_pending        (recip_pending)
   );
 
   rhs_bank #(
     .LANES (LANES)
   ) u_rhs_bank (
     .clk                 (clk),
+    .bank_clk            (rhs_clk),
     .rst                 (reset_rhs),
+    .scan_en             (scan_en),
     .nb                  (nb),
     .load_write          (load_rhs_write),
     .load_slot           (load_rhs_slot),
@@ -357,11 +447,13 @@ module trsm_tile #(
     .result_ready        (result_ready),
     .drain_corrected     (drain_corrected),
     .drain_uncorrectable (drain_uncorrectable),
-    .drain_flag_slot     (drain_flag_slot)
+    .drain_flag_slot     (drain_flag_slot),
+    .solve_pending       (rhs_solve_pending),
+    .drain_pending       (rhs_drain_pending)
   );
 
   stream_out u_stream_out (
-    .clk            (clk),
+    .clk            (output_clk),
     .rst            (reset_stream_out),
     .handshake_rst  (reset_handshake),
     .out_valid      (out_valid),
