@@ -41,12 +41,27 @@ foreach inst [$block getInsts] {
 puts "SCAN swapped $swapped flops"
 
 # CLOCK GATES
-# Every clock gate opens in shift, so its test enable is scan_en. Synthesis
-# ties the enables of the gates that it infers low.
+# Every register's clock gate opens in shift, so its test enable is scan_en.
+# Synthesis ties the enables of the gates that it infers low. The SRAM gates
+# keep theirs low, so the macros take no edge in shift.
+set sram_gates 0
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set drives_macro 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set drives_macro 1
+        }
+    }
+    if {$drives_macro} {
+        incr sram_gates
+    } else {
         reconnect [$inst findITerm SE] $scan_enable
     }
+}
+puts "SCAN $sram_gates SRAM clock gates keep their test enable low"
+if {$sram_gates != [llength [macro_instances]]} {
+    stage_error "[llength [macro_instances]] macros but $sram_gates SRAM clock gates"
 }
 
 foreach inst [$block getInsts] {
