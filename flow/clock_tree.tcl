@@ -4,16 +4,26 @@ load_stage 6_detail_place both
 set block [ord::get_db_block]
 set_dont_use [concat $dont_use_cells $layout_dont_use]
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the flops. Their clock pins are taken off now and hung on a
-# leaf of the register tree afterwards.
+# SRAM CLOCK GATES
+# Each macro clock pin is driven by a gate of its own on the free clock. The
+# tree builder would balance those gates with the registers, so they are
+# taken off now and hung on a net of the register tree afterwards.
 set clock_net [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_gates {}
 foreach inst [macro_instances] {
-    set iterm [$inst findITerm clk]
-    $iterm disconnect
-    lappend sram_pins $iterm
+    set driver ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] ||
+        [[$driver findITerm CLK] getNet] ne $clock_net} {
+        stage_error "[$inst getName] has no clock gate of its own on clk"
+        continue
+    }
+    [$driver findITerm CLK] disconnect
+    lappend sram_gates $driver
 }
 
 # TREE
@@ -65,18 +75,28 @@ proc centre_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc sram_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+}
+
 # SRAM CLOCK SCHEDULE
-# The macros want 50 ps of hold at every corner. Each SRAM clock pin
-# (25 fF, fifty flops' worth) gets a buffer of its own on the net, among the
-# ancestors of the nearest leaf, where the clock comes earliest ahead of the
-# registers' mean arrival by sram_clock_lead at FF. The launching registers
-# then cover that hold with their own delay, and the bank read gains the
-# same time.
+# The macros want 50 ps of hold at every corner. Each SRAM gate is fed by a
+# buffer of its own on the net, among the ancestors of the leaf nearest its
+# macro, where the clock comes closest to sram_clock_lead at FF ahead of the
+# registers' mean arrival, less the buffer's and the gate's delay. The
+# launching registers then cover that hold with their own delay, and the
+# bank read gains the same time. The buffer stands beside the driver of
+# that net and takes the long wire to the gate, so the registers on the net
+# are not slowed.
 set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
-set target [expr {[mean_clock_arrival clk fast] - $sram_clock_lead - $sram_buffer_delay}]
-puts [format "CLOCK SRAM buffer inputs aimed at %.1f ps at FF" $target]
+set target [expr {[mean_clock_arrival clk fast] - $sram_clock_lead - $sram_buffer_delay - $sram_gate_delay}]
+puts [format "CLOCK SRAM gate feeds aimed at %.1f ps at FF" $target]
 
 proc ancestors {net} {
     global clock_net
@@ -101,10 +121,14 @@ proc early_arrival {net} {
     return [get_property [get_ports clk] arrival_min_rise]
 }
 
+# A macro clock pin weighs fifty flops, and only the largest gate keeps its
+# slew within the clock limit.
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set gap [expr {int(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
 set choices {}
-foreach iterm $sram_pins {
+foreach gate $sram_gates {
+    set iterm [sram_pin $gate]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set best ""
     foreach net $leaves {
@@ -124,11 +148,12 @@ foreach iterm $sram_pins {
             set chosen [list $error $net]
         }
     }
-    lappend choices $iterm [lindex $chosen 1]
+    lappend choices $gate [lindex $chosen 1]
 }
 
 set index 0
-foreach {iterm parent} $choices {
+foreach {gate parent} $choices {
+    set iterm [sram_pin $gate]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
     set name sram_clock_$index
     set net [odb::dbNet_create $block $name]
@@ -136,18 +161,29 @@ foreach {iterm parent} $choices {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    set feed [lindex [lmap driver [$parent getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}] 0]
+    if {$feed eq ""} {
+        lassign [centre_of [[$block findBTerm clk] getBBox]] x y
+    } else {
+        lassign [centre_of [[$feed getInst] getBBox]] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $net
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
-    # The buffer goes into the channel that the SRAM pins face.
+    # The gate goes into the channel that the SRAM pins face.
+    set master [$gate getMaster]
     set macro [[$iterm getInst] getBBox]
     if {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
-        set x [expr {[$macro xMin] - $gap - [$buffer_master getWidth]}]
+        set x [expr {[$macro xMin] - $gap - [$master getWidth]}]
     } else {
         set x [expr {[$macro xMax] + $gap}]
     }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    puts "CLOCK [[$iterm getInst] getName] on ${name}_buffer from [$parent getName]"
+    $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    puts "CLOCK [[$iterm getInst] getName] on [$gate getName] from [$parent getName]"
     incr index
 }
 global_connect
@@ -182,20 +218,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The lane gates' enables are registered one cycle ahead, so their setup
-# path loses the whole insertion delay below the gate.
+# The lane and group gates' enables are registered one cycle ahead, so
+# their setup path loses the whole insertion delay below the gate. The SRAM
+# gates' enables come from the port registers.
 set gate_pins {}
 foreach inst [$block getInsts] {
-    if {[string match {u_lane*u_gate.gate} [$inst getName]]} {
+    if {[regexp {^u_(lane\\?\[\d\\?\]|group_\w+)\.u_gate\.gate$} [$inst getName]] ||
+        [lsearch $sram_gates $inst] >= 0} {
         lappend gate_pins [$inst getName]/ENA
     }
 }
-report_checks -to [get_pins $gate_pins] -path_delay max -group_path_count 4 \
-    -format full_clock_expanded > $reports/7_lane_gates.rpt
+report_checks -to [get_pins $gate_pins] -path_delay max -group_path_count [llength $gate_pins] \
+    -format full_clock_expanded > $reports/7_gate_enables.rpt
 foreach pin $gate_pins {
     set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max] 0]
-    puts [format "CLOCK lane gate %s enable slack %.1f ps, registers at %.1f ps" $pin \
-              [get_property $path slack] [dict get $arrivals slow]]
+    set gate [get_cells -of_objects [get_pins $pin]]
+    puts [format "CLOCK gate %s enable slack %.1f ps, gate at %.1f ps, registers at %.1f ps at SS" $pin \
+              [get_property $path slack] [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise] \
+              [dict get $arrivals slow]]
 }
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $reports/7_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/7_hold_paths.rpt

@@ -91,7 +91,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
 set eco_hold_margin 13               ;# ps, at FF on the routed wires
 set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
-set sram_buffer_delay 20             ;# ps at FF, the SRAM clock buffer and its wire
+set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
+set sram_gate_delay 25               ;# ps at FF, the SRAM clock gate
+set sram_gate_cell ICGx8DC_ASAP7_75t_R
 
 # ROUTING
 set signal_layers M1-M7
