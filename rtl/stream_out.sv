@@ -1,6 +1,7 @@
 // Output stream of RESULT and STATUS beats behind a two-entry skid buffer.
 module stream_out (
-  input  logic         clk,
+  input  logic         clk,              // free, for out_valid
+  input  logic         datapath_clk,
   input  logic         rst,
   input  logic         handshake_rst,
 
@@ -32,13 +33,13 @@ module stream_out (
   logic [127:0] status_words;
   logic         take_status;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (rst)                 status_valid <= 1'b0;
     else if (status_request) status_valid <= 1'b1;
     else if (take_status)    status_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (status_request) begin
       status_words <= {25'd0, status_factor, 26'd0, status_state, 32'd0, 25'd0, status_flags};
     end
@@ -81,25 +82,27 @@ module stream_out (
 
   assign load_out = !out_valid || out_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (rst)                skid_valid <= 1'b0;
     else if (load_out)      skid_valid <= 1'b0;
     else if (upstream_take) skid_valid <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (!load_out && upstream_take) begin
       skid_data <= upstream_beat;
       skid_last <= take_result && result_last;
     end
   end
 
+  // out_valid stays on the free clock, so it falls in the first reset cycle
+  // whatever state the output group's gate is in.
   always_ff @(posedge clk) begin
     if (handshake_rst) out_valid <= 1'b0;
     else               out_valid <= skid_valid || upstream_take || (out_valid && !out_ready);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (load_out && skid_valid) begin
       out_data <= skid_data;
       out_last <= skid_last;
@@ -114,7 +117,7 @@ module stream_out (
   // TILE END
   assign last_taken = out_valid && out_ready && out_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (rst) tile_finished <= 1'b0;
     else     tile_finished <= last_taken;
   end

@@ -453,7 +453,8 @@ module trsm_tile #(
   );
 
   stream_out u_stream_out (
-    .clk            (output_clk),
+    .clk            (clk),
+    .datapath_clk   (output_clk),
     .rst            (reset_stream_out),
     .handshake_rst  (reset_handshake),
     .out_valid      (out_valid),
