@@ -214,9 +214,9 @@ CHECK_SPEF ?=
 SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
-.PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift
+.PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
 
-checks: check-lanes check-gating check-vt check-idle-power check-scan-shift
+checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
 
 check-lanes: $(CHECK_DESIGN).def
 	$(call run-layout-check,scripts/lane_balance.tcl,lane_balance,CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF))
@@ -234,6 +234,16 @@ check-idle-power: $(CHECK_DESIGN).v $(CHECK_DESIGN).def
 check-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-report $(CHAIN_REPORT) \
 	  --sdc constraints/trsm_tile_shift.sdc --out $(CHECK_DIR)/scan --simulator '$(CHECK_SIM)'
+
+# The shift runs on the netlist of CHECK_DESIGN, not on SCAN_NETLIST.
+check-clock-edges: $(CHECK_DESIGN).v
+	python3 scripts/clock_edges.py --netlist $(CHECK_DESIGN).v --sdc constraints/trsm_tile_shift.sdc \
+	  --out $(CHECK_DIR)/edges --simulator '$(CHECK_SIM)'
+
+check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
+	python3 scripts/sram_retention.py --netlist $(CHECK_DESIGN).v --chain-report $(CHAIN_REPORT) \
+	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
+	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
 
 include tests/faults/checks.mk
 

@@ -7,6 +7,7 @@ import shutil
 import subprocess
 import time
 
+from clock_monitor import clock_nets, read_edges, write_monitor
 from gate_sim import ROOT, MACRO_MODELS, CheckError, cell_models, design, netlist_cells, run, simulation_netlist, verdict
 
 BENCH = "tb/trsm_tile_tb.sv"
@@ -147,8 +148,11 @@ def main(args):
     def_file = os.path.join(args.out, "design.def")
     shutil.copyfile(args.def_file, def_file)
     netlist = simulation_netlist(args.netlist, os.path.join(args.out, "netlist.v"))
-    cells = {name: pins for name, (master, pins) in netlist_cells(netlist).items()}
+    instances = netlist_cells(netlist)
+    cells = {name: pins for name, (master, pins) in instances.items()}
     same_design(cells, def_file)
+    clocks, absent = clock_nets(instances, kinds=("clock", "sram"))
+    failures += absent
 
     # WORKLOAD ON THE NETLIST
     period_ns = design()["clocks"][0]["period_ns"]
@@ -161,7 +165,10 @@ def main(args):
     print("POWER windows: " + ", ".join(f"{name} {figures[name]} ns" for pair in WINDOWS.values() for name in pair))
 
     # ACTIVITY OF EACH WINDOW
+    # Each window run also counts the rising edges of clk and of the SRAM
+    # clock pins.
     windows = " ".join(f"{window} {{{figures[start]} {figures[end]}}}" for window, (start, end) in WINDOWS.items())
+    edges = {}
     layout_inputs = {"CHECK_DEF": def_file, "CHECK_SPEF": args.spef, "CHECK_POWER_REPORT": args.report,
                      "CHECK_COMMIT": commit(), "CHECK_NETLIST": args.netlist, "CHECK_SOURCE_DEF": args.def_file,
                      "CHECK_WINDOWS": windows}
@@ -171,18 +178,27 @@ def main(args):
         if os.path.exists(raw):
             os.remove(raw)
         options = shlex.split(args.window.format(file=raw, scope=f"{BENCH_TOP}.dut", start_ps=start_ps, end_ps=end_ps))
+        monitor = write_monitor(os.path.join(args.out, f"{window}_monitor.sv"), f"{BENCH_TOP}.dut", clocks,
+                                {window: (start_ps, end_ps)})
         # The run is cut off at the end of the window, before the bench's
-        # verdict, so its exit status means nothing. The file and its
-        # duration are checked instead.
-        run(simulate + options + plusargs, os.path.join(args.out, f"{window}.log"))
+        # verdict, so its exit status means nothing. The file, its duration
+        # and the monitor's counts are checked instead.
+        _, text = run(simulate + monitor + options + plusargs, os.path.join(args.out, f"{window}.log"))
         if not os.path.exists(raw):
             raise CheckError(f"the {window} run wrote no {raw}")
+        counts, found = read_edges(text, clocks, [window])
+        failures += found
+        edges.update(counts)
+        print(f"POWER {window} window, rising edges: " + ", ".join(f"{label} {count}" for label, count in counts[window].items()))
         pins = os.path.join(args.out, f"{window}_pins.saif")
         duration, annotated, missing = pin_activity(raw, pins, cells, [BENCH_TOP, "dut"])
         print(f"POWER {window} window {duration / 1000:.0f} ns, {annotated} pins from {raw}, {missing} pins on no recorded net")
         if abs(duration - (end_ps - start_ps)) > 0.01 * (end_ps - start_ps):
             failures.append(f"{window} activity covers {duration} ps, the window is {end_ps - start_ps} ps")
         layout_inputs[f"CHECK_{window.upper()}_SAIF"] = pins
+
+    layout_inputs["CHECK_CLOCK_EDGES"] = " ".join(
+        f"{window} {{{' '.join(f'{label} {count}' for label, count in counts.items())}}}" for window, counts in edges.items())
 
     # POWER
     status, text = run(shlex.split(args.layout) + ["scripts/idle_power.tcl"], os.path.join(args.out, "power.log"), layout_inputs)

@@ -4,7 +4,9 @@ set def $::env(CHECK_DEF)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set report_file $::env(CHECK_POWER_REPORT)
 set scope trsm_tile_tb/dut
-set max_ratio 0.15
+set max_ratio 0.05
+set max_block_idle 2.5e-3             ;# W, standard cells and SRAM estimates
+set max_full_load 47.305e-3           ;# W, release 1.0 at full load (20.416 + 26.889 mW)
 set min_annotated 0.95
 set min_gated 0.90
 set sum_tolerance 1e-4                ;# of the timer's total, for rounding of the instance rows
@@ -12,13 +14,15 @@ set timer_groups {Sequential Combinational Clock}
 set groups {clock_tree clock_gates registers logic}
 set group_titles {
     clock_tree "clock tree" sram_buffers "  SRAM clock buffers" clock_gates "clock gates"
+    sram_gates "  SRAM clock gates"
     registers "registers" logic "logic" filler "fill, decap, taps" macros "SRAM macros"
 }
 set power {}
 set standard_power {}
 set timer_total {}
 set annotation {}
-set sram_clock_rate {}
+set macro_power {}
+set edges $::env(CHECK_CLOCK_EDGES)
 set failures {}
 file delete $report_file
 
@@ -53,7 +57,7 @@ set register_names {}
 foreach cell [all_registers -cells] {
     dict set register_names [get_full_name $cell] 1
 }
-foreach group [concat $groups sram_buffers filler macros] {
+foreach group [concat $groups sram_buffers sram_gates filler macros] {
     dict set members $group {}
 }
 set odd_clock_cells {}
@@ -92,20 +96,40 @@ set tree_cells {}
 foreach cell [dict get $members clock_tree] {
     dict set tree_cells [get_full_name $cell] 1
 }
-# A placed design has no tree yet, and its SRAM clock pins hang on the port.
-foreach inst [expr {$spef ne "" ? [macro_instances] : {}}] {
+
+# SRAM CLOCK DRIVERS
+# An SRAM clock pin hangs on a clock gate, or on a tree buffer when the
+# tree drives it. Any other driver stops the check rather than
+# being counted in a guessed group.
+set macro_names {}
+foreach inst [macro_instances] {
+    set name [string map {\\ {}} [$inst getName]]
+    lappend macro_names $name
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet [$inst getName]/clk]] \
                     -filter "direction == output"]
     set cell [get_cells -quiet -of_objects $driver]
-    if {[llength $cell] == 1 && [dict exists $tree_cells [get_full_name $cell]]} {
-        if {$cell ni [dict get $members sram_buffers]} {
-            dict lappend members sram_buffers $cell
-        }
+    if {[llength $cell] != 1} {
+        set drivers [expr {[llength $cell] ? "[llength $cell] cells" : "no cell"}]
+        lappend failures "the clock pin of SRAM $name is driven by $drivers, not by one clock gate or clock tree buffer"
+        continue
+    }
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+        set group sram_gates
+    } elseif {[dict exists $tree_cells [get_full_name $cell]]} {
+        set group sram_buffers
     } else {
-        lappend failures "the clock pin of SRAM [$inst getName] is not driven by a clock tree buffer"
+        lappend failures "the clock pin of SRAM $name is driven by [get_full_name $cell] ($master), neither a clock gate nor a clock tree buffer"
+        continue
+    }
+    if {$cell ni [dict get $members $group]} {
+        dict lappend members $group $cell
     }
 }
-set counts [lmap group [concat $groups sram_buffers filler macros] {
+if {![llength $macro_names]} {
+    lappend failures "no SRAM macros in $def"
+}
+set counts [lmap group [concat $groups sram_buffers sram_gates filler macros] {
     string cat "$group " [llength [dict get $members $group]]
 }]
 puts "POWER cell groups: [join $counts {, }]"
@@ -165,10 +189,15 @@ foreach window {busy idle} {
         lappend failures [format "%s: activity on only %.1f%% of the pins" $window [expr {100 * $share}]]
     }
 
-    lassign [get_property [get_ports clk] activity] clock_density
-    set densities [lmap inst [macro_instances] {lindex [get_property [get_pins [$inst getName]/clk] activity] 0}]
-    if {[llength $densities] && $clock_density > 0} {
-        dict set sram_clock_rate $window [expr {[tcl::mathop::+ {*}$densities] / [llength $densities] / $clock_density}]
+    # The simulation's monitor counts the rising edges of each window.
+    foreach name [concat clk $macro_names] {
+        if {![dict exists $edges $window $name] || ![string is integer -strict [dict get $edges $window $name]]} {
+            lappend failures "$window: no edge count of $name from the simulation"
+            dict set edges $window $name -
+        }
+    }
+    if {[dict get $edges $window clk] in {- 0}} {
+        lappend failures "$window: clk has no rising edge"
     }
 
     report_power -digits 5 > $reports/${window}_power.rpt
@@ -191,7 +220,7 @@ foreach window {busy idle} {
     }
     dict set timer_total $window $timer_sum
 
-    foreach group [concat $groups sram_buffers filler] {
+    foreach group [concat $groups sram_buffers sram_gates filler macros] {
         set cells [dict get $members $group]
         set sum 0.0
         if {[llength $cells]} {
@@ -205,6 +234,9 @@ foreach window {busy idle} {
                     continue
                 }
                 set sum [expr {$sum + [lindex $words 3]}]
+                if {$group eq "macros"} {
+                    dict set macro_power $window [string map {\\ {}} [lindex $words 4]] [lindex $words 3]
+                }
                 incr count
             }
             if {$count != [llength $cells]} {
@@ -213,7 +245,16 @@ foreach window {busy idle} {
         }
         dict set power $window $group $sum
     }
-    dict set power $window macros [dict get $found Macro]
+    foreach name $macro_names {
+        if {![dict exists $macro_power $window $name]} {
+            lappend failures "$window: no power row of SRAM $name"
+        }
+    }
+    set macro_sum [dict get $power $window macros]
+    if {abs($macro_sum - [dict get $found Macro]) > $sum_tolerance * [dict get $found Macro]} {
+        lappend failures [format "%s: the SRAM rows add up to %.4f mW, the timer's Macro line to %.4f mW" \
+                              $window [expr {1e3 * $macro_sum}] [expr {1e3 * [dict get $found Macro]}]]
+    }
 
     set standard 0.0
     foreach group $groups {
@@ -225,7 +266,7 @@ foreach window {busy idle} {
         lappend failures [format "%s: the groups add up to %.4f mW, the timer's standard cells to %.4f mW" \
                               $window [expr {1e3 * $groups_sum}] [expr {1e3 * $timer_sum}]]
     }
-    puts [format "POWER %s  standard cells %.3f mW (clock tree %.3f, clock gates %.3f, registers %.3f, logic %.3f), macros %.3f mW left out, %.1f%% of pins annotated" \
+    puts [format "POWER %s  standard cells %.3f mW (clock tree %.3f, clock gates %.3f, registers %.3f, logic %.3f), SRAM macros %.3f mW (estimate), %.1f%% of pins annotated" \
               $window [expr {1e3 * $standard}] {*}[lmap group $groups {expr {1e3 * [dict get $power $window $group]}}] \
               [expr {1e3 * [dict get $found Macro]}] [expr {100 * $share}]]
 }
@@ -242,6 +283,43 @@ if {[dict size $standard_power] == 2 && [dict get $standard_power busy] > 0} {
     lappend failures "no power for both windows"
 }
 
+set block {}
+foreach window {busy idle} {
+    if {[dict exists $standard_power $window] && [dict exists $power $window macros]} {
+        dict set block $window [expr {[dict get $standard_power $window] + [dict get $power $window macros]}]
+    } else {
+        lappend failures "$window: no power of the block"
+    }
+}
+if {[dict exists $block idle]} {
+    puts [format "POWER idle power of the block %.3f mW with the SRAM estimates, limit %.1f mW" \
+              [expr {1e3 * [dict get $block idle]}] [expr {1e3 * $max_block_idle}]]
+    if {[dict get $block idle] > $max_block_idle} {
+        lappend failures [format "the block draws %.3f mW in the idle state" [expr {1e3 * [dict get $block idle]}]]
+    }
+}
+if {[dict exists $block busy]} {
+    puts [format "POWER full load of the block %.3f mW with the SRAM estimates, limit %.3f mW" \
+              [expr {1e3 * [dict get $block busy]}] [expr {1e3 * $max_full_load}]]
+    if {[dict get $block busy] > $max_full_load} {
+        lappend failures [format "the block draws %.3f mW at full load" [expr {1e3 * [dict get $block busy]}]]
+    }
+}
+
+set idle_edges 0
+set running {}
+foreach name $macro_names {
+    set count [expr {[dict exists $edges idle $name] ? [dict get $edges idle $name] : "-"}]
+    if {[string is integer -strict $count] && $count > 0} {
+        incr idle_edges $count
+        lappend running "$name $count"
+    }
+}
+puts "POWER SRAM clock pins rise $idle_edges times in the idle window"
+if {$idle_edges} {
+    lappend failures "SRAM clock pins rise in the idle window: [join $running {, }]"
+}
+
 # REPORT
 # The verdict lines are added by the caller, which also judges the
 # simulation.
@@ -250,6 +328,20 @@ proc milliwatts {table args} {
         return -
     }
     format %.3f [expr {1e3 * [dict get $table {*}$args]}]
+}
+
+proc share {part whole} {
+    if {![string is double -strict $part] || ![string is double -strict $whole] || $whole <= 0} {
+        return -
+    }
+    format %.1f%% [expr {100.0 * $part / $whole}]
+}
+
+proc edge_count {window name} {
+    if {![dict exists $::edges $window $name]} {
+        return -
+    }
+    dict get $::edges $window $name
 }
 
 set windows $::env(CHECK_WINDOWS)
@@ -272,7 +364,10 @@ lappend lines ""
 lappend lines "Standard-cell power at SS (mW)" ""
 set row "%-28s %6s %10s %10s"
 lappend lines [format $row group cells "full load" idle]
-foreach group {clock_tree sram_buffers clock_gates registers logic} {
+foreach group {clock_tree sram_buffers clock_gates sram_gates registers logic} {
+    if {$group in {sram_buffers sram_gates} && ![llength [dict get $members $group]]} {
+        continue
+    }
     lappend lines [format $row [dict get $group_titles $group] [llength [dict get $members $group]] \
                        [milliwatts $power busy $group] [milliwatts $power idle $group]]
 }
@@ -281,51 +376,81 @@ lappend lines [format $row "[dict get $group_titles filler], left out" [llength 
                    [milliwatts $power busy filler] [milliwatts $power idle filler]]
 lappend lines [format $row "timer total" "" [milliwatts $timer_total busy] [milliwatts $timer_total idle]]
 lappend lines ""
-lappend lines "The SRAM clock buffers are counted in the clock tree. The groups are found as follows:" ""
+lappend lines "The indented lines are counted in the group above them. The groups are found as follows:" ""
 lappend lines "- clock tree: cells other than gates with an output on the clock network that the"
 lappend lines "  timer propagates from clk, all of them buffers or inverters"
 lappend lines "- SRAM clock buffers: the clock tree cells that drive an SRAM clock pin"
 lappend lines "- clock gates: cells of master ICG*"
+lappend lines "- SRAM clock gates: the clock gates that drive an SRAM clock pin"
 lappend lines "- registers: the timer's register cells (all_registers), the SRAM macros excepted"
 lappend lines "- logic: every other cell, with fill, decap and tap cells (TAPCELL*, FILLER*, DECAP*) left out"
 lappend lines ""
-lappend lines "Each group is the sum of the timer's rows for its cells (report_power -instances)."
-lappend lines "The groups and the fill must add up to the timer's Sequential, Combinational and Clock"
-lappend lines [format "lines (report_power) within %.2f%%, or the check fails." [expr {100 * $sum_tolerance}]]
+lappend lines "Each SRAM clock pin must be driven by a clock gate or a clock tree buffer, or the"
+lappend lines "check fails. Each group is the sum of the timer's rows for its cells (report_power"
+lappend lines "-instances). The groups and the fill must add up to the timer's Sequential,"
+lappend lines [format "Combinational and Clock lines (report_power) within %.2f%%, or the check fails." \
+                   [expr {100 * $sum_tolerance}]]
+lappend lines ""
+lappend lines "SRAM macros, power estimated from typical views (mW)" ""
+set row "%-38s %8s %7s %7s   %8s %7s %7s"
+lappend lines [format "%-38s   %-22s   %s" "" "full load" idle]
+lappend lines [format $row macro power edges rate power edges rate]
+foreach name $macro_names {
+    set cells {}
+    foreach window {busy idle} {
+        set count [edge_count $window $name]
+        lappend cells [milliwatts $macro_power $window $name] $count [share $count [edge_count $window clk]]
+    }
+    lappend lines [format $row $name {*}$cells]
+}
+lappend lines [format $row "[llength $macro_names] macros" [milliwatts $power busy macros] "" "" \
+                   [milliwatts $power idle macros] "" ""]
+lappend lines [format $row "clk" "" [edge_count busy clk] 100.0% "" [edge_count idle clk] 100.0%]
+lappend lines ""
+lappend lines "Edges are the rising edges at each macro's clk pin within the window, counted by a"
+lappend lines "monitor in the simulation that writes the window's activity. The rate is over the"
+lappend lines "rising edges of clk in the same window."
+lappend lines ""
+lappend lines "Block power (mW)" ""
+set row "%-34s %10s %10s"
+lappend lines [format $row "" "full load" idle]
+lappend lines [format $row "standard cells" [milliwatts $standard_power busy] [milliwatts $standard_power idle]]
+lappend lines [format $row "SRAM macros, estimate" [milliwatts $power busy macros] [milliwatts $power idle macros]]
+lappend lines [format $row "block, estimate" [milliwatts $block busy] [milliwatts $block idle]]
+lappend lines [format $row "SRAM share of the block, estimate" \
+                   {*}[lmap window {busy idle} {
+                       share [expr {[dict exists $power $window macros] ? [dict get $power $window macros] : "-"}] \
+                           [expr {[dict exists $block $window] ? [dict get $block $window] : "-"}]
+                   }]]
 lappend lines ""
 lappend lines "Figures" ""
-if {$ratio ne ""} {
-    lappend lines [format "%-34s %6.1f%%   limit %.0f%%" "idle over full load" [expr {100 * $ratio}] [expr {100 * $max_ratio}]]
-} else {
-    lappend lines [format "%-34s %7s   limit %.0f%%" "idle over full load" - [expr {100 * $max_ratio}]]
-}
-lappend lines [format "%-34s %6.1f%%   limit %.0f%%, %d of %d flops" "flops behind clock gates" \
-                   [expr {100 * $gated_share}] [expr {100 * $min_gated}] $gated_count $flop_count]
+set row "%-44s %10s   %s"
+lappend lines [format $row "idle over full load, standard cells" \
+                   [expr {$ratio eq "" ? "-" : [format %.1f%% [expr {100 * $ratio}]]}] \
+                   [format "limit %.0f%%" [expr {100 * $max_ratio}]]]
+lappend lines [format $row "SRAM clock edges in the idle window" $idle_edges \
+                   "limit 0, [llength $macro_names] pins, clk rises [edge_count idle clk] times"]
+lappend lines [format $row "idle power of the block, estimate" "[milliwatts $block idle] mW" \
+                   [format "limit %.1f mW" [expr {1e3 * $max_block_idle}]]]
+lappend lines [format $row "full load of the block, estimate" "[milliwatts $block busy] mW" \
+                   [format "limit %.3f mW" [expr {1e3 * $max_full_load}]]]
+lappend lines [format $row "flops behind clock gates" [format %.1f%% [expr {100 * $gated_share}]] \
+                   [format "limit %.0f%%, %d of %d flops" [expr {100 * $min_gated}] $gated_count $flop_count]]
 foreach window {busy idle} {
     if {[dict exists $annotation $window]} {
-        lappend lines [format "%-34s %6.1f%%" "pins with activity, [dict get {busy {full load} idle idle} $window]" \
-                           [expr {100 * [dict get $annotation $window]}]]
+        lappend lines [format $row "pins with activity, [dict get {busy {full load} idle idle} $window]" \
+                           [format %.1f%% [expr {100 * [dict get $annotation $window]}]] \
+                           [format "limit %.0f%%" [expr {100 * $min_annotated}]]]
     }
 }
 lappend lines ""
-lappend lines "The share of gated flops is judged by the gating check and only shown here."
-lappend lines ""
-lappend lines "Outside the figure" ""
-lappend lines [format $row "[dict get $group_titles macros], mW" [llength [dict get $members macros]] \
-                   [milliwatts $power busy macros] [milliwatts $power idle macros]]
-set rates [lmap window {busy idle} {
-    expr {[dict exists $sram_clock_rate $window] ? [format %.0f%% [expr {100 * [dict get $sram_clock_rate $window]}]] : "-"}
-}]
-lappend lines [format $row "SRAM clock pins, rate of clk" "" {*}$rates]
-lappend lines ""
-lappend lines "The SRAM macros are left out of the figure. Their clock pins hang on the ungated"
-lappend lines "tree and toggle with clk in the idle state (the rate above is the timer's activity"
-lappend lines "on those pins), although the macros are disabled. Their power comes from views that"
-lappend lines "are typical only, so it is an estimate."
+lappend lines "The share of gated flops is judged by the gating check and only shown here. The"
+lappend lines "SRAM macros' power comes from views that are typical only, so every figure that"
+lappend lines "includes it is an estimate."
 lappend lines ""
 
 set channel [open $report_file w]
-puts $channel [join $lines "\n"]
+puts $channel [join [lmap line $lines {string trimright $line}] "\n"]
 close $channel
 
 foreach text $failures {

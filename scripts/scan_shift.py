@@ -61,7 +61,7 @@ def trace_chains(netlist):
                 net = pins["SI"]
             elif re.match(r"(BUF|HB)", master):
                 net = pins["A"]
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = pins["A"]
             else:

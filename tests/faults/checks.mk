@@ -4,7 +4,8 @@
 FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
-.PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift
+.PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
+  fault-sram-test-enable fault-sram-enable
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -36,6 +37,21 @@ fault-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 scripts/scan_shift.py --netlist $(FAULT_DIR)/scan.v --chain-report $(CHAIN_REPORT) \
 	  --sdc constraints/trsm_tile_shift.sdc --out $(FAULT_DIR)/scan --simulator '$(CHECK_SIM)'
 
+fault-open-gate: $(CHECK_DESIGN).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_open_gate.py $< $(FAULT_DIR)/open_gate.v
+	python3 scripts/clock_edges.py --netlist $(FAULT_DIR)/open_gate.v --sdc constraints/trsm_tile_shift.sdc \
+	  --out $(FAULT_DIR)/edges --simulator '$(CHECK_SIM)'
+
+# The SRAM gates' test enables tied to scan_en, as in release 1.0, or their
+# AND with scan_en taken out.
+fault-sram-test-enable fault-sram-enable: fault-sram-%: $(CHECK_DESIGN).v $(CHAIN_REPORT)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_sram_gate.py $* $(CHECK_DESIGN).v $(FAULT_DIR)/sram_$*.v
+	python3 scripts/sram_retention.py --netlist $(FAULT_DIR)/sram_$*.v --chain-report $(CHAIN_REPORT) \
+	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
+	  --out $(FAULT_DIR)/sram_$* --simulator '$(CHECK_SIM)'
+
 fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_def.py $< $(FAULT_DIR)/floorplan.def
@@ -43,7 +59,8 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 
 # A fault target passes here only when its check fails with its own verdict,
 # so a crash or a missing file is not taken for a catch.
-FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-lanes-balance fault-lanes-loop sim-reset-x-fault
+FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
+  fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults
