@@ -164,8 +164,21 @@ its words had a single-bit error) into the union. It gives no tc_done.
 
 A FACTOR packet clears the factor flags when its first beat is applied. The
 input stream stops (in_ready low once the skid buffer is full) while the
-diagonal blocks are inverted. For NB = 7 the input takes beats again 8,356
-cycles after the first FACTOR beat.
+diagonal blocks are inverted. For NB = 7 the input takes beats again 8,358
+cycles after the first FACTOR beat (workload run of the testbench on the
+release 1.1 RTL), two of them for the wake-up below.
+
+Wake-up from the idle state
+---------------------------
+
+The block stops the clocks of its banks, its output stream and its schedule
+while nothing is queued. The first beat of a FACTOR packet, of an RHS packet
+that will be kept, or a STATUS_REQ that finds its part of the block stopped
+waits two cycles at the head of the input skid buffer before it is applied.
+in_ready may fall meanwhile, and the beat is taken as usual. CONFIG beats and
+beats that are dropped do not wait. A stream of tiles that keeps a slot
+loaded never waits, so the tile time does not change. The port timing is
+otherwise as before.
 
 Tiles, tc_done and tc_error
 ---------------------------
@@ -203,6 +216,7 @@ CONFIG or FACTOR while tiles are in flight         in_ready falls until every ea
 STATUS_REQ during a solve                          answered after the earlier tiles' RESULT beats
 out_ready low                                      the beat holds, the drain stops, the solve of the other slot goes on; once both slots wait, in_ready falls
 in_valid low inside a packet                       the packet waits, with no time-out
+FACTOR, kept RHS or STATUS_REQ after an idle time  its first beat waits two cycles at the head
 two tiles in flight                                each keeps its own flag set, and tc_error of one never shows the other's flags
 =================================================  ==================================================================
 
@@ -225,4 +239,7 @@ Scan
 In functional use scan_en must be 0, and scan_in is ignored. With scan_en at 1
 and the clock at 5 ns, each of the 16 chains shifts from scan_in[n] to
 scan_out[n]. The chains are built by the layout flow, so the RTL ties
-scan_out to 0.
+scan_out to 0. The SRAMs take no clock edge in shift. Their contents survive
+a shift only when the last pattern shifted in is the block's reset state,
+since at the first functional edge after scan_en falls each macro follows
+the chip enable that its scan flop holds.

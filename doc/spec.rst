@@ -219,8 +219,9 @@ Reset
 
 rst_n is asynchronous and active low. It enters a two-stage synchroniser and
 is then spread through registered copies, and all logic is reset
-synchronously. Reset is ORed into every clock-gate enable so that gated
-registers see edges while it lasts. The handshake registers (in_ready and
+synchronously. Reset is ORed into every group and lane gate enable so that
+gated registers see edges while it lasts, also when every gate was closed
+before. The SRAM gates follow the chip enables, which reset clears. The handshake registers (in_ready and
 out_valid) are held low from the first synchronised reset cycle and released
 one cycle after the rest of the logic, so no port takes a transfer while the
 logic behind it is in reset.
@@ -240,26 +241,91 @@ Clocks and power
 
 There is one clock, ``clk``, at 833 ps in the functional mode (``func``,
 scan_en held at 0) and 5 ns in scan shift (``shift``, scan_en held at 1).
-Clock gating has two tiers:
+Clock gating has three tiers below the free clock:
 
-- One gate for each lane sits near the root. Its enable is registered one
-  cycle ahead, so its path has the period less the full insertion delay.
-- Fine gates, inferred by synthesis from register enables, cover the skid
-  buffers, bank capture and write registers, configuration and the reciprocal
-  unit.
+- Group gates near the root stop each group of registers that rests in the
+  idle state: the factor bank (write, capture, correction and broadcast
+  registers), the reciprocal unit, the RHS bank (load, drain, lane reads and
+  write-back, merge register), stream_out and the sequencer's schedule
+  (position counters, front delay stages, issue registers, RHS requests and
+  result rows). One gate for each lane sits beside them.
+- Fine gates, inferred by synthesis from register enables, sit below the
+  group or lane gate of their registers, and on the free clock for the
+  always-on registers.
+- Each SRAM macro takes its clock through a gate of its own on the free
+  clock (eight in all).
+
+A group or lane gate's enable is registered one cycle ahead and ORed with
+the reset copy, with nothing between the register and the gate. The
+register is an always-on leaf and the gate sits near the root, so the path
+has the period less the full insertion delay below the gate.
+
+The always-on registers are those that must see a new packet arrive: the
+reset synchroniser and its copies, stream_in (skid buffer, type decode and
+packet state), ctrl_status (configuration, flag sets, tc_done and tc_error),
+the sequencer's state registers (solve and inversion phases, loaded and
+solved slots, drain start) and the gate-enable registers.
+
+.. list-table:: Group wake terms
+   :header-rows: 1
+
+   * - group
+     - open while
+   * - factor bank
+     - a FACTOR or RHS packet waits at the head or loads, a tile waits,
+       a solve or an inversion runs, or the bank has reads in flight
+   * - reciprocal unit
+     - an inversion runs, or the unit is busy or done
+   * - RHS bank
+     - an RHS packet waits at the head or loads, a tile waits, a solve or an
+       inversion runs, a solved tile waits for its drain, or the bank has
+       solve or drain work in flight
+   * - stream_out
+     - a STATUS request waits at the head, a beat is held (status, skid or
+       out_valid), tile_finished is high, or a drain waits or runs
+   * - schedule
+     - a FACTOR or RHS packet waits at the head or loads, a tile waits, or a
+       solve or an inversion runs
+
+Each term covers, one cycle ahead, every cycle in which a register of the
+group may load. A group that is closed therefore holds exactly the values
+that it would hold if it were clocked.
+
+Wake-up. A packet whose first beat writes a closed group waits at the head
+of the input skid buffer until the group's gate has passed one edge and
+will pass the next: the first FACTOR beat waits for the factor bank, the
+first beat of a kept RHS packet for the RHS bank and a STATUS request for
+stream_out. From the idle state this costs two cycles a packet, and in_ready
+may fall meanwhile. CONFIG beats and dropped beats need no group. The
+reciprocal unit and the schedule are opened by the packet before them and
+load many cycles later. A steady-state solve keeps every group open, so the
+tile time is unchanged.
+
+The SRAM gate's enable is the registered chip enable of its macro (the
+factor bank's port_enable, the RHS slot's port_enable) ANDed with inverted
+scan_en, and its test enable is tied low. A macro therefore takes an edge
+only where it samples an asserted chip enable, and none in shift. The
+contents of the macros survive a scan shift only when the last pattern
+shifted in leaves the block in its reset state, because at the first
+functional edge after scan_en falls each SRAM gate follows whatever its
+port_enable flop then holds.
 
 At least 90% of the flops must sit behind a gate. In the idle state (factor
-resident, nothing queued) every lane is stopped and the SRAMs are disabled.
-Only the stream handshake and the sequencer's idle state stay clocked.
+resident, nothing queued or in flight) every group and lane gate and every
+SRAM gate is closed. Only the always-on registers and the tree above the
+gates stay clocked.
 
 The SRAMs need 50 ps of hold on every input at every corner, and their
 inputs come straight from port registers through one inverter. Their clock
-pins are therefore scheduled early. Each pin gets a buffer of its own, hung
-on the ancestor net of the nearest register leaf where the clock comes
-closest to 60 ps at FF ahead of the registers' mean arrival. The routed
-layout of run eco_13 has the SRAM clock pins 41 to 58 ps ahead at FF and 36
-to 78 ps ahead at SS. The launching registers then cover the macro hold with
-their own delay, and no delay buffer is needed at an SRAM input. The read
+pins are therefore scheduled early. Each SRAM gate is fed by a buffer of its
+own on the ancestor net of the nearest always-on leaf where the clock comes
+closest to 60 ps at FF ahead of the registers' mean arrival, the buffer's
+and the gate's delay taken into the aim. The buffer stands beside the
+driver of that net, so the long wire to the gate does not slow the
+registers on it. The gate is the kit's largest clock gate, which keeps the
+slew at the macro pin within the clock limit. The launching registers then
+cover the macro hold with their own delay, and no delay buffer is needed at
+an SRAM input. The read
 path (macro, correction, operand registers) gains the same time, and the
 write, address and enable paths into the macros lose it. They keep at least
 275 ps of setup slack at SS.
@@ -271,7 +337,9 @@ sign-off's own extraction reads the clock-dominated scan paths up to 2.4 ps
 lower than the flow's.
 
 Full scan uses 16 chains balanced to within one flop and stitched by placement.
-Every clock gate's test enable is scan_en. The SRAMs are not scanned.
+Every register clock gate's test enable is scan_en, so every group, lane and
+fine gate is open in shift. The SRAM gates keep theirs low. The SRAMs are
+not scanned and take no edge in shift.
 
 Lane pipeline
 -------------
