@@ -18,7 +18,7 @@ read_rtl -top $top {*}$rtl_files
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -max_bits 16
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
