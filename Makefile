@@ -214,7 +214,8 @@ CHECK_SPEF ?=
 SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
-.PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
+.PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
+  check-gate-timing
 
 checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
 
@@ -240,6 +241,13 @@ check-clock-edges: $(CHECK_DESIGN).v
 	python3 scripts/clock_edges.py --netlist $(CHECK_DESIGN).v --sdc constraints/trsm_tile_shift.sdc \
 	  --out $(CHECK_DIR)/edges --simulator '$(CHECK_SIM)'
 
+# Reads the timing tables of the last sign-off run, so it follows make
+# signoff and is not part of make checks.
+SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+
+check-gate-timing: $(CHECK_DESIGN).v
+	python3 scripts/gate_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/gate_timing.rpt
+
 check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	python3 scripts/sram_retention.py --netlist $(CHECK_DESIGN).v --chain-report $(CHAIN_REPORT) \
 	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
@@ -264,6 +272,7 @@ signoff: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan
 	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
+	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

@@ -5,7 +5,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable
+  fault-sram-test-enable fault-sram-enable fault-gate-timing
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -51,6 +51,13 @@ fault-sram-test-enable fault-sram-enable: fault-sram-%: $(CHECK_DESIGN).v $(CHAI
 	python3 scripts/sram_retention.py --netlist $(FAULT_DIR)/sram_$*.v --chain-report $(CHAIN_REPORT) \
 	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
 	  --out $(FAULT_DIR)/sram_$* --simulator '$(CHECK_SIM)'
+
+# Needs the timing tables of a sign-off run, so it stays out of the list
+# below and runs by hand after make signoff.
+fault-gate-timing: $(FINAL)/$(TOP).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_hold_sram.py $< $(FAULT_DIR)/hold_sram.v
+	python3 scripts/gate_timing.py --netlist $(FAULT_DIR)/hold_sram.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/gate_timing.rpt
 
 fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 	@mkdir -p $(FAULT_DIR)
