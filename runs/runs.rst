@@ -7,7 +7,9 @@ router's own timing on global routes (GR) where it did not. The commit is the
 one checked out at the time. The flow's own changes were not yet committed
 in any of these runs before signoff_5, nor in lead_40 to eco_12, which ran
 with the changes of the next commit in the working tree (fl: the flow's own
-timing on its extraction). Overflow counts gcell edges over their real capacity.
+timing on its extraction). sram_icgx1, sram_on_net, bits_32 and bits_16
+also ran with the next commit's change in the working tree. closure_r11a
+signed off, but its idle-power check failed. Overflow counts gcell edges over their real capacity.
 DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps. The figure of route_pairs
 still holds the taps.
@@ -40,6 +42,15 @@ regions_s1-5   2026-12-23  01d1cb3  GDS on copies, five seeds        +29.4 fl   
 head_s1-2      2026-12-23  f7c5983  GDS on copies, two seeds         n/a        n/a  n/a        0         0      n/a
 closure        2026-12-23  3447c9b  clean checkout, whole, PASS      +34.0      0    +11.6      0         0      7,116 um2
 release_1_0    2026-12-23  7d544a0  clean checkout, release, PASS    +34.0      0    +11.6      0         0      7,116 um2
+sram_icgx1     2026-12-23  09a9051  clock tree, estimates            n/a        n/a  n/a        n/a       n/a    n/a
+sram_on_net    2026-12-23  09a9051  final database                   +17.9 fl   0    +13.0 fl   0         0      7,172 um2
+sram_feed      2026-12-23  db5f8d0  final database                   +17.8 fl   0    +13.1 fl   0         0      7,147 um2
+signoff_r11    2026-12-23  db5f8d0  whole sign-off, FAIL (record)    +22.7      0    +9.2       0         0      7,147 um2
+out_valid      2026-12-23  3ed3377  final database                   +28.2 fl   0    +13.1 fl   0         0      7,174 um2
+closure_r11a   2026-12-23  3b1903f  clean checkout, whole, PASS      +31.9      0    +11.2      0         0      7,174 um2
+bits_32        2026-12-23  3b1903f  final database                   +30.0 fl   0    +13.1 fl   0         0      6,869 um2
+bits_16        2026-12-23  3b1903f  final database                   +29.2 fl   0    +12.9 fl   0         0      6,816 um2
+closure_1_1    2026-12-23  d4709c3  clean checkout, whole, PASS      +34.8      0    +11.2      0         0      6,816 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -69,11 +80,15 @@ Records
 - ``release_1_0.rst``: the release run of sign-off and hand-off.
 - ``handoff_readback.rst``: the hand-off views read back in a test top and
   against the GDS (handoff_1).
+- ``idle_clocking.rst``: the SRAM gates, the clock groups and the idle
+  power of release 1.1, with a before-and-after table (sram_icgx1 to
+  closure_1_1).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure (``closure.rst``), the clean-checkout sign-off of the fixed outline,
-the SRAM clock schedule and the hold repair.
+closure_1_1 (``idle_clocking.rst``), the clean-checkout sign-off of release
+1.1's clocking. Those of closure (``closure.rst``), which release 1.0 was
+compared with, are in the file's history at commit 7d544a0.
