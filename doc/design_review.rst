@@ -139,8 +139,62 @@ each names the test or run that covers it. Bench runs are selected by
        flags.
      - case ``protocol`` (status behind an overflowing tile)
 
+Release 1.1 stops the SRAM clocks and the upper clock tree in the idle
+state. Its plan was reviewed once, by a reviewer who had only the
+requirements and the plan, and changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The bench is held fixed for the release and sees only the ports, so a
+       gate that stays open is invisible to it. A mutant that ties a group
+       enable to 1 gives the same beats, flags and cycles as release 1.0.
+     - medium
+     - The gating is tested by own checks and benches, among them a netlist
+       monitor that fails on any edge at a group clock or an SRAM clock pin
+       in the idle window and in shift. A surviving mutant of the new logic
+       gets a better test in an own bench, and stays listed if it survives
+       at the release.
+     - ``make check-clock-edges``, seen to fail on a netlist with the factor
+       group's gate held open (``fault-open-gate`` in ``make faults``); the
+       own benches and the mutant run of ``tests/idle``; the sign-off
+       command's mutant run
+   * - I2
+     - SRAM contents do not survive leaving shift. The last shifted bits
+       leave one pair's port_enable and write enable at 1 and its address at
+       row 5, and at the first functional edge after scan_en falls the gate
+       follows port_enable and the macro writes row 5. Holding rst_n low does
+       not help, because the synchroniser and its copies are scan flops too.
+     - medium
+     - One AND with inverted scan_en feeds each SRAM gate, test enable tied
+       low. The contents survive a shift only when the last pattern shifted
+       in is the reset state, and the integration notes say so.
+     - ``make check-sram-retention``: a factor load, a random shift through
+       every chain, a shift of the reset state and a read-back of every SRAM
+       row, on the netlist; seen to fail with the SRAM gates' test enables
+       on scan_en and with the AND removed
+   * - I3
+     - The plan's first count of the tile time (7,504 cycles, 12 cycles a
+       pass boundary) and the measured 7,210 of release 1.0 disagree.
+     - low
+     - The plan quotes the measured figure. No design change.
+     - ``tile_cycles`` of the workload run, at most 7,600
+
 Also checked and found sound: the four-lane factor and RHS layouts against
 the broadcast order, bank port use in normal operation, pass ordering with
 no read-after-write hazard, 28,672 multiply-adds and 7,168 issue cycles, the
 load and drain ping-pong, the lane-gate enable timing, the port budgets, idle
 power, pin counts on each edge and the channels' room for hold buffers.
+
+For release 1.1 the review also found sound the SRAM gate against the
+macro's sampling edge, the group-enable budget, reset with every gate closed
+(also at the minimum length), the wake-up against the two-entry skid buffer,
+the 90% rule for gated flops, full-load power, the equivalence of the new
+gates and the 5% idle target, which it called tight.

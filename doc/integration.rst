@@ -4,10 +4,12 @@ Integration notes
 trsm_tile is one flat ASAP7 hard macro with a die of 161.838 x 161.73 um.
 The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
-(``doc/interface.rst``). Figures name the run they come from. The layout is
-that of run eco_13 (``runs/hold_schedule.rst``). handoff_2 is the read-back of
-its hand-off views in ``runs/handoff_readback.rst``, and release_1_0 the whole
-sign-off of the release.
+(``doc/interface.rst``). Figures name the run they come from. The layout of
+release 1.1 is that of closure_1_1 (``runs/idle_clocking.rst``), rebuilt by
+the release run release_1_1. handoff_2 is the read-back of release 1.0's
+hand-off views in ``runs/handoff_readback.rst``, on the layout of run eco_13
+(``runs/hold_schedule.rst``). Its figures are marked, and were not measured
+again on release 1.1.
 
 Views
 -----
@@ -124,16 +126,27 @@ Scan
 
 Full scan uses 16 chains of 600 or 601 flops, stitched by placement. With
 scan_en high and the clock at 5 ns, chain n shifts from scan_in[n] to
-scan_out[n]. Every clock gate's test enable is scan_en, so shift clocks every
-flop. The SRAMs are not scanned and keep their contents during shift.
+scan_out[n]. Every register clock gate's test enable is scan_en, so shift
+clocks every flop. The SRAMs are not scanned and take no clock edge in
+shift, since each SRAM gate's enable is ANDed with inverted scan_en and its
+test enable is tied low.
+
+The SRAM contents survive a shift only when the last pattern shifted in is
+the block's reset state. At the first functional edge after scan_en falls
+each SRAM gate follows the chip enable that its scan flop then holds, and a
+random last pattern enables a macro and may write a row of it. A test
+program that must keep a resident factor therefore ends every shift with
+the reset state. ``make check-sram-retention`` shows both on the netlist.
+Release 1.0 clocked the SRAMs in shift, and its contents did not survive a
+shift, although the release 1.0 notes said so.
 
 ASAP7's scan flops (SDFH) have only an inverting output, and each flop's QN
 feeds the next flop's SI, so a bit is inverted at every stage. scan_out[n]
 gives scan_in[n] inverted after a chain of odd length and upright after one
-of even length. Chains 2, 5, 7, 10, 13 and 15 hold 601 flops and invert
-(traced in the netlist of handoff_2), which the scan shift simulation of
-``make checks`` confirms. The order of the
-chains is the SI wiring of the final netlist.
+of even length. In release 1.1 chains 0 and 8 hold 600 flops and keep the
+bit upright, and the other fourteen hold 601 and invert (chain report of
+closure_1_1), which the scan shift simulation of ``make checks`` confirms.
+The order of the chains is the SI wiring of the final netlist.
 
 Power
 -----
@@ -146,16 +159,35 @@ above through V9, anywhere along their length. The abstract closes M9 around
 them, so a chip strap cannot run on M9 into the block.
 
 Static IR drop is held to 3% per rail inside the block, with the supply
-straps as sources: 2.74% on VDD and 2.06% on VSS (release_1_0). That is the
+straps as sources: 1.29% on VDD and 1.38% on VSS (closure_1_1). That is the
 block's own limit. The chip sets its own share of drop up to the straps.
 
-In the idle state (factor resident, nothing queued) every lane is stopped and
-the SRAMs are disabled, and only the stream handshake and the sequencer's
-idle state stay clocked. Idle power is 11.3% of full load for the standard
-cells, 2.316 of 20.416 mW at SS (release_1_0, and ``idle_power_report.rpt``
-of handoff_2). The SRAM clock pins keep toggling in the idle state, and their
-power is outside that figure. On the workload the block takes 68.4 mW, the
-SRAM estimates included (release_1_0).
+In the idle state (factor resident, nothing queued or in flight) every
+group, lane and SRAM gate is closed. Only the always-on registers (reset,
+input skid buffer and decode, configuration and flags, the sequencer's
+state, the gate enables) and the tree above the gates stay clocked, and the
+SRAM clock pins see no edge. At SS on the routed layout (closure_1_1, and
+``idle_power_report.rpt`` of the hand-off):
+
+==========================================  ===========  ==========
+figure, mW                                  full load    idle
+==========================================  ===========  ==========
+standard cells                              18.761       0.672
+SRAM macros, estimate                       3.643        1.031
+block, estimate                             22.404       1.703
+==========================================  ===========  ==========
+
+The idle SRAM figure is the macros' leakage in their typical views (8 x
+0.129 mW). Release 1.0 took 47.305 mW at full load and 29.182 mW in the
+idle state on the same activity, its SRAM clock pins running at the full
+rate. On the workload sign-off gives the block 43.1 mW (closure_1_1,
+68.4 mW in release_1_0).
+
+A packet that arrives in the idle state and needs a stopped part of the
+block waits two cycles at the head of the input skid buffer
+(``doc/interface.rst``). A chip that counts on the idle figure must leave
+the block idle, with no beat offered, since any queued or offered packet
+opens the gates that it needs.
 
 Estimates
 ---------
@@ -174,14 +206,16 @@ SDC do not rest on them.
 Known weaknesses
 ----------------
 
-- Margins are thin: 34.0 ps of setup at SS, 11.6 ps of hold at FF and 0.26
-  points of IR drop on VDD, at 2.74% (release_1_0).
-- With the router's registers abutting and no wire, out_data keeps only
-  6.3 ps of hold at FF in the test top (handoff_2).
-- The SRAM clock pins toggle in the idle state.
-- Taken lane by lane, lane 2 alone spreads its stages over the 83.3 ps
-  limit (92.7 ps, against 80.0, 74.5 and 65.6 ps for lanes 0, 1 and 3). The
-  stage balance is met over the four lanes together at 65.6 ps
-  (release_1_0).
+- Margins are thin: 34.8 ps of setup at SS and 11.2 ps of hold at FF
+  (closure_1_1).
+- With the router's registers abutting and no wire, out_data kept only
+  6.3 ps of hold at FF in the test top of release 1.0 (handoff_2). The test
+  top was not run again on the release 1.1 views.
+- The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW).
+- The SRAM contents survive a scan shift only when its last pattern is the
+  reset state.
+- Taken lane by lane, lanes 0 to 2 spread their stages over the 83.3 ps
+  limit (100.1, 103.6 and 118.0 ps, against 80.7 ps for lane 3). The stage
+  balance is met over the four lanes together at 80.7 ps (closure_1_1).
 - Only the layout tool's router has reached the pins of the abstract. The
   chip grid landing on the M9 straps has not been drawn or checked.

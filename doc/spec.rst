@@ -249,9 +249,9 @@ Clock gating has three tiers below the free clock:
   write-back, merge register), stream_out and the sequencer's schedule
   (position counters, front delay stages, issue registers, RHS requests and
   result rows). One gate for each lane sits beside them.
-- Fine gates, inferred by synthesis from register enables, sit below the
-  group or lane gate of their registers, and on the free clock for the
-  always-on registers.
+- Fine gates, inferred by synthesis from register enables with at most 16
+  bits behind each, sit below the group or lane gate of their registers,
+  and on the free clock for the always-on registers.
 - Each SRAM macro takes its clock through a gate of its own on the free
   clock (eight in all).
 
@@ -323,12 +323,14 @@ closest to 60 ps at FF ahead of the registers' mean arrival, the buffer's
 and the gate's delay taken into the aim. The buffer stands beside the
 driver of that net, so the long wire to the gate does not slow the
 registers on it. The gate is the kit's largest clock gate, which keeps the
-slew at the macro pin within the clock limit. The launching registers then
-cover the macro hold with their own delay, and no delay buffer is needed at
-an SRAM input. The read
+slew at the macro pin within the clock limit. The routed layout of
+closure_1_1 has the SRAM clock pins 40 to 55 ps ahead at FF, with 40 ps of
+slew at SS. The launching registers then cover the macro hold with their
+own delay, and no delay buffer is needed at an SRAM input. The read
 path (macro, correction, operand registers) gains the same time, and the
 write, address and enable paths into the macros lose it. They keep at least
-275 ps of setup slack at SS.
+305 ps of setup slack at SS, and the SRAM gate enables at least 296 ps
+(closure_1_1, ``make check-gate-timing``).
 
 Hold is repaired at FF to a margin of 10 ps before routing. That leaves room
 for the chip's flat timing, which can read hold inside a block a few ps worse

@@ -91,32 +91,65 @@ is split into clock tree, clock gates, registers and logic, summed from the
 timer's power of each cell:
 
 - The clock tree is every cell other than a gate that drives the clock
-  network propagated from ``clk``. It includes the SRAM clock buffers, which
-  are listed on a line of their own.
-- The clock gates are the ICG cells, and the registers are the timer's
-  register cells without the SRAM macros.
+  network propagated from ``clk``, the SRAM gates' feed buffers included.
+- The clock gates are the ICG cells, with the eight SRAM gates on a line of
+  their own, and the registers are the timer's register cells without the
+  SRAM macros.
 - Fill, decap and tap cells are left out, and the logic is everything else.
 
 The groups must add up to the timer's standard-cell total within 0.01%, or
-the check fails. Idle power must stay within 15% of full load. The report
-also shows the share of flops behind a clock gate, which the gating check
-judges. The SRAM macros are listed beside the figure and left out of it,
-because their clock pins toggle in the idle state and their power rests on
-typical views only.
+the check fails. Each SRAM macro has a row of its own with its power and the
+rate of rising edges at its clock pin against clk in each window, counted by
+an edge monitor in the same runs. The macro rows rest on the typical-only
+views and are marked as estimates. The check fails when any of these misses
+its target (section "Clocks and power" of the specification):
+
+- idle standard-cell power at most 5% of standard-cell full load,
+- no rising edge at any SRAM clock pin in the idle window,
+- idle power of the whole block, SRAM estimates included, at most 2.5 mW,
+- full load of standard cells and SRAMs no higher than release 1.0's
+  47.305 mW (20.416 mW standard cells and 26.889 mW SRAM estimates).
+
+The report also shows the share of flops behind a clock gate, which the
+gating check judges.
+
+``make check-clock-edges`` runs the workload and a scan shift on the netlist
+with an edge monitor on every group clock, lane clock and SRAM clock pin, and
+on clk itself, which must rise at the rate of the window so that the monitor
+is seen to cover it. The check fails on any rising edge at a group, lane or
+SRAM clock in the idle window, and on any edge at an SRAM clock pin in shift.
+A missing net, an unparsed line or an unknown value is a failure.
+
+``make check-sram-retention`` covers the SRAM contents across a scan shift on
+the netlist. It fills the eight arrays with a seeded random pattern, resets
+the block, reads the reset state out through the 16 chains, loads the
+configuration and the NB = 7 factor of the workload case and waits for the
+inversion to end. It then records the arrays, shifts a random pattern and
+then the reset state (corrected for the inverting chains) through every
+chain, lowers scan_en and runs 200 functional cycles with in_valid low. Every
+row must read back unchanged, no SRAM clock may rise in the shift, and every
+flop with a reset value must be back at it. With ``--probe`` the check
+instead lowers scan_en straight after the random pattern and reports which
+rows changed, since the specification gives no retention in that case.
 
 Both reports name the commit they were made from (marked dirty when tracked
 files differ from it), the files read and the time of the run. ``make
 faults`` feeds each check a damaged copy of the design, which must fail: lane
 2's stage 5 registers moved to a corner of the die, lane 3's stage 8 renamed
-to stage 9, and the lane clock gates bypassed. The moved registers slow
+to stage 9, the lane clock gates bypassed, the factor group's gate held open,
+and the SRAM gates' test enables tied to scan_en or their AND with scan_en
+removed. The moved registers slow
 stage 5 only when the wires are estimated from placement, because a SPEF
 still holds the original wires, so that fault is always timed on estimates.
 
 Not covered
 -----------
 
-- The bench checks no scan behaviour. Scan shift is simulated on the netlist
-  by ``scripts/scan_shift.py``.
+- The bench checks no scan behaviour and sees no clock gate. Scan shift, the
+  idle clocks and the SRAM contents across a shift are simulated on the
+  netlist by the own checks above.
+- The bench and its cases are held fixed for release 1.1, so that the power
+  figures of both releases come from the same activity.
 - tc_error while tc_done is low, and out_data while out_valid is low, are not
   checked, because the interface leaves them free.
 - A reset run takes one case at a time.

@@ -13,11 +13,14 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 The picture is drawn from the final DEF by `make routed-picture`
 (`flow/picture.tcl`).
 
-This is release 1.0 of trsm_tile. Its figures come from the run
-`release_1_0`: `make signoff SIGNOFF_FLAGS=--release` and then
-`make handoff` on a clean checkout of commit 7d544a0 (record in
-`runs/release_1_0.rst`). Later commits change only documents and run
-records.
+This is release 1.1 of trsm_tile. It stops the SRAM clocks and the upper
+clock tree in the idle state. Its figures come from the run `release_1_1`:
+`make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a clean
+checkout of commit RELEASE_COMMIT (record in `runs/release_1_1.rst`). Later
+commits change only documents and run records.
+
+Release 1.0 is commit 7d544a0 (run `release_1_0`, `runs/release_1_0.rst`).
+It still builds and signs off from a clean checkout of that commit.
 
 ## Targets and results
 
@@ -26,84 +29,108 @@ with 8 ps. Figures marked as estimates rest on the typical-only SRAM views.
 
 | target | limit | result | from |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | sign-off |
-| clock | 833 ps (1.2 GHz) | setup slack +34.0 ps, TNS 0 | sign-off, func and shift |
-| hold | met at SS and FF | +11.6 ps at FF | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
+| clock | 833 ps (1.2 GHz) | setup slack +34.8 ps, TNS 0 | sign-off, func and shift |
+| hold | met at SS and FF | +11.2 ps at FF | sign-off |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles | bench workload run, `tile_cycles` |
 | tile time, two lanes | at most 15,200 cycles | 14,402 cycles | `make sim-lanes2`, workload |
 | results against the model | bit-exact | every beat and flag of 13 cases | bench, 10 runs |
 | lane loop | at most 8 cycles | 8 stages in every lane | `make checks` (stage report), lane assertion |
-| lane stage balance | within 83.3 ps of the worst stage | 65.6 ps over the four lanes | `make checks`, routed with SPEF |
-| idle power | at most 15% of full load | 11.3% (2.32 of 20.42 mW) | `make checks`, routed |
-| flops behind clock gates | at least 90% | 99.0% | `make checks` |
+| lane stage balance | within 83.3 ps of the worst stage | 80.7 ps over the four lanes | `make checks`, routed with SPEF |
+| idle power, standard cells | at most 5% of their full load | 3.6% (0.672 of 18.761 mW) | `make checks`, routed |
+| SRAM clock pins, idle window | no edge | no edge | `make checks` (idle power, clock edges) |
+| idle power of the block | at most 2.5 mW | 1.703 mW (estimate) | `make checks`, routed |
+| SRAM edges in scan shift | none | none | `make check-clock-edges`, `check-sram-retention` |
+| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.404 mW (estimate) | `make checks`, routed |
+| flops behind clock gates | at least 90% | 99.5% | `make checks` |
 | SLVT share | at most 28% of cells | 0.15% | `make checks` |
 | outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | `make check-floorplan`, sign-off goal |
-| static IR drop | at most 3% per rail | 2.74% VDD, 2.06% VSS | sign-off (estimate) |
+| static IR drop | at most 3% per rail | 1.29% VDD, 1.38% VSS | sign-off (estimate) |
 | layers | M1-M7 signal, M8-M9 power | M2-M7 signal, M8-M9 power | sign-off, floorplan check |
 | port budgets | 300 ps streams, 290 ps tc_* | met | sign-off `sdc` and `slack` |
 | scan | 16 chains | 16 chains of 600 or 601 flops, shift simulated | `make checks` |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off |
-| size | about 48,000 cells | 40,717 placed, 35,899 synthesised | sign-off |
+| timing exceptions | none beyond rst_n | none beyond rst_n | sign-off `exceptions` |
+| coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off |
+| size | about 48,000 cells | 39,501 placed, 35,180 synthesised | sign-off |
 | macro area | at least 7,022 um2 | 7,022.4 um2 | sign-off goal |
 | DRC, LVS | clean | 0 markers, clean | sign-off |
+
+The idle and full-load figures are at SS on the routed layout, with the
+workload's windows, which are those of release 1.0 (the bench and its cases
+did not change).
 
 ## Status
 
 The block signs off: the release run gave SIGNOFF PASS in both modes and at
 every corner, and the project's own checks pass on the routed layout. No
-item is open, so there is no `signoff/pending`. The hand-off views were
-built from that run and read back in a test top (`runs/handoff_readback.rst`).
+item is open, so there is no `signoff/pending` and no `tb/pending`.
 
-RTL freeze: the RTL in `rtl/` as of commit 6fa5152 is frozen. It synthesises
-to 35,899 cells. The outline was fixed at the freeze, a core of 159.678 x
-159.57 um (25,480 um2).
+RTL freeze: the RTL in `rtl/` as of commit 3ed3377 is frozen for release
+1.1. With the synthesis settings of commit d4709c3 it synthesises to 35,180
+cells. The outline stays that of release 1.0, a core of 159.678 x 159.57 um
+(25,480 um2), with the same macro placement and pin plan.
 
-Closed since the first sign-off:
+Closed in release 1.1 (`runs/idle_clocking.rst`):
 
-- The SRAM clock pins are clocked about 60 ps at FF ahead of the registers,
-  so the launching registers cover the macros' 50 ps of hold. Hold buffers
-  fell from 4,264 to 1,185, none of them at an SRAM input, and the hold
-  repairs pad only the ends that miss (`runs/hold_schedule.rst`).
-- The broadcast operand keeps one register for each lane. One shared
-  register was timed on a copy and saves 0.7% of the placed area, too little
-  to reopen the frozen RTL (`runs/broadcast_fanout.rst`).
+- Each SRAM macro takes its clock through a gate of its own on its
+  registered chip enable ANDed with inverted scan_en. The SRAM clock pins
+  see no edge in the idle window and none in scan shift, and the macros'
+  estimated power falls from 26.9 to 3.6 mW at full load and from 26.9 to
+  1.0 mW (leakage) in the idle state.
+- Five group gates near the root stop the factor bank, the reciprocal unit,
+  the RHS bank, stream_out and the sequencer's schedule in the idle state.
+  A packet that finds its group stopped waits two cycles at the head of the
+  input skid buffer. The tile time is unchanged at 7,210 cycles.
+- The idle clock tree falls from 1.732 to 0.433 mW, with at most 16 bits
+  behind each inferred gate.
+- The SRAM contents survive a scan shift when the last pattern shifted in
+  is the reset state (`make check-sram-retention`). Release 1.0's
+  integration notes claimed retention across any shift, which was false
+  there.
+- Review findings I1 to I3 have their tests (`doc/design_review.rst`).
+
+Closed in release 1.0: the SRAM clock schedule and the hold repair
+(`runs/hold_schedule.rst`), and the per-lane broadcast registers
+(`runs/broadcast_fanout.rst`).
 
 Known weaknesses, left open:
 
-- Margins are thin: 34.0 ps of setup at SS, 11.6 ps of hold at FF and 0.26
-  points of IR drop on VDD.
-- The stage balance is judged over the four lanes together, as the
-  specification states. Taken lane by lane, lane 2 spreads 92.7 ps across
-  its stages, over the 83.3 ps limit (lanes 0, 1 and 3: 80.0, 74.5 and
-  65.6 ps). The spread comes from repair sizing the same path differently in
-  each lane where it has slack, and it moves from seed to seed. One of five
-  seeds of an earlier flow failed the combined rule by 13.4 ps. Lane regions
-  did not make it hold (`runs/lane_regions.rst`).
-- About 737 hold buffers sit on scan shift paths and 354 on in_data into the
-  input skid buffer, whose registers are clocked behind a gate after the
-  mean arrival that the port budget counts from.
-- The SRAM clock pins toggle in the idle state, although the macros are
-  disabled. Their power is outside the idle-power figure, which counts
-  standard cells only.
+- Margins are thin: 34.8 ps of setup at SS and 11.2 ps of hold at FF. Hold
+  lost 0.4 ps against release 1.0, on a scan input as before.
+- The four-lane stage spread is 80.7 ps against the limit of 83.3 ps (65.6 ps
+  in release 1.0). Taken lane by lane, lanes 0 to 2 spread 100.1, 103.6 and
+  118.0 ps. These are not judged, and they come from repair sizing the same
+  path differently in each lane. The spread moves from run to run, and one
+  of five seeds of an earlier flow failed the combined rule
+  (`runs/lane_regions.rst`). Release 1.1 was not run over several seeds.
+- 1,468 hold buffers remain (1,185 in release 1.0): 560 on in_data into the
+  input skid buffer, whose gates come later at FF than the port budget's
+  reference register, 849 on scan paths and a few on lane data.
+- The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW).
 - The SRAM timing and power views are typical only, so their 10% derate and
   every figure that rests on them are estimates.
-- With the router's registers abutting and no wire, out_data keeps 6.3 ps
-  of hold at FF in the hand-off test top.
+- With the router's registers abutting and no wire, out_data kept 6.3 ps of
+  hold at FF in the hand-off test top of release 1.0. The test top was not
+  run again for release 1.1.
 - The SRAMs are clocked ahead of the registers, so the timing model's
-  shortest clock path ends at an SRAM pin. A chip tree balanced to that
-  instead of the mean arrival costs the ports 81 ps at SS
-  (`doc/integration.rst`).
+  shortest clock path ends at an SRAM pin (`doc/integration.rst`).
+- Mutants of the new logic that the sign-off command's draw left alive:
+  a wake term stuck at 1 (survivor 109, caught by the own benches of
+  `tests/idle`) and the schedule's load of its group counter at a tile's
+  start (survivor 103), which is redundant because the counter returns to
+  zero at the end of every block.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run and the four-state reset check |
+| `make test` | the test command: model tests, unit benches, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check and the idle-clocking benches |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
-| `make checks` | the project's own target checks (lane stages, gated flops, SLVT share, idle power, scan shift); writes the stage and idle-power reports |
+| `make checks` | the project's own target checks (lane stages, gated flops, SLVT share, idle power, scan shift, idle and shift clock edges, SRAM contents across a shift); writes the stage and idle-power reports |
+| `make check-gate-timing` | after `make signoff`: the enable slack of every group, lane and SRAM gate and the SRAM inputs' hold, from the sign-off timing tables |
 | `make faults` | feeds each own check a damaged design, which it must fail |
 | `make signoff` | rebuilds everything to GDS, ECO included, and runs the whole sign-off and the own checks |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the two reports and a manifest under `build/flow/handoff/` |
