@@ -391,8 +391,9 @@ count for flags at that read. A two-lane tile takes 14,402 cycles against
 
 The load of one slot and the drain of the other go on while a tile is solved.
 Both take one beat a cycle, so they never limit the tile rate. A factor of
-NB = 7 takes 8,356 cycles at the input from its first beat until beats flow
-again, of which 448 are the load (the workload run's ``factor_cycles``).
+NB = 7 takes 8,358 cycles at the input from its first beat until beats flow
+again, of which 448 are the load and two the wake-up of the factor bank
+(the workload run's ``factor_cycles``).
 
 Memories
 --------
