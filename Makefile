@@ -297,10 +297,10 @@ clean-flow:
 # TESTS
 # The README's test command. Sign-off's function checks run with a folder of
 # their own, so a full sign-off run elsewhere keeps its reports.
-.PHONY: test test-model test-units test-bench
+.PHONY: test test-model test-units test-bench test-idle mutants-idle
 include tools/sim.mk
 
-test: test-model test-units test-bench sim-lanes2 sim-reset-x
+test: test-model test-units test-bench sim-lanes2 sim-reset-x test-idle
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model
@@ -311,6 +311,14 @@ test-units:
 
 test-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# The idle-clocking benches of tests/idle. Their mutation run over the
+# gating logic takes about 25 minutes, so it stays out of make test.
+test-idle:
+	VERILATOR="$(SIM_UNIT)" OUT=$(abspath build/idle) bash tests/idle/run.sh
+
+mutants-idle:
+	python3 tests/idle/mutants.py --out build/idle_mutants
 
 # PROOFS
 # The two mutants that the bench cannot catch are proved harmless. The

@@ -26,6 +26,9 @@ units                              check code (every single and double error),  
 block                              ten bench runs on the RTL (below)                ``make test-bench``
 two lanes                          the same runs on LANES = 2                       ``make sim-lanes2``
 four-state reset                   no control output unknown after reset            ``make sim-reset-x``
+idle clocking                      wake-up after long idle, reset with every gate   ``make test-idle``
+                                   closed and in each cycle of a wake-up, gates in
+                                   shift (``tests/idle/README.rst``)
 =================================  ===============================================  ==========================
 
 ``make test`` runs all of these. ``make test-bench`` runs the sign-off
@@ -69,6 +72,25 @@ Mutants 9, 14 and 15 of the first draw survived until the cases
 ``fma_corners`` (a sum rounded up by the sticky bit alone, and an exponent
 gap of 273 between product and addend) and ``factor_reset`` (a reset while a
 reciprocal of the inversion runs) were added.
+
+Idle clocking benches
+---------------------
+
+The bench and its cases are held fixed for release 1.1 and see only the
+ports, so a gate that stays open or opens late is invisible to them. The
+benches of ``tests/idle`` probe the five group enables, the lane enables,
+the gated clocks and the SRAM clock pins. They require every gate closed
+and no gated or SRAM clock edge in each idle stretch, a wake-up cost of at
+most two cycles a packet against a run with the group gates forced open,
+every event of every case, at least one edge of each gated clock under its
+reset copy, and the first write of a packet at an edge that its group's
+gate passes after one that it passed before. Four runs on bad inputs must
+fail. ``make mutants-idle`` mutates the new gating logic (96 mutants) and
+runs the ten bench runs and the idle benches against each. The table in
+``tests/idle/README.rst`` names the runs that catch each mutant, and the
+reason why each survivor cannot be told apart: a wake term that is never
+alone in holding its gate open, or one whose loss only closes a gate
+earlier with no visible change.
 
 Lane stages and idle power
 --------------------------
