@@ -6,7 +6,8 @@ The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
 (``doc/interface.rst``). Figures name the run they come from. The layout of
 release 1.1 is that of closure_1_1 (``runs/idle_clocking.rst``), rebuilt by
-the release run release_1_1. handoff_2 is the read-back of release 1.0's
+the release run release_1_1, whose hand-off views give the figures below.
+handoff_2 is the read-back of release 1.0's
 hand-off views in ``runs/handoff_readback.rst``, on the layout of run eco_13
 (``runs/hold_schedule.rst``). Its figures are marked, and were not measured
 again on release 1.1.
@@ -69,17 +70,22 @@ tc_error, which leaves the router's abutting registers 533 ps. These budgets
 count from the mean clock arrival at the block's registers:
 
 ==============================================  ============  ============
-figure (handoff_2), ps                          SS            FF
+figure (release_1_1 hand-off), ps               SS            FF
 ==============================================  ============  ============
-mean clock arrival, clk driven by a BUFx4       297.0         162.6
-register nearest the mean, early and late       268.8, 325.2  149.1, 176.1
-model's clock tree path at 0 slew, min and max  187.6, 335.5  105.8, 177.9
+mean clock arrival, clk driven by a BUFx4       316.8         172.3
+register nearest the mean, early and late       288.6, 345.0  157.9, 186.7
+model's clock tree path at 0 slew, min and max  218.0, 342.0  118.2, 184.7
 ==============================================  ============  ============
+
+Release 1.0 (handoff_2) had a mean arrival of 297.0 ps at SS and 162.6 ps
+at FF. The mean now comes 19.8 ps later at SS, with most registers behind a
+group gate.
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
 delay the budget less the early one, so the stream inputs of the functional
-SS file have ``-max 625.2`` and the stream outputs ``-max 31.2``. The numbers
+SS file have ``-max 645.0`` and the stream outputs ``-max 11.4``
+(release_1_1). The numbers
 are computed from the routed database by ``flow/handoff_sdc.tcl``, never
 typed. The files keep the project's BUFx4 driving cell and 4 fF load, and
 propagate the clock. They give each port the slack of the project's
@@ -97,8 +103,10 @@ clock pin, since the SRAMs are clocked ahead of the registers. For the
 budgets to hold as signed off, the chip's tree must clock the router's
 registers at the mean arrival of the table after the edge at the block's clk
 pin, which is what the standalone SDC assumes. Balancing them to the model's
-minimum clock tree path instead costs output setup and input hold 81 ps at
-SS and 43 ps at FF (handoff_2).
+minimum clock tree path instead cost output setup and input hold 81 ps at
+SS and 43 ps at FF in release 1.0's test top (handoff_2). In release 1.1 the
+minimum lies 98.8 ps at SS and 54.1 ps at FF before the mean (109.4 and
+56.8 ps in release 1.0). The test top was not run again.
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
 moves every arc by the model's clock tree path, which read each port 67 to

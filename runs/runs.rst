@@ -51,6 +51,7 @@ closure_r11a   2026-12-23  3b1903f  clean checkout, whole, PASS      +31.9      
 bits_32        2026-12-23  3b1903f  final database                   +30.0 fl   0    +13.1 fl   0         0      6,869 um2
 bits_16        2026-12-23  3b1903f  final database                   +29.2 fl   0    +12.9 fl   0         0      6,816 um2
 closure_1_1    2026-12-23  d4709c3  clean checkout, whole, PASS      +34.8      0    +11.2      0         0      6,816 um2
+release_1_1    2026-12-23  e12ab06  clean checkout, release, PASS    +34.8      0    +11.2      0         0      6,816 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -83,6 +84,8 @@ Records
 - ``idle_clocking.rst``: the SRAM gates, the clock groups and the idle
   power of release 1.1, with a before-and-after table (sram_icgx1 to
   closure_1_1).
+- ``release_1_1.rst``: the release run of sign-off and hand-off of release
+  1.1.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the

@@ -16,11 +16,11 @@ The picture is drawn from the final DEF by `make routed-picture`
 This is release 1.1 of trsm_tile. It stops the SRAM clocks and the upper
 clock tree in the idle state. Its figures come from the run `release_1_1`:
 `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a clean
-checkout of commit RELEASE_COMMIT (record in `runs/release_1_1.rst`). Later
+checkout of commit e12ab06 (record in `runs/release_1_1.rst`). Later
 commits change only documents and run records.
 
 Release 1.0 is commit 7d544a0 (run `release_1_0`, `runs/release_1_0.rst`).
-It still builds and signs off from a clean checkout of that commit.
+A clean checkout of it still builds to the same GDS (`runs/release_1_1.rst`).
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ with 8 ps. Figures marked as estimates rest on the typical-only SRAM views.
 
 | target | limit | result | from |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release bars | sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | sign-off |
 | clock | 833 ps (1.2 GHz) | setup slack +34.8 ps, TNS 0 | sign-off, func and shift |
 | hold | met at SS and FF | +11.2 ps at FF | sign-off |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles | bench workload run, `tile_cycles` |
