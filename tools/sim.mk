@@ -34,7 +34,7 @@ SIM_RUNS := $(SIM_CASE_RUNS) "+test=workload"
 define sim_run_all
 	@passed=0; failed=0; rm -rf $(2); mkdir -p $(2); \
 	for run in $(3); do \
-	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g; s|/|_|g'); \
 	  log=$(2)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(1) $$run $(4) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; code=$$?; \
@@ -60,6 +60,13 @@ $(SIM_DIR)/obj/Vtrsm_tile_tb: $(SIM_DESIGN) $(SIM_MODELS) $(SIM_BENCH)
 
 sim-bench: $(SIM_DIR)/obj/Vtrsm_tile_tb
 	$(call sim_run_all,$<,$(SIM_DIR)/logs,$(SIM_RUNS),)
+
+# PROBES
+# The four-lane bench on the probe cases of tests/probes.
+SIM_PROBE_RUNS := "+test=cases +case_dir=tests/probes/cases +cases=ecc_last_read +seed=11"
+
+sim-probes: $(SIM_DIR)/obj/Vtrsm_tile_tb
+	$(call sim_run_all,$<,$(SIM_DIR)/probes,$(SIM_PROBE_RUNS),)
 
 # TWO-LANE BENCH
 # The bench may not override parameters, so the top is copied with its LANES default set to 2.
@@ -92,4 +99,4 @@ sim-reset-x-fault: $(SIM_DESIGN) $(SIM_MODELS) $(SIM_RESET_X)
 	  code=$$?; grep -m 3 'ERROR\|BENCH' $(SIM_DIR)/reset_x/reset_x_fault.log; \
 	  [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(SIM_DIR)/reset_x/reset_x_fault.log | tail -n 1)" = "BENCH PASS" ]
 
-.PHONY: sim-bench sim-lanes2 sim-reset-x sim-reset-x-fault
+.PHONY: sim-bench sim-probes sim-lanes2 sim-reset-x sim-reset-x-fault
