@@ -297,10 +297,10 @@ clean-flow:
 # TESTS
 # The README's test command. Sign-off's function checks run with a folder of
 # their own, so a full sign-off run elsewhere keeps its reports.
-.PHONY: test test-model test-units test-bench test-idle mutants-idle
+.PHONY: test test-model test-units test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
 include tools/sim.mk
 
-test: test-model test-units test-bench sim-lanes2 sim-reset-x test-idle
+test: test-model test-units test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model
@@ -320,8 +320,17 @@ test-idle:
 mutants-idle:
 	python3 tests/idle/mutants.py --out build/idle_mutants
 
+# The probes of tests/probes against the survivors of the sign-off
+# command's mutant run that they answer, and on rtl/ itself.
+probe-survivors:
+	VERILATOR="$(SIM_UNIT)" python3 tests/probes/survivors.py --out build/probe_survivors
+
+# Survivor 18 under a probe without ECC errors: this target must fail.
+probe-survivors-fault:
+	VERILATOR="$(SIM_UNIT)" python3 tests/probes/survivors.py --out build/probe_survivors_fault --fault
+
 # PROOFS
-# The two mutants that the bench cannot catch are proved harmless. The
+# The two survivors that no input can tell apart are proved harmless. The
 # sequencer proof takes about seven minutes, so it runs outside CI.
 .PHONY: prove-survivors prove-survivors-fault
 

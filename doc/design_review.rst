@@ -165,7 +165,8 @@ requirements and the plan, and changed as below.
      - ``make check-clock-edges``, seen to fail on a netlist with the factor
        group's gate held open (``fault-open-gate`` in ``make faults``); the
        own benches and the mutant run of ``tests/idle``; the sign-off
-       command's mutant run
+       command's mutant run, whose survivors 7, 18, 102 and 109 the probes
+       of ``tests/probes`` catch (``make probe-survivors``)
    * - I2
      - SRAM contents do not survive leaving shift. The last shifted bits
        leave one pair's port_enable and write enable at 1 and its address at

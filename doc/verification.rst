@@ -47,26 +47,51 @@ cycle after reset, and then run the whole case again from its start.
 Coverage and mutants
 --------------------
 
-In the sign-off command's function checks the runs reach 99.4% of the RTL's
-lines and 98.9% of its branches. Of the 30 mutants drawn over all modules 29
-are caught, and 19 of the 20 drawn in control logic. The two survivors cannot
-change an output under any supported input sequence:
+The figures below are from the sign-off command's coverage and mutant
+checks on the RTL of release 1.1 (``signoff run signoff/trsm_tile.toml
+--only coverage,mutants``, 2026-12-23), which gave the same figures as the
+release run (``runs/release_1_1.rst``). The runs reach 99.4% of the RTL's
+lines (1,071 of 1,077) and 99.0% of its branches (481 of 486). Of the 30
+mutants drawn over all modules 27 are caught, and 17 of the 20 drawn in
+control logic. The bench and its cases are held fixed for the release, so
+each of the six survivors is answered outside them, by a probe of
+``tests/probes`` or by a proof:
 
-- Mutant 8 holds lane 1's ``stage5_term`` high outside reset. The term bits of
-  stages 5 to 8 only gate the invalid and overflow flags, and a slot that is
-  not a term is always a special case with both flags low. The one exception
-  is a slot cut short by a reset of fewer than 8 cycles, and the minimum reset
-  is 16.
-- Mutant 100 skips the clear of the sequencer's ``group`` counter at the
+- Mutant 6 holds lane 1's ``stage5_term`` high outside reset. The term bits
+  of stages 5 to 8 only gate the invalid and overflow flags, and a slot that
+  is not a term is always a special case with both flags low. The one
+  exception is a slot cut short by a reset of fewer than 8 cycles, and the
+  minimum reset is 16. (Release 1.0's draw held the same change as mutant 8.)
+- Mutant 103 skips the clear of the sequencer's ``group`` counter at the
   start of a tile. The counter wraps from 7 back to 0 at the end of every
-  block, so it is already 0 whenever a tile begins.
+  block, so it is already 0 whenever a tile begins. (Release 1.0: mutant
+  100.)
+- Mutant 7 (``reset_factor`` stuck at 0) lets a reciprocal that a reset
+  should stop run on, and its zero_pivot reaches the next factor's flags.
+  The ``reset_recip`` run of ``tests/idle`` catches it.
+- Mutant 18 (the factor bank's tile_uncorrectable compares the read kind
+  with 0 instead of SOLVE) raises uncorrectable from the bank's held read
+  word after the inversion. The probe case ``ecc_last_read`` catches it in
+  its STATUS beats.
+- Mutant 102 (the RHS bank's tile_uncorrectable resets to 1) keeps the RHS
+  group awake for two cycles after a reset. The quiet probe of the idle
+  benches catches it.
+- Mutant 109 (the FACTOR head term of ``factor_pending`` held at 1) keeps the
+  factor group open in the idle state, which the idle benches catch.
 
-``make prove-survivors`` proves both with SymbiYosys (``tests/formal/``). The
-lane proof shows the invariant behind the first argument, assuming a first
-reset and every later reset of at least 8 cycles. The sequencer proof is an
-equivalence miter of the sequencer against a copy without the clear, and
-takes about seven minutes. ``make prove-survivors-fault`` sets the counter to
-1 instead of clearing it, and the miter must then fail.
+``make probe-survivors`` (in ``make test``) makes each of mutants 7, 18, 102
+and 109 in a copy of the RTL and requires its probe to fail on it, and the
+probes to pass on the RTL itself; ``tests/probes/README.rst`` gives the
+edits and messages. On 2026-12-23 it caught all four.
+
+``make prove-survivors`` proves mutants 6 and 103 harmless with SymbiYosys
+(``tests/formal/``). The lane proof shows the invariant behind the first
+argument, assuming a first reset and every later reset of at least 8
+cycles. The sequencer proof is an equivalence miter of the sequencer
+against a copy without the clear. ``make prove-survivors-fault`` sets the
+counter to 1 instead of clearing it, and the miter must then fail. On the
+RTL of release 1.1 (2026-12-23) both proofs passed, the sequencer proof in
+4.4 minutes, and the fault run failed as it must, with a counterexample.
 
 Mutants 9, 14 and 15 of the first draw survived until the cases
 ``fma_corners`` (a sum rounded up by the sticky bit alone, and an exponent
@@ -83,9 +108,12 @@ the gated clocks and the SRAM clock pins. They require every gate closed
 and no gated or SRAM clock edge in each idle stretch, a wake-up cost of at
 most two cycles a packet against a run with the group gates forced open,
 every event of every case, at least one edge of each gated clock under its
-reset copy, and the first write of a packet at an edge that its group's
-gate passes after one that it passed before. Four runs on bad inputs must
-fail. ``make mutants-idle`` mutates the new gating logic (96 mutants) and
+reset copy, no gated or SRAM clock edge after the reset copies fall and
+before the first input, and the first write of a packet at an edge that its
+group's gate passes after one that it passed before. The ``reset_recip`` run
+resets the block in each of 61 cycles during the inversion of a factor with
+zero pivots and judges the clean factor and tile that follow at once. Five
+runs on bad inputs must fail. ``make mutants-idle`` mutates the new gating logic (96 mutants) and
 runs the ten bench runs and the idle benches against each. The table in
 ``tests/idle/README.rst`` names the runs that catch each mutant, and the
 reason why each survivor cannot be told apart: a wake term that is never

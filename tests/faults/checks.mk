@@ -67,7 +67,8 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 # A fault target passes here only when its check fails with its own verdict,
 # so a crash or a missing file is not taken for a catch.
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault
+  fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
+  probe-survivors-fault
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults

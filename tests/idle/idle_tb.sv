@@ -65,6 +65,7 @@ module idle_tb;
   int          idle_cycles;
   int          corrupt_event;
   bit          corrupted = 1'b0;
+  int          first_delay;
   int          last_delay;
   int          max_cycles;
   bit          hold_open;
@@ -194,6 +195,16 @@ module idle_tb;
   int unsigned lane_edges_seen [LANES];
   logic [GROUPS-1:0] group_reset_seen = '0;
   logic [LANES-1:0]  lane_reset_seen = '0;
+
+  // QUIET PROBE
+  // From the release of a reset until the first offer, no input reaches the
+  // block, which rests in the idle state as soon as its reset copies fall.
+  bit          probe_quiet;
+  bit          probe_reset_edges = 1'b1;
+  bit          reset_quiet = 1'b0;
+  int          group_quiet_edges [GROUPS];
+  int          lane_quiet_edges [LANES];
+  int unsigned quiet_sram_base [SRAMS];
 
   // IDLE PROBE
   bit          idle_check = 1'b0;
@@ -519,18 +530,39 @@ module idle_tb;
     string counts = "";
     for (int g = 0; g < GROUPS; g++) begin
       counts = {counts, $sformatf(" %s %0d", group_names[g], group_reset_edges[g])};
-      if (group_reset_edges[g] == 0)
+      if (group_reset_edges[g] == 0 && probe_reset_edges)
         fail($sformatf("reset %0d: %s group clock passed no edge while its reset copy was asserted",
                        resets_done, group_names[g]));
     end
     for (int l = 0; l < LANES; l++) begin
       counts = {counts, $sformatf(" lane%0d %0d", l, lane_reset_edges[l])};
-      if (lane_reset_edges[l] == 0)
+      if (lane_reset_edges[l] == 0 && probe_reset_edges)
         fail($sformatf("reset %0d: lane %0d clock passed no edge while its reset copy was asserted",
                        resets_done, l));
     end
     $display("reset %0d: edges under reset%s, in_ready high %0d edges after the rise", resets_done, counts,
              ready_sample);
+    // The gates must be closed once the reset copies have fallen: the block
+    // is then idle and no input has come.
+    if (reset_quiet) begin
+      int quiet_errors = errors;
+      reset_quiet = 1'b0;
+      for (int g = 0; g < GROUPS; g++)
+        if (group_quiet_edges[g] != 0)
+          fail($sformatf("reset %0d: %s group clock passed %0d edges after its reset copy fell, with no input",
+                         resets_done, group_names[g], group_quiet_edges[g]));
+      for (int l = 0; l < LANES; l++)
+        if (lane_quiet_edges[l] != 0)
+          fail($sformatf("reset %0d: lane %0d clock passed %0d edges after its reset copy fell, with no input",
+                         resets_done, l, lane_quiet_edges[l]));
+      for (int s = 0; s < SRAMS; s++)
+        if (sram_edges[s] != quiet_sram_base[s])
+          fail($sformatf("reset %0d: %s SRAM clock pin rose %0d times after the reset, with no input",
+                         resets_done, sram_names[s], sram_edges[s] - quiet_sram_base[s]));
+      if (errors == quiet_errors)
+        $display("reset %0d: no gated or SRAM clock edge after the reset copies fell, before the first input",
+                 resets_done);
+    end
   endtask
 
   // CYCLE MONITOR
@@ -558,6 +590,13 @@ module idle_tb;
         if (group_edges[g] != group_edges_seen[g] && group_reset_seen[g]) group_reset_edges[g]++;
       for (int l = 0; l < LANES; l++)
         if (lane_edges[l] != lane_edges_seen[l] && lane_reset_seen[l]) lane_reset_edges[l]++;
+      // Edges after the reset copy has fallen, before any input
+      if (reset_quiet) begin
+        for (int g = 0; g < GROUPS; g++)
+          if (group_edges[g] != group_edges_seen[g] && !group_reset_seen[g]) group_quiet_edges[g]++;
+        for (int l = 0; l < LANES; l++)
+          if (lane_edges[l] != lane_edges_seen[l] && !lane_reset_seen[l]) lane_quiet_edges[l]++;
+      end
       // First writes
       // A packet's first write into the factor bank, the RHS bank or
       // stream_out loads at the next rising edge. The gate must pass that
@@ -602,6 +641,10 @@ module idle_tb;
           release_cycle = cycle;
           ready_pending = 1'b1;
           reset_settling = 1'b1;
+          reset_quiet = probe_quiet;
+          for (int g = 0; g < GROUPS; g++) group_quiet_edges[g] = 0;
+          for (int l = 0; l < LANES; l++) lane_quiet_edges[l] = 0;
+          quiet_sram_base = sram_edges;
           last_activity = cycle;
         end
       end else if (ready_pending) begin
@@ -659,6 +702,7 @@ module idle_tb;
       // Input
       if (offer_beats.size() > 0 && !(reset_active && reset_count >= RESET_QUIET_FROM)) begin
         record = offer_record[0];
+        reset_quiet = 1'b0;
         in_valid <= 1'b1;
         in_data <= offer_beats[0];
         if (record_offer[record] < 0) begin
@@ -987,6 +1031,47 @@ module idle_tb;
     $display("reset_wake: %0d resets after the first, %0d events checked", resets_done, want_next);
   endtask
 
+  // BENCH 5: RESET DURING THE INVERSION
+  // The case holds a CONFIG and a FACTOR whose every pivot is zero, then a
+  // CONFIG, a clean FACTOR, an RHS packet and a STATUS_REQ. For every k from
+  // first_delay to last_delay, the first half is offered and the reset falls
+  // k cycles after the offer of its FACTOR; the second half follows as soon
+  // as rst_n rises. Nothing of the first factor may reach the tile or the
+  // status: the reset must stop the reciprocal that runs.
+  task automatic run_reset_recip();
+    int record;
+    int target;
+
+    // This bench judges the outputs alone.
+    probe_reset_edges = 1'b0;
+    load_case(case_name);
+    if (packet_type.size() != 6 || packet_type[0] != TYPE_CONFIG || packet_type[1] != TYPE_FACTOR ||
+        packet_type[2] != TYPE_CONFIG || packet_type[3] != TYPE_FACTOR || packet_type[4] != TYPE_RHS ||
+        packet_type[5] != TYPE_STATUS_REQ || packet_events[0] != 0 || packet_events[1] != 0) begin
+      finish_fail($sformatf("case %s must hold CONFIG, FACTOR, CONFIG, FACTOR, RHS and STATUS_REQ, %s",
+                            case_name, "the first two without events"));
+      return;
+    end
+    wait (!reset_active);
+    for (int k = first_delay; k <= last_delay; k++) begin
+      record = offer_packet(0);
+      target = offer_packet(1);
+      reset_delay = k;
+      reset_record = target;
+      wait (reset_active);
+      wait (!reset_active);
+      for (int p = 2; p <= 5; p++) begin
+        record = offer_packet(p);
+        expect_packet(p);
+      end
+      wait_events();
+      if (stopped) return;
+    end
+    drain_check();
+    $display("reset_recip: %0d resets after the first, at %0d to %0d cycles into the FACTOR, %0d events checked",
+             resets_done, first_delay, last_delay, want_next);
+  endtask
+
   // BENCH 4: SHIFT IN THE MIDDLE OF A SOLVE
   // Every group and lane clock must pass every edge and no SRAM clock pin
   // may see one. The solve is lost, so its events are not judged, and a
@@ -1048,12 +1133,15 @@ module idle_tb;
     if (!$value$plusargs("latency_bias=%d", latency_bias)) latency_bias = 0;
     if (!$value$plusargs("idle=%d", idle_cycles)) idle_cycles = 2000;
     if (!$value$plusargs("corrupt_event=%d", corrupt_event)) corrupt_event = -1;
+    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 0;
     if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 15;
     if (!$value$plusargs("shift_cycles=%d", shift_cycles)) shift_cycles = 64;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1000000;
     hold_open = $test$plusargs("hold_open");
     probe_idle = !hold_open;
     if ($value$plusargs("probe_idle=%d", value)) probe_idle = value != 0;
+    probe_quiet = !hold_open;
+    if ($value$plusargs("probe_quiet=%d", value)) probe_quiet = value != 0;
 
     options = "";
     if (hold_open) options = {options, " hold_open"};
@@ -1076,6 +1164,7 @@ module idle_tb;
       "reset_idle": run_reset_idle();
       "reset_wake": run_reset_wake();
       "shift":      run_shift();
+      "reset_recip": run_reset_recip();
       default:      finish_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -31,7 +31,7 @@ bench () {
   local name=$1
   local log=$out/$name.log
   shift
-  "$out/obj/Vidle_tb" +case_dir="$root/tests/cases" "$@" >"$log" 2>&1
+  "$out/obj/Vidle_tb" +case_dir="$root/${case_dir:-tests/cases}" "$@" >"$log" 2>&1
   local status=$?
   if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
       && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
@@ -74,12 +74,16 @@ bench wake_all +test=wake +cases="$cases" +idle=200 +latency_ref="$out/wake_all_
 bench reset_idle +test=reset_idle
 bench reset_wake +test=reset_wake
 bench shift +test=shift
+# A reset while the inversion of a factor with zero pivots runs, in each of
+# the first 61 cycles after its offer, and a clean factor and tile at once
+case_dir=tests/probes/cases bench reset_recip +test=reset_recip +cases=reset_pivot +last_delay=60
 
 if [ "$faults" != 0 ]; then
   fault fault_open_gate "gate open in idle" +test=wake +hold_open +probe_idle=1
   fault fault_expected "differs from" +test=wake +corrupt_event=40
   fault fault_cost "wake-up cost" +test=wake +latency_ref="$out/wake_open.txt" +latency_bias=3
   fault fault_reset_edge "passed no edge while its reset copy" +test=reset_idle +hold_closed
+  fault fault_reset_quiet "edges after its reset copy fell" +test=reset_idle +hold_open +probe_quiet=1
 fi
 
 echo "$passed passed, $failed failed"

@@ -115,17 +115,20 @@ Known weaknesses, left open:
   run again for release 1.1.
 - The SRAMs are clocked ahead of the registers, so the timing model's
   shortest clock path ends at an SRAM pin (`doc/integration.rst`).
-- Mutants of the new logic that the sign-off command's draw left alive:
-  a wake term stuck at 1 (survivor 109, caught by the own benches of
-  `tests/idle`) and the schedule's load of its group counter at a tile's
-  start (survivor 103), which is redundant because the counter returns to
-  zero at the end of every block.
+- The sign-off command's mutant draw leaves six survivors (27 of 30, 17 of
+  20 control), which the bench held fixed for the release does not catch.
+  Four are caught by own probes (`make probe-survivors`, in `make test`):
+  a reset that fails to stop a reciprocal (7), an ECC flag taken from the
+  held read word (18), an RHS flag that resets to 1 and keeps its group
+  awake (102) and a wake term stuck at 1 (109). Two change no output and are
+  proved so (6 and 103, `make prove-survivors`, outside CI). See
+  `tests/probes/README.rst`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check and the idle-clocking benches |
+| `make test` | the test command: model tests, unit benches, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
