@@ -117,3 +117,31 @@ A clean checkout of release 1.0 (commit 7d544a0) was built to the GDS
 again on the same day (``make gds``, 68 s), and gave the GDS of its release
 run byte for byte (sha256 ``93035624d9ce``, ``release_1_0.rst``). Its
 sign-off was not run again.
+
+Repeat on commit 051bf3c (release_1_1b)
+---------------------------------------
+
+Commit 051bf3c adds the probes of ``tests/probes`` against the sign-off
+command's mutant survivors, and changes no file that the flow or the
+sign-off reads besides tests. On 2026-12-23 a clean clone of it, beside the
+locked limits and with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff`` again, in 11 minutes
+together (12:54 to 13:05 UTC). Both exited 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS trsm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... synth_cells=35180 ... cell_area_um2=6816 ... power_mw=43.073 ...
+            setup_slack_ns=0.034791 hold_slack_ns=0.011245 ...
+   POWER idle over full load 3.6%, limit 5%
+   POWER idle power of the block 1.703 mW with the SRAM estimates, limit 2.5 mW
+   BALANCE  worst stage 732.4 ps  spread 80.7 ps  limit 83.3 ps
+   commit 051bf3c63349555dd8988e23faddbff2cccf9137, clean tree
+   sign-off judged this GDS (trsm_tile.gds, sha256 eca054dbcabb)
+   func_SS_ports.rpt: PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+
+The GDS is the same bytes as that of the release run, and the record check
+passed 21 of 21 against ``runs/signoff.csv``. Every own check on the routed
+layout passed as above. The mutant run gave the same six survivors, which
+the probes of ``tests/probes`` answer.
+

@@ -52,6 +52,7 @@ bits_32        2026-12-23  3b1903f  final database                   +30.0 fl   
 bits_16        2026-12-23  3b1903f  final database                   +29.2 fl   0    +12.9 fl   0         0      6,816 um2
 closure_1_1    2026-12-23  d4709c3  clean checkout, whole, PASS      +34.8      0    +11.2      0         0      6,816 um2
 release_1_1    2026-12-23  e12ab06  clean checkout, release, PASS    +34.8      0    +11.2      0         0      6,816 um2
+release_1_1b   2026-12-23  051bf3c  clean checkout, release, PASS    +34.8      0    +11.2      0         0      6,816 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -85,7 +86,8 @@ Records
   power of release 1.1, with a before-and-after table (sram_icgx1 to
   closure_1_1).
 - ``release_1_1.rst``: the release run of sign-off and hand-off of release
-  1.1.
+  1.1, and its repeat on a later commit with the mutant probes
+  (release_1_1b).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
