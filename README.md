@@ -17,7 +17,10 @@ This is release 1.1 of trsm_tile. It stops the SRAM clocks and the upper
 clock tree in the idle state. Its figures come from the run `release_1_1`:
 `make signoff SIGNOFF_FLAGS=--release` and then `make handoff` on a clean
 checkout of commit e12ab06 (record in `runs/release_1_1.rst`). Later
-commits change only documents and run records.
+commits change only tests, documents and run records. The same release run
+on a clean checkout of commit 051bf3c, which adds the mutant probes of
+`tests/probes`, gave SIGNOFF PASS with the same GDS and figures (run
+`release_1_1b`).
 
 Release 1.0 is commit 7d544a0 (run `release_1_0`, `runs/release_1_0.rst`).
 A clean checkout of it still builds to the same GDS (`runs/release_1_1.rst`).
@@ -89,6 +92,8 @@ Closed in release 1.1 (`runs/idle_clocking.rst`):
   integration notes claimed retention across any shift, which was false
   there.
 - Review findings I1 to I3 have their tests (`doc/design_review.rst`).
+- Each survivor of the sign-off command's mutant run has an answer: four
+  are caught by own probes, two are proved harmless (`tests/probes`).
 
 Closed in release 1.0: the SRAM clock schedule and the hold repair
 (`runs/hold_schedule.rst`), and the per-lane broadcast registers
