@@ -62,8 +62,8 @@ sim-bench: $(SIM_DIR)/obj/Vtrsm_tile_tb
 	$(call sim_run_all,$<,$(SIM_DIR)/logs,$(SIM_RUNS),)
 
 # PROBES
-# The four-lane bench on the probe cases of tests/probes.
-SIM_PROBE_RUNS := "+test=cases +case_dir=tests/probes/cases +cases=ecc_last_read +seed=11"
+# The four-lane bench on the probe cases that tests/probes runs.
+SIM_PROBE_RUNS := "+test=cases +cases=probe_ecc_last_read +seed=11"
 
 sim-probes: $(SIM_DIR)/obj/Vtrsm_tile_tb
 	$(call sim_run_all,$<,$(SIM_DIR)/probes,$(SIM_PROBE_RUNS),)
