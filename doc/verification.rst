@@ -68,11 +68,18 @@ each of the six survivors is answered outside them, by a probe of
   100.)
 - Mutant 7 (``reset_factor`` stuck at 0) lets a reciprocal that a reset
   should stop run on, and its zero_pivot reaches the next factor's flags.
-  The ``reset_recip`` run of ``tests/idle`` catches it.
+  The ``reset_recip`` run of ``tests/idle`` catches it. Release 1.0's draw
+  held the same change as mutant 9, which the reset run on ``factor_reset``
+  caught. In that run both releases behave alike, and the change shows only
+  when rst_n falls from 9 cycles before to 6 cycles after a reciprocal
+  starts. The factor group's wake-up in 1.1 shifts the bench's random
+  draws, so the reset falls 17 cycles into a reciprocal, whose done then
+  comes while the status logic is still in reset. ``tests/probes/README.rst``
+  gives the runs and cycles.
 - Mutant 18 (the factor bank's tile_uncorrectable compares the read kind
   with 0 instead of SOLVE) raises uncorrectable from the bank's held read
-  word after the inversion. The probe case ``ecc_last_read`` catches it in
-  its STATUS beats.
+  word after the inversion. The probe case ``probe_ecc_last_read`` catches
+  it in its STATUS beats.
 - Mutant 102 (the RHS bank's tile_uncorrectable resets to 1) keeps the RHS
   group awake for two cycles after a reset. The quiet probe of the idle
   benches catches it.

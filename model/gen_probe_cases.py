@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Write the probe cases of tests/probes, which the mutant probes run.
+"""Write the probe cases that the mutant probes of tests/probes run.
 
-They are kept apart from tests/cases, whose files the bench of the release
-holds fixed, and are written from the same model in the same format.
+They go to tests/cases under names of their own, beside the cases of
+gen_cases.py, whose files the bench of the release holds fixed.
 """
 import argparse
 from pathlib import Path
@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[1]
 FIRST_SEED = 2000
 
 
-def ecc_last_read(case):
+def probe_ecc_last_read(case):
     """A double error in a word that the inversion reads last, with the tile in either slot."""
     for shape, word, text in ((LOWER, (15, 15), "lower"), (UPPER, (8, 9), "upper")):
         case.config(shape, 2)
@@ -26,7 +26,7 @@ def ecc_last_read(case):
             case.status()
 
 
-def reset_pivot(case):
+def probe_reset_pivot(case):
     """A factor whose every pivot is zero, then a clean one.
 
     The bench resets the block during the first factor's inversion and sends
@@ -43,12 +43,12 @@ def reset_pivot(case):
     case.status()
 
 
-CASES = [ecc_last_read, reset_pivot]
+CASES = [probe_ecc_last_read, probe_reset_pivot]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the probe cases.")
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "probes" / "cases")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     for index, build in enumerate(CASES):

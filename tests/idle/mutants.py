@@ -269,7 +269,8 @@ def wake_terms(folder, tools):
     with open(folder / "terms_build.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             raise SystemExit(f"wake term build failed, see {folder / 'terms_build.log'}")
-    cases = ",".join(sorted(p.name[:-len(".in.hex")] for p in (ROOT / "tests/cases").glob("*.in.hex")))
+    cases = ",".join(sorted(p.name[:-len(".in.hex")] for p in (ROOT / "tests/cases").glob("*.in.hex")
+                            if not p.name.startswith("probe_")))
     result = subprocess.run([str(obj / "Vidle_tb"), "+test=wake", f"+cases={cases}", "+idle=200",
                              f"+case_dir={ROOT / 'tests/cases'}"], cwd=ROOT, capture_output=True, text=True)
     log = result.stdout + result.stderr

@@ -66,8 +66,9 @@ fault () {
 bench wake_open +test=wake +hold_open +latency_out="$out/wake_open.txt"
 bench wake +test=wake +latency_ref="$out/wake_open.txt"
 
-# Every other case, with shorter idle stretches
-cases=$(cd "$root/tests/cases" && ls *.in.hex | sed 's/\.in\.hex$//' | grep -vx nb_lower | paste -sd ,)
+# Every other case of the release bench, with shorter idle stretches. The
+# probe cases are left out, as the probes run them.
+cases=$(cd "$root/tests/cases" && ls *.in.hex | sed 's/\.in\.hex$//' | grep -vx nb_lower | grep -v '^probe_' | paste -sd ,)
 bench wake_all_open +test=wake +cases="$cases" +idle=200 +hold_open +latency_out="$out/wake_all_open.txt"
 bench wake_all +test=wake +cases="$cases" +idle=200 +latency_ref="$out/wake_all_open.txt"
 
@@ -76,7 +77,7 @@ bench reset_wake +test=reset_wake
 bench shift +test=shift
 # A reset while the inversion of a factor with zero pivots runs, in each of
 # the first 61 cycles after its offer, and a clean factor and tile at once
-case_dir=tests/probes/cases bench reset_recip +test=reset_recip +cases=reset_pivot +last_delay=60
+bench reset_recip +test=reset_recip +cases=probe_reset_pivot +last_delay=60
 
 if [ "$faults" != 0 ]; then
   fault fault_open_gate "gate open in idle" +test=wake +hold_open +probe_idle=1

@@ -4,7 +4,7 @@ import pytest
 
 import gen_probe_cases
 
-CASES = Path(__file__).resolve().parents[1] / "probes" / "cases"
+CASES = Path(__file__).resolve().parents[1] / "cases"
 
 
 @pytest.mark.parametrize("build", gen_probe_cases.CASES, ids=lambda build: build.__name__)

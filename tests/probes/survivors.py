@@ -21,14 +21,13 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-PROBE_CASES = "tests/probes/cases"
 
 # PROBES
 # A probe is a bench (block: the bench of tb/, idle: tests/idle/idle_tb.sv)
 # with its plusargs.
 PROBES = {
-    "ecc_last_read": ("block", ["+test=cases", f"+case_dir={PROBE_CASES}", "+cases=ecc_last_read", "+seed=11"]),
-    "reset_recip": ("idle", ["+test=reset_recip", f"+case_dir={PROBE_CASES}", "+cases=reset_pivot",
+    "ecc_last_read": ("block", ["+test=cases", "+case_dir=tests/cases", "+cases=probe_ecc_last_read", "+seed=11"]),
+    "reset_recip": ("idle", ["+test=reset_recip", "+case_dir=tests/cases", "+cases=probe_reset_pivot",
                              "+last_delay=60"]),
     "reset_idle": ("idle", ["+test=reset_idle", "+case_dir=tests/cases"]),
     "wake": ("idle", ["+test=wake", "+case_dir=tests/cases"]),
@@ -55,7 +54,7 @@ SURVIVORS = [
         "old": "      tile_uncorrectable <= raw_kind == SOLVE && |double_error;",
         "new": "      tile_uncorrectable <= raw_kind == 2'd0 && |double_error;",
         "probe": "ecc_last_read",
-        "message": r"case ecc_last_read event \d+ of \d+: beat 9\w+ differs from 9\w+",
+        "message": r"case probe_ecc_last_read event \d+ of \d+: beat 9\w+ differs from 9\w+",
     },
     {
         "number": 102,
