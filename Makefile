@@ -176,6 +176,18 @@ $(HANDOFF_CHECK)/%_handoff.slack: $(call stamp,flow/handoff_ports.tcl $(HANDOFF_
 $(HANDOFF_CHECK)/%_ports.rpt: scripts/handoff_compare_ports.py $(HANDOFF_CHECK)/%_project.slack $(HANDOFF_CHECK)/%_handoff.slack
 	python3 $^ --out $@
 
+# READ-BACK
+# The model of each corner timed in a test top with a flop on every stream
+# pin. It reads the views as they stand and builds none of them, so it runs
+# after make handoff. READBACK_VIEWS can name another hand-off folder.
+READBACK_VIEWS ?= $(HANDOFF)
+READBACK_DIR ?= $(HANDOFF_CHECK)/readback
+STA ?= sta
+
+.PHONY: handoff-readback
+handoff-readback:
+	$(PINNED) python3 scripts/handoff_readback.py $(READBACK_VIEWS) --out $(READBACK_DIR) --sta '$(STA)'
+
 # REPORTS
 # The own checks write these from the routed design. A missing or older
 # report, or one of another design, stops the hand-off.

@@ -5,7 +5,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-gate-timing
+  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -58,6 +58,17 @@ fault-gate-timing: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_hold_sram.py $< $(FAULT_DIR)/hold_sram.v
 	python3 scripts/gate_timing.py --netlist $(FAULT_DIR)/hold_sram.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/gate_timing.rpt
+
+# Needs the hand-off views of a routed layout, so it also stays out of the
+# list below and runs by hand after make handoff. Every view but the FF
+# model is linked into the damaged folder.
+fault-readback:
+	rm -rf $(FAULT_DIR)/readback_views && mkdir -p $(FAULT_DIR)/readback_views
+	for view in $(abspath $(READBACK_VIEWS))/*; do \
+	  [ "$$view" = "$(abspath $(READBACK_VIEWS))/$(TOP)_FF.lib" ] || ln -s "$$view" $(FAULT_DIR)/readback_views/; \
+	done
+	python3 tests/faults/damage_readback.py $(READBACK_VIEWS)/$(TOP)_FF.lib $(FAULT_DIR)/readback_views/$(TOP)_FF.lib
+	$(PINNED) python3 scripts/handoff_readback.py $(FAULT_DIR)/readback_views --out $(FAULT_DIR)/readback --sta '$(STA)'
 
 fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 	@mkdir -p $(FAULT_DIR)
