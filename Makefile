@@ -227,7 +227,7 @@ SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
 .PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
-  check-gate-timing
+  check-gate-timing check-hold-buffers
 
 checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
 
@@ -260,6 +260,13 @@ SIGNOFF_TIMING := build/signoff/$(TOP)/timing
 check-gate-timing: $(CHECK_DESIGN).v
 	python3 scripts/gate_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/gate_timing.rpt
 
+# The release's own targets for hold buffers, counted by cause on the
+# routed netlist.
+HOLD_BUFFER_LIMITS := total=500,scan input=150,in_data=200
+
+check-hold-buffers: $(CHECK_DESIGN).v
+	python3 scripts/hold_buffers.py --netlist $< --out $(CHECK_DIR)/hold_buffers.rpt --limits '$(HOLD_BUFFER_LIMITS)'
+
 check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	python3 scripts/sram_retention.py --netlist $(CHECK_DESIGN).v --chain-report $(CHAIN_REPORT) \
 	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
@@ -285,6 +292,7 @@ signoff: signoff-inputs
 	$(MAKE) check-floorplan
 	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
