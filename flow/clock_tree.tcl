@@ -189,6 +189,184 @@ foreach {gate parent} $choices {
 global_connect
 detailed_placement
 
+# INPUT PORT REGISTERS
+# The gates of the registers that capture in_data, in_valid and out_ready
+# are clocked so that those registers lead the registers' mean by
+# port_clock_lead at FF, and the input hold at a zero minimum delay needs
+# about one delay cell a bit. Each gate moves to a feed buffer on the
+# ancestor net that comes closest to that lead. Gates that choose one net
+# share its buffers, port_feed_fanout at most to a buffer, which stands
+# among its gates.
+estimate_parasitics -placement
+set mean_fast [mean_clock_arrival clk fast]
+set mean_slow [mean_clock_arrival clk slow]
+set port_target [expr {$mean_fast - $port_clock_lead}]
+lassign [port_registers] port_gates port_flops
+set sinks {}
+foreach flop $port_flops {
+    set above [clock_gates_above [[$flop findITerm CLK] getNet]]
+    set sink [expr {[llength $above] ? [[lindex $above 0] findITerm CLK] : [$flop findITerm CLK]}]
+    dict lappend sinks $sink $flop
+}
+
+proc pin_arrival {iterm corner} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+}
+
+proc flop_arrival {flops corner} {
+    set total 0.0
+    foreach flop $flops {
+        set total [expr {$total + [pin_arrival [$flop findITerm CLK] $corner]}]
+    }
+    expr {$total / [llength $flops]}
+}
+
+proc late_arrival {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        return [get_property [get_ports clk] arrival_max_rise]
+    }
+    get_property [get_pins [$driver getName]/Y] arrival_max_rise
+}
+
+# A tap must keep the registers inside the window at SS as well, where the
+# branch gains about twice as much as at FF.
+set taps {}
+set paths {}
+set feed_paths {}
+set feed_flops {}
+dict for {sink flops} $sinks {
+    set below_fast [expr {[flop_arrival $flops fast] - [pin_arrival $sink fast]}]
+    set below_slow [expr {[flop_arrival $flops slow] - [pin_arrival $sink slow]}]
+    set chosen ""
+    foreach net [ancestors [$sink getNet]] {
+        set fast [expr {[early_arrival $net] + [dict get $port_feed_delay fast] + $below_fast}]
+        set slow [expr {[late_arrival $net] + [dict get $port_feed_delay slow] + $below_slow}]
+        set error [expr {abs($fast - $port_target)}]
+        if {abs($slow - $mean_slow) > $port_clock_window || abs($fast - $mean_fast) > $port_clock_window} {
+            set error [expr {$error + 1000}]
+        }
+        if {$chosen eq "" || $error < [lindex $chosen 0]} {
+            set chosen [list $error $net $fast $slow]
+        }
+    }
+    lassign $chosen error net fast slow
+    lassign [centre_of [[$sink getInst] getBBox]] x y
+    puts [format "CLOCK port sink %s at %.1f %.1f: %.1f ps at FF, %.1f at SS; from %s expected %.1f, %.1f" \
+              [[$sink getInst] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [flop_arrival $flops fast] \
+              [flop_arrival $flops slow] [$net getName] $fast $slow]
+    dict lappend taps $net $sink
+    dict set paths $sink [lmap net [ancestors [$sink getNet]] {$net getName}]
+}
+
+# Nearby gates go together: a group is halved across its longer side
+# until each holds port_feed_fanout gates at most.
+proc split_sinks {members} {
+    global port_feed_fanout
+    if {[llength $members] <= $port_feed_fanout} {
+        return [list $members]
+    }
+    set placed [lmap sink $members {list $sink {*}[centre_of [[$sink getInst] getBBox]]}]
+    set xs [lmap entry $placed {lindex $entry 1}]
+    set ys [lmap entry $placed {lindex $entry 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap entry [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $placed] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]
+}
+
+set feeds {}
+dict for {parent members} $taps {
+    foreach group [split_sinks $members] {
+        lappend feeds $parent $group
+    }
+}
+
+set index 0
+foreach {parent members} $feeds {
+    set net [odb::dbNet_create $block port_clock_$index]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master port_clock_${index}_buffer]
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach sink $members {
+        lassign [centre_of [[$sink getInst] getBBox]] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    foreach sink $members {
+        set old [$sink getNet]
+        $sink disconnect
+        $sink connect $net
+        drop_unread $old
+    }
+    puts "CLOCK port_clock_$index from [$parent getName]: [llength $members] sinks"
+    dict set feed_paths $buffer [dict get $paths [lindex $members 0]]
+    dict set feed_flops $buffer [concat {*}[lmap sink $members {dict get $sinks $sink}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# The placement estimate misses part of a feed's wire, and more so from
+# taps far up the tree. A feed whose registers lead by more than
+# port_slow_lead at SS moves one net down toward its gates, until none does.
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set mean_slow [mean_clock_arrival clk slow]
+    set moved 0
+    dict for {buffer path} $feed_paths {
+        set lead [expr {$mean_slow - [flop_arrival [dict get $feed_flops $buffer] slow]}]
+        set position [lsearch -exact $path [[[$buffer findITerm A] getNet] getName]]
+        set down NULL
+        while {$position > 0 && $down eq "NULL"} {
+            incr position -1
+            set down [$block findNet [lindex $path $position]]
+        }
+        if {$lead > $port_slow_lead && $down ne "NULL"} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $down
+            puts [format "CLOCK %s led by %.1f ps at SS, moved to %s" [$buffer getName] $lead [$down getName]]
+            incr moved
+        }
+    }
+    if {!$moved} break
+}
+
+estimate_parasitics -placement
+set mean_fast [mean_clock_arrival clk fast]
+set mean_slow [mean_clock_arrival clk slow]
+set leads {fast {} slow {}}
+dict for {sink flops} $sinks {
+    set sink_leads {}
+    foreach flop $flops {
+        foreach corner {fast slow} mean [list $mean_fast $mean_slow] {
+            set lead [expr {$mean - [pin_arrival [$flop findITerm CLK] $corner]}]
+            dict lappend leads $corner $lead
+            dict lappend sink_leads $corner $lead
+        }
+    }
+    puts [format "CLOCK port sink %s on %s: lead %.1f to %.1f ps at FF, %.1f to %.1f at SS" \
+              [[$sink getInst] getName] [[$sink getNet] getName] \
+              [tcl::mathfunc::min {*}[dict get $sink_leads fast]] [tcl::mathfunc::max {*}[dict get $sink_leads fast]] \
+              [tcl::mathfunc::min {*}[dict get $sink_leads slow]] [tcl::mathfunc::max {*}[dict get $sink_leads slow]]]
+}
+foreach corner {fast slow} {
+    set values [dict get $leads $corner]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "CLOCK port registers %d, lead at %s %.1f to %.1f ps" [llength $values] $corner $low $high]
+    if {$high > $port_clock_window || $low < -$port_clock_window} {
+        stage_error "port registers are clocked outside $port_clock_window ps of the mean at $corner"
+    }
+}
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree is there.

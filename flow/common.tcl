@@ -134,6 +134,139 @@ proc reconnect {iterm net} {
     drop_unread $old
 }
 
+# CLOCK BRANCHES
+# A register's clock is traced up through buffers and gates to the clk
+# port. The first gate above it is its leaf, and the gate next to the root
+# its branch when that gate clocks further gates; registers whose gates all
+# sit on the root belong to the free branch.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_gates_above {net} {
+    set gates {}
+    set seen {}
+    while {$net ne "NULL" && [lsearch -exact $seen $net] < 0} {
+        lappend seen $net
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] < 0} {
+                stage_error "clock net [$net getName] reaches no clk port"
+            }
+            return $gates
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            lappend gates $driver
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKBUF|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            stage_error "clock net [$net getName] is driven by [$driver getName] ($master)"
+            return $gates
+        }
+    }
+    stage_error "clock net [$net getName] has no driver"
+    return $gates
+}
+
+# Returns a dict of each scan flop's leaf and branch.
+proc clock_branches {} {
+    set block [ord::get_db_block]
+    set above {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            dict set above $inst [clock_gates_above [[$inst findITerm CLK] getNet]]
+        }
+    }
+    set parents {}
+    dict for {inst gates} $above {
+        foreach gate [lrange $gates 1 end] {
+            dict set parents $gate 1
+        }
+    }
+    set places {}
+    dict for {inst gates} $above {
+        set leaf [expr {[llength $gates] ? [lindex $gates 0] : "root"}]
+        set top [lindex $gates end]
+        set branch [expr {[llength $gates] && [dict exists $parents $top] ? $top : "free"}]
+        dict set places $inst [list $leaf $branch]
+    }
+    return $places
+}
+
+# INPUT PORT REGISTERS
+# The registers that capture the stream inputs are found by tracing the
+# ports forward through logic to the flops' data pins and the gates'
+# enables. Only gates of the free branch count, each with all its flops,
+# since it is the gate that gets the early clock. Ungated flops that take a
+# port (the valid and ready bits) stay on the free tree.
+proc port_registers {} {
+    global port_register_inputs
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $port_register_inputs {
+            if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    set seen {}
+    set flops {}
+    set gates {}
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* [$master getName]]} {
+                if {$pin eq "D"} {
+                    dict set flops $inst 1
+                }
+            } elseif {[string match ICG* [$master getName]]} {
+                if {$pin eq "ENA"} {
+                    dict set gates $inst 1
+                }
+            } elseif {![$master isBlock] && ![string match DLL* [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+
+    # Free branch only
+    set places [clock_branches]
+    set free_gates {}
+    dict for {flop place} $places {
+        lassign $place leaf branch
+        if {$branch eq "free" && $leaf ne "root" && ([dict exists $gates $leaf] || [dict exists $flops $flop])} {
+            dict set free_gates $leaf 1
+        }
+    }
+    set free_flops {}
+    dict for {flop place} $places {
+        lassign $place leaf branch
+        if {$branch eq "free" && [dict exists $free_gates $leaf]} {
+            dict set free_flops $flop 1
+        }
+    }
+    return [list [dict keys $free_gates] [dict keys $free_flops]]
+}
+
 # CHECKS
 proc stage_error {text} {
     global stage_errors

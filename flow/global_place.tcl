@@ -4,8 +4,14 @@ load_stage 3_power_grid
 set_dont_use [concat $dont_use_cells $layout_dont_use]
 
 # PLACEMENT
-# The pins stay where the floorplan put them.
-global_placement -timing_driven -density $place_density
+# The pins stay where the floorplan put them. FLOW_PLACE_SEED gives another
+# seed for the runs that measure how the layout varies with it.
+set seed $place_seed
+if {[info exists ::env(FLOW_PLACE_SEED)]} {
+    set seed $::env(FLOW_PLACE_SEED)
+}
+puts "PLACE seed $seed"
+global_placement -timing_driven -density $place_density -random_seed $seed
 
 estimate_parasitics -placement
 report_worst_slack -max

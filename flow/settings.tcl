@@ -94,6 +94,11 @@ set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the r
 set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
 set sram_gate_delay 25               ;# ps at FF, the SRAM clock gate
 set sram_gate_cell ICGx8DC_ASAP7_75t_R
+set port_clock_lead 30               ;# ps at FF, input port registers ahead of the registers' mean
+set port_feed_delay {fast 23 slow 53} ;# ps, a port register feed buffer and its wire
+set port_clock_window 40             ;# ps, port registers from the mean at every corner
+set port_feed_fanout 7               ;# gates on one port register feed buffer
+set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
 
 # ROUTING
 set signal_layers M1-M7
@@ -117,10 +122,14 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set async_inputs {rst_n}
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_ring_width 5.0              ;# um, rings round a leaf's gate in the chain order
+set port_register_inputs {in_data* in_valid out_ready}
 
 # PLACEMENT
 # Synthesis sets the share of SLVT cells, which must stay at or under 28%.
 # Repair may size within a flavour or move to RVT and LVT, never to SLVT.
 set layout_dont_use {*_ASAP7_75t_SL}
 set place_density 0.65
+set place_seed 1
 set setup_margin 0                   ;# ps

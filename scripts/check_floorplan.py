@@ -103,7 +103,7 @@ class Checker:
 
 
 def trace_chains(design, chain_count):
-    """Follows each chain from scan_in through SI and QN, across buffers and inverters."""
+    """Follows each chain from scan_in through SI and QN, across buffers, inverters and lockup latches."""
     by_pin = {}
     for net, members in design["nets"].items():
         for owner, pin in members:
@@ -126,6 +126,10 @@ def trace_chains(design, chain_count):
             for owner, pin in design["nets"].get(current, []):
                 if pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", masters.get(owner, "")):
                     output = by_pin.get((owner, "Y"))
+                    if output:
+                        queue.append(output)
+                if pin == "D" and masters.get(owner, "").startswith("DLL"):
+                    output = by_pin.get((owner, "Q"))
                     if output:
                         queue.append(output)
         return None, None

@@ -28,21 +28,30 @@ def report_lengths(log):
     return [int(value) for value in match.group(1).split()]
 
 
+def report_latches(log):
+    with open(log) as handle:
+        match = re.search(r"^SCAN branch crossings \d+, lockup latches (\d+)$", handle.read(), re.M)
+    if not match:
+        raise CheckError(f"no lockup latch count in {log}")
+    return int(match.group(1))
+
+
 def trace_chains(netlist):
-    # Each chain is followed back from scan_out[n] through the flops' SI pins
-    # and any buffers or inverters, counting the inversions. The scan flops
-    # have QN only, so every flop inverts.
+    # Each chain is followed back from scan_out[n] through the flops' SI pins,
+    # any lockup latches and any buffers or inverters, counting the
+    # inversions. The scan flops have QN only, so every flop inverts.
     cells = netlist_cells(netlist)
     with open(netlist) as handle:
         assigns = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", handle.read(), re.M))
     drivers = {}
     for name, (master, pins) in cells.items():
-        for pin in ("QN", "Y"):
+        for pin in ("QN", "Q", "Y"):
             if pin in pins:
                 drivers[pins[pin]] = (name, master, pins)
     flops = {name for name, (master, _) in cells.items() if master.startswith("SDFH")}
 
     chains = []
+    latches = []
     for chain in range(CHAINS):
         net = f"scan_out[{chain}]"
         members, inversions = [], 0
@@ -61,6 +70,9 @@ def trace_chains(netlist):
                 net = pins["SI"]
             elif re.match(r"(BUF|HB)", master):
                 net = pins["A"]
+            elif master.startswith("DLL"):
+                latches.append(name)
+                net = pins["D"]
             elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 net = pins["A"]
@@ -101,6 +113,11 @@ def main():
     print(f"SCAN {flop_count} scan flops on {CHAINS} chains of {min(lengths)} to {max(lengths)} flops in {args.netlist}")
     if len(reported) != CHAINS:
         failures.append(f"the flow reports {len(reported)} chains")
+    latches = sum(1 for master, _ in netlist_cells(args.netlist).values() if master.startswith("DLL"))
+    reported_latches = report_latches(args.chain_report)
+    print(f"SCAN {latches} lockup latches in the netlist, {reported_latches} in the flow's report")
+    if latches != reported_latches:
+        failures.append(f"the netlist holds {latches} lockup latches, the flow reports {reported_latches}")
 
     # SHIFT
     netlist = simulation_netlist(args.netlist, os.path.join(args.out, "netlist.v"))

@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low, where a chain passes from one clock branch to another"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

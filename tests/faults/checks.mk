@@ -5,7 +5,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback
+  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -52,12 +52,25 @@ fault-sram-test-enable fault-sram-enable: fault-sram-%: $(CHECK_DESIGN).v $(CHAI
 	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
 	  --out $(FAULT_DIR)/sram_$* --simulator '$(CHECK_SIM)'
 
+# A lockup latch that logic reads may not become a wire for the proof.
+fault-lockup-wires: $(SCAN_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_lockup.py $< $(FAULT_DIR)/lockup.v
+	python3 scripts/lockup_wires.py $(FAULT_DIR)/lockup.v $(FAULT_DIR)/lockup_wires.v --cell $(SCAN_LOCKUP_CELL)
+
 # Needs the timing tables of a sign-off run, so it stays out of the list
 # below and runs by hand after make signoff.
 fault-gate-timing: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_hold_sram.py $< $(FAULT_DIR)/hold_sram.v
 	python3 scripts/gate_timing.py --netlist $(FAULT_DIR)/hold_sram.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/gate_timing.rpt
+
+# Two hundred more hold buffers in front of scan inputs of the routed
+# netlist. It runs by hand after make signoff, like the two around it.
+fault-hold-buffers: $(FINAL)/$(TOP).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_hold_buffers.py $< $(FAULT_DIR)/hold_buffers.v
+	python3 scripts/hold_buffers.py --netlist $(FAULT_DIR)/hold_buffers.v --out $(FAULT_DIR)/hold_buffers.rpt --limits '$(HOLD_BUFFER_LIMITS)'
 
 # Needs the hand-off views of a routed layout, so it also stays out of the
 # list below and runs by hand after make handoff. Every view but the FF
@@ -79,7 +92,7 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 # so a crash or a missing file is not taken for a catch.
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
-  probe-survivors-fault
+  probe-survivors-fault fault-lockup-wires
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Write a copy of a netlist with each scan lockup latch made a wire."""
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("out")
+    parser.add_argument("--cell", required=True, help="master of the lockup latches")
+    args = parser.parse_args()
+
+    text = open(args.netlist).read()
+    statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*?)\);\n", re.S | re.M)
+    loads = defaultdict(list)
+    latches = []
+    for match in statement.finditer(text):
+        master, name, body = match.groups()
+        pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if master == args.cell:
+            latches.append((match, pins))
+            continue
+        for pin, net in pins.items():
+            loads[net].append((name.strip(), pin))
+    ports = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+)", text, re.M))
+
+    # A latch may stand for a wire only where the scan flops alone read it,
+    # since scan_en low leaves their scan inputs unselected.
+    errors = []
+    for match, pins in latches:
+        q = pins.get("Q")
+        readers = loads.get(q, [])
+        wrong = [f"{name}/{pin}" for name, pin in readers if pin != "SI"]
+        if q is None or "D" not in pins:
+            errors.append(f"{match.group(2).strip()} has no D or Q")
+        elif wrong or (not readers and re.sub(r"\[\d+\]$", "", q) not in ports):
+            errors.append(f"{match.group(2).strip()} drives {', '.join(wrong) or 'nothing'}")
+    if errors:
+        for error in errors:
+            print(f"ERROR {error}")
+        sys.exit(1)
+
+    for match, pins in reversed(latches):
+        text = text[:match.start()] + f" assign {pins['Q']} = {pins['D']};\n" + text[match.end():]
+    open(args.out, "w").write(text)
+    print(f"LOCKUP {len(latches)} latches made wires")
+
+
+if __name__ == "__main__":
+    main()
