@@ -227,7 +227,7 @@ SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
 .PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
-  check-gate-timing check-hold-buffers
+  check-gate-timing check-hold-buffers check-port-timing
 
 checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
 
@@ -259,6 +259,9 @@ SIGNOFF_TIMING := build/signoff/$(TOP)/timing
 
 check-gate-timing: $(CHECK_DESIGN).v
 	python3 scripts/gate_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/gate_timing.rpt
+
+check-port-timing: $(CHECK_DESIGN).v
+	python3 scripts/port_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/port_timing.rpt
 
 # The release's own targets for hold buffers, counted by cause on the
 # routed netlist.
@@ -293,6 +296,7 @@ signoff: signoff-inputs
 	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

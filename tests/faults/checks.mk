@@ -5,7 +5,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers
+  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-timing
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -64,6 +64,12 @@ fault-gate-timing: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_hold_sram.py $< $(FAULT_DIR)/hold_sram.v
 	python3 scripts/gate_timing.py --netlist $(FAULT_DIR)/hold_sram.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/gate_timing.rpt
+
+# The port clock feeds renamed, so no register is found on one.
+fault-port-timing: $(FINAL)/$(TOP).v
+	@mkdir -p $(FAULT_DIR)
+	sed "s/port_clock_/port_feed_/g" $< > $(FAULT_DIR)/port_timing.v
+	python3 scripts/port_timing.py --netlist $(FAULT_DIR)/port_timing.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/port_timing.rpt
 
 # Two hundred more hold buffers in front of scan inputs of the routed
 # netlist. It runs by hand after make signoff, like the two around it.
