@@ -199,3 +199,81 @@ macro's sampling edge, the group-enable budget, reset with every gate closed
 (also at the minimum length), the wake-up against the two-entry skid buffer,
 the 90% rule for gated flops, full-load power, the equivalence of the new
 gates and the 5% idle target, which it called tight.
+
+Release 1.2
+-----------
+
+Release 1.2 orders the scan chains by clock branch and clocks the input
+port registers ahead of the mean. Its plan was reviewed once, and changed
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Moving the input registers to the mean does not remove the in_data
+       hold buffers. With its register at the mean, a bit at FF arrives with
+       a port buffer and a short wire against a capture clock derated by 5%,
+       8 ps of uncertainty and the hold time, and misses by about 10 to
+       15 ps. A lead of about 16 ps at FF is needed, which a short branch
+       turns into about 30 ps at SS, at the edge of sign-off's window. A
+       target of 40 buffers was out of reach.
+     - high
+     - The specification derives the lead from the branch's own delays,
+       inside the window at every corner, and one delay cell a bit covers
+       the rest. Target at most 200 on in_data, 500 in all.
+     - the lead in the specification (Clocking); sign-off's ``clocks``
+       check at every corner; ``make check-port-timing`` (arrival and slack
+       of the port registers at SS, TT and FF); ``make check-hold-buffers``
+       on the release layout, 195 on in_data and 313 in all
+   * - J2
+     - Ordering by leaf group alone leaves the scan target out of reach. At
+       release 1.1's rates a link inside one leaf costs 0.9% of a buffer,
+       about 88 buffers over 9,500 links, and the 47 behind scan_in remain.
+       At most 100 was not reachable.
+     - medium
+     - Inside a leaf the chain runs from the flop farthest from the gate to
+       the nearest. Target at most 150.
+     - ``make check-hold-buffers``, 94 on scan inputs (57 inside one leaf,
+       33 behind scan_in); shift-mode hold at FF in sign-off, +12.0 ps
+   * - J3
+     - The stitch cannot see the short branch, which the clock-tree script
+       builds later. A chain leaving an in_data register for the next flop of
+       the free branch crosses up to 30 ps of skew with no latch.
+     - low
+     - The input port registers are found from the input ports and
+       stitched as a branch of their own, left through a lockup latch. Their
+       functional paths into other registers are reported for hold on their
+       own.
+     - the stitch's log (10 crossings and 10 latches, two of them into and
+       out of the port branch); ``make check-port-timing``, functional hold from the
+       port registers at least 17.8 ps at FF
+   * - J4
+     - The read-back of release 1.0 covered in_data, in_ready, out_valid and
+       out_data, but in_valid and out_ready have moved registers too. A hold
+       miss on in_valid accepts a false beat, and one on out_ready drops or
+       repeats a result beat.
+     - low
+     - Read-back of every stream port at FF.
+     - ``make handoff-readback`` on release 1.2's views, FF hold of all six
+       stream ports (``runs/release_1_2.rst``)
+   * - J5
+     - The plan gave the hold buffers as 3.7% of the placed cells without
+       the count, which does not match the 48,000 cells of the
+       requirements.
+     - low
+     - The plan states the count, 39,501 placed cells in release 1.1.
+     - none needed
+
+Also checked and found sound: the lockup latch clocked from the launching
+leaf (no extra shift cycle, half a period of hold in shift and functional
+mode), the equivalence check's view of the latches (compared with scan_en
+low only, so their timing rests on shift-mode timing at FF), and that the
+plan leaves the SRAM gates, reset and the idle state as they were. It also
+expected the setup figures at SS to stay; they rose from +34.8 to +41.6 ps.

@@ -329,8 +329,45 @@ slew at SS. The launching registers then cover the macro hold with their
 own delay, and no delay buffer is needed at an SRAM input. The read
 path (macro, correction, operand registers) gains the same time, and the
 write, address and enable paths into the macros lose it. They keep at least
-305 ps of setup slack at SS, and the SRAM gate enables at least 296 ps
-(closure_1_1, ``make check-gate-timing``).
+306 ps of setup slack at SS, and the SRAM gate enables at least 292 ps, and
+the worst macro input hold is 16.5 ps at FF with no delay buffer
+(closure_1_2, ``make check-gate-timing``).
+
+The registers that capture the stream inputs are clocked ahead of the
+mean, because the port budget counts a minimum input delay of 0 from the
+mean arrival M. An in_data bit arrives at 0.95 M (the early derate on the
+reference register's clock path) plus its port buffer, about 17 ps at FF,
+and must stay until 1.05 (M - L) + 8 ps + the flop's hold time of about
+2 ps, where L is the register's lead. At M = 173 ps the bit misses by
+about 10 ps with no lead, and meets the flow's 10 ps margin at
+L = (0.1 M + 20 - 17) / 1.05, about 19 ps. The lead may not exceed
+sign-off's window for port registers, 5% of the period (41.65 ps), at any
+corner. The tree of the free branch is later at SS than at FF against the
+mean, so the window binds at SS on the early side only for a branch that is
+too short.
+
+The clock-tree script therefore moves the 21 inferred gates whose
+registers take in_data, in_valid or out_ready (the skid buffer's 320
+registers behind 20 gates, and seven status registers behind one) after the
+tree is built. Each gate goes to the ancestor net whose arrival, with a feed
+buffer's delay, gives the closest to a 30 ps lead at FF in the placement
+estimate. Gates that choose one net share feed buffers of at most seven
+gates, each placed among its gates, and a feed whose registers lead by more
+than 15 ps at SS in the estimate moves one net down. The routed layout
+reads lower at FF and higher at SS than that estimate. The skid buffer's
+branch runs from the root through four tree buffers to the third-level net
+(112.8 ps at FF, 209.5 ps at SS), then the feed buffer (20.1, 37.3), the
+gate (15.0, 27.6) and the gate's own buffer (17.8, 34.4), against a mean of
+171.6 and 316.2 ps (the router's timer on closure_1_2 without derates).
+Sign-off reads the port registers 9.0 to 17.2 ps ahead at FF and 11.8 to
+33.0 ps at SS, all inside the window (closure_1_2, ``make
+check-port-timing``). The bits at the smaller leads keep one delay cell,
+195 in all on in_data. The ungated registers that take in_valid or
+out_ready (head_valid, skid_valid, in_ready, config_fresh, out_valid,
+report_slot, tc_done, tc_error) stay on the free tree, because their port
+paths meet hold there and a feed of their own put them 44 to 50 ps ahead at
+SS. The early clock costs the port registers' functional paths into other
+registers some hold, 17.8 ps at least at FF, with no path under 15 ps.
 
 Hold is repaired at FF to a margin of 10 ps before routing. That leaves room
 for the chip's flat timing, which can read hold inside a block a few ps worse
@@ -338,10 +375,26 @@ than the block alone. The ECO stage repairs the routed wires to 13 ps, since
 sign-off's own extraction reads the clock-dominated scan paths up to 2.4 ps
 lower than the flow's.
 
-Full scan uses 16 chains balanced to within one flop and stitched by placement.
-Every register clock gate's test enable is scan_en, so every group, lane and
-fine gate is open in shift. The SRAM gates keep theirs low. The SRAMs are
-not scanned and take no edge in shift.
+Full scan uses 16 chains balanced to within one flop. Every register clock
+gate's test enable is scan_en, so every group, lane and fine gate is open in
+shift. The SRAM gates keep theirs low. The SRAMs are not scanned and take no
+edge in shift.
+
+The chains follow the clock tree. After global placement each flop's leaf
+gate and branch are found from its clock pin: the branch is the lane or
+group gate above it, or the free branch, and the input port registers form
+a branch of their own. Inside a leaf the chain runs from the flop farthest
+from the gate to the nearest, in 5 um rings taken by angle, so that each
+link launches no earlier than it captures. Leaves and branches follow one
+another by nearest centroid, and the sequence is cut into 16 chains of 600
+or 601 flops, which go to the pin pairs up the east edge in the order of
+their ends' mean height. The first stage of the reset synchroniser never
+ends a chain. A chain crosses from one branch to another only where a cut
+requires it, ten times in all, and every crossing goes through a lockup
+latch (DLLx1, transparent while its clock is low) clocked from the
+launching flop's leaf. The latch holds the data for half a period, so the
+capturing branch may be clocked up to that much later, and it costs no
+shift cycle. With scan_en low the latches feed only unselected scan inputs.
 
 Lane pipeline
 -------------

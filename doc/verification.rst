@@ -108,7 +108,7 @@ reciprocal of the inversion runs) were added.
 Idle clocking benches
 ---------------------
 
-The bench and its cases are held fixed for release 1.1 and see only the
+The bench and its cases are held fixed for releases 1.1 and 1.2 and see only the
 ports, so a gate that stays open or opens late is invisible to them. The
 benches of ``tests/idle`` probe the five group enables, the lane enables,
 the gated clocks and the SRAM clock pins. They require every gate closed
@@ -199,14 +199,53 @@ removed. The moved registers slow
 stage 5 only when the wires are estimated from placement, because a SPEF
 still holds the original wires, so that fault is always timed on estimates.
 
+Scan order, port registers and hold buffers
+-------------------------------------------
+
+Release 1.2 stitches the chains by clock branch with ten lockup latches and
+clocks the input port registers ahead of the mean. The scan shift check, the
+SRAM retention check and the floorplan check follow each chain through its
+latches, and the shift check also requires the netlist's latch count to
+equal the stitch's report. The equivalence proof of the stitched netlist in
+CI runs on a copy in which each lockup latch is a wire, because with the
+latches the checker gave no answer (exit 2). ``scripts/lockup_wires.py``
+makes that copy only if nothing but scan inputs reads a latch, since with
+scan_en held low those inputs are unselected; ``fault-lockup-wires`` in
+``make faults`` lets a buffer read a latch and must fail. The latches'
+timing is covered by sign-off's shift mode alone.
+
+Three checks read the routed layout after ``make signoff``:
+
+- ``make check-hold-buffers`` counts the hold buffers by cause (scan input,
+  port input, other), splits the scan inputs by the link they serve and
+  counts the scan links by the clocks they join. It fails over 500 buffers
+  in all, 150 on scan inputs or 200 on in_data, and on any buffer it cannot
+  place. Release 1.1's routed netlist fails it (1,468, 835 and 616), and
+  ``make fault-hold-buffers`` adds 200 buffers in front of scan inputs and
+  must fail.
+- ``make check-port-timing`` reads sign-off's timing tables for the port
+  registers' clock arrival against the mean at SS, TT and FF, which must lie
+  inside 5% of the period, the slack from in_data, in_valid and out_ready
+  into them, and the hold of their functional paths into other registers.
+  Where no endpoint's worst path starts at a port, the figure is a bound.
+  ``make fault-port-timing`` renames the feed nets and must fail.
+- ``make handoff-readback``, after ``make handoff``, times the hand-off
+  model of each corner in a test top with a flop on every stream pin and
+  fails on any negative slack or missing figure; ``make fault-readback``
+  raises one hold check of the FF model by 200 ps and must fail.
+
+These three fault targets need a routed layout, so they are run by hand and
+are not in ``make faults``. Each was seen to fail on the layout and views
+of release_1_2.
+
 Not covered
 -----------
 
 - The bench checks no scan behaviour and sees no clock gate. Scan shift, the
   idle clocks and the SRAM contents across a shift are simulated on the
   netlist by the own checks above.
-- The bench and its cases are held fixed for release 1.1, so that the power
-  figures of both releases come from the same activity.
+- The bench and its cases are held fixed for releases 1.1 and 1.2, so that
+  the power figures of every release come from the same activity.
 - tc_error while tc_done is low, and out_data while out_valid is low, are not
   checked, because the interface leaves them free.
 - A reset run takes one case at a time.

@@ -9,7 +9,10 @@ in any of these runs before signoff_5, nor in lead_40 to eco_12, which ran
 with the changes of the next commit in the working tree (fl: the flow's own
 timing on its extraction). sram_icgx1, sram_on_net, bits_32 and bits_16
 also ran with the next commit's change in the working tree. closure_r11a
-signed off, but its idle-power check failed. Overflow counts gcell edges over their real capacity.
+signed off, but its idle-power check failed. scan_a to port_d ran with
+flow changes in the working tree on top of f7ebea9 (``scan_order.rst``),
+and seed_2 with the flow of the release in the working tree. The seed runs
+used four or three threads. Overflow counts gcell edges over their real capacity.
 DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps. The figure of route_pairs
 still holds the taps.
@@ -53,6 +56,15 @@ bits_16        2026-12-23  3b1903f  final database                   +29.2 fl   
 closure_1_1    2026-12-23  d4709c3  clean checkout, whole, PASS      +34.8      0    +11.2      0         0      6,816 um2
 release_1_1    2026-12-23  e12ab06  clean checkout, release, PASS    +34.8      0    +11.2      0         0      6,816 um2
 release_1_1b   2026-12-23  051bf3c  clean checkout, release, PASS    +34.8      0    +11.2      0         0      6,816 um2
+scan_a         2026-12-23  f7ebea9  global route                     +25.1 GR   0    +10.0 GR   n/a       n/a    n/a
+port_b         2026-12-23  f7ebea9  whole sign-off, FAIL             +30.9      0    +12.1      0         0      6,778.9 um2
+port_c         2026-12-23  f7ebea9  clock tree, stage check          n/a        n/a  n/a        n/a       n/a    n/a
+port_d         2026-12-23  f7ebea9  whole sign-off, FAIL (record)    +41.6      0    +12.0      0         0      6,769.5 um2
+closure_1_2    2026-12-23  c56dfbf  clean checkout, record, PASS     +41.6      0    +12.0      0         0      6,769.5 um2
+release_1_2    2026-12-23  7c64038  clean checkout, release, PASS    +41.6      0    +12.0      0         0      6,769.5 um2
+seed_2         2026-12-23  f7ebea9  GDS, ``--only slack``, PASS      +38.8      0    +10.2      n/a       n/a    6,802 um2
+seed_3         2026-12-23  7c64038  GDS, ``--only slack``, PASS      +36.7      0    +11.8      n/a       n/a    6,763 um2
+seed_4         2026-12-23  7c64038  GDS, ``--only slack``, PASS      +38.9      0    +11.4      n/a       n/a    6,714 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -88,12 +100,18 @@ Records
 - ``release_1_1.rst``: the release run of sign-off and hand-off of release
   1.1, and its repeat on a later commit with the mutant probes
   (release_1_1b).
+- ``scan_order.rst``: scan chains by clock branch with lockup latches and
+  the input port registers' short branch, with a before-and-after table
+  (scan_a to closure_1_2).
+- ``release_1_2.rst``: the release run of release 1.2 with the read-back of
+  every stream port, and three further placement seeds (seed_2 to seed_4).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure_1_1 (``idle_clocking.rst``), the clean-checkout sign-off of release
-1.1's clocking. Those of closure (``closure.rst``), which release 1.0 was
+closure_1_2 (``scan_order.rst``), the clean-checkout sign-off of release
+1.2's layout. Those of closure_1_1 (``idle_clocking.rst``) are in the file's
+history at commit f5c7cf6. Those of closure (``closure.rst``), which release 1.0 was
 compared with, are in the file's history at commit 7d544a0.
