@@ -112,6 +112,14 @@ both figures of the adopted layout sit close to their limits. Setup and hold
 stay above the release targets (+30 and +10 ps) on every seed. The adopted
 layout is the release configuration's own, seed 1; no seed was chosen.
 
+Earlier releases
+----------------
+
+A clean clone of release 1.1's commit e12ab06, built with ``make gds`` on
+2026-12-23 beside this release, gave release 1.1's GDS again (sha256
+``eca054dbcabb``). Release 1.0 (commit 7d544a0) was last rebuilt to its own
+GDS in the run recorded in ``release_1_1.rst``, and not again here.
+
 Not checked
 -----------
 

@@ -28,6 +28,10 @@ Earlier releases, each a commit that builds as it stands:
   the upper clock tree stop in the idle state.
 - Release 1.0, commit 7d544a0 (`runs/release_1_0.rst`).
 
+A clean checkout of e12ab06 rebuilt release 1.1's GDS on the day of release
+1.2; release 1.0 was last rebuilt to its GDS for release 1.1
+(`runs/release_1_2.rst`).
+
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 25 ps uncertainty, hold at FF
