@@ -342,9 +342,10 @@ and must stay until 1.05 (M - L) + 8 ps + the flop's hold time of about
 about 10 ps with no lead, and meets the flow's 10 ps margin at
 L = (0.1 M + 20 - 17) / 1.05, about 19 ps. The lead may not exceed
 sign-off's window for port registers, 5% of the period (41.65 ps), at any
-corner. The tree of the free branch is later at SS than at FF against the
-mean, so the window binds at SS on the early side only for a branch that is
-too short.
+corner. A short branch gains about twice as much at SS as at FF, so the
+window binds at SS: eight ungated registers given a feed of their own led
+by 23 to 28 ps at FF and by 44 to 50 ps at SS (run port_b,
+``runs/scan_order.rst``).
 
 The clock-tree script therefore moves the 21 inferred gates whose
 registers take in_data, in_valid or out_ready (the skid buffer's 320
@@ -355,7 +356,7 @@ estimate. Gates that choose one net share feed buffers of at most seven
 gates, each placed among its gates, and a feed whose registers lead by more
 than 15 ps at SS in the estimate moves one net down. The routed layout
 reads lower at FF and higher at SS than that estimate. The skid buffer's
-branch runs from the root through four tree buffers to the third-level net
+branch runs from the root through five tree buffers to a third-level net
 (112.8 ps at FF, 209.5 ps at SS), then the feed buffer (20.1, 37.3), the
 gate (15.0, 27.6) and the gate's own buffer (17.8, 34.4), against a mean of
 171.6 and 316.2 ps (the router's timer on closure_1_2 without derates).
