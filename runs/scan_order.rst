@@ -146,10 +146,24 @@ wire length                                     275,483 um      285,579 um
 power, sign-off workload                        43.07 mW        43.25 mW
 ==============================================  ==============  ==============
 
+From the stitch log of release_1_2 (``build/flow/logs/5_scan_stitch.log``),
+where the port registers count as a branch of their own:
+
+.. code-block:: text
+
+   SCAN input port registers: 327 flops behind 21 gates
+   SCAN 11 branches, 360 leaf groups
+   SCAN chain lengths: 600 601 601 601 601 601 601 601 601 601 601 600 601 601 601 601
+   SCAN branch crossings 10, lockup latches 10
+   SCAN leaf crossings inside a branch 347
+   SCAN links between flops 25685 um
+
 The scan-input buffers that remain sit inside one leaf (57), behind the
-scan_in ports (33) and at leaf crossings (4). The stitch adds 40% to the
-scan wire between flops (25.8 mm in place of 18.2 mm in the stage's
-estimate), which accounts for most of the 10 mm of extra wire.
+scan_in ports (33) and at leaf crossings (4). The stitch lengthens the scan
+links: their Manhattan length between flop centres after global placement
+is 25.7 mm in the stitch log of release_1_2, against 18.2 mm for release
+1.1's stitched DEF, measured once by a scratch script that is not kept. That
+accounts for most of the 10 mm of extra wire.
 
 The idle figures lose a little. The clock tree has 945 cells in place of
 913, among them the six feed buffers, which stay clocked in the idle state
