@@ -152,7 +152,7 @@ where the port registers count as a branch of their own:
 .. code-block:: text
 
    SCAN input port registers: 327 flops behind 21 gates
-   SCAN 11 branches, 360 leaf groups
+   SCAN 11 branches, 359 leaf groups
    SCAN chain lengths: 600 601 601 601 601 601 601 601 601 601 601 600 601 601 601 601
    SCAN branch crossings 10, lockup latches 10
    SCAN leaf crossings inside a branch 347
