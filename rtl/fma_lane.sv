@@ -303,12 +303,14 @@ module fma_lane (
   end
 
   // CARRY-SAVE LEVELS 4 TO 6, ADDEND MERGE, LOW SUM
+  // The low sum covers 16 places; the carry network of places 16 to 23
+  // belongs to the high sum of stage 5.
   logic [74:0] rows [4];
   logic [74:0] level4 [3];
   logic [74:0] level5 [2];
   logic [74:0] sum_x;
   logic [74:0] sum_y;
-  logic [23:0] low_sum;
+  logic [15:0] low_sum;
   logic        low_carry;
 
   assign rows[0] = {EXTENSION[74:42], stage3_row0};
@@ -344,13 +346,13 @@ module fma_lane (
     .carry    (sum_y)
   );
 
-  assign {low_carry, low_sum} = {1'b0, sum_x[23:0]} + {1'b0, sum_y[23:0]};
+  assign {low_carry, low_sum} = {1'b0, sum_x[15:0]} + {1'b0, sum_y[15:0]};
 
   // STAGE 4
-  logic [49:24] stage4_x;
-  logic [50:24] stage4_y;
+  logic [49:16] stage4_x;
+  logic [50:16] stage4_y;
   logic [74:50] stage4_addend;
-  logic [23:0] stage4_low;
+  logic [15:0] stage4_low;
   logic        stage4_low_carry;
   logic        stage4_tail;
   logic signed [9:0] stage4_reference;
@@ -364,8 +366,8 @@ module fma_lane (
   logic        stage4_result;
 
   always_ff @(posedge clk) begin
-    stage4_x            <= sum_x[49:24];
-    stage4_y            <= sum_y[50:24];
+    stage4_x            <= sum_x[49:16];
+    stage4_y            <= sum_y[50:16];
     stage4_addend       <= stage3_addend[74:50];
     stage4_low          <= low_sum;
     stage4_low_carry    <= low_carry;
@@ -400,7 +402,7 @@ module fma_lane (
     if (stage3_term) assert (sum_x[74:50] == ~stage3_addend[74:50] && sum_y[74:51] == stage3_addend[73:50]);
   end
 
-  assign total = {{~stage4_addend, stage4_x} + {stage4_addend[73:50], stage4_y} + {50'd0, stage4_low_carry},
+  assign total = {{~stage4_addend, stage4_x} + {stage4_addend[73:50], stage4_y} + {58'd0, stage4_low_carry},
                   stage4_low};
 
   // STAGE 5
@@ -439,28 +441,16 @@ module fma_lane (
     end
   end
 
-  // MAGNITUDE AND TRAILING ZEROS
-  // Negation keeps the trailing zeros, so they are counted on the sum.
+  // MAGNITUDE
+  // The sum's magnitude is below 2^74, so its low 74 places hold it.
   logic        negative;
   logic [73:0] magnitude;
-  logic [73:0] total_reversed;
-  logic [6:0]  sum_trailing;
 
-  assign negative       = stage5_total[74];
-  assign magnitude      = negative ? 74'(-stage5_total) : stage5_total[73:0];
-  assign total_reversed = {<<{stage5_total[73:0]}};
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  fma_count_zeros #(.LEVELS(7)) u_sum_trailing (
-    .word  ({total_reversed, 54'd0}),
-    .count (sum_trailing),
-    .none  ()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  assign negative  = stage5_total[74];
+  assign magnitude = negative ? 74'(-stage5_total) : stage5_total[73:0];
 
   // STAGE 6
   logic [73:0] stage6_magnitude;
-  logic [6:0]  stage6_trailing;
   logic        stage6_tail;
   logic signed [9:0] stage6_reference;
   logic        stage6_sign;
@@ -474,7 +464,6 @@ module fma_lane (
 
   always_ff @(posedge clk) begin
     stage6_magnitude    <= magnitude;
-    stage6_trailing     <= sum_trailing;
     stage6_tail         <= stage5_tail;
     stage6_reference    <= stage5_reference;
     stage6_sign         <= stage5_sign ^ negative;
@@ -496,12 +485,15 @@ module fma_lane (
     end
   end
 
-  // NORMALIZATION, COARSE
-  // The shift by multiples of 4 leaves the leading one in the top 4 places,
-  // so 27 places below the top keep the fraction and the round bit.
+  // NORMALIZATION, COARSE, AND TRAILING ZEROS
+  // The shift by multiples of 16 leaves the leading one in the top 16
+  // places, so 39 places below the top keep the fraction and the round bit.
+  // Negation keeps the trailing zeros, so they are counted on the magnitude.
   logic [6:0]  leading;
   logic        sum_zero;
-  logic [26:0] coarse;
+  logic [38:0] coarse;
+  logic [73:0] magnitude_reversed;
+  logic [6:0]  sum_trailing;
 
   fma_count_zeros #(.LEVELS(7)) u_leading (
     .word  ({stage6_magnitude, 54'd0}),
@@ -509,10 +501,20 @@ module fma_lane (
     .none  (sum_zero)
   );
 
-  assign coarse = 27'((stage6_magnitude << {leading[6:2], 2'd0}) >> 46);
+  assign coarse = 39'((stage6_magnitude << {leading[6:4], 4'd0}) >> 34);
+
+  assign magnitude_reversed = {<<{stage6_magnitude}};
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fma_count_zeros #(.LEVELS(7)) u_sum_trailing (
+    .word  ({magnitude_reversed, 54'd0}),
+    .count (sum_trailing),
+    .none  ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // STAGE 7
-  logic [26:0] stage7_top;
+  logic [38:0] stage7_top;
   logic [6:0]  stage7_leading;
   logic        stage7_zero;
   logic [6:0]  stage7_trailing;
@@ -531,7 +533,7 @@ module fma_lane (
     stage7_top          <= coarse;
     stage7_leading      <= leading;
     stage7_zero         <= sum_zero;
-    stage7_trailing     <= stage6_trailing;
+    stage7_trailing     <= sum_trailing;
     stage7_tail         <= stage6_tail;
     stage7_reference    <= stage6_reference;
     stage7_sign         <= stage6_sign;
@@ -554,10 +556,12 @@ module fma_lane (
   end
 
   // NORMALIZATION, FINE, EXPONENT
+  // The shift by up to 15 places puts the leading one above the 24 places
+  // kept.
   logic [23:0] fine;      // fraction and round bit
   logic signed [9:0] exponent;
 
-  assign fine     = 24'((stage7_top << stage7_leading[1:0]) >> 3);
+  assign fine     = 24'((stage7_top << stage7_leading[3:0]) >> 15);
   assign exponent = stage7_reference - $signed({3'b000, stage7_leading});
 
   // STAGE 8
