@@ -321,10 +321,10 @@ clean-flow:
 # TESTS
 # The README's test command. Sign-off's function checks run with a folder of
 # their own, so a full sign-off run elsewhere keeps its reports.
-.PHONY: test test-model test-units test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
+.PHONY: test test-model test-units test-lane-long test-lane-fault prove-lane prove-lane-fault test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
 include tools/sim.mk
 
-test: test-model test-units test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
+test: test-model test-units test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model
@@ -332,6 +332,18 @@ test-model:
 test-units:
 	VERILATOR="$(SIM_UNIT)" bash tests/units/run.sh
 	VERILATOR="$(SIM_UNIT)" bash tests/lane/run.sh
+
+# A long random run of the lane bench against the model, with its own seed.
+test-lane-long:
+	VERILATOR="$(SIM_UNIT)" RANDOM_TERMS=1000000 SEED=7 OUT=$(abspath build/lane_long) bash tests/lane/run.sh
+
+# The lane bench on a lane that loses the alignment sticky on its way to
+# stage 4: this target must fail.
+test-lane-fault:
+	@rm -rf build/lane_fault && mkdir -p build/lane_fault/rtl && cp rtl/fma_*.sv build/lane_fault/rtl/
+	sed -i 's/stage4_tail         <= stage3_tail;/stage4_tail         <= stage3_tail \& stage3_carry_in;/' build/lane_fault/rtl/fma_lane.sv
+	grep -q 'stage4_tail         <= stage3_tail & stage3_carry_in;' build/lane_fault/rtl/fma_lane.sv
+	VERILATOR="$(SIM_UNIT)" RTL_DIR=$(abspath build/lane_fault/rtl) OUT=$(abspath build/lane_fault) bash tests/lane/run.sh
 
 test-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
@@ -363,3 +375,12 @@ prove-survivors:
 
 prove-survivors-fault:
 	OUT=$(abspath build/formal_fault) bash tests/formal/run.sh fault
+
+# The lane against the release 1.2 lane, with the loop opened at the
+# registers that both keep (tests/formal/lane_rebalance.sh, seconds).
+prove-lane:
+	bash tests/formal/lane_rebalance.sh
+
+# The same proof on a lane that loses the alignment sticky: it must fail.
+prove-lane-fault:
+	OUT=$(abspath build/formal_lane_fault) bash tests/formal/lane_rebalance.sh fault

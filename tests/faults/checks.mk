@@ -98,8 +98,8 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 # so a crash or a missing file is not taken for a catch.
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
-  probe-survivors-fault fault-lockup-wires
-FAULT_VERDICTS := ^ERROR|^BENCH FAIL|FAILED| FAIL$$
+  probe-survivors-fault fault-lockup-wires test-lane-fault prove-lane-fault
+FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults
 faults:

@@ -73,9 +73,56 @@ CORNERS = [
 ]
 
 
+# DIRECTED CASES
+# Each with the result that the model must give, so that a change of the
+# model shows here too. The cases reach the places where the lane's
+# register cuts lie: the sticky of an addend wholly below the window, the
+# rounding carry into the exponent and past the largest normal, the flush
+# boundary, exact cancellation and special values.
+DIRECTED = [
+    # A tie of the product, and an addend wholly below the window that
+    # decides it: up with a positive addend, to even with a negative one.
+    (0x3F80_0800, 0x3F80_0800, 0x0D80_0000, 0x3F80_1001),
+    (0x3F80_0800, 0x3F80_0800, 0x8D80_0000, 0x3F80_1000),
+    (0xBF80_0800, 0x3F80_0800, 0x8D80_0000, 0xBF80_1001),
+    (0x3F80_0800, 0x3F80_0800, 0x0000_0000, 0x3F80_1000),
+    # The rounding carry runs through the fraction into the exponent, and
+    # past the largest normal into overflow.
+    (0x3FFF_FFFF, 0x3F80_0000, 0x3380_0000, 0x4000_0000),
+    (0x7F7F_FFFF, 0x3F80_0000, 0x7300_0000, 0x7F80_0000),
+    (0xFF7F_FFFF, 0x3F80_0000, 0xF300_0000, 0xFF80_0000),
+    (0x7F7F_FFFF, 0x3F80_0001, 0x0000_0000, 0x7F80_0000),
+    (0x7F7F_FFFF, 0x3F80_0000, 0x7280_0000, 0x7F7F_FFFF),
+    # At the flush boundary: the smallest normal stays, a result below it
+    # becomes zero of its sign.
+    (0x0080_0000, 0x3F80_0000, 0x0000_0000, 0x0080_0000),
+    (0x0080_0000, 0x3F7F_FFFF, 0x0000_0000, 0x0000_0000),
+    (0x0100_0000, 0x3F00_0000, 0x8000_0000, 0x0080_0000),
+    (0x0100_0000, 0x3F00_0000, 0x8080_0000, 0x0000_0000),
+    (0x0100_0001, 0x3F00_0000, 0x8080_0000, 0x0000_0000),
+    (0x8180_0000, 0x3F00_0000, 0x0140_0000, 0x0080_0000),
+    # Exact cancellation gives +0 in either order of signs.
+    (0x3FC0_0000, 0x4000_0000, 0xC040_0000, 0x0000_0000),
+    (0xBFC0_0000, 0x4000_0000, 0x4040_0000, 0x0000_0000),
+    (0x4B7F_FFFF, 0x3F80_0000, 0xCB7F_FFFF, 0x0000_0000),
+    # Cancellation to a single place far below the operands.
+    (0x3F80_0001, 0x3F80_0001, 0xBF80_0002, 0x2880_0000),
+    # Special values.
+    (0x7F80_0000, 0x0000_0000, 0x3F80_0000, 0x7FC0_0000),
+    (0x7F80_0000, 0x3F80_0000, 0xFF80_0000, 0x7FC0_0000),
+    (0x7F80_0000, 0x3F80_0000, 0x7F80_0000, 0x7F80_0000),
+    (0x3F80_0000, 0x3F80_0000, 0xFF80_0000, 0xFF80_0000),
+    (0x7FC0_0000, 0x3F80_0000, 0x3F80_0000, 0x7FC0_0000),
+]
+for a, b, c, want in DIRECTED:
+    got = fp32.fma(a, b, c)[0]
+    if got != want:
+        raise SystemExit(f"model gives {got:08x} for {a:08x} * {b:08x} + {c:08x}, the directed case wants {want:08x}")
+
+
 def triples():
-    """Operand triples for independent terms, corners and targeted cases first."""
-    out = []
+    """Operand triples for independent terms, directed and targeted cases first."""
+    out = [(a, b, c) for a, b, c, _ in DIRECTED]
 
     # CORNERS
     for a in CORNERS:

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Lane testbench under Verilator. VERILATOR names another Verilator-compatible
-# command, MODEL another folder for the reference model (default: model/).
+# command, MODEL another folder for the reference model (default: model/),
+# SEED the seed of the random terms and RANDOM_TERMS their number (12,000),
+# OUT the build folder (build/lane) and RTL_DIR the folder of the lane's RTL.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/lane
+out=${OUT:-$root/build/lane}
 vectors=$out/vectors
 verilator=${VERILATOR:-verilator}
-sources=("$root"/rtl/fma_*.sv)
+sources=("${RTL_DIR:-$root/rtl}"/fma_*.sv)
 mkdir -p "$out"
 
 passed=0
@@ -22,7 +24,8 @@ else
 fi
 
 # VECTORS
-if ! python3 "$root/tests/lane/gen_vectors.py" --out "$vectors" ${MODEL:+--model "$MODEL"} ${SEED:+--seed "$SEED"}; then
+if ! python3 "$root/tests/lane/gen_vectors.py" --out "$vectors" ${MODEL:+--model "$MODEL"} ${SEED:+--seed "$SEED"} \
+    ${RANDOM_TERMS:+--random "$RANDOM_TERMS"}; then
   echo "FAIL vectors"
   echo "$passed passed, $((failed + 1)) failed"
   exit 1

@@ -82,7 +82,7 @@ SURVIVORS = [
 ]
 
 PROVED = [
-    (6, "rtl/fma_lane.sv:431: u_lane[1].lane.stage4_term stuck at 1 in 'if (rst) begin', in the logic of "
+    (6, "rtl/fma_lane.sv:433: u_lane[1].lane.stage4_term stuck at 1 in 'if (rst) begin', in the logic of "
         "u_lane[1].lane.stage5_term", "lane_term_flags"),
     (103, "rtl/sequencer.sv:265: the case match for 'if (tile_begin) begin' stuck at 0, in the logic of "
           "u_sequencer.group", "sequencer_group"),
