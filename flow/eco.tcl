@@ -20,10 +20,94 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set limits [regexp -all {VIOLATED} [read_file $reports/10_eco_before.rpt]]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d limit misses" $setup $hold $limits]
 
+# PORT REGISTER CLOCKS
+# Port budgets count from the registers' mean clock arrival, and every
+# register that takes a port or drives one must be clocked within
+# port_clock_window of it at each corner. The tree builder can leave an
+# ungated one on a long detour. Such a register moves to a leaf net of the
+# free branch within 40 um whose registers are clocked at least
+# port_move_gain nearer the mean, the nearest and best placed; both nets are
+# routed again below. This stage's timer reads such detours up to about
+# 30 ps later than sign-off does, so its offsets only rank the leaves.
+proc stream_port_flops {} {
+    set block [ord::get_db_block]
+    set flops {}
+    set seen {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in {clk scan_en} || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend nets [list forward [$bterm getNet]]
+        } else {
+            lappend nets [list backward [$bterm getNet]]
+        }
+    }
+    while {[llength $nets]} {
+        lassign [lindex $nets end] way net
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen $way,$net]} continue
+        dict set seen $way,$net 1
+        foreach iterm [$net getITerms] {
+            if {$way eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                if {$way eq "backward" || [[$iterm getMTerm] getName] eq "D"} {
+                    dict set flops $inst 1
+                }
+            } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $master] && ![string match DLL* $master]} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next eq "NULL" || [$next isSpecial]} continue
+                    if {$way eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend nets [list $way $next]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $flops]
+}
+
+set means {}
+foreach corner {fast slow} {
+    dict set means $corner [mean_clock_arrival clk $corner]
+}
+proc clock_offset {iterm} {
+    global means
+    set worst 0.0
+    foreach corner {fast slow} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [get_property $pin [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]]
+        set offset [expr {$arrival - [dict get $means $corner]}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+set places [clock_branches]
+set port_flops [stream_port_flops]
+set late_ports {}
+foreach flop $port_flops {
+    set offset [clock_offset [$flop findITerm CLK]]
+    if {abs($offset) > $port_clock_window} {
+        lassign [dict get $places $flop] leaf branch
+        if {$leaf ne "root"} {
+            puts [format "ECO port register %s clocked %.1f ps from the mean, behind a gate, left" [$flop getName] $offset]
+            continue
+        }
+        lappend late_ports $flop
+        puts [format "ECO port register %s clocked %.1f ps from the mean" [$flop getName] $offset]
+    }
+}
+puts "ECO [llength $port_flops] port registers, [llength $late_ports] to move"
+
 # The routed design is repaired to the flow's margins. Hold gets 3 ps more,
 # because sign-off's own extraction and timer read hold up to 2.4 ps lower
 # than this stage on the clock-dominated scan paths.
-if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits} {
+if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits || [llength $late_ports]} {
     # REPAIR
     # Unchanged cells are locked so that legalising moves only new and
     # resized ones.
@@ -43,6 +127,51 @@ if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits} {
     # Buffers are never taken out here, since the nets that they joined would
     # keep stale wires.
     global_route -start_incremental
+
+    # Leaf nets of the free branch: driven by a clock buffer, with registers
+    # of no gate on them.
+    set leaves {}
+    dict for {flop place} $places {
+        if {[lindex $place 0] ne "root"} continue
+        set net [[$flop findITerm CLK] getNet]
+        if {![dict exists $leaves $net]} {
+            dict set leaves $net [list [clock_offset [$flop findITerm CLK]] [$flop getLocation]]
+        }
+    }
+    set moved_nets {}
+    foreach flop $late_ports {
+        lassign [$flop getLocation] x y
+        set old [[$flop findITerm CLK] getNet]
+        set best ""
+        set best_cost 1e9
+        dict for {net leaf} $leaves {
+            if {$net eq $old} continue
+            lassign $leaf offset place
+            lassign $place lx ly
+            set distance [expr {(abs($lx - $x) + abs($ly - $y)) / 1000.0}]
+            if {$distance > 40.0} continue
+            set cost [expr {abs($offset) + 0.5 * $distance}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        set own [clock_offset [$flop findITerm CLK]]
+        if {$best eq "" || abs([lindex [dict get $leaves $best] 0]) > abs($own) - $port_move_gain} {
+            puts [format "ECO port register %s stays: no leaf net within 40 um is clocked %.0f ps nearer the mean" \
+                      [$flop getName] $port_move_gain]
+            continue
+        }
+        set old_name [$old getName]
+        reconnect [$flop findITerm CLK] $best
+        set old [$block findNet $old_name]
+        if {$old ne "NULL"} {
+            dict set moved_nets $old_name $old
+        }
+        dict set moved_nets [$best getName] $best
+        puts [format "ECO port register %s from %s to %s (%.1f ps from the mean)" [$flop getName] \
+                  [$old getName] [$best getName] [lindex [dict get $leaves $best] 0]]
+    }
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_hold $eco_hold_margin
@@ -64,6 +193,9 @@ if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    dict for {name net} $moved_nets {
+        dict set touched $name $net
     }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {

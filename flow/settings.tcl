@@ -99,6 +99,7 @@ set port_feed_delay {fast 23 slow 53} ;# ps, a port register feed buffer and its
 set port_clock_window 40             ;# ps, port registers from the mean at every corner
 set port_feed_fanout 7               ;# gates on one port register feed buffer
 set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
+set port_move_gain 15                ;# ps, least gain of an ECO move of a port register's clock pin
 
 # ROUTING
 set signal_layers M1-M7
