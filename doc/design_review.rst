@@ -277,3 +277,78 @@ mode), the equivalence check's view of the latches (compared with scan_en
 low only, so their timing rests on shift-mode timing at FF), and that the
 plan leaves the SRAM gates, reset and the idle state as they were. It also
 expected the setup figures at SS to stay; they rose from +34.8 to +41.6 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 moves register rows of the lane so that the stage rule holds on
+every placement, not only on the adopted one. Its plan was reviewed once,
+and changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - The plan's moves took logic out of stage 1 to fill stage 8. Stages 1
+       and 8 together hold 1,351.7 ps, 48.3 ps short of two 700 ps stages, so
+       stage 1 would fall to about 652 ps, the 50 ps target would fail, and
+       stage 7 (677.2 ps) got no move.
+     - medium
+     - Stage 1 keeps the rounding, the selects and the class bits, and
+       stages 1 to 3 are unchanged. Work moves forward across the cuts after
+       stages 4, 6 and 7: eight places of the carry network into stage 5,
+       the trailing-zero count into stage 7, two levels of the normalisation
+       shift into stage 8.
+     - stage report of the adopted layout, 45.7 ps; seeds 2 to 4 at 27.1,
+       69.2 and 77.4 ps (``runs/lane_rebalance.rst``); the per-stage table
+       in the specification, section "Lane pipeline"
+   * - K2
+     - Moving the Booth selection into stage 2 adds about 275 flops a lane,
+       about 1,100 in all and 4.7% of area against a cap of 2%, and the
+       chains grow to about 670 flops.
+     - medium
+     - The Booth move is struck. The moved rows add 13 flops a lane (52 in
+       all), which count against the area target, and the chains follow the
+       new flop count, balanced within one flop.
+     - standard-cell area from sign-off against 6,769.5 um2 plus 2%; the
+       scan check's chain lengths (``runs/release_1_3.rst``)
+   * - K3
+     - No check would see an error in the moved rounding or normalisation:
+       a = b = 0x3F800800 with c = 0x0D800000 is an exact tie decided by an
+       addend wholly below the window (0x3F801001; a lane that loses the
+       alignment sticky gives 0x3F801000). The workload never forms such a
+       tie, the CI proof compares the RTL only with its own netlist, and the
+       mutant draw mutates only the new RTL.
+     - medium
+     - The lane is proved equal to the release 1.2 lane with the loop opened
+       at the registers both keep, and the lane bench runs directed corner
+       cases and a long random run against the model.
+     - ``make prove-lane`` (passes), ``make prove-lane-fault`` and ``make
+       test-lane-fault`` (a lane without the sticky fails both, the bench on
+       the case above first); the 24 directed cases of
+       ``tests/lane/gen_vectors.py``; ``make test-lane-long``, 1,460,056
+       checks
+   * - K4
+     - The plan gave about 2.5 ns of loop logic at about 310 ps a stage,
+       against a measured 5.4 to 5.5 ns and a 700 ps aim, and the
+       specification repeated the stale figure.
+     - low
+     - The specification's lane pipeline section gives the measured loop,
+       the 700 ps aim and each stage's delay from the new cuts.
+     - the specification's per-stage table against the stage report of the
+       release run
+
+Also checked and found sound: the eight-cycle loop with its exit after the
+stage 1 logic (T register capture and bypass, result writes, the addend
+select and the sequencer's schedule unchanged; the lane proof covers them),
+the tile and factor load times (7,210 and 8,358 cycles on the locked bench),
+special values, flags, flushing and zero signs (proof and directed cases),
+idle gating of the new registers (they sit behind the lane gates), the
+minimum reset length, the two-lane build (``make sim-lanes2``), the setup
+target and the seed target.

@@ -401,17 +401,55 @@ Lane pipeline
 -------------
 
 The lane's loop runs from the operand registers through the multiply-add and
-back to the addend select, in exactly eight register stages. The stages are
-cut by delay, at about 310 ps of logic each at the slow corner, so register
-rows sit inside the compressor tree and inside the adder. A stage is the same
-register row in all four lanes. The worst setup path into each stage, taken
-over the four lanes, must lie within 10% of the period (83.3 ps) of the worst
-stage's. Paths are measured from the launching clock pin, so clock skew does
-not move them. The check also prints each lane's own spread. That is not
-judged, and it moves from lane to lane and from run to run, because repair
-sizes the same path differently in each lane where it has slack.
-Stage registers are named ``stage1_*`` to ``stage8_*`` so that scripts find
-them by query.
+back to the addend select, in exactly eight register stages. A stage is the
+same register row in all four lanes. The worst setup path into each stage,
+taken over the four lanes, must lie within 10% of the period (83.3 ps) of the
+worst stage's. Paths are measured from the launching clock pin to the D pin,
+so clock skew does not move them. The check also prints each lane's own
+spread. That is not judged, and it moves from lane to lane and from run to
+run, because synthesis and repair size the same path differently in each
+lane where it has slack. Stage registers are named ``stage1_*`` to
+``stage8_*`` so that scripts find them by query.
+
+Taken stage by stage over the four lanes, the loop holds 5,704 ps from clock
+pin to D at SS on the routed layout of release 1.3 (5,578 ps in release
+1.2), a mean of 713 ps. The rows are cut to put about 700 ps into every
+stage, the period less setup, uncertainty and some slack. Since release 1.3
+the stages hold:
+
+=====  ==============================================================  ==========  ==========
+stage  logic into the stage                                            routed      logic only
+=====  ==============================================================  ==========  ==========
+1      rounding (sticky, increment, carry, exponent range), result     715.2 ps    698.2 ps
+       and loop selects, the loop value's class bits
+2      operand decode, exponent difference, addend shift amount        736.5 ps    688.5 ps
+3      Booth selection, compressor levels 1 to 3, addend alignment     715.0 ps    691.4 ps
+4      compressor levels 4 to 6, addend merge, sum of places 0 to 15   719.9 ps    708.0 ps
+5      sum of places 16 to 74                                          712.3 ps    720.3 ps
+6      negation of a negative sum                                      711.8 ps    688.2 ps
+7      leading-zero count, trailing-zero count of the magnitude,       702.7 ps    632.1 ps
+       shift by a multiple of 16 (39 places kept)
+8      shift by 0 to 15 places, exponent less the shift                690.9 ps    673.4 ps
+=====  ==============================================================  ==========  ==========
+
+"routed" is the worst path over the four lanes on the routed layout of the
+release 1.3 run, read by the stage check with the extracted wires; the
+spread is 45.7 ps. "logic only" is the same on the synthesised netlist with
+ideal clocks and no wires (``scripts/lane_stages_synth.tcl``). Each figure
+includes the launching register's clock-to-output time. The two columns
+disagree by up to 70 ps a stage (stage 7), so cuts are judged on the routed
+layout, over several placement seeds.
+
+Release 1.2 cut after a low sum of 24 places, counted the trailing zeros of
+the sum in stage 6 and shifted by multiples of 4 in stage 7. Its stages 3 to
+5 held 40 to 75 ps more than stages 2, 7 and 8 (spread 74.2 ps, and 100.7
+and 86.8 ps on two further placement seeds). Release 1.3 moves work forward
+along the datapath: eight places of the carry network from stage 4 into
+stage 5, the trailing-zero count from stage 6 into stage 7 (on the magnitude,
+since negation keeps the trailing zeros), and two of the five levels of the
+normalisation shift from stage 7 into stage 8. Stages 1 to 3 are unchanged.
+The rows grow by 13 flops a lane. The choice and every run behind it are in
+``runs/lane_rebalance.rst``.
 
 Cycle budget
 ------------

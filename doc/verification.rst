@@ -22,7 +22,12 @@ model                              FP32 multiply-add and reciprocal against an  
 units                              check code (every single and double error),      ``make test-units``
                                    reciprocal (21,462 divisors), SRAM and clock
                                    gate models, and the lane against the model
-                                   (26,078 results, loop latency asserted)
+                                   (24 directed cases first, 35,120 checks, loop
+                                   latency asserted)
+lane, long run                     the lane bench on 1,000,000 random terms of      ``make test-lane-long``
+                                   seed 7 (1,460,056 checks)
+lane against release 1.2           equivalence with the release 1.2 lane, loop      ``make prove-lane``
+                                   opened at the registers both keep
 block                              ten bench runs on the RTL (below)                ``make test-bench``
 two lanes                          the same runs on LANES = 2                       ``make sim-lanes2``
 four-state reset                   no control output unknown after reset            ``make sim-reset-x``
@@ -33,6 +38,41 @@ idle clocking                      wake-up after long idle, reset with every gat
 
 ``make test`` runs all of these. ``make test-bench`` runs the sign-off
 command's function checks (lock, design, bench, coverage and mutants).
+
+Lane rows of release 1.3
+------------------------
+
+Release 1.3 moved register rows of the lane (specification, section "Lane
+pipeline"). The locked bench gives the same beats, flags and cycle figures
+(tile 7,210 cycles, factor 8,358), but its workload rarely reaches the
+arithmetic's corners, so the moved rows have checks of their own:
+
+- The lane bench starts with 24 directed cases, each with the model's result
+  written beside it in ``tests/lane/gen_vectors.py``: an exact tie of the
+  product decided by an addend wholly below the window (0x3F800800 squared
+  plus 0x0D800000 gives 0x3F801001, and 0x3F801000 with the addend
+  negated), rounding carries into the exponent and past the largest normal
+  into overflow, results at the flush boundary, exact cancellation, a
+  cancellation to one place and special values. The random part follows
+  (ties, the flush boundary, far addends, overflow, cancellation, close
+  exponents and wide gaps, accumulator rows). ``make test-lane-long`` runs
+  1,000,000 random terms of another seed.
+- ``make prove-lane`` proves the lane equal to the release 1.2 lane, kept
+  byte for byte in ``tests/formal/release_1_2``. Yosys reads both; every
+  register outside stages 4, 6 and 7 becomes a pair of ports, which opens the
+  loop at the stage 1 registers; the rows of stages 4, 6 and 7 are first
+  checked to be exactly one row between the kept registers in both lanes and
+  then made wires; and ABC proves the miter of every output and register
+  input (5,833 AND nodes after merging, seconds). The equivalence checker of
+  the flow gave no answer on this pair (``tools/README.rst``).
+- Both checks fail on a lane that loses the alignment sticky on its way to
+  stage 4: the bench at the tie above (``make test-lane-fault``) and the
+  proof with a difference (``make prove-lane-fault``); both are in ``make
+  faults``. The proof also failed, by hand, on a fine shift one place off and
+  on a negation without its increment.
+- The lane bench's assertions (the constant places of the compressor rows
+  and the loop latency) are unchanged, since stages 3 and 4 keep their
+  rows; they ran in every bench run above.
 
 Block runs
 ----------
@@ -50,7 +90,10 @@ Coverage and mutants
 The figures below are from the sign-off command's coverage and mutant
 checks on the RTL of release 1.1 (``signoff run signoff/trsm_tile.toml
 --only coverage,mutants``, 2026-12-23), which gave the same figures as the
-release run (``runs/release_1_1.rst``). The runs reach 99.4% of the RTL's
+release run (``runs/release_1_1.rst``). The RTL of release 1.3 gave the same
+figures and the same six survivors in closure_1_3 and release_1_3
+(``runs/release_1_3.rst``); mutant 6 now sits at ``rtl/fma_lane.sv`` line
+433, and ``make prove-survivors`` passed again on that RTL. The runs reach 99.4% of the RTL's
 lines (1,071 of 1,077) and 99.0% of its branches (481 of 486). Of the 30
 mutants drawn over all modules 27 are caught, and 17 of the 20 drawn in
 control logic. The bench and its cases are held fixed for the release, so
