@@ -65,6 +65,20 @@ release_1_2    2026-12-23  7c64038  clean checkout, release, PASS    +41.6      
 seed_2         2026-12-23  f7ebea9  GDS, ``--only slack``, PASS      +38.8      0    +10.2      n/a       n/a    6,802 um2
 seed_3         2026-12-23  7c64038  GDS, ``--only slack``, PASS      +36.7      0    +11.8      n/a       n/a    6,763 um2
 seed_4         2026-12-23  7c64038  GDS, ``--only slack``, PASS      +38.9      0    +11.4      n/a       n/a    6,714 um2
+base_1_2       2026-12-23  5c50789  GDS on a clean clone             +39.4 fl   0    +13.1 fl   0         n/a    6,769 um2
+e1 to fin_s4   2026-12-23  5c50789  GDS on copies, 22 runs, 2 FAIL   +9.5 to    0    +12.9 to   0         n/a    6,722 to
+                                    at the clock tree stage          +41.5 fl        +13.1 fl                      6,829 um2
+lane_1         2026-12-23  59b0204  whole sign-off, FAIL (clocks)    +45.3      0    +11.7      0         0      6,791.3 um2
+ports_1        2026-12-23  3f8b11c  sign-off ``--only``, PASS        +45.3      0    +11.5      n/a       n/a    n/a
+closure_1_3    2026-12-23  c7d115a  clean checkout, record, PASS     +45.3      0    +11.5      0         0      6,791.4 um2
+release_1_3    2026-12-23  8712a79  clean checkout, release, PASS    +45.3      0    +11.5      0         0      6,791.4 um2
+seed13_2       2026-12-23  c7d115a  GDS, ``--only slack,clocks``,    +37.3      0    +10.6      n/a       n/a    6,796 um2
+                                    PASS
+seed13_3       2026-12-23  c7d115a  GDS, ``--only slack,clocks``,    +42.2      0    +12.0      n/a       n/a    6,830 um2
+                                    PASS
+seed13_4       2026-12-23  c7d115a  GDS, ``--only slack,clocks``,    +40.1      0    +12.3      n/a       n/a    6,766 um2
+                                    PASS
+rebuild_1_2    2026-12-23  5c50789  GDS on a clean clone             n/a        n/a  n/a        n/a       n/a    n/a
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -105,6 +119,12 @@ Records
   (scan_a to closure_1_2).
 - ``release_1_2.rst``: the release run of release 1.2 with the read-back of
   every stream port, and three further placement seeds (seed_2 to seed_4).
+- ``lane_rebalance.rst``: the lane's register cuts of release 1.3, with every
+  candidate (e1 to fin_s4 on copies of the working tree, with the moves in its
+  table), per-stage tables before and after, and the seed runs (base_1_2,
+  lane_1, ports_1, seed13_2 to seed13_4).
+- ``release_1_3.rst``: the release run of release 1.3 (closure_1_3,
+  release_1_3) and the rebuild of release 1.2 (rebuild_1_2).
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
