@@ -5,10 +5,12 @@ trsm_tile is one flat ASAP7 hard macro with a die of 161.838 x 161.73 um.
 The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
 (``doc/interface.rst``). Figures name the run they come from. The layout of
-release 1.2 is that of closure_1_2 (``runs/scan_order.rst``), rebuilt by the
-release run release_1_2, whose hand-off views give the figures below and
-were read back in a test top by ``make handoff-readback``
-(``runs/release_1_2.rst``). handoff_2 is the read-back of release 1.0's
+release 1.3 is that of closure_1_3, rebuilt by the release run release_1_3,
+whose hand-off views give the figures below and were read back in a test
+top by ``make handoff-readback`` (``runs/release_1_3.rst``). Release 1.3
+changed only the lane's internal register rows and the ECO's handling of
+port registers: ports, pins, budgets, reset, scan ports and the supply are
+those of release 1.2 (release_1_2, ``runs/release_1_2.rst``). handoff_2 is the read-back of release 1.0's
 hand-off views in ``runs/handoff_readback.rst``, on the layout of run eco_13
 (``runs/hold_schedule.rst``). Its figures are marked.
 
@@ -70,26 +72,28 @@ tc_error, which leaves the router's abutting registers 533 ps. These budgets
 count from the mean clock arrival at the block's registers:
 
 ==============================================  ============  ============
-figure (release_1_2 hand-off), ps               SS            FF
+figure (release_1_3 hand-off), ps               SS            FF
 ==============================================  ============  ============
-mean clock arrival, clk driven by a BUFx4       316.8         171.9
-register nearest the mean, early and late       288.8, 344.9  157.1, 186.7
-model's clock tree path at 0 slew, min and max  211.1, 353.0  115.0, 189.6
+mean clock arrival, clk driven by a BUFx4       322.3         176.7
+register nearest the mean, early and late       292.2, 352.4  161.6, 191.8
+model's clock tree path at 0 slew, min and max  219.1, 370.4  120.7, 200.6
 ==============================================  ============  ============
 
-Release 1.1 had the same mean at SS and 172.3 ps at FF. Release 1.0
+Release 1.2 had 316.8 ps at SS and 171.9 ps at FF, release 1.1 the same
+at SS and 172.3 ps at FF. Release 1.0
 (handoff_2) had 297.0 ps at SS and 162.6 ps at FF; the mean came 19.8 ps
 later at SS in release 1.1, with most registers behind a group gate. The
 registers that capture in_data, in_valid and out_ready behind the skid
-buffer's gates are clocked 9.0 to 17.2 ps ahead of the mean at FF and 11.8
-to 33.0 ps at SS (sign-off of closure_1_2), so the input hold of the budget
-holds with about one delay cell a bit.
+buffer's gates are clocked 13.3 to 18.4 ps ahead of the mean at FF and 25.0
+to 34.7 ps at SS (sign-off of closure_1_3; 9.0 to 17.2 and 11.8 to 33.0 ps
+in closure_1_2), so the input hold of the budget holds with about one delay
+cell a bit.
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
 delay the budget less the early one, so the stream inputs of the functional
-SS file have ``-max 644.9`` and the stream outputs ``-max 11.2``
-(release_1_2). The numbers
+SS file have ``-max 652.4`` and the stream outputs ``-max 7.8``
+(release_1_3; 644.9 and 11.2 in release_1_2). The numbers
 are computed from the routed database by ``flow/handoff_sdc.tcl``, never
 typed. The files keep the project's BUFx4 driving cell and 4 fF load, and
 propagate the clock. They give each port the slack of the project's
@@ -108,17 +112,17 @@ budgets to hold as signed off, the chip's tree must clock the router's
 registers at the mean arrival of the table after the edge at the block's clk
 pin, which is what the standalone SDC assumes. Balancing them to the model's
 minimum clock tree path instead cost output setup and input hold 81 ps at
-SS and 43 ps at FF in release 1.0's test top (handoff_2). In release 1.2 the
-minimum lies 105.7 ps at SS and 56.9 ps at FF before the mean (98.8 and 54.1
-ps in release 1.1, 109.4 and 56.8 ps in release 1.0). That variant of the
-test top was not run again.
+SS and 43 ps at FF in release 1.0's test top (handoff_2). In release 1.3 the
+minimum lies 103.3 ps at SS and 56.0 ps at FF before the mean (105.7 and
+56.9 ps in release 1.2, 98.8 and 54.1 ps in release 1.1, 109.4 and 56.8 ps
+in release 1.0). That variant of the test top was not run again.
 
 In the test top of ``make handoff-readback`` (one DFFHQNx1 on every stream
 pin, no wire, its flops clocked at the reference register's arrivals of the
-standalone SDC) every stream port holds at FF: in_data 47.5 ps, in_valid
-78.6, out_ready 49.1, in_ready 77.5, out_valid 54.1 and out_data 4.3 ps
-(release_1_2). out_data is the thinnest, as in release 1.0 (6.3 ps,
-handoff_2).
+standalone SDC) every stream port holds at FF: in_data 48.1 ps, in_valid
+70.1, out_ready 57.5, in_ready 63.0, out_valid 61.1 and out_data 1.7 ps
+(release_1_3). out_data is the thinnest, as in release 1.2 (4.3 ps) and
+release 1.0 (6.3 ps, handoff_2).
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
 moves every arc by the model's clock tree path, which read each port 67 to
@@ -144,7 +148,7 @@ no relation to clk.
 Scan
 ----
 
-Full scan uses 16 chains of 600 or 601 flops, stitched by clock branch
+Full scan uses 16 chains of 604 or 605 flops (release 1.3), stitched by clock branch
 (specification, Clocking). With scan_en high and the clock at 5 ns, chain n
 shifts from scan_in[n] to scan_out[n]. Every register clock gate's test enable is scan_en, so shift
 clocks every flop. The SRAMs are not scanned and take no clock edge in
@@ -163,9 +167,10 @@ shift, although the release 1.0 notes said so.
 ASAP7's scan flops (SDFH) have only an inverting output, and each flop's QN
 feeds the next flop's SI, so a bit is inverted at every stage. scan_out[n]
 gives scan_in[n] inverted after a chain of odd length and upright after one
-of even length. In release 1.2 chains 0 and 11 hold 600 flops and keep the
-bit upright, and the other fourteen hold 601 and invert (chain report of
-closure_1_2), which the scan shift simulation of ``make checks`` confirms.
+of even length. In release 1.3 chains 7 and 9 hold 605 flops and invert the
+bit, and the other fourteen hold 604 and keep it upright (chain report of
+closure_1_3), which the scan shift simulation of ``make checks`` confirms.
+In release 1.2 the chains held 600 or 601 flops.
 The order of the chains is the SI wiring of the final netlist.
 
 Ten links pass from one clock branch to another, each through a lockup
@@ -173,23 +178,24 @@ latch (``scan_lockup_0`` to ``scan_lockup_9``, DLLx1, transparent while its
 clock is low and clocked from the launching flop's leaf):
 
 =====  ===============================================================
-chain  crossings, launching branch to capturing branch
+chain  crossings, launching branch to capturing branch (closure_1_3)
 =====  ===============================================================
-3      lane 2 to RHS bank group
-5      RHS bank group to factor bank group
-6      factor bank group to reciprocal group, reciprocal to schedule
-8      schedule group to input port registers, those to the free branch
-9      stream_out group to lane 0
-11     free branch to lane 3
-13     lane 3 to lane 1
-14     lane 1 to stream_out group
+2      factor bank group to the free branch, free branch to RHS bank
+       group
+5      lane 1 to reciprocal group, reciprocal to factor bank group
+7      RHS bank group to input port registers, those to the schedule
+       group
+10     stream_out group to lane 0
+11     schedule group to lane 3
+12     lane 2 to stream_out group
+14     lane 3 to lane 2
 =====  ===============================================================
 
 A tester needs nothing for them: a latch takes no shift cycle, so each
 chain's length is its flop count, and the latch only holds a bit for half a
 period. The scan outputs are driven straight by the last flop of each
 chain, with no latch. Shift is timed by sign-off's shift mode at every
-corner, where the worst hold is +12.0 ps at FF (closure_1_2). The netlist's
+corner, where the worst hold is +11.5 ps at FF (closure_1_3). The netlist's
 equivalence to the RTL is proved with scan_en low, where the latches feed
 only unselected scan inputs, so the proof treats them as wires; their
 timing rests on the shift-mode timing alone.
@@ -205,32 +211,33 @@ above through V9, anywhere along their length. The abstract closes M9 around
 them, so a chip strap cannot run on M9 into the block.
 
 Static IR drop is held to 3% per rail inside the block, with the supply
-straps as sources: 1.59% on VDD and 2.06% on VSS (closure_1_2; 1.29% and
-1.38% in closure_1_1). That is the
+straps as sources: 1.78% on VDD and 2.12% on VSS (closure_1_3; 1.59% and
+2.06% in closure_1_2, 1.29% and 1.38% in closure_1_1). That is the
 block's own limit. The chip sets its own share of drop up to the straps.
 
 In the idle state (factor resident, nothing queued or in flight) every
 group, lane and SRAM gate is closed. Only the always-on registers (reset,
 input skid buffer and decode, configuration and flags, the sequencer's
 state, the gate enables) and the tree above the gates stay clocked, and the
-SRAM clock pins see no edge. At SS on the routed layout (closure_1_2, and
+SRAM clock pins see no edge. At SS on the routed layout (closure_1_3, and
 ``idle_power_report.rpt`` of the hand-off):
 
 ==========================================  ===========  ==========
 figure, mW                                  full load    idle
 ==========================================  ===========  ==========
-standard cells                              18.889       0.734
+standard cells                              18.666       0.697
 SRAM macros, estimate                       3.643        1.031
-block, estimate                             22.532       1.765
+block, estimate                             22.309       1.729
 ==========================================  ===========  ==========
 
 The idle SRAM figure is the macros' leakage in their typical views (8 x
 0.129 mW). Release 1.0 took 47.305 mW at full load and 29.182 mW in the
 idle state on the same activity, its SRAM clock pins running at the full
-rate. On the workload sign-off gives the block 43.3 mW (closure_1_2,
-43.1 mW in closure_1_1 and 68.4 mW in release_1_0). The six feed buffers of
-the port registers' gates stay clocked in the idle state, and the idle
-clock tree takes 0.511 mW in place of release 1.1's 0.433 mW.
+rate. On the workload sign-off gives the block 43.0 mW (closure_1_3,
+43.3 mW in closure_1_2, 43.1 mW in closure_1_1 and 68.4 mW in release_1_0).
+The feed buffers of the port registers' gates stay clocked in the idle
+state, and the idle clock tree takes 0.472 mW (0.511 mW in release 1.2,
+0.433 mW in release 1.1).
 
 A packet that arrives in the idle state and needs a stopped part of the
 block waits two cycles at the head of the input skid buffer
@@ -255,16 +262,16 @@ SDC do not rest on them.
 Known weaknesses
 ----------------
 
-- Hold is thin: 12.0 ps at FF, with 41.6 ps of setup at SS (closure_1_2).
+- Hold is thin: 11.5 ps at FF, with 45.3 ps of setup at SS (closure_1_3).
 - With the router's registers abutting and no wire, out_data keeps only
-  4.3 ps of hold at FF in the test top (release_1_2).
+  1.7 ps of hold at FF in the test top (release_1_3; 4.3 ps in release_1_2).
 - The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW).
 - The SRAM contents survive a scan shift only when its last pattern is the
   reset state.
-- Taken lane by lane, lanes 0 and 1 spread their stages over the 83.3 ps
-  limit (89.9 and 91.0 ps, against 64.0 and 50.2 ps for lanes 2 and 3). The
-  stage balance is met over the four lanes together at 74.2 ps
-  (closure_1_2), but two of three further placement seeds missed it (100.7
-  and 86.8 ps, ``runs/release_1_2.rst``).
+- The stage balance is met over the four lanes together at 45.7 ps
+  (closure_1_3) and at 27.1, 69.2 and 77.4 ps on three further placement
+  seeds (``runs/lane_rebalance.rst``). Taken lane by lane, lane 0 spreads its
+  stages over 149.1 ps and lane 1 over 67.1 ps, which is not judged. None of
+  this shows at the block's ports.
 - Only the layout tool's router has reached the pins of the abstract. The
   chip grid landing on the M9 straps has not been drawn or checked.

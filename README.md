@@ -13,24 +13,27 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 The picture is drawn from the final DEF by `make routed-picture`
 (`flow/picture.tcl`).
 
-This is release 1.2 of trsm_tile. It stitches the scan chains by clock
-branch, with lockup latches where a chain passes from one branch to
-another, and clocks the input port registers ahead of the registers' mean,
-which takes out most of the hold buffers at their cause. Its figures come
-from the run `release_1_2`: `make signoff SIGNOFF_FLAGS=--release`, then
-`make handoff` and `make handoff-readback` on a clean checkout of commit
-7c64038 (record in `runs/release_1_2.rst`). Later commits change only
-documents and run records.
+This is release 1.3 of trsm_tile. It moves register rows of the
+multiply-add lane so that every stage holds about the same logic, and the
+lane stage rule holds on every placement seed tried, not only on the adopted
+layout. Its figures come from the run `release_1_3`: `make signoff
+SIGNOFF_FLAGS=--release`, then `make handoff` and `make handoff-readback` on
+a clean checkout of commit 8712a79 (record in `runs/release_1_3.rst`), which
+gave the layout and figures of closure_1_3 (`runs/signoff.csv`). Later
+commits change only documents and run records.
 
 Earlier releases, each a commit that builds as it stands:
 
+- Release 1.2, commit 7c64038 (`runs/release_1_2.rst`): scan chains stitched
+  by clock branch, and the input port registers clocked ahead of the mean.
 - Release 1.1, commit e12ab06 (`runs/release_1_1.rst`): the SRAM clocks and
   the upper clock tree stop in the idle state.
 - Release 1.0, commit 7d544a0 (`runs/release_1_0.rst`).
 
-A clean checkout of e12ab06 rebuilt release 1.1's GDS on the day of release
-1.2; release 1.0 was last rebuilt to its GDS for release 1.1
-(`runs/release_1_2.rst`).
+A clean checkout of release 1.2's commit 5c50789 (its last, documents only
+after 7c64038) rebuilt release 1.2's GDS on the day of release 1.3
+(`runs/release_1_3.rst`); releases 1.1 and 1.0 were last rebuilt for
+releases 1.2 and 1.1.
 
 ## Targets and results
 
@@ -40,33 +43,34 @@ with 8 ps. Figures marked as estimates rest on the typical-only SRAM views.
 | target | limit | result | from |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | sign-off |
-| clock | 833 ps (1.2 GHz) | setup slack +41.6 ps, TNS 0 | sign-off, func and shift |
-| hold | met at SS and FF | +12.0 ps at FF | sign-off |
+| clock | 833 ps (1.2 GHz) | setup slack +45.3 ps, TNS 0 | sign-off, func and shift |
+| hold | met at SS and FF | +11.5 ps at FF | sign-off |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles | bench workload run, `tile_cycles` |
 | tile time, two lanes | at most 15,200 cycles | 14,402 cycles | `make sim-lanes2`, workload |
 | results against the model | bit-exact | every beat and flag of 13 cases | bench, 10 runs |
 | lane loop | at most 8 cycles | 8 stages in every lane | `make checks` (stage report), lane assertion |
-| lane stage balance | within 83.3 ps of the worst stage | 74.2 ps over the four lanes | `make checks`, routed with SPEF |
-| idle power, standard cells | at most 5% of their full load | 3.9% (0.734 of 18.889 mW) | `make checks`, routed |
+| lane against release 1.2 | bit-exact | proved equal, loop opened at the kept registers | `make prove-lane` |
+| lane stage balance | within 83.3 ps of the worst stage | 45.7 ps over the four lanes; 27.1, 69.2 and 77.4 ps on placement seeds 2 to 4 | `make checks`, routed with SPEF |
+| idle power, standard cells | at most 5% of their full load | 3.7% (0.697 mW) | `make checks`, routed |
 | SRAM clock pins, idle window | no edge | no edge | `make checks` (idle power, clock edges) |
-| idle power of the block | at most 2.5 mW | 1.765 mW (estimate) | `make checks`, routed |
+| idle power of the block | at most 2.5 mW | 1.729 mW (estimate) | `make checks`, routed |
 | SRAM edges in scan shift | none | none | `make check-clock-edges`, `check-sram-retention` |
-| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.532 mW (estimate) | `make checks`, routed |
+| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.309 mW (estimate) | `make checks`, routed |
 | flops behind clock gates | at least 90% | 99.5% | `make checks` |
-| SLVT share | at most 28% of cells | 0.10% | `make checks` |
+| SLVT share | at most 28% of cells | 0.23% | `make checks` |
 | outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | `make check-floorplan`, sign-off goal |
-| static IR drop | at most 3% per rail | 1.59% VDD, 2.06% VSS | sign-off (estimate) |
+| static IR drop | at most 3% per rail | 1.78% VDD, 2.12% VSS | sign-off (estimate) |
 | layers | M1-M7 signal, M8-M9 power | M2-M7 signal, M8-M9 power | sign-off, floorplan check |
 | port budgets | 300 ps streams, 290 ps tc_* | met | sign-off `sdc` and `slack` |
-| scan | 16 chains | 16 chains of 600 or 601 flops with 10 lockup latches, shift simulated | `make checks` |
-| hold buffers (release 1.2) | at most 500, 150 on scan inputs, 200 on in_data | 313, 94, 195 | `make check-hold-buffers` |
-| standard-cell area (release 1.2) | lower than release 1.1 (6,816 um2) | 6,769.5 um2 | sign-off |
-| port registers from the mean | within 41.65 ps at every corner | 9.0 to 17.2 ps ahead at FF, 11.8 to 33.0 at SS | sign-off `clocks`, `make check-port-timing` |
-| stream ports in a test top | hold met at FF | out_data 4.3 ps, the thinnest | `make handoff-readback` |
+| scan | 16 chains | 16 chains of 604 or 605 flops with 10 lockup latches, shift simulated | `make checks` |
+| hold buffers (since release 1.2) | at most 500, 150 on scan inputs, 200 on in_data | 320, 102, 173 | `make check-hold-buffers` |
+| standard-cell area (release 1.3) | at most 2% above release 1.2 (6,769.5 um2) | 6,791.4 um2 (+0.3%) | sign-off |
+| port registers from the mean | within 41.65 ps at every corner | at most 34.7 ps (sign-off); input port registers 13.3 to 18.4 ps ahead at FF, 25.0 to 34.7 at SS | sign-off `clocks`, `make check-port-timing` |
+| stream ports in a test top | hold met at FF | out_data 1.7 ps, the thinnest (4.3 ps in release 1.2) | `make handoff-readback` |
 | timing exceptions | none beyond rst_n | none beyond rst_n | sign-off `exceptions` |
 | coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off |
-| size | about 48,000 cells | 38,648 placed, 35,180 synthesised | sign-off |
+| size | about 48,000 cells | 38,827 placed, 35,280 synthesised | sign-off |
 | macro area | at least 7,022 um2 | 7,022.4 um2 | sign-off goal |
 | DRC, LVS | clean | 0 markers, clean | sign-off |
 
@@ -80,80 +84,87 @@ The block signs off: the release run gave SIGNOFF PASS in both modes and at
 every corner, and the project's own checks pass on the routed layout. No
 item is open, so there is no `signoff/pending` and no `tb/pending`.
 
-RTL freeze: the RTL in `rtl/` as of commit 3ed3377 is frozen for releases
-1.1 and 1.2. With the synthesis settings of commit d4709c3 it synthesises to
-35,180 cells. The outline stays that of release 1.0, a core of 159.678 x
-159.57 um (25,480 um2), with the same macro placement and pin plan.
+RTL freeze: the RTL in `rtl/` as of commit 59b0204 is frozen for release
+1.3. That commit is the first RTL change after the freeze of 3ed3377
+(releases 1.1 and 1.2); its reason is the stage report of release 1.2 and
+its seed runs, where the four-lane stage spread reached 100.7 and 86.8 ps
+on two of three further placement seeds against 83.3 ps
+(`runs/lane_rebalance.rst`). With the synthesis settings of commit d4709c3
+it synthesises to 35,280 cells. The outline stays that of release 1.0, a
+core of 159.678 x 159.57 um (25,480 um2), with the same macro placement and
+pin plan.
 
-Closed in release 1.2 (`runs/scan_order.rst`, `runs/release_1_2.rst`):
+Closed in release 1.3 (`runs/lane_rebalance.rst`, `runs/release_1_3.rst`):
 
-- The stitch finds each flop's leaf gate and branch from its clock pin,
-  orders each leaf from the flop farthest from its gate to the nearest, and
-  keeps the input port registers as a branch of their own. The 16 chains of
-  600 or 601 flops cross branches ten times, each through a lockup latch
-  clocked from the launching leaf. Hold buffers on scan inputs fall from 835
-  to 94.
-- The clock-tree script hangs the 21 gates of the registers that capture
-  in_data, in_valid and out_ready on feed buffers from an earlier tree net,
-  9.0 to 17.2 ps ahead of the mean at FF and 11.8 to 33.0 ps at SS, inside
-  sign-off's window. Hold buffers on in_data fall from 616 to 195.
-- 313 hold buffers in all (1,468 in release 1.1), 38,648 placed cells
-  (39,501) and 6,769.5 um2 of standard cells (6,816.0). Setup rose to +41.6
-  ps and hold to +12.0 ps.
-- The hold buffers are counted by cause (`make check-hold-buffers`), the
-  port registers' lead and slack are read from sign-off's timing (`make
-  check-port-timing`), and the hand-off views are read back in a test top
-  with every stream port (`make handoff-readback`). Each has a fault target
-  that must fail.
-- Review findings J1 to J5 have their tests or runs (`doc/design_review.rst`).
-- The probe cases moved into `tests/cases` (`probe_ecc_last_read`,
-  `probe_reset_pivot`), and the reason why the bench's reset run no longer
-  catches reset_factor stuck at 0 was traced to the bench's random stream
-  (`tests/probes/README.rst`).
+- The lane's low sum covers 16 places in place of 24, the trailing-zero
+  count moves from stage 6 to stage 7, and stage 7 shifts by multiples of 16
+  while stage 8 shifts by 0 to 15 places. Stages 1 to 3 are unchanged, the
+  loop stays eight stages, and the rows grow by 13 flops a lane. The stage
+  spread is 45.7 ps on the adopted layout (74.2 ps in release 1.2) and 27.1,
+  69.2 and 77.4 ps on seeds 2 to 4 (100.7, 39.2, 86.8). The specification
+  derives each stage from the new cuts (section "Lane pipeline").
+- The lane is proved equal to the release 1.2 lane with the loop opened at
+  the registers both keep (`make prove-lane`), and the lane bench runs 24
+  directed corner cases and a long random run (`make test-lane-long`). A
+  lane that loses the alignment sticky fails both (`make faults`).
+- The ECO stage moves an ungated port register that the tree builder left
+  far from the mean to a nearer leaf; it moved four on the adopted layout,
+  where sign-off had found tc_error 42.2 ps late against 41.65 ps.
+- Setup +45.3 ps (+41.6), hold +11.5 ps (+12.0), 320 hold buffers (313),
+  6,791.4 um2 (+0.3%), 38,827 placed cells; tile and factor load times and
+  every bench result unchanged.
+- Review findings K1 to K4 have their tests or runs (`doc/design_review.rst`).
 
-Closed in release 1.1 (`runs/idle_clocking.rst`): SRAM gates and five group
-gates near the root that stop the SRAMs and the upper tree in the idle
-state, SRAM contents kept across a shift that ends in the reset state, and
-answers to every survivor of the sign-off command's mutant run. Closed in
-release 1.0: the SRAM clock schedule and the hold repair
+Closed in release 1.2 (`runs/scan_order.rst`, `runs/release_1_2.rst`): scan
+chains stitched by clock branch with lockup latches at the ten branch
+crossings, the input port registers' gates on a short branch ahead of the
+mean, hold buffers by cause, port timing and the read-back of every stream
+port. Closed in release 1.1 (`runs/idle_clocking.rst`): SRAM gates and five
+group gates that stop the SRAMs and the upper tree in the idle state, SRAM
+contents kept across a shift, answers to every survivor of the mutant run.
+Closed in release 1.0: the SRAM clock schedule and the hold repair
 (`runs/hold_schedule.rst`), and the per-lane broadcast registers
 (`runs/broadcast_fanout.rst`).
 
 Known weaknesses, left open:
 
-- Hold is thin: +12.0 ps at FF against a repair margin of 10 ps.
-- The four-lane stage spread is 74.2 ps against the limit of 83.3 ps, but
-  two of three further placement seeds missed it (100.7 and 86.8 ps), so the
-  rule sits close to failing. Lane by lane, lanes 0 and 1 spread 89.9 and
-  91.0 ps, which is not judged (`runs/release_1_2.rst`).
-- in_data keeps 195 hold buffers against the target of 200, and the seeds
-  gave 177 to 315, so that target is met narrowly on this layout only.
-- The idle figures lost a little: 3.9% of full load in place of 3.6%, and
-  1.765 mW in place of 1.703 mW, because the six feed buffers of the port
-  registers' gates stay clocked in the idle state. The SRAM gates' feed
-  buffers do so too (0.091 mW in release 1.1).
-- IR drop rose to 1.59% on VDD and 2.06% on VSS (1.29% and 1.38%); the VSS
-  peak lies at the clock root buffer. Its cause was not traced.
+- Stage 2, whose logic did not change, is now the worst stage (736.5 ps, and
+  750.8 and 747.5 ps on seeds 3 and 4), and sets the spreads of 69.2 and
+  77.4 ps there: resynthesis sized it slower. Each lane's own spread is not
+  judged; lane 0's is 149.1 ps, from a stage 8 sized small where it has
+  slack.
+- Hold is thin: +11.5 ps at FF against a repair margin of 10 ps. Seed 2 gave
+  setup +37.3 ps, under the release's 40 ps, and seeds 2 and 4 put 330 and
+  310 hold buffers on in_data (173 on the adopted layout, target 200).
+- The flow's own timer reads the clock detours of ungated port registers
+  about 30 ps later than sign-off does, so the ECO's move of a port
+  register uses its offsets only to rank leaves, with a gain of 15 ps.
+- The lane proof runs in Yosys and ABC, because the equivalence checker
+  gave no answer on lanes with moved rows (`tools/README.rst`).
+- The idle figures still include the clocked feed buffers of the port
+  registers' and SRAM gates. IR drop rose to 1.78% on VDD and 2.12% on VSS
+  (1.59% and 2.06%); the VSS peak lies at the clock root buffer. Its cause
+  was not traced.
 - The equivalence proof in CI sees the lockup latches as wires, because the
   checker gave no answer with them; their timing rests on sign-off's shift
   mode only.
-- With the router's registers abutting and no wire, out_data keeps 4.3 ps of
-  hold at FF in the hand-off test top.
+- With the router's registers abutting and no wire, out_data keeps the
+  least hold at FF in the hand-off test top (1.7 ps in release 1.3, 4.3 ps in release 1.2).
 - The SRAM timing and power views are typical only, so their 10% derate and
   every figure that rests on them are estimates.
 - The SRAMs are clocked ahead of the registers, so the timing model's
   shortest clock path ends at an SRAM pin (`doc/integration.rst`).
-- The sign-off command's mutant draw leaves six survivors (27 of 30, 17 of
-  20 control), which the bench held fixed does not catch. Four are caught by
-  own probes (`make probe-survivors`, in `make test`), and two change no
-  output and are proved so (`make prove-survivors`, outside CI). See
-  `tests/probes/README.rst`.
+- The sign-off command's mutant draw leaves the same six survivors as in
+  release 1.2 (27 of 30, 17 of 20 control). Four are caught by own probes
+  (`make probe-survivors`, in `make test`), and two change no output and are
+  proved so (`make prove-survivors`, outside CI; it passed on the release
+  1.3 RTL). See `tests/probes/README.rst`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors |
+| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
