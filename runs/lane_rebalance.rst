@@ -106,7 +106,9 @@ g1 (m5, m2 and m3) was adopted: the only candidate under 50 ps on seed 1
 that kept setup above 40 ps, with 27.1, 69.2 and 77.4 ps on seeds 2 to 4,
 all inside the rule. It adds 13 flops a lane (52 in all: 9,666 registers in
 synthesis against 9,614). The moved rows are behind the lane gates like
-every other row of the lane. The function is unchanged: the lane bench, the
+every other row of the lane: the gated-flop check counts the same 52
+ungated flops on release 1.2's layout (9,562 of 9,614 gated, base_1_2) and
+on release 1.3's (9,614 of 9,666). The function is unchanged: the lane bench, the
 long lane run and the proof against the release 1.2 lane pass
 (``doc/verification.rst``). The RTL is commit 59b0204.
 
