@@ -138,3 +138,10 @@ A clean clone of release 1.2's commit 5c50789, built with ``make gds`` on
 clone of the same commit, base_1_2, built through the final database, gave
 release 1.2's stage figures and cell count again for
 ``lane_rebalance.rst``.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit 6f97020 with an empty HOME on
+2026-12-24, in 9.4 minutes, with the long lane run, the lane proof and its
+fault targets in it.
