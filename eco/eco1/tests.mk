@@ -1,0 +1,49 @@
+# ECO 1 TESTS
+ECO1_VERIF := build/eco1/verif
+ECO1_FAULT := $(ECO1_VERIF)/idle_fault/src
+
+# Each idle case alone, so that each must fail on its own on the fault below.
+ECO1_IDLE_RUNS := \
+	"+test=cases +cases=idle_discarded_config +seed=21" \
+	"+test=cases +cases=idle_valid_config +seed=22" \
+	"+test=cases +cases=idle_dropped_rhs +seed=23" \
+	"+test=cases +cases=idle_discarded_config +stall=long +seed=24" \
+	"+test=cases +cases=idle_valid_config +stall=long +seed=25" \
+	"+test=cases +cases=idle_dropped_rhs +stall=long +seed=26"
+
+# The bench of the copy with the RTL of folder $(1), built into $(2). The
+# shell expands the file lists, since the copy is written by a prerequisite.
+# The bench reads the cases of the copy beside its own folder.
+define eco1_bench
+	mkdir -p $(2)
+	$(SIM_VERILATE) -Mdir $(2) $(1)/*.sv $(ECO1_SRC)/tb/models/*.v $(ECO1_SRC)/tb/trsm_tile_tb.sv \
+	  > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
+endef
+
+.PHONY: test-eco1 test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-idle-fault
+
+test-eco1: test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle
+
+test-eco1-model: eco1-src
+	python3 -m pytest -p no:cacheprovider -q $(ECO1_SRC)/tests/model
+
+# Both counts past 65,535 in ctrl_status alone.
+test-eco1-units: eco1-src
+	VERILATOR="$(SIM_UNIT)" bash $(ECO1)/tests/run.sh
+
+# The release runs of the copy's design.json, as sign-off runs them.
+test-eco1-bench: eco1-src
+	signoff run signoff/trsm_tile_eco1.toml --only bench --out $(ECO1_VERIF)/bench_signoff -j $(SIM_THREADS)
+
+test-eco1-idle: eco1-src
+	$(call eco1_bench,$(ECO1_SRC)/rtl,$(ECO1_VERIF)/idle/obj)
+	$(call sim_run_all,$(ECO1_VERIF)/idle/obj/Vtrsm_tile_tb,$(ECO1_VERIF)/idle/logs,$(ECO1_IDLE_RUNS),)
+
+# The counts on the output group's gated clock: this target must fail.
+test-eco1-idle-fault: eco1-src
+	rm -rf $(ECO1_FAULT) && mkdir -p $(ECO1_FAULT)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_FAULT)/
+	patch -s -p1 -d $(ECO1_FAULT) < $(ECO1)/faults/counts_on_output_group.patch
+	grep -q 'posedge count_clk' $(ECO1_FAULT)/rtl/ctrl_status.sv
+	$(call eco1_bench,$(ECO1_FAULT)/rtl,$(ECO1_VERIF)/idle_fault/obj)
+	$(call sim_run_all,$(ECO1_VERIF)/idle_fault/obj/Vtrsm_tile_tb,$(ECO1_VERIF)/idle_fault/logs,$(ECO1_IDLE_RUNS),)
