@@ -115,14 +115,20 @@ gds: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from an SDC without the
 # driving cells, which would count into every arc of the timing model.
-HANDOFF := $(BUILD)/handoff
+# Release 1.4 hands off the layout of ECO 1, with the reports of its own
+# checks and sign-off. HANDOFF_FINAL=$(FINAL) HANDOFF_CHECKS=$(CHECK_DIR)
+# HANDOFF_SIGNOFF=build/signoff/$(TOP) gives the views of release 1.3.
+HANDOFF_FINAL ?= build/eco1/flow/final
+HANDOFF_CHECKS ?= build/eco1/checks
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)-eco1
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK := $(HANDOFF)_check
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_REPORTS := stage_report.rpt idle_power_report.rpt
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_SDCS:%=_%.sdc))
-HANDOFF_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef
+HANDOFF_INPUTS := $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_FINAL)/$(TOP).spef
 MODE_SDCS := $(HANDOFF_MODES:%=constraints/$(TOP)_%.sdc)
 sdc_mode = $(firstword $(subst _, ,$*))
 sdc_corner = $(lastword $(subst _, ,$*))
@@ -132,7 +138,7 @@ $(HANDOFF_CHECK)/$(TOP)_nodrive.sdc: $(call stamp,$(SDC_FUNC))
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $@
 
 $(HANDOFF)/$(TOP)_%.lib: private stage_log = 13_handoff_$*
-$(HANDOFF)/$(TOP)_%.lib: private stage_env = FLOW_CORNER=$* FLOW_FINAL=$(FINAL) FLOW_HANDOFF=$(HANDOFF) \
+$(HANDOFF)/$(TOP)_%.lib: private stage_env = FLOW_CORNER=$* FLOW_FINAL=$(HANDOFF_FINAL) FLOW_HANDOFF=$(HANDOFF) \
   FLOW_SDC=$(HANDOFF_CHECK)/$(TOP)_nodrive.sdc FLOW_ABSTRACT=$(HANDOFF_CHECK)/$(TOP)_abstract.lef
 $(HANDOFF)/$(TOP)_%.lib: $(call stamp,flow/handoff.tcl $(HANDOFF_INPUTS) $(HANDOFF_CHECK)/$(TOP)_nodrive.sdc $(FLOW_COMMON))
 	$(run-stage)
@@ -143,12 +149,12 @@ $(HANDOFF_CHECK)/$(TOP)_abstract.lef: $(HANDOFF)/$(TOP)_SS.lib
 $(HANDOFF)/$(TOP).lef: scripts/handoff_lef.py $(HANDOFF_CHECK)/$(TOP)_abstract.lef
 	python3 $^ --out $@
 
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(FINAL)/%
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ASAP7 has one set of extraction rules, so both corners get the same SPEF.
-$(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP).spef
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FINAL)/$(TOP).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -157,17 +163,17 @@ $(HANDOFF)/$(TOP)_%.spef: $(FINAL)/$(TOP).spef
 # hand-off SDC of each mode and corner states them as plain delays, and must
 # give every port the slack that the project's SDC gives it.
 $(HANDOFF)/$(TOP)_%.sdc: private stage_log = 13_handoff_sdc_$*
-$(HANDOFF)/$(TOP)_%.sdc: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_HANDOFF_SDC=$@
+$(HANDOFF)/$(TOP)_%.sdc: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(HANDOFF_FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_HANDOFF_SDC=$@
 $(HANDOFF)/$(TOP)_%.sdc: $(call stamp,flow/handoff_sdc.tcl $(HANDOFF_INPUTS) $(MODE_SDCS) $(FLOW_COMMON))
 	$(run-stage)
 
 $(HANDOFF_CHECK)/%_project.slack: private stage_log = 13_handoff_ports_$*_project
-$(HANDOFF_CHECK)/%_project.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_PORT_SLACKS=$@
+$(HANDOFF_CHECK)/%_project.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(HANDOFF_FINAL) FLOW_SDC=constraints/$(TOP)_$(sdc_mode).sdc FLOW_PORT_SLACKS=$@
 $(HANDOFF_CHECK)/%_project.slack: $(call stamp,flow/handoff_ports.tcl $(HANDOFF_INPUTS) $(MODE_SDCS) $(FLOW_COMMON))
 	$(run-stage)
 
 $(HANDOFF_CHECK)/%_handoff.slack: private stage_log = 13_handoff_ports_$*_handoff
-$(HANDOFF_CHECK)/%_handoff.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$*.sdc FLOW_PORT_SLACKS=$@
+$(HANDOFF_CHECK)/%_handoff.slack: private stage_env = FLOW_CORNER=$(sdc_corner) FLOW_FINAL=$(HANDOFF_FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$*.sdc FLOW_PORT_SLACKS=$@
 $(HANDOFF_CHECK)/%_handoff.slack: $(call stamp,flow/handoff_ports.tcl $(HANDOFF_INPUTS) $(FLOW_COMMON)) $(HANDOFF)/$(TOP)_%.sdc
 	$(run-stage)
 
@@ -192,15 +198,16 @@ handoff-readback:
 # The own checks write these from the routed design. A missing or older
 # report, or one of another design, stops the hand-off.
 $(HANDOFF)/%.rpt: FORCE
-	@test -f $(CHECK_DIR)/$*.rpt || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is missing; run make checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef"; false)
-	@test $(CHECK_DIR)/$*.rpt -nt $(FINAL)/$(TOP).odb || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt is older than $(FINAL)/$(TOP).odb; run the checks again"; false)
-	@grep -q -E '^DEF +$(FINAL)/$(TOP).def$$' $(CHECK_DIR)/$*.rpt || (echo "HANDOFF ERROR: $(CHECK_DIR)/$*.rpt was not made from $(FINAL)/$(TOP).def; run the checks on the routed design"; false)
-	cp $(CHECK_DIR)/$*.rpt $@
+	@test -f $(HANDOFF_CHECKS)/$*.rpt || (echo "HANDOFF ERROR: $(HANDOFF_CHECKS)/$*.rpt is missing; run make checks CHECK_DESIGN=$(HANDOFF_FINAL)/$(TOP) CHECK_SPEF=$(HANDOFF_FINAL)/$(TOP).spef"; false)
+	@test $(HANDOFF_CHECKS)/$*.rpt -nt $(HANDOFF_FINAL)/$(TOP).odb || (echo "HANDOFF ERROR: $(HANDOFF_CHECKS)/$*.rpt is older than $(HANDOFF_FINAL)/$(TOP).odb; run the checks again"; false)
+	@grep -q -E '^DEF +$(HANDOFF_FINAL)/$(TOP).def$$' $(HANDOFF_CHECKS)/$*.rpt || (echo "HANDOFF ERROR: $(HANDOFF_CHECKS)/$*.rpt was not made from $(HANDOFF_FINAL)/$(TOP).def; run the checks on the routed design"; false)
+	cp $(HANDOFF_CHECKS)/$*.rpt $@
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --signoff build/signoff/$(TOP) \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
 	  --checks $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) --out $(HANDOFF)/manifest.txt \
 	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
+	$(MAKE) --no-print-directory handoff-lef-compare
 
 # CHECKS
 # The placed design that the checks read: detailed placement here, the
@@ -276,6 +283,8 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
 
 include tests/faults/checks.mk
+include eco/eco1/eco1.mk
+include eco/eco1/tests.mk
 
 # SIGN-OFF
 # Sign-off reads copies of the netlist, DEF and GDS, so a layout that is
@@ -297,6 +306,7 @@ signoff: signoff-inputs
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) eco1-signoff
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
