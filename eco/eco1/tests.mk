@@ -22,7 +22,7 @@ endef
 
 .PHONY: test-eco1 test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-idle-fault
 
-test-eco1: test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle
+test-eco1: test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-mutants
 
 test-eco1-model: eco1-src
 	python3 -m pytest -p no:cacheprovider -q $(ECO1_SRC)/tests/model
@@ -33,7 +33,7 @@ test-eco1-units: eco1-src
 
 # The release runs of the copy's design.json, as sign-off runs them.
 test-eco1-bench: eco1-src
-	signoff run signoff/trsm_tile_eco1.toml --only bench --out $(ECO1_VERIF)/bench_signoff -j $(SIM_THREADS)
+	signoff run signoff/trsm_tile_eco1.toml --only lock,design,bench --out $(ECO1_VERIF)/bench_signoff -j $(SIM_THREADS)
 
 test-eco1-idle: eco1-src
 	$(call eco1_bench,$(ECO1_SRC)/rtl,$(ECO1_VERIF)/idle/obj)
@@ -47,3 +47,27 @@ test-eco1-idle-fault: eco1-src
 	grep -q 'posedge count_clk' $(ECO1_FAULT)/rtl/ctrl_status.sv
 	$(call eco1_bench,$(ECO1_FAULT)/rtl,$(ECO1_VERIF)/idle_fault/obj)
 	$(call sim_run_all,$(ECO1_VERIF)/idle_fault/obj/Vtrsm_tile_tb,$(ECO1_VERIF)/idle_fault/logs,$(ECO1_IDLE_RUNS),)
+
+# The ECO's tests join the README's test command, and its idle fault the
+# faults of the own checks.
+test: test-eco1
+FAULT_TARGETS += test-eco1-idle-fault test-eco1-mutants-fault
+
+# TILE COUNT MUTANTS
+# One-line mutants of the count logic, each on a copy of the patched RTL,
+# under the two count runs of the copy's bench and the unit bench. Every
+# mutant must be caught. The bench builds take one thread each.
+ECO1_MUTANTS := $(ECO1_VERIF)/count_mutants
+ECO1_MUTANT_JOBS ?= 6
+ECO1_MUTANT_TOOLS = --verilate "$(SIM_VERILATE)" --unit "$(SIM_UNIT)" --period $(SIM_PERIOD_NS) --jobs $(ECO1_MUTANT_JOBS)
+
+.PHONY: test-eco1-mutants test-eco1-mutants-fault
+
+test-eco1-mutants: private SIM_THREADS = 1
+test-eco1-mutants: eco1-src
+	python3 $(ECO1)/tests/mutants.py $(ECO1_MUTANT_TOOLS) --out $(ECO1_MUTANTS)
+
+# The same run with an equivalent mutant added, which survives: this target must fail.
+test-eco1-mutants-fault: private SIM_THREADS = 1
+test-eco1-mutants-fault: eco1-src
+	python3 $(ECO1)/tests/mutants.py $(ECO1_MUTANT_TOOLS) --out $(ECO1_MUTANTS)/fault --fault
