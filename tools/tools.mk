@@ -50,7 +50,7 @@ EQUIV_LIBS = $(shell echo 'source flow/settings.tcl; puts [corner_libs SS]' | tc
 define run-equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
-python3 scripts/lockup_wires.py $(EQUIV_NETLIST) $(EQUIV_DIR)/lockup_wires.v --cell $(SCAN_LOCKUP_CELL)
+python3 scripts/lockup_wires.py $(EQUIV_NETLIST) $(EQUIV_DIR)/lockup_wires.v --cell $(SCAN_LOCKUP_CELL) $(LOCKUP_FLAGS)
 perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = [^;]*;\n//mg' $(EQUIV_DIR)/lockup_wires.v > $(EQUIV_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 printf '%s\n' \
