@@ -11,20 +11,37 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--cell", required=True, help="master of the lockup latches")
+    parser.add_argument("--through-buffers", action="store_true",
+                        help="follow the buffers and inverters that a routed netlist puts behind a latch")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*?)\);\n", re.S | re.M)
     loads = defaultdict(list)
     latches = []
+    repeaters = {}
     for match in statement.finditer(text):
         master, name, body = match.groups()
         pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
         if master == args.cell:
             latches.append((match, pins))
             continue
+        if args.through_buffers and re.match(r"(BUF|HB|INV)", master) and "Y" in pins:
+            repeaters[name.strip()] = pins["Y"]
         for pin, net in pins.items():
             loads[net].append((name.strip(), pin))
+
+    # With --through-buffers, the readers behind buffers and inverters count,
+    # and a repeater that drives nothing is wrong.
+    def readers_of(net, depth=0):
+        found = []
+        for name, pin in loads.get(net, []):
+            if name in repeaters and pin == "A" and depth < 20:
+                behind = readers_of(repeaters[name], depth + 1)
+                found += behind if behind else [(name, "Y unread")]
+            elif name not in repeaters or pin == "A":
+                found.append((name, pin))
+        return found
     ports = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\w+)", text, re.M))
 
     # A latch may stand for a wire only where the scan flops alone read it,
@@ -32,7 +49,7 @@ def main():
     errors = []
     for match, pins in latches:
         q = pins.get("Q")
-        readers = loads.get(q, [])
+        readers = readers_of(q)
         wrong = [f"{name}/{pin}" for name, pin in readers if pin != "SI"]
         if q is None or "D" not in pins:
             errors.append(f"{match.group(2).strip()} has no D or Q")

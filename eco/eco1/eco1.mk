@@ -134,5 +134,6 @@ eco1-equiv: private EQUIV_DIR = $(realpath $(ECO1_BUILD))/equiv
 eco1-equiv: private RTL = $(ECO1_RTL)
 eco1-equiv: private EQUIV_NETLIST = $(abspath $(ECO1_FINAL)/$(TOP).v)
 eco1-equiv: private SYNTH_DIR := $(ECO1_SYNTH_DIR)
+eco1-equiv: private LOCKUP_FLAGS = --through-buffers
 eco1-equiv: $(ECO1_FINAL)/$(TOP).v $(ECO1_SYNTH)
 	$(run-equivalence)

@@ -71,3 +71,13 @@ test-eco1-mutants: eco1-src
 test-eco1-mutants-fault: private SIM_THREADS = 1
 test-eco1-mutants-fault: eco1-src
 	python3 $(ECO1)/tests/mutants.py $(ECO1_MUTANT_TOOLS) --out $(ECO1_MUTANTS)/fault --fault
+
+# A lockup latch read by logic is wrong behind buffers too: the option that
+# the routed ECO netlist's proof uses must fail on it.
+.PHONY: fault-lockup-wires-buffers
+fault-lockup-wires-buffers: $(SCAN_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_lockup.py $< $(FAULT_DIR)/lockup_buffers.v
+	python3 scripts/lockup_wires.py $(FAULT_DIR)/lockup_buffers.v $(FAULT_DIR)/lockup_buffers_wires.v --cell $(SCAN_LOCKUP_CELL) --through-buffers
+
+FAULT_TARGETS += fault-lockup-wires-buffers
