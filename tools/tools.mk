@@ -39,7 +39,8 @@ endef
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below. The scan
-# outputs are taken off both sides and scan_en is held low. The scan
+# outputs are taken off both sides (a routed netlist keeps them as inner
+# wires) and scan_en is held low. The scan
 # chains' lockup latches become wires in the netlist's copy, since with
 # them the checker gave no answer (exit 2); with scan_en low they feed only
 # scan inputs that no flop selects, which scripts/lockup_wires.py checks.
@@ -51,7 +52,7 @@ define run-equivalence
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1
 python3 scripts/lockup_wires.py $(EQUIV_NETLIST) $(EQUIV_DIR)/lockup_wires.v --cell $(SCAN_LOCKUP_CELL) $(LOCKUP_FLAGS)
-perl -0pe 's/,\s*scan_out\)/)/; s/^\s*output \[15:0\] scan_out;\n//m; s/^\s*assign scan_out\[\d+\] = [^;]*;\n//mg' $(EQUIV_DIR)/lockup_wires.v > $(EQUIV_DIR)/in/net.v
+perl -0pe 's/,\s*scan_out\)/)/; s/^(\s*)output \[15:0\] scan_out;\n/$$1wire [15:0] scan_out_cut;\n/m; s/^\s*assign scan_out\[\d+\] = [^;]*;\n//mg; s/\bscan_out\[/scan_out_cut[/g' $(EQUIV_DIR)/lockup_wires.v > $(EQUIV_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 printf '%s\n' \
   "input_paths:" \
