@@ -352,3 +352,75 @@ special values, flags, flushing and zero signs (proof and directed cases),
 idle gating of the new registers (they sit behind the lane gates), the
 minimum reset length, the two-lane build (``make sim-lanes2``), the setup
 target and the seed target.
+
+Release 1.4
+-----------
+
+Release 1.4 adds two tile counts to STATUS word 1 as a functional ECO on the
+routed database of release 1.3. Its plan was reviewed once, and changed as
+below. The build found one more fault in the plan, listed as L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - L1
+     - The plan clocked the new flops from existing leaves of the gated
+       group around them. ctrl_status sits on the free root with gates of
+       its own, and the only group near it is the output group, which is
+       closed in the idle state. With a factor resident and nothing queued,
+       a CONFIG with a double-bit error is discarded and pulses tc_done with
+       tc_error but sends no beat, so no group opens and the error count
+       stays put. A valid CONFIG then clears the union but not the counts,
+       and the next STATUS beat shows an empty union with word 1 =
+       0x0002_0003. Ungated leaves instead would take the gated share to
+       about 98.8%.
+     - high
+     - Each new register keeps the gate that synthesis infers for its own
+       enable, fed from a free-root clock net beside it. No new flop goes
+       on a start leaf.
+     - ``make test-eco1-idle`` (the three idle cases, six runs, pass) and
+       ``make test-eco1-idle-fault`` (counts on the output group's clock:
+       all six fail); the gated share of the ECO layout
+       (``runs/eco1.rst``)
+   * - L2
+     - The frozen clock tree allowed at most one new gate, but the new
+       logic has three or four enables, so synthesis infers three or four
+       gates. Put on existing leaves without their enables, the error count
+       steps at every opening of the output group and the held word reloads
+       after its union was taken, and equivalence with the patched RTL fails
+       only after the layout work.
+     - medium
+     - The new gates are those that synthesis infers, and sign-off's
+       clock_tree item excepts them by name with the new flops and latches.
+     - sign-off of ``trsm_tile-eco1``: frozen (clock_tree with the named
+       exception), equiv and rtl against the patched RTL
+   * - L3
+     - Stitching the new flops into the nearest chains cannot keep the
+       longest chain at 610 or less. 16 chains of 604 or 605 leave at most
+       six places a chain, so 64 flops need at least 11 chains, while the
+       nearest two or three would grow to 627 or 637.
+     - medium
+     - The new flops go in at the scan-in end of every chain, each splice
+       through a lockup latch clocked from the launching new leaf, counted
+       within the 600 added cells.
+     - the scan check's chain lengths and shift simulation on the ECO
+       layout; hold in shift at FF in sign-off
+   * - L4
+     - The plan counted 64 new flops, 32 of them for word 1 held with the
+       STATUS beat. Release 1.3 already holds that word: the 32 flops of
+       ``status_words[63:32]`` are kept by synthesis and loaded with zero at
+       every STATUS request, on the gate of the request's enable. A second
+       copy would serve no function.
+     - low
+     - The patch loads the counts into those flops, so ECO 1 adds 32
+       flops, two gates and, for scan, two flops and one latch a chain
+       (chains of 606 or 607). The 32 tie cells that held the word at zero
+       stay in place without a load, since no start cell is removed.
+     - sign-off's equiv of ``trsm_tile-eco1`` (the 32 registers take the
+       counts); the chain lengths in ``runs/eco1.rst``

@@ -112,7 +112,8 @@ STATUS
 word   bits    field
 =====  ======  ==========================================================
 0      6:0     status union OR factor flags
-1      31:0    zero
+1      15:0    corrected tiles
+1      31:16   error completions
 2      0       shape of the last valid configuration (0 after reset)
 2      3:1     NB of the last valid configuration (0 after reset)
 2      4       a valid configuration is in force
@@ -123,6 +124,19 @@ word   bits    field
 The flag bits are those of the specification: invalid (0), overflow (1),
 zero_pivot (2), corrected (3), uncorrectable (4), factor_damaged (5) and
 protocol (6). Unused bits are zero, and the checks are encoded afresh.
+
+Word 1 holds two counts. Corrected tiles are the tiles whose flags, those of
+the tile's slot and of the factor, held corrected at their tc_done. Error
+completions are the tc_done pulses with tc_error, of solved tiles and refused
+packets alike (a discarded CONFIG or a dropped RHS packet). Dropped single
+beats give no tc_done and are not counted. Reset and a valid CONFIG clear both
+counts, at the same time as the status union. A discarded CONFIG leaves them
+as they are, and its own tc_done with tc_error counts as an error completion.
+Each count stops at 65,535 and holds there until it is cleared. A STATUS
+beat's counts cover exactly the tiles and refused packets that its union
+covers (section "Tiles, tc_done and tc_error"). They are the counts as they
+stood when the request was applied, so a CONFIG, tile or refused packet that
+comes after the request does not show in them.
 
 Handling of input beats
 -----------------------
@@ -218,6 +232,14 @@ out_ready low                                      the beat holds, the drain sto
 in_valid low inside a packet                       the packet waits, with no time-out
 FACTOR, kept RHS or STATUS_REQ after an idle time  its first beat waits two cycles at the head
 two tiles in flight                                each keeps its own flag set, and tc_error of one never shows the other's flags
+STATUS_REQ with tiles in flight                    the beat waits for their tc_done, and its counts include them
+CONFIG ahead of a STATUS_REQ                       the beat shows the counts cleared by a valid CONFIG, or with the
+                                                   error completion of a discarded one
+refused packet ahead of a STATUS_REQ               the beat waits for its tc_done and counts it
+CONFIG, tile or refused packet after a STATUS_REQ  not in the beat's counts
+two completions close together                     each is counted once, since a refused packet's tc_done comes after
+                                                   that of every earlier tile, and two refused packets' pulses are at
+                                                   least one low cycle apart
 =================================================  ==================================================================
 
 Reset

@@ -214,6 +214,27 @@ asserted with tc_done when that union holds an error flag. A tile's flags are
 captured when its last result beat is accepted, and the slot starts to load
 the next tile only after that.
 
+Since release 1.4 ctrl_status also keeps the two tile counts of STATUS word 1,
+``corrected_count`` and ``error_count`` of 16 bits each. They step on the
+events at which the status union takes a tile's flags or a refused packet's
+protocol flag. The acceptance of a tile's last result beat steps
+corrected_count when the tile reports corrected and error_count when it
+reports an error flag, and a discarded configuration or a dropped RHS packet
+steps error_count. The counts are cleared with the union. Their fields,
+clearing and saturation are given in the interface document (section
+"STATUS"). A count steps by one at most in a cycle, which is enough because no
+two of these events fall in one cycle (interface document, section "Requests
+that meet"). At the STATUS request the counts are loaded into word 1 of the
+STATUS beat's register (``status_words`` in stream_out), together with word 0.
+Release 1.3 already had these 32 flops and loaded them with zero.
+
+The counts are always-on registers on the free clock, each behind the fine
+gate that synthesis infers for its own enable. The stream_out group is closed
+in the idle state, and a discarded or valid configuration or a dropped RHS
+packet may arrive without opening it, since CONFIG beats and dropped beats
+need no group (section "Clocks and power"). A count clocked with that group
+would miss such a step or clear.
+
 Reset
 -----
 
@@ -260,11 +281,11 @@ the reset copy, with nothing between the register and the gate. The
 register is an always-on leaf and the gate sits near the root, so the path
 has the period less the full insertion delay below the gate.
 
-The always-on registers are those that must see a new packet arrive: the
-reset synchroniser and its copies, stream_in (skid buffer, type decode and
-packet state), ctrl_status (configuration, flag sets, tc_done and tc_error),
-the sequencer's state registers (solve and inversion phases, loaded and
-solved slots, drain start) and the gate-enable registers.
+The always-on registers are those that must see a new packet arrive: the reset
+synchroniser and its copies, stream_in (skid buffer, type decode and packet
+state), ctrl_status (configuration, flag sets, tile counts, tc_done and
+tc_error), the sequencer's state registers (solve and inversion phases, loaded
+and solved slots, drain start) and the gate-enable registers.
 
 .. list-table:: Group wake terms
    :header-rows: 1
@@ -396,6 +417,16 @@ latch (DLLx1, transparent while its clock is low) clocked from the
 launching flop's leaf. The latch holds the data for half a period, so the
 capturing branch may be clocked up to that much later, and it costs no
 shift cycle. With scan_en low the latches feed only unselected scan inputs.
+
+Release 1.4 adds the tile counts by an ECO on the routed layout of release
+1.3, which keeps every cell of that layout with its master and place. The tree
+is not built again, so each of the two count gates drives its 16 registers
+and one lockup latch directly. Each gate is fed from the free-root net, among
+the six nearest to it, that brings its registers closest to the mean arrival
+of the port registers, since the counts take out_ready. Two registers of one
+gate go in at the scan-in end of every chain. The link from them into the
+chain's first flop passes through a lockup latch clocked from their leaf,
+which makes 16 latches more.
 
 Lane pipeline
 -------------

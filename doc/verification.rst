@@ -281,6 +281,112 @@ These three fault targets need a routed layout, so they are run by hand and
 are not in ``make faults``. Each was seen to fail on the layout and views
 of release_1_2.
 
+Tile counts of release 1.4
+--------------------------
+
+Release 1.4 puts the tile counts into STATUS word 1 by ECO 1 (interface
+document, section "STATUS", and specification, section "Flags"). The sources
+of release 1.3 in ``rtl/``, ``tb/``, ``tests/`` and ``model/`` stay as they
+are. ``make eco1-src`` copies them to ``build/eco1/src``, applies the patches
+of ``eco/eco1`` to the RTL, the model, the bench, the tests and
+``design.json``, and adds the whole case files of ``eco/eco1/cases``. The
+checks of this section run on that copy.
+
+The copy's model adds the counts, and the copy's bench compares whole beats
+with the model's case files, so word 1 is checked on every STATUS beat of
+every case. The copy's model tests pass (339 tests). The bench takes a new
+line ``//idle CYCLES EVENTS`` in an ``.in.hex`` file, which holds in_valid
+low before the next beat until the case has shown EVENTS events, and then for
+CYCLES cycles more. It reads its cases from ``tests/cases`` beside its own
+``tb`` folder, so the copy's bench reads the copy's cases. Five cases are
+new.
+
+=====================  ================================================================
+case                   contents
+=====================  ================================================================
+tile_counts            single-bit and double-bit errors injected into tiles, errors in
+                       RHS words, a factor with a single error, two discarded CONFIGs,
+                       dropped single beats (not counted), dropped RHS packets, and
+                       valid CONFIGs that clear both counts, one of them with a
+                       corrected word. STATUS requests are made with two tiles in
+                       flight and directly ahead of a tile, a valid CONFIG, a discarded
+                       CONFIG and a dropped RHS packet.
+tile_counts_reset      a STATUS request first, then tiles and refused packets that build
+                       up both counts. It is run with ``+test=reset``, so each of four
+                       resets falls with both counts above zero and is followed by a
+                       STATUS request in the first cycle after reset.
+idle_discarded_config  tiles that raise both counts and a STATUS request, then a discarded
+                       CONFIG and a STATUS request, each after an idle gap
+idle_valid_config      the same with a valid CONFIG
+idle_dropped_rhs       a clean tile, a STATUS request and a valid CONFIG, which leaves no
+                       factor resident, then a dropped RHS packet and a STATUS request,
+                       each after an idle gap
+=====================  ================================================================
+
+The idle gaps are 400 cycles long. The output group closes a few cycles after
+its last wake term falls, so the group is closed when each event arrives. The
+copy's ``design.json`` adds two runs to the ten of the release bench::
+
+    +test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11
+    +test=reset +cases=tile_counts_reset +seed=12
+
+``make test-eco1-bench`` runs the twelve through the sign-off command's bench
+check on ``signoff/trsm_tile_eco1.toml``. They passed in 17.2 s of simulation
+in Verilator, and the workload run gave the tile and factor load times of
+release 1.3.
+
+Saturation lies beyond the reach of a bench case, so a unit bench of the
+copy's ctrl_status, ``eco/eco1/tests/status_counts_tb.sv``, drives more than
+65,535 corrected tiles and as many error completions, from tiles, discarded
+CONFIGs and dropped RHS packets in turn. It checks that both counts stop at
+their limit and hold there, that a valid CONFIG and reset clear them and that
+a discarded CONFIG counts once. It passed with 525,049 checks.
+
+The idle cases are also run alone, each with two seeds, one with mixed and
+one with long stalls. These six runs pass. Each must fail on a copy whose
+counts are clocked from the output group's gated clock
+(``eco/eco1/faults/counts_on_output_group.patch``), since a count on that
+clock misses an event that arrives while the group is closed. All six
+failed, with word 1 of the last STATUS beat as follows.
+
+=====================  ==============  ==============
+case                   fault gives     model expects
+=====================  ==============  ==============
+idle_discarded_config  0x00010001      0x00020001
+idle_valid_config      0x00010001      0x00000000
+idle_dropped_rhs       0x00000000      0x00010000
+=====================  ==============  ==============
+
+==============================  ============================================================
+command                         what runs
+==============================  ============================================================
+``make eco1-src``               the patched copy under ``build/eco1/src``
+``make test-eco1-model``        the copy's model tests
+``make test-eco1-units``        the unit bench of the counts
+``make test-eco1-bench``        the twelve bench runs of the copy
+``make test-eco1-idle``         the idle cases alone, six runs
+``make test-eco1-idle-fault``   the same six runs on the faulty copy, which must fail
+``make test-eco1``              the model tests, the unit bench, the bench and the idle runs
+``make eco1-signoff``           the sign-off of the ECO layout and the own checks on it
+==============================  ============================================================
+
+``make test-eco1`` is not part of ``make test``, and the fault target is in
+neither it nor ``make faults``.
+
+The sign-off command judges the ECO as ``trsm_tile-eco1`` from
+``signoff/trsm_tile_eco1.toml``, which takes the project's locked limits and
+the copy's design description. Its function checks (bench, coverage, mutants
+and the gate-level runs of the bench on the synthesised and the final netlist)
+therefore run on the patched RTL and the copy's bench with its twelve runs.
+Its equivalence checks compare the final netlist with the synthesis of the
+patched RTL and with the RTL. The frozen check compares the ECO layout with
+release 1.3's routed database without its fill, whose ports, placement, pins,
+pin order, outline and clock tree must stay as they were, except for the 32
+count registers, their two clock gates and the 16 new lockup latches. The
+goals allow no cell moved or removed, at most 600 cells added and at most
+1,000 nets rerouted. The results of these checks are not known yet, and none
+is given here.
+
 Not covered
 -----------
 
