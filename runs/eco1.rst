@@ -117,3 +117,18 @@ hold buffers total / scan / in_data  320/102/173  373/102/188   500/150/200
 The gated share counts 9,646 of 9,698 flops; the 52 ungated flops are
 those of release 1.3. The scan shift simulation passed through every chain
 of the ECO netlist (``make eco1-checks``).
+
+Worst paths through the new logic of eco1_f, from the flow's timer on the
+final extraction (``make eco1-paths``, both corners loaded), in ps:
+
+.. code-block:: text
+
+   setup  eco1_clockgate_141/ENA                         49.66  from out_ready
+   setup  u_ctrl_status.corrected_count[15]$_DFFE_PP_/D  52.26  the incrementer
+   setup  u_ctrl_status.error_count[15]$_DFFE_PP_/D      63.30
+   hold   u_stream_out.status_words[45]$_DFFE_PP_/D      40.26  after the hold buffers
+   hold   u_ctrl_status.error_count[1]$_DFFE_PP_/D       51.12
+   hold   eco1_clockgate_141/ENA                         99.18
+
+Sign-off's worst setup (+45.4 ps, a lane path) and hold (+12.5 ps, an
+in_data path) both lie outside the new logic.

@@ -137,3 +137,12 @@ eco1-equiv: private SYNTH_DIR := $(ECO1_SYNTH_DIR)
 eco1-equiv: private LOCKUP_FLAGS = --through-buffers
 eco1-equiv: $(ECO1_FINAL)/$(TOP).v $(ECO1_SYNTH)
 	$(run-equivalence)
+
+# PATHS
+# The worst paths into the new registers, gates and word 1 of the ECO layout.
+.PHONY: eco1-paths
+eco1-paths: private stage_log = 14_paths
+eco1-paths: private BUILD := $(ECO1_FLOW)
+eco1-paths: private stage_env = FLOW_BUILD=$(ECO1_FLOW) ECO_FINAL=$(ECO1_FINAL)
+eco1-paths: $(call stamp,eco/eco1/report_paths.tcl $(ECO1_FINAL)/$(TOP).odb $(FLOW_COMMON))
+	$(run-stage)
