@@ -366,12 +366,24 @@ command                         what runs
 ``make test-eco1-bench``        the twelve bench runs of the copy
 ``make test-eco1-idle``         the idle cases alone, six runs
 ``make test-eco1-idle-fault``   the same six runs on the faulty copy, which must fail
-``make test-eco1``              the model tests, the unit bench, the bench and the idle runs
-``make eco1-signoff``           the sign-off of the ECO layout and the own checks on it
+``make test-eco1-mutants``      16 mutants of the count logic on the new-case runs and the unit bench
+``make test-eco1``              the model tests, the unit bench, the bench, the idle runs and the mutants
+``make eco1-signoff``           the sign-off of the ECO layout, the own checks on it and ``make eco1-equiv``
+``make eco1-equiv``             the equivalence checker on the routed ECO netlist against the patched RTL
 ==============================  ============================================================
 
-``make test-eco1`` is not part of ``make test``, and the fault target is in
-neither it nor ``make faults``.
+``make test-eco1`` is part of ``make test``, and ``test-eco1-idle-fault``
+and ``test-eco1-mutants-fault`` are among the targets of ``make faults``.
+
+Sign-off's mutant draw of 50 mutants over the whole RTL holds none in the
+count logic. ``eco/eco1/tests/mutants.py`` therefore mutates the new lines
+alone: each term of the two count conditions dropped or forced, the
+saturation removed or narrowed, each clear removed, a step of two, the two
+fields swapped, a stuck bit and word 1 loaded into the wrong word. All 16
+were caught; three of them (the narrowed and removed saturation and a bit
+stuck at the top) only by the unit bench, since no bench case reaches
+65,535. Its fault run adds an equivalent rewrite of the saturation test,
+which must survive.
 
 The sign-off command judges the ECO as ``trsm_tile-eco1`` from
 ``signoff/trsm_tile_eco1.toml``, which takes the project's locked limits and
@@ -384,8 +396,14 @@ release 1.3's routed database without its fill, whose ports, placement, pins,
 pin order, outline and clock tree must stay as they were, except for the 32
 count registers, their two clock gates and the 16 new lockup latches. The
 goals allow no cell moved or removed, at most 600 cells added and at most
-1,000 nets rerouted. The results of these checks are not known yet, and none
-is given here.
+1,000 nets rerouted. The whole run of this configuration on the ECO layout
+(eco1_record, ``runs/eco1.rst``) gave SIGNOFF PASS with every one of these
+checks passed: 29 checks, mutants 27 of 30 and 17 of 20 with release 1.3's
+six survivors, coverage 99.4% of lines and 99.0% of branches, equiv with no
+unproved point, and rtl with 934 of 30,002 compare points resting on random
+runs, as the sign-off command notes. ``make eco1-equiv`` proved the routed
+ECO netlist equal to the patched RTL (exit 0), with the lockup latches made
+wires behind the buffers that routing put after some of them.
 
 Not covered
 -----------

@@ -22,7 +22,7 @@ endef
 
 .PHONY: test-eco1 test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-idle-fault
 
-test-eco1: test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-mutants
+test-eco1: test-eco1-model test-eco1-units test-eco1-bench test-eco1-idle test-eco1-mutants test-eco1-probes
 
 test-eco1-model: eco1-src
 	python3 -m pytest -p no:cacheprovider -q $(ECO1_SRC)/tests/model
@@ -81,3 +81,9 @@ fault-lockup-wires-buffers: $(SCAN_NETLIST)
 	python3 scripts/lockup_wires.py $(FAULT_DIR)/lockup_buffers.v $(FAULT_DIR)/lockup_buffers_wires.v --cell $(SCAN_LOCKUP_CELL) --through-buffers
 
 FAULT_TARGETS += fault-lockup-wires-buffers
+
+# The probes of the sign-off draw's survivors, which are release 1.3's, on
+# the patched copy with its own bench and cases.
+.PHONY: test-eco1-probes
+test-eco1-probes: eco1-src
+	VERILATOR="$(SIM_UNIT)" python3 $(ECO1_SRC)/tests/probes/survivors.py --out $(abspath $(ECO1_VERIF))/probe_survivors
