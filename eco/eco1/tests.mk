@@ -39,8 +39,13 @@ test-eco1-idle: eco1-src
 	$(call eco1_bench,$(ECO1_SRC)/rtl,$(ECO1_VERIF)/idle/obj)
 	$(call sim_run_all,$(ECO1_VERIF)/idle/obj/Vtrsm_tile_tb,$(ECO1_VERIF)/idle/logs,$(ECO1_IDLE_RUNS),)
 
-# The counts on the output group's gated clock: this target must fail.
-test-eco1-idle-fault: eco1-src
+# The counts on the output group's gated clock: this target must fail, and
+# says so in a verdict line for make faults.
+test-eco1-idle-fault:
+	$(MAKE) --no-print-directory test-eco1-idle-fault-runs || { echo "IDLE CASES ON THE OUTPUT GROUP FAIL"; false; }
+
+.PHONY: test-eco1-idle-fault-runs
+test-eco1-idle-fault-runs: eco1-src
 	rm -rf $(ECO1_FAULT) && mkdir -p $(ECO1_FAULT)
 	cp -r $(ECO1_SRC)/rtl $(ECO1_FAULT)/
 	patch -s -p1 -d $(ECO1_FAULT) < $(ECO1)/faults/counts_on_output_group.patch
