@@ -14,6 +14,18 @@ those of release 1.2 (release_1_2, ``runs/release_1_2.rst``). handoff_2 is the r
 hand-off views in ``runs/handoff_readback.rst``, on the layout of run eco_13
 (``runs/hold_schedule.rst``). Its figures are marked.
 
+Release 1.4 is ECO 1 on the layout of release 1.3. STATUS word 1 now
+carries two tile counts (``doc/interface.rst``, section STATUS), and
+nothing else changes at the ports. Sign-off held the ports, the pin shapes,
+the pin order, the outline and every start cell's place to release 1.3's
+(frozen items of ``signoff/trsm_tile_eco1.toml``), and ``make handoff``
+compares the ECO layout's LEF with release 1.3's. The hand-off views are
+those of the ECO layout. Release 1.3 still builds: ``make signoff`` rebuilds
+its layout (GDS ``1ea2bfc6871c``) and signs it off before it applies the
+ECO, and ``make handoff HANDOFF_FINAL=build/flow/final
+HANDOFF_CHECKS=build/checks HANDOFF_SIGNOFF=build/signoff/trsm_tile`` gives
+its views.
+
 Views
 -----
 
@@ -72,28 +84,33 @@ tc_error, which leaves the router's abutting registers 533 ps. These budgets
 count from the mean clock arrival at the block's registers:
 
 ==============================================  ============  ============
-figure (release_1_3 hand-off), ps               SS            FF
+figure (release_1_4 hand-off), ps               SS            FF
 ==============================================  ============  ============
-mean clock arrival, clk driven by a BUFx4       322.3         176.7
-register nearest the mean, early and late       292.2, 352.4  161.6, 191.8
-model's clock tree path at 0 slew, min and max  219.1, 370.4  120.7, 200.6
+mean clock arrival, clk driven by a BUFx4       322.5         176.8
+register nearest the mean, early and late       292.3, 352.8  162.4, 191.3
 ==============================================  ============  ============
 
-Release 1.2 had 316.8 ps at SS and 171.9 ps at FF, release 1.1 the same
+The model's clock tree path at 0 slew spanned 219.1 to 370.4 ps at SS and
+120.7 to 200.6 ps at FF in release 1.3 (release_1_3 hand-off); it was not
+read again for release 1.4. Release 1.3 had a mean of 322.3 ps at SS and
+176.7 ps at FF. Release 1.2 had 316.8 ps at SS and 171.9 ps at FF, release 1.1 the same
 at SS and 172.3 ps at FF. Release 1.0
 (handoff_2) had 297.0 ps at SS and 162.6 ps at FF; the mean came 19.8 ps
 later at SS in release 1.1, with most registers behind a group gate. The
 registers that capture in_data, in_valid and out_ready behind the skid
-buffer's gates are clocked 13.3 to 18.4 ps ahead of the mean at FF and 25.0
-to 34.7 ps at SS (sign-off of closure_1_3; 9.0 to 17.2 and 11.8 to 33.0 ps
-in closure_1_2), so the input hold of the budget holds with about one delay
+buffer's gates are clocked 7.6 to 18.5 ps ahead of the mean at FF and 17.5
+to 34.7 ps at SS (sign-off of the ECO layout, ``make check-port-timing``;
+13.3 to 18.4 and 25.0 to 34.7 ps in closure_1_3, 9.0 to 17.2 and 11.8 to
+33.0 ps in closure_1_2). The least leads belong to ECO 1's count registers,
+whose gates sit on the same clock net as some of these registers. So the input hold of the budget holds with about one delay
 cell a bit.
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
 delay the budget less the early one, so the stream inputs of the functional
-SS file have ``-max 652.4`` and the stream outputs ``-max 7.8``
-(release_1_3; 644.9 and 11.2 in release_1_2). The numbers
+SS file have ``-max 652.8`` and the stream outputs ``-max 7.7``
+(release_1_4; 652.4 and 7.8 in release_1_3, 644.9 and 11.2 in
+release_1_2). The numbers
 are computed from the routed database by ``flow/handoff_sdc.tcl``, never
 typed. The files keep the project's BUFx4 driving cell and 4 fF load, and
 propagate the clock. They give each port the slack of the project's
@@ -119,10 +136,12 @@ in release 1.0). That variant of the test top was not run again.
 
 In the test top of ``make handoff-readback`` (one DFFHQNx1 on every stream
 pin, no wire, its flops clocked at the reference register's arrivals of the
-standalone SDC) every stream port holds at FF: in_data 48.1 ps, in_valid
-70.1, out_ready 57.5, in_ready 63.0, out_valid 61.1 and out_data 1.7 ps
-(release_1_3). out_data is the thinnest, as in release 1.2 (4.3 ps) and
-release 1.0 (6.3 ps, handoff_2).
+standalone SDC) every stream port holds at FF: in_data 48.5 ps, in_valid
+70.9, out_ready 60.1, in_ready 63.7, out_valid 67.1 and out_data 2.4 ps
+(release_1_4). out_data is the thinnest, as in release 1.3 (1.7 ps),
+release 1.2 (4.3 ps) and release 1.0 (6.3 ps, handoff_2). The block's own
+setup slack from out_ready at SS fell from 68.9 to 53.0 ps, since the count
+logic reads out_ready behind the port's buffer.
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
 moves every arc by the model's clock tree path, which read each port 67 to
@@ -148,7 +167,7 @@ no relation to clk.
 Scan
 ----
 
-Full scan uses 16 chains of 604 or 605 flops (release 1.3), stitched by clock branch
+Full scan uses 16 chains of 606 or 607 flops (release 1.4), stitched by clock branch
 (specification, Clocking). With scan_en high and the clock at 5 ns, chain n
 shifts from scan_in[n] to scan_out[n]. Every register clock gate's test enable is scan_en, so shift
 clocks every flop. The SRAMs are not scanned and take no clock edge in
@@ -170,10 +189,16 @@ gives scan_in[n] inverted after a chain of odd length and upright after one
 of even length. In release 1.3 chains 7 and 9 hold 605 flops and invert the
 bit, and the other fourteen hold 604 and keep it upright (chain report of
 closure_1_3), which the scan shift simulation of ``make checks`` confirms.
-In release 1.2 the chains held 600 or 601 flops.
-The order of the chains is the SI wiring of the final netlist.
+In release 1.4 the same two chains hold 607 flops and the others 606,
+since ECO 1 puts two new flops at the scan-in end of every chain (chain
+report of the ECO, ``runs/eco1.rst``). In release 1.2 the chains held 600
+or 601 flops. The order of the chains is the SI wiring of the final
+netlist.
 
-Ten links pass from one clock branch to another, each through a lockup
+In release 1.4 the second new flop of each chain passes to the chain's
+first flop of release 1.3 through a lockup latch clocked from the new
+flops' gate (``scan_lockup_10`` to ``scan_lockup_25``, one a chain). Ten
+further links pass from one clock branch to another, each through a lockup
 latch (``scan_lockup_0`` to ``scan_lockup_9``, DLLx1, transparent while its
 clock is low and clocked from the launching flop's leaf):
 

@@ -13,7 +13,7 @@ signed off, but its idle-power check failed. scan_a to port_d ran with
 flow changes in the working tree on top of f7ebea9 (``scan_order.rst``),
 and seed_2 with the flow of the release in the working tree. The seed runs
 used four or three threads. Overflow counts gcell edges over their real capacity.
-DRC counts the deck's markers, or the router's where the run stopped there.
+eco1_a to eco1_f ran with the ECO script and make rules of commit ef851f4, as they grew, in the working tree on top of 5fd7a47. DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps. The figure of route_pairs
 still holds the taps.
 
@@ -79,6 +79,14 @@ seed13_3       2026-12-23  c7d115a  GDS, ``--only slack,clocks``,    +42.2      
 seed13_4       2026-12-23  c7d115a  GDS, ``--only slack,clocks``,    +40.1      0    +12.3      n/a       n/a    6,766 um2
                                     PASS
 rebuild_1_2    2026-12-23  5c50789  GDS on a clean clone             n/a        n/a  n/a        n/a       n/a    n/a
+eco1_a         2026-12-24  5fd7a47  ECO final, flow timing           -20.4 fl   -35  +12.8 fl   n/a       0      6,828 um2
+eco1_b         2026-12-24  5fd7a47  ECO final, flow timing           -23.4 fl   -50  +12.7 fl   n/a       0      6,826 um2
+eco1_c         2026-12-24  5fd7a47  ECO final, flow timing           +21.2 fl   0    +10.5 fl   n/a       0      6,825 um2
+eco1_d         2026-12-24  5fd7a47  whole sign-off, FAIL             +45.3      0    +3.6       0         0      6,826.5 um2
+eco1_e         2026-12-24  5fd7a47  ECO final, flow timing           +33.3 fl   0    +13.1 fl   n/a       0      6,829 um2
+eco1_f         2026-12-24  5fd7a47  whole sign-off, FAIL (record)    +45.4      0    +12.5      0         0      6,829.1 um2
+eco1_record    2026-12-24  e3e4f91  whole sign-off, record, PASS     +45.4      0    +12.5      0         0      6,829.1 um2
+release_1_4    2026-12-24  ea5cf35  clean checkout, release, PASS    +45.4      0    +12.5      0         0      6,829.1 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -125,6 +133,10 @@ Records
   lane_1, ports_1, seed13_2 to seed13_4).
 - ``release_1_3.rst``: the release run of release 1.3 (closure_1_3,
   release_1_3) and the rebuild of release 1.2 (rebuild_1_2).
+- ``eco1.rst``: the runs of ECO 1 on release 1.3's routed database (eco1_a
+  to eco1_f, eco1_record), with causes, fixes and the worst new paths.
+- ``release_1_4.rst``: the release run of release 1.4 (release_1_4), with
+  release 1.3 rebuilt and signed off in the same run.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the

@@ -10,67 +10,83 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 
 ![trsm_tile after routing](doc/trsm_tile_routed.png)
 
-The picture is drawn from the final DEF by `make routed-picture`
+The picture is drawn from the final DEF of ECO 1 by `make eco1-picture`
 (`flow/picture.tcl`).
 
-This is release 1.3 of trsm_tile. It moves register rows of the
-multiply-add lane so that every stage holds about the same logic, and the
-lane stage rule holds on every placement seed tried, not only on the adopted
-layout. Its figures come from the run `release_1_3`: `make signoff
-SIGNOFF_FLAGS=--release`, then `make handoff` and `make handoff-readback` on
-a clean checkout of commit 8712a79 (record in `runs/release_1_3.rst`), which
-gave the layout and figures of closure_1_3 (`runs/signoff.csv`). Later
-commits change only documents and run records.
+This is release 1.4 of trsm_tile: ECO 1 on release 1.3. STATUS word 1, zero
+until now, carries two counts, the tiles reported corrected (bits 15:0) and
+the tc_done pulses with tc_error (bits 31:16), cleared with the status union
+and saturating at 65,535 (`doc/interface.rst`). The change is made as a
+functional ECO on release 1.3's routed database: release 1.3's RTL, bench,
+cases, model, constraints and flow scripts are unchanged, `make` rebuilds
+its layout (GDS `1ea2bfc6871c`), and `eco/eco1/` holds the patches, the new
+cases and the ECO script, which make applies to a copy under `build/`. The
+ECO adds 314 cells, moves and removes none, and reroutes 477 nets
+(`runs/eco1.rst`). Its figures come from the run `release_1_4`: `make
+signoff SIGNOFF_FLAGS=--release`, then `make handoff` and `make
+handoff-readback` on a clean checkout of commit ea5cf35 (record in
+`runs/release_1_4.rst`), which rebuilt release 1.3's GDS byte for byte and
+gave the ECO layout's GDS `d4ab83db1cc3`. Later commits change only
+documents, run records and tests outside the build (the probes and the
+fault verdict of `make test`); CI passed on commit 9731698.
 
 Earlier releases, each a commit that builds as it stands:
 
+- Release 1.3, commit 8712a79 (`runs/release_1_3.rst`): the lane's register
+  rows moved so that every stage holds about the same logic. Its layout is
+  the start of ECO 1 and is rebuilt and signed off again by `make signoff`.
 - Release 1.2, commit 7c64038 (`runs/release_1_2.rst`): scan chains stitched
   by clock branch, and the input port registers clocked ahead of the mean.
 - Release 1.1, commit e12ab06 (`runs/release_1_1.rst`): the SRAM clocks and
   the upper clock tree stop in the idle state.
 - Release 1.0, commit 7d544a0 (`runs/release_1_0.rst`).
 
-A clean checkout of release 1.2's commit 5c50789 (its last, documents only
-after 7c64038) rebuilt release 1.2's GDS on the day of release 1.3
-(`runs/release_1_3.rst`); releases 1.1 and 1.0 were last rebuilt for
-releases 1.2 and 1.1.
+Releases 1.2, 1.1 and 1.0 were last rebuilt for releases 1.3, 1.2 and 1.1.
 
 ## Targets and results
 
 Setup is at SS (0.63 V, 100 C) with 5% OCV and 25 ps uncertainty, hold at FF
 with 8 ps. Figures marked as estimates rest on the typical-only SRAM views.
+Results are those of the ECO layout; release 1.3's follow in parentheses
+where they differ.
 
 | target | limit | result | from |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | sign-off |
-| clock | 833 ps (1.2 GHz) | setup slack +45.3 ps, TNS 0 | sign-off, func and shift |
-| hold | met at SS and FF | +11.5 ps at FF | sign-off |
+| sign-off verdict | SIGNOFF PASS for trsm_tile and trsm_tile-eco1 | SIGNOFF PASS for both (29 and 30 checks), release bars | sign-off |
+| start cells moved, removed (release 1.4) | 0, 0 | 0, 0 | sign-off `frozen` of trsm_tile-eco1 |
+| cells added (release 1.4) | at most 600 | 314 (32 flops, 2 gates, 211 logic, 16 lockup latches, 53 hold buffers) | sign-off, `runs/eco1.rst` |
+| nets rerouted (release 1.4) | at most 1,000 | 477 | sign-off |
+| ECO netlist against the patched RTL | equal | equal (equiv and rtl; the equivalence checker) | sign-off, `make eco1-equiv` |
+| clock | 833 ps (1.2 GHz); at least +40 ps | setup slack +45.4 ps (+45.3), TNS 0 | sign-off, func and shift |
+| hold | met at SS and FF; at least +10 ps | +12.5 ps at FF (+11.5) | sign-off |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles | bench workload run, `tile_cycles` |
-| tile time, two lanes | at most 15,200 cycles | 14,402 cycles | `make sim-lanes2`, workload |
-| results against the model | bit-exact | every beat and flag of 13 cases | bench, 10 runs |
-| lane loop | at most 8 cycles | 8 stages in every lane | `make checks` (stage report), lane assertion |
-| lane against release 1.2 | bit-exact | proved equal, loop opened at the kept registers | `make prove-lane` |
-| lane stage balance | within 83.3 ps of the worst stage | 45.7 ps over the four lanes; 27.1, 69.2 and 77.4 ps on placement seeds 2 to 4 | `make checks`, routed with SPEF |
-| idle power, standard cells | at most 5% of their full load | 3.7% (0.697 mW) | `make checks`, routed |
-| SRAM clock pins, idle window | no edge | no edge | `make checks` (idle power, clock edges) |
-| idle power of the block | at most 2.5 mW | 1.729 mW (estimate) | `make checks`, routed |
-| SRAM edges in scan shift | none | none | `make check-clock-edges`, `check-sram-retention` |
-| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.309 mW (estimate) | `make checks`, routed |
-| flops behind clock gates | at least 90% | 99.5% | `make checks` |
-| SLVT share | at most 28% of cells | 0.23% | `make checks` |
-| outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | `make check-floorplan`, sign-off goal |
+| tile time, two lanes | at most 15,200 cycles | 14,402 cycles (release 1.3 RTL) | `make sim-lanes2`, workload |
+| results against the model | bit-exact | every beat and flag of 18 cases, word 1 on every STATUS beat | bench of the patched copy, 12 runs |
+| counts in the idle state | counted and cleared | pass; counts on the output group's clock fail | `make test-eco1-idle`, `test-eco1-idle-fault` |
+| count saturation | holds at 65,535 | pass, 525,049 checks | `make test-eco1-units` |
+| lane loop | at most 8 cycles | 8 stages in every lane | `make eco1-checks` (stage report), lane assertion |
+| lane stage balance | within 83.3 ps of the worst stage; at most 50 ps | 45.6 ps over the four lanes (45.7) | `make eco1-checks`, routed with SPEF |
+| idle power, standard cells | at most 5% of their full load | 3.8% (0.704 mW) (3.7%) | `make eco1-checks`, routed |
+| SRAM clock pins, idle window | no edge | no edge | `make eco1-checks` (idle power, clock edges) |
+| idle power of the block | at most 2.5 mW | 1.735 mW (estimate) (1.729) | `make eco1-checks`, routed |
+| SRAM edges in scan shift | none | none | `make eco1-checks` |
+| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.321 mW (estimate) (22.309) | `make eco1-checks`, routed |
+| flops behind clock gates | at least 90%; at least 99% | 99.5% | `make eco1-checks` |
+| SLVT share | at most 28% of cells | 0.24% (0.23%) | `make eco1-checks` |
+| outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | floorplan check, sign-off goal |
 | static IR drop | at most 3% per rail | 1.78% VDD, 2.12% VSS | sign-off (estimate) |
 | layers | M1-M7 signal, M8-M9 power | M2-M7 signal, M8-M9 power | sign-off, floorplan check |
 | port budgets | 300 ps streams, 290 ps tc_* | met | sign-off `sdc` and `slack` |
-| scan | 16 chains | 16 chains of 604 or 605 flops with 10 lockup latches, shift simulated | `make checks` |
-| hold buffers (since release 1.2) | at most 500, 150 on scan inputs, 200 on in_data | 320, 102, 173 | `make check-hold-buffers` |
-| standard-cell area (release 1.3) | at most 2% above release 1.2 (6,769.5 um2) | 6,791.4 um2 (+0.3%) | sign-off |
-| port registers from the mean | within 41.65 ps at every corner | at most 34.7 ps (sign-off); input port registers 13.3 to 18.4 ps ahead at FF, 25.0 to 34.7 at SS | sign-off `clocks`, `make check-port-timing` |
-| stream ports in a test top | hold met at FF | out_data 1.7 ps, the thinnest (4.3 ps in release 1.2) | `make handoff-readback` |
+| scan | 16 chains, every new flop scanned | 16 chains of 606 or 607 flops with 26 lockup latches, shift simulated (604 or 605, 10) | `make eco1-checks` |
+| hold buffers | at most 500, 150 on scan inputs, 200 on in_data | 373, 102, 188 (320, 102, 173) | `make check-hold-buffers` on the ECO layout |
+| standard-cell area | at most 1% above release 1.3 (6,791.4 um2) | 6,829.1 um2 (+0.55%) | sign-off |
+| port registers from the mean | within 41.65 ps at every corner | at most 34.7 ps (sign-off); input port registers 7.6 to 18.5 ps ahead at FF, 17.5 to 34.7 at SS | sign-off `clocks`, `make check-port-timing` |
+| stream ports in a test top | hold met at FF | out_data 2.4 ps, the thinnest (1.7 ps) | `make handoff-readback` |
+| hand-off LEF (release 1.4) | outline and pins of release 1.3 | same size and 363 pins; 6 more SLVT implant obstructions | `make handoff-lef-compare` |
 | timing exceptions | none beyond rst_n | none beyond rst_n | sign-off `exceptions` |
 | coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 | sign-off |
-| size | about 48,000 cells | 38,827 placed, 35,280 synthesised | sign-off |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; 16 of 16 of the count logic | sign-off, `make test-eco1-mutants` |
+| size | about 48,000 cells | 39,141 placed, 35,311 synthesised (38,827, 35,280) | sign-off |
 | macro area | at least 7,022 um2 | 7,022.4 um2 | sign-off goal |
 | DRC, LVS | clean | 0 markers, clean | sign-off |
 
@@ -80,19 +96,44 @@ did not change).
 
 ## Status
 
-The block signs off: the release run gave SIGNOFF PASS in both modes and at
-every corner, and the project's own checks pass on the routed layout. No
-item is open, so there is no `signoff/pending` and no `tb/pending`.
+Release 1.4 signs off: the release run gave SIGNOFF PASS for release 1.3's
+rebuilt layout (trsm_tile) and for the ECO layout (trsm_tile-eco1), in both
+modes and at every corner, and the project's own checks pass on both
+layouts. No item is open, so there is no `signoff/pending` and no
+`tb/pending`.
 
 RTL freeze: the RTL in `rtl/` as of commit 59b0204 is frozen for release
-1.3. That commit is the first RTL change after the freeze of 3ed3377
-(releases 1.1 and 1.2); its reason is the stage report of release 1.2 and
-its seed runs, where the four-lane stage spread reached 100.7 and 86.8 ps
-on two of three further placement seeds against 83.3 ps
+1.3 and stays so. Release 1.4 changes it only through `eco/eco1/rtl.patch`,
+applied to a copy. 59b0204 is the first RTL change after the freeze of
+3ed3377 (releases 1.1 and 1.2); its reason is the stage report of release
+1.2 and its seed runs, where the four-lane stage spread reached 100.7 and
+86.8 ps on two of three further placement seeds against 83.3 ps
 (`runs/lane_rebalance.rst`). With the synthesis settings of commit d4709c3
-it synthesises to 35,280 cells. The outline stays that of release 1.0, a
-core of 159.678 x 159.57 um (25,480 um2), with the same macro placement and
-pin plan.
+it synthesises to 35,280 cells, and the patched copy to 35,311. The outline
+stays that of release 1.0, a core of 159.678 x 159.57 um (25,480 um2), with
+the same macro placement and pin plan.
+
+Closed in release 1.4 (`runs/eco1.rst`, `runs/release_1_4.rst`):
+
+- STATUS word 1 carries the corrected-tile count (bits 15:0) and the
+  error-completion count (bits 31:16), cleared by reset and a valid CONFIG,
+  saturating at 65,535, and covering exactly what the beat's union covers.
+  The counts run on the free clock behind the two gates that synthesis
+  infers for their enables (review finding L1). Word 1 is held in the
+  STATUS beat's existing register, which release 1.3 loaded with zero, so
+  the ECO adds 32 flops, not the 64 of the plan (finding L4).
+- The ECO script (`eco/eco1/eco.tcl`) adds the patched synthesis's new
+  cells to release 1.3's routed database by query, moves and removes no
+  start cell, splices two new flops and a lockup latch in at the scan-in
+  end of every chain, repairs and routes its own nets in two rounds and
+  fills afresh. Sign-off's frozen items hold ports, placement, pins, pin
+  order, outline and clock tree, with the new flops, gates and latches
+  excepted by name.
+- The copy's bench and model check word 1 on every STATUS beat, with five
+  new cases; the idle cases fail on counts clocked from the output group;
+  a unit bench takes both counts past 65,535; 16 mutants of the count
+  logic are all caught (`doc/verification.rst`).
+- Review findings L1 to L4 have their tests or runs (`doc/design_review.rst`).
 
 Closed in release 1.3 (`runs/lane_rebalance.rst`, `runs/release_1_3.rst`):
 
@@ -128,12 +169,27 @@ Closed in release 1.0: the SRAM clock schedule and the hold repair
 
 Known weaknesses, left open:
 
+- The chains hold 606 or 607 flops, not the 608 or 609 of the plan, since
+  ECO 1 adds 32 flops (finding L4). The 32 tie cells that held word 1 at
+  zero stay in the layout without a load, since the ECO removes no start
+  cell.
+- The new gates load `port_clock_3`, the clock net of some input port
+  registers, and made those registers a little later: the ECO put 15 hold
+  buffers on in_data paths (188 against the target of 200).
+- The counts' incrementer is a ripple chain of 13 OR gates, as synthesis of
+  the patched RTL built it (setup +52.3 ps into the top count bit on the
+  flow's timer); the worst new path runs from out_ready to a new gate's
+  enable (+49.7 ps).
+- The gates drive their registers with no tree below them, so they are the
+  five-drive gate, in place of the one-drive gate and leaf buffer of the
+  rest of the design.
 - Stage 2, whose logic did not change, is now the worst stage (736.5 ps, and
   750.8 and 747.5 ps on seeds 3 and 4), and sets the spreads of 69.2 and
   77.4 ps there: resynthesis sized it slower. Each lane's own spread is not
   judged; lane 0's is 149.1 ps, from a stage 8 sized small where it has
   slack.
-- Hold is thin: +11.5 ps at FF against a repair margin of 10 ps. Seed 2 gave
+- Hold is thin: +12.5 ps at FF on the ECO layout (+11.5 ps on release
+  1.3's) against a repair margin of 10 ps. In release 1.3, seed 2 gave
   setup +37.3 ps, under the release's 40 ps, and seeds 2 and 4 put 330 and
   310 hold buffers on in_data (173 on the adopted layout, target 200).
 - The flow's own timer reads the clock detours of ungated port registers
@@ -149,22 +205,29 @@ Known weaknesses, left open:
   checker gave no answer with them; their timing rests on sign-off's shift
   mode only.
 - With the router's registers abutting and no wire, out_data keeps the
-  least hold at FF in the hand-off test top (1.7 ps in release 1.3, 4.3 ps in release 1.2).
+  least hold at FF in the hand-off test top (2.4 ps in release 1.4, 1.7 ps
+  in release 1.3, 4.3 ps in release 1.2). The block's setup from out_ready
+  at SS fell from 68.9 to 53.0 ps in release 1.4, since the count logic
+  reads out_ready.
 - The SRAM timing and power views are typical only, so their 10% derate and
   every figure that rests on them are estimates.
 - The SRAMs are clocked ahead of the registers, so the timing model's
   shortest clock path ends at an SRAM pin (`doc/integration.rst`).
 - The sign-off command's mutant draw leaves the same six survivors as in
-  release 1.2 (27 of 30, 17 of 20 control). Four are caught by own probes
-  (`make probe-survivors`, in `make test`), and two change no output and are
-  proved so (`make prove-survivors`, outside CI; it passed on the release
-  1.3 RTL). See `tests/probes/README.rst`.
+  release 1.2 (27 of 30, 17 of 20 control), for trsm_tile-eco1 too, and
+  none of its draw lies in the count logic, which the own count mutants
+  cover. Four survivors are caught by own probes (`make probe-survivors`
+  and, on the patched copy, `make test-eco1-probes`, both in `make test`),
+  and two change no output and are proved so (`make prove-survivors`,
+  outside CI; it passed on the release 1.3 RTL and was not run on the
+  patched copy, whose sequencer and lane are unchanged). See
+  `tests/probes/README.rst`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors |
+| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and ECO 1's tests (`make test-eco1`: the patched copy's model tests, count unit bench, lock, design and bench checks of trsm_tile-eco1, idle cases and count mutants) |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
@@ -173,12 +236,14 @@ Known weaknesses, left open:
 | `make check-hold-buffers`, `make check-port-timing` | after `make signoff` (which runs them): the hold buffers by cause against the release's targets, and the input port registers' lead and slack from the sign-off timing tables |
 | `make handoff-readback` | after `make handoff`: the timing models in a test top with a flop on every stream pin |
 | `make faults` | feeds each own check a damaged design, which it must fail |
-| `make signoff` | rebuilds everything to GDS, ECO included, and runs the whole sign-off and the own checks |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the two reports and a manifest under `build/flow/handoff/` |
+| `make signoff` | rebuilds release 1.3 to GDS, runs its whole sign-off and the own checks, then applies ECO 1 (`make eco1-signoff`: patched copy, its synthesis, the ECO script, GDS, sign-off of trsm_tile-eco1, the own checks on the ECO layout and `make eco1-equiv`) |
+| `make eco1`, `eco1-gds` | ECO 1 on release 1.3's routed database, to the ECO database or its GDS under `build/eco1/flow/` |
+| `make handoff` | after `make signoff`: the ECO layout's GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the two reports and a manifest under `build/flow/handoff/`, and the LEF compared with release 1.3's (`make handoff-lef-compare`); `HANDOFF_FINAL=build/flow/final HANDOFF_CHECKS=build/checks HANDOFF_SIGNOFF=build/signoff/trsm_tile` gives release 1.3's views |
 
 The project needs the sign-off command `signoff` (read `signoff help`), which
-judges the design from `signoff/trsm_tile.toml` against the locked limits in
-`signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
+judges the design from `signoff/trsm_tile.toml` (release 1.3's layout) and
+`signoff/trsm_tile_eco1.toml` (the ECO layout, with its frozen items and
+goals) against the locked limits in `signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
 Open items stand in `signoff/pending`. The synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are in
 `tools/README.rst`, and every command line that names them is in `tools/`.
