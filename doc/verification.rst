@@ -363,7 +363,7 @@ command                         what runs
 ``make eco1-src``               the patched copy under ``build/eco1/src``
 ``make test-eco1-model``        the copy's model tests
 ``make test-eco1-units``        the unit bench of the counts
-``make test-eco1-bench``        the twelve bench runs of the copy
+``make test-eco1-bench``        the lock, design, bench and mutant checks of trsm_tile-eco1
 ``make test-eco1-idle``         the idle cases alone, six runs
 ``make test-eco1-idle-fault``   the same six runs on the faulty copy, which must fail
 ``make test-eco1-mutants``      16 mutants of the count logic on the new-case runs and the unit bench

@@ -31,9 +31,10 @@ test-eco1-model: eco1-src
 test-eco1-units: eco1-src
 	VERILATOR="$(SIM_UNIT)" bash $(ECO1)/tests/run.sh
 
-# The release runs of the copy's design.json, as sign-off runs them.
+# The release runs of the copy's design.json and the mutant draw, as
+# sign-off runs them.
 test-eco1-bench: eco1-src
-	signoff run signoff/trsm_tile_eco1.toml --only lock,design,bench --out $(ECO1_VERIF)/bench_signoff -j $(SIM_THREADS)
+	signoff run signoff/trsm_tile_eco1.toml --only lock,design,bench,mutants --out $(ECO1_VERIF)/bench_signoff -j $(SIM_THREADS)
 
 test-eco1-idle: eco1-src
 	$(call eco1_bench,$(ECO1_SRC)/rtl,$(ECO1_VERIF)/idle/obj)

@@ -227,7 +227,7 @@ Known weaknesses, left open:
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and ECO 1's tests (`make test-eco1`: the patched copy's model tests, count unit bench, lock, design and bench checks of trsm_tile-eco1, idle cases and count mutants) |
+| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and ECO 1's tests (`make test-eco1`: the patched copy's model tests, count unit bench, lock, design, bench and mutant checks of trsm_tile-eco1, idle cases, count mutants and survivor probes) |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
