@@ -115,7 +115,9 @@ CI
 --
 
 ``.ci/run`` passed on a clean clone of commit 9731698 with an empty HOME,
-pinned to three cores, in 15.4 minutes (exit 0). A first run on commit
+pinned to three cores, in 15.4 minutes (exit 0), and on a clean clone of
+commit e32c2da, which adds the mutant draw of ``trsm_tile-eco1`` to ``make
+test``, on twelve cores in 13.3 minutes (exit 0). A first run on commit
 ea5cf35 failed: ``make faults`` counted the idle-case fault as missed, since
 its failing runs print no line that the faults target reads, which commit
 9731698 mended.

@@ -28,7 +28,8 @@ handoff-readback` on a clean checkout of commit ea5cf35 (record in
 `runs/release_1_4.rst`), which rebuilt release 1.3's GDS byte for byte and
 gave the ECO layout's GDS `d4ab83db1cc3`. Later commits change only
 documents, run records and tests outside the build (the probes and the
-fault verdict of `make test`); CI passed on commit 9731698.
+fault verdict and the ECO mutant draw of `make test`); CI passed on commit
+e32c2da in 13.3 minutes.
 
 Earlier releases, each a commit that builds as it stands:
 
