@@ -93,3 +93,9 @@ FAULT_TARGETS += fault-lockup-wires-buffers
 .PHONY: test-eco1-probes
 test-eco1-probes: eco1-src
 	VERILATOR="$(SIM_UNIT)" python3 $(ECO1_SRC)/tests/probes/survivors.py --out $(abspath $(ECO1_VERIF))/probe_survivors
+
+# The proofs of the two survivors that change no output, on the patched
+# copy. About seven minutes, outside make test as for the frozen design.
+.PHONY: prove-eco1-survivors
+prove-eco1-survivors: eco1-src
+	OUT=$(abspath $(ECO1_VERIF))/formal bash $(ECO1_SRC)/tests/formal/run.sh

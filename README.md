@@ -220,8 +220,8 @@ Known weaknesses, left open:
   cover. Four survivors are caught by own probes (`make probe-survivors`
   and, on the patched copy, `make test-eco1-probes`, both in `make test`),
   and two change no output and are proved so (`make prove-survivors`,
-  outside CI; it passed on the release 1.3 RTL and was not run on the
-  patched copy, whose sequencer and lane are unchanged). See
+  outside CI; it passed on the release 1.3 RTL and, as `make
+  prove-eco1-survivors`, on the patched copy). See
   `tests/probes/README.rst`.
 
 ## Using the repository
