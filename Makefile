@@ -115,12 +115,9 @@ gds: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from an SDC without the
 # driving cells, which would count into every arc of the timing model.
-# Release 1.4 hands off the layout of ECO 1, with the reports of its own
-# checks and sign-off. HANDOFF_FINAL=$(FINAL) HANDOFF_CHECKS=$(CHECK_DIR)
-# HANDOFF_SIGNOFF=build/signoff/$(TOP) gives the views of release 1.3.
-HANDOFF_FINAL ?= build/eco1/flow/final
-HANDOFF_CHECKS ?= build/eco1/checks
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)-eco1
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_CHECKS ?= $(CHECK_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK := $(HANDOFF)_check
 HANDOFF_CORNERS := SS FF
@@ -209,6 +206,15 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDO
 	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
 	$(MAKE) --no-print-directory handoff-lef-compare
 
+# The LEF against release 1.4's (runs/release_1_4/trsm_tile.lef, written by
+# make handoff at release 1.4's commit): outline, pins and their shapes must
+# be equal; obstructions are counted.
+HANDOFF_REFERENCE_LEF := runs/release_1_4/$(TOP).lef
+
+.PHONY: handoff-lef-compare
+handoff-lef-compare:
+	python3 scripts/compare_lef.py $(HANDOFF_REFERENCE_LEF) $(HANDOFF)/$(TOP).lef --out $(HANDOFF)/lef_compare.txt
+
 # CHECKS
 # The placed design that the checks read: detailed placement here, the
 # stitched global placement in CI (PLACED=5_scan_stitch).
@@ -283,8 +289,6 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
 
 include tests/faults/checks.mk
-include eco/eco1/eco1.mk
-include eco/eco1/tests.mk
 
 # SIGN-OFF
 # Sign-off reads copies of the netlist, DEF and GDS, so a layout that is
@@ -306,7 +310,6 @@ signoff: signoff-inputs
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
-	$(MAKE) eco1-signoff
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
@@ -333,8 +336,9 @@ clean-flow:
 # their own, so a full sign-off run elsewhere keeps its reports.
 .PHONY: test test-model test-units test-lane-long test-lane-fault prove-lane prove-lane-fault test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
 include tools/sim.mk
+include tests/counts/counts.mk
 
-test: test-model test-units test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
+test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model

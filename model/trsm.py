@@ -27,6 +27,9 @@ FACTOR_DAMAGED = 1 << 5
 PROTOCOL = 1 << 6
 ERROR_FLAGS = 0x7F & ~CORRECTED
 
+# Each tile count of STATUS word 1 stops here until it is cleared.
+COUNT_LIMIT = 0xFFFF
+
 
 # BEATS
 
@@ -154,6 +157,8 @@ class TrsmTile:
         self.injection = None
         self.factor_flags = 0
         self.status_union = 0
+        self.corrected_count = 0
+        self.error_count = 0
         self.packet_type = None
         self.packet_length = 0
         self.packet = []
@@ -204,7 +209,7 @@ class TrsmTile:
             self.solve_tile(beats)
         else:
             self.status_union |= PROTOCOL
-            self.events.append((DONE_ERROR, 0))
+            self.complete(error=True)
 
     # CONFIGURATION
 
@@ -222,7 +227,7 @@ class TrsmTile:
             self.configured = False
             self.factor_resident = False
             self.status_union |= flags & UNCORRECTABLE | PROTOCOL
-            self.events.append((DONE_ERROR, 0))
+            self.complete(error=True)
             return
 
         self.configured = True
@@ -239,13 +244,24 @@ class TrsmTile:
             }
         self.factor_flags = 0
         self.status_union = flags & CORRECTED
+        self.corrected_count = 0
+        self.error_count = 0
 
     # STATUS
+
+    def complete(self, error, corrected=False):
+        """Append one tc_done and step the tile counts that it belongs to."""
+        if corrected:
+            self.corrected_count = min(self.corrected_count + 1, COUNT_LIMIT)
+        if error:
+            self.error_count = min(self.error_count + 1, COUNT_LIMIT)
+        self.events.append((DONE_ERROR if error else DONE, 0))
 
     def send_status(self):
         state = self.shape | self.nb << 1
         state |= int(self.configured) << 4 | int(self.factor_resident) << 5
-        words = [self.status_union | self.factor_flags, 0, state, self.factor_flags]
+        counts = self.error_count << 16 | self.corrected_count
+        words = [self.status_union | self.factor_flags, counts, state, self.factor_flags]
         self.events.append((BEAT, pack_beat(STATUS, words)))
 
     # FACTOR LOAD AND INVERSION
@@ -382,7 +398,7 @@ class TrsmTile:
         reported = flags | self.factor_flags
         self.status_union |= reported
         self.events.extend((BEAT, beat) for beat in results)
-        self.events.append((DONE_ERROR if reported & ERROR_FLAGS else DONE, 0))
+        self.complete(bool(reported & ERROR_FLAGS), bool(reported & CORRECTED))
 
 
 def run(beats):

@@ -52,6 +52,7 @@ module ctrl_status #(
   output logic [6:0]       status_flags,
   output logic [5:0]       status_state,
   output logic [6:0]       status_factor,
+  output logic [31:0]      status_counts,
   output logic             tc_done,
   output logic             tc_error
 );
@@ -199,9 +200,38 @@ module ctrl_status #(
     end
   end
 
+  // TILE COUNTS
+  // They step on the events at which the union takes a tile's flags or a
+  // refused packet's protocol flag, so a STATUS beat covers the same events
+  // in both. Each saturates at 65,535.
+  logic [15:0] corrected_count;
+  logic [15:0] error_count;
+  logic        count_corrected;
+  logic        count_error;
+
+  assign count_corrected = last_taken && reported[CORRECTED];
+  assign count_error     = last_taken ? tile_error : (config_discard || packet_dropped);
+
+  always_ff @(posedge clk) begin
+    if (rst || config_apply) begin
+      corrected_count <= 16'd0;
+    end else if (count_corrected && !(&corrected_count)) begin
+      corrected_count <= corrected_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || config_apply) begin
+      error_count <= 16'd0;
+    end else if (count_error && !(&error_count)) begin
+      error_count <= error_count + 16'd1;
+    end
+  end
+
   assign status_flags  = status_union | factor_full;
   assign status_state  = {factor_resident, configured, nb, shape};
   assign status_factor = factor_full;
+  assign status_counts = {error_count, corrected_count};
 
   // TILE CONTROLLER LINES
   always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module stream_out (
   input  logic [6:0]   status_flags,
   input  logic [5:0]   status_state,
   input  logic [6:0]   status_factor,
+  input  logic [31:0]  status_counts,
   output logic         status_ready,
   output logic         output_idle,
 
@@ -41,7 +42,7 @@ module stream_out (
 
   always_ff @(posedge datapath_clk) begin
     if (status_request) begin
-      status_words <= {25'd0, status_factor, 26'd0, status_state, 32'd0, 25'd0, status_flags};
+      status_words <= {25'd0, status_factor, 26'd0, status_state, status_counts, 25'd0, status_flags};
     end
   end
 

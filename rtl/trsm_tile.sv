@@ -180,6 +180,7 @@ module trsm_tile #(
   logic [6:0]   status_flags;
   logic [5:0]   status_state;
   logic [6:0]   status_factor;
+  logic [31:0]  status_counts;
   logic         last_taken;
   logic         inversion_done;
   logic         solve_slot;
@@ -468,6 +469,7 @@ module trsm_tile #(
     .status_flags   (status_flags),
     .status_state   (status_state),
     .status_factor  (status_factor),
+    .status_counts  (status_counts),
     .status_ready   (status_ready),
     .output_idle    (output_idle),
     .last_taken     (last_taken),
@@ -524,6 +526,7 @@ module trsm_tile #(
     .status_flags              (status_flags),
     .status_state              (status_state),
     .status_factor             (status_factor),
+    .status_counts             (status_counts),
     .tc_done                   (tc_done),
     .tc_error                  (tc_error)
   );

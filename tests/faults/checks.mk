@@ -58,6 +58,14 @@ fault-lockup-wires: $(SCAN_NETLIST)
 	python3 tests/faults/damage_lockup.py $< $(FAULT_DIR)/lockup.v
 	python3 scripts/lockup_wires.py $(FAULT_DIR)/lockup.v $(FAULT_DIR)/lockup_wires.v --cell $(SCAN_LOCKUP_CELL)
 
+# A lockup latch read by logic is wrong behind buffers too: the option that
+# the routed netlist's proof uses must fail on it.
+.PHONY: fault-lockup-wires-buffers
+fault-lockup-wires-buffers: $(SCAN_NETLIST)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_lockup.py $< $(FAULT_DIR)/lockup_buffers.v
+	python3 scripts/lockup_wires.py $(FAULT_DIR)/lockup_buffers.v $(FAULT_DIR)/lockup_buffers_wires.v --cell $(SCAN_LOCKUP_CELL) --through-buffers
+
 # Needs the timing tables of a sign-off run, so it stays out of the list
 # below and runs by hand after make signoff.
 fault-gate-timing: $(FINAL)/$(TOP).v
@@ -98,7 +106,8 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 # so a crash or a missing file is not taken for a catch.
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
-  probe-survivors-fault fault-lockup-wires test-lane-fault prove-lane-fault
+  probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault \
+  test-counts-idle-fault test-counts-mutants-fault
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults

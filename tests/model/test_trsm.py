@@ -299,3 +299,55 @@ def test_foreign_beat_inside_tile_is_dropped():
     events = trsm.run(beats + tile + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
     assert events[:-1] == clean
     assert status_words(events)[0] == trsm.PROTOCOL
+
+
+# TILE COUNTS
+
+def test_counts_take_tiles_and_refused_packets():
+    rng = random.Random(29)
+    corrected = trsm.rhs_packet(random_rhs(rng, 1))
+    corrected[3] ^= 1 << 7
+    damaged = trsm.rhs_packet(random_rhs(rng, 1))
+    damaged[9] ^= 0b101 << 64
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.rhs_packet(random_rhs(rng, 1))
+    beats += trsm.factor_packet(trsm.LOWER, 1, random_factor(rng, trsm.LOWER, 1))
+    beats += corrected + damaged + [trsm.config_beat(trsm.LOWER, 0)]
+    events = trsm.run(beats + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+    assert [kind for kind, _ in events if kind != trsm.BEAT] == [
+        trsm.DONE_ERROR, trsm.DONE, trsm.DONE_ERROR, trsm.DONE_ERROR]
+    assert status_words(events)[1] == 3 << 16 | 1
+
+
+def test_corrected_factor_counts_every_tile():
+    rng = random.Random(31)
+    factor = trsm.factor_packet(trsm.UPPER, 1, random_factor(rng, trsm.UPPER, 1))
+    factor[0] ^= 1 << 2
+    beats = [trsm.config_beat(trsm.UPPER, 1)] + factor
+    beats += trsm.rhs_packet(random_rhs(rng, 1)) * 2
+    events = trsm.run(beats + [trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)])
+    assert status_words(events)[1] == 2
+
+
+def test_counts_stop_at_limit_until_a_valid_config():
+    rng = random.Random(33)
+    model = trsm.TrsmTile()
+    for beat in [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(
+            trsm.LOWER, 1, random_factor(rng, trsm.LOWER, 1)):
+        model.push(beat)
+    model.corrected_count = model.error_count = trsm.COUNT_LIMIT - 1
+    tile = trsm.rhs_packet(random_rhs(rng, 1))
+    tile[0] ^= 1 << 5
+    tile[4] ^= 0b11 << 96
+    status = trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)
+
+    for beat in tile * 2 + [status]:
+        model.push(beat)
+    assert status_words(model.events)[1] == 0xFFFFFFFF
+
+    model.push(trsm.config_beat(trsm.LOWER, 0))
+    model.push(status)
+    assert status_words(model.events)[1] == 0xFFFFFFFF
+
+    model.push(trsm.config_beat(trsm.LOWER, 1))
+    model.push(status)
+    assert status_words(model.events)[1] == 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutation run over the tile counts of ECO 1 on the patched copy's RTL."""
+"""Mutation run over the tile counts of ctrl_status (STATUS word 1) on copies of rtl/."""
 import argparse
 import os
 import shlex
@@ -10,11 +10,10 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[3]
-SRC = ROOT / "build" / "eco1" / "src"
+ROOT = Path(__file__).resolve().parents[2]
 
 # RUNS
-# The two runs that the copy's design.json adds to the release bench.
+# The two runs of design.json's bench runs that hold the count cases.
 RUNS = [
     ("cases", "+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11"),
     ("reset", "+test=reset +cases=tile_counts_reset +seed=12"),
@@ -155,7 +154,7 @@ def unit_run(args, rtl, folder):
     """Returns ('pass' | 'fail' | 'error', line)."""
     env = {**os.environ, "RTL": str(rtl), "OUT": str(folder / "units"), "VERILATOR": args.unit}
     try:
-        result = subprocess.run(["bash", str(ROOT / "eco/eco1/tests/run.sh")], cwd=ROOT, env=env,
+        result = subprocess.run(["bash", str(ROOT / "tests/counts/run.sh")], cwd=ROOT, env=env,
                                 capture_output=True, text=True, timeout=args.timeout * 4)
         log = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
@@ -206,8 +205,8 @@ def main():
     parser.add_argument("--verilate", required=True, help="command that builds the bench, without files")
     parser.add_argument("--unit", required=True, help="command that builds the unit bench (VERILATOR of run.sh)")
     parser.add_argument("--period", default="0.833", help="clock period in ns for +period_ns")
-    parser.add_argument("--src", type=Path, default=SRC, help="patched copy of the sources")
-    parser.add_argument("--out", type=Path, default=ROOT / "build" / "eco1" / "verif" / "count_mutants")
+    parser.add_argument("--src", type=Path, default=ROOT, help="folder that holds rtl/ and tb/")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "counts" / "mutants")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one bench run")
     parser.add_argument("--only", default="", help="comma-separated mutant names")
@@ -232,8 +231,8 @@ def main():
         if unknown:
             sys.exit(f"unknown mutants: {', '.join(unknown)}")
         numbered = [(n, m) for n, m in numbered if m["name"] in wanted]
-    if args.out == args.src or args.src in args.out.parents:
-        sys.exit("the mutants are written outside the patched copy")
+    if args.out == args.src or args.out == args.src / "rtl" or (args.src / "rtl") in args.out.parents:
+        sys.exit("the mutants are written outside the sources")
     if not (args.src / "rtl").is_dir():
         sys.exit(f"no RTL in {args.src / 'rtl'}")
     args.out.mkdir(parents=True, exist_ok=True)

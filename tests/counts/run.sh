@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 set -u
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=${RTL:-$root/build/eco1/src/rtl}
-out=${OUT:-$root/build/eco1/verif/units}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL:-$root/rtl}
+out=${OUT:-$root/build/counts/units}
 verilator=${VERILATOR:-verilator}
 mkdir -p "$out"
 
@@ -11,7 +11,7 @@ mkdir -p "$out"
 rm -rf "$out/obj"
 if ! $verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --quiet \
     --Mdir "$out/obj" --top-module status_counts_tb \
-    "$rtl/ctrl_status.sv" "$root/eco/eco1/tests/status_counts_tb.sv" >"$out/build.log" 2>&1; then
+    "$rtl/ctrl_status.sv" "$root/tests/counts/status_counts_tb.sv" >"$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log"
   echo "FAIL build"
   exit 1

@@ -10,29 +10,23 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 
 ![trsm_tile after routing](doc/trsm_tile_routed.png)
 
-The picture is drawn from the final DEF of ECO 1 by `make eco1-picture`
-(`flow/picture.tcl`).
+The picture is release 1.4's ECO layout, drawn from its final DEF by
+`flow/picture.tcl`.
 
-This is release 1.4 of trsm_tile: ECO 1 on release 1.3. STATUS word 1, zero
-until now, carries two counts, the tiles reported corrected (bits 15:0) and
-the tc_done pulses with tc_error (bits 31:16), cleared with the status union
-and saturating at 65,535 (`doc/interface.rst`). The change is made as a
-functional ECO on release 1.3's routed database: release 1.3's RTL, bench,
-cases, model, constraints and flow scripts are unchanged, `make` rebuilds
-its layout (GDS `1ea2bfc6871c`), and `eco/eco1/` holds the patches, the new
-cases and the ECO script, which make applies to a copy under `build/`. The
-ECO adds 314 cells, moves and removes none, and reroutes 477 nets
-(`runs/eco1.rst`). Its figures come from the run `release_1_4`: `make
-signoff SIGNOFF_FLAGS=--release`, then `make handoff` and `make
-handoff-readback` on a clean checkout of commit ea5cf35 (record in
-`runs/release_1_4.rst`), which rebuilt release 1.3's GDS byte for byte and
-gave the ECO layout's GDS `d4ab83db1cc3`. Later commits change only
-documents, run records and tests outside the build (the probes and the
-fault verdict and the ECO mutant draw of `make test`); CI passed on commit
-e32c2da in 13.3 minutes.
+This is release 1.5 of trsm_tile, under way: ECO 1 in the source, and spare
+cells in the base. The patches of release 1.4 (ECO 1, STATUS word 1 with two
+tile counts) are applied to `rtl/`, `tb/`, `model/`, `tests/` and
+`design.json`, and the count logic goes through synthesis, placement, the
+tree builder and the stitch like every other register. The table below
+still gives release 1.4's results (run `release_1_4`, `runs/release_1_4.rst`)
+until release 1.5's run replaces them.
 
 Earlier releases, each a commit that builds as it stands:
 
+- Release 1.4, commit fa0a24e (`runs/release_1_4.rst`, `runs/eco1.rst`):
+  ECO 1 on release 1.3's routed database. Its `eco/eco1/` holds the patches,
+  cases and ECO script, and its `make signoff` builds release 1.3 and the ECO
+  layout and signs off both (`trsm_tile` and `trsm_tile-eco1`).
 - Release 1.3, commit 8712a79 (`runs/release_1_3.rst`): the lane's register
   rows moved so that every stage holds about the same logic. Its layout is
   the start of ECO 1 and is rebuilt and signed off again by `make signoff`.
@@ -103,16 +97,13 @@ modes and at every corner, and the project's own checks pass on both
 layouts. No item is open, so there is no `signoff/pending` and no
 `tb/pending`.
 
-RTL freeze: the RTL in `rtl/` as of commit 59b0204 is frozen for release
-1.3 and stays so. Release 1.4 changes it only through `eco/eco1/rtl.patch`,
-applied to a copy. 59b0204 is the first RTL change after the freeze of
-3ed3377 (releases 1.1 and 1.2); its reason is the stage report of release
-1.2 and its seed runs, where the four-lane stage spread reached 100.7 and
-86.8 ps on two of three further placement seeds against 83.3 ps
-(`runs/lane_rebalance.rst`). With the synthesis settings of commit d4709c3
-it synthesises to 35,280 cells, and the patched copy to 35,311. The outline
-stays that of release 1.0, a core of 159.678 x 159.57 um (25,480 um2), with
-the same macro placement and pin plan.
+RTL freeze: the RTL in `rtl/` is frozen again at the commit that folds ECO
+1 into the source (release 1.5). That commit is the RTL change after the
+freeze of 59b0204 (release 1.3); its reason is release 1.4's function in the
+new base. `rtl/`, `tb/`, `model/`, `tests/` and `design.json` then equal
+release 1.4's patched copy (`make eco1-src` at fa0a24e) byte for byte. The
+outline stays that of release 1.0, a core of 159.678 x 159.57 um (25,480
+um2), with the same macro placement and pin plan.
 
 Closed in release 1.4 (`runs/eco1.rst`, `runs/release_1_4.rst`):
 
@@ -228,7 +219,7 @@ Known weaknesses, left open:
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and ECO 1's tests (`make test-eco1`: the patched copy's model tests, count unit bench, lock, design, bench and mutant checks of trsm_tile-eco1, idle cases, count mutants and survivor probes) |
+| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and the tile counts' tests (`make test-counts`: unit bench past 65,535, each idle case alone, 16 count mutants) |
 | `make place` | synthesis, floorplan, scan, power grid and placement with timing repair |
 | `make ci-flow equiv` | the flow through global placement and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_scan_stitch` | the floorplan and scan check, and the sign-off command's early constraint check |
@@ -237,14 +228,11 @@ Known weaknesses, left open:
 | `make check-hold-buffers`, `make check-port-timing` | after `make signoff` (which runs them): the hold buffers by cause against the release's targets, and the input port registers' lead and slack from the sign-off timing tables |
 | `make handoff-readback` | after `make handoff`: the timing models in a test top with a flop on every stream pin |
 | `make faults` | feeds each own check a damaged design, which it must fail |
-| `make signoff` | rebuilds release 1.3 to GDS, runs its whole sign-off and the own checks, then applies ECO 1 (`make eco1-signoff`: patched copy, its synthesis, the ECO script, GDS, sign-off of trsm_tile-eco1, the own checks on the ECO layout and `make eco1-equiv`) |
-| `make eco1`, `eco1-gds` | ECO 1 on release 1.3's routed database, to the ECO database or its GDS under `build/eco1/flow/` |
-| `make handoff` | after `make signoff`: the ECO layout's GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the two reports and a manifest under `build/flow/handoff/`, and the LEF compared with release 1.3's (`make handoff-lef-compare`); `HANDOFF_FINAL=build/flow/final HANDOFF_CHECKS=build/checks HANDOFF_SIGNOFF=build/signoff/trsm_tile` gives release 1.3's views |
+| `make signoff` | rebuilds the design to GDS, runs its whole sign-off and the own checks |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the reports and a manifest under `build/flow/handoff/`, and the LEF compared with release 1.4's (`make handoff-lef-compare`, reference `runs/release_1_4/trsm_tile.lef`) |
 
 The project needs the sign-off command `signoff` (read `signoff help`), which
-judges the design from `signoff/trsm_tile.toml` (release 1.3's layout) and
-`signoff/trsm_tile_eco1.toml` (the ECO layout, with its frozen items and
-goals) against the locked limits in `signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
+judges the design from `signoff/trsm_tile.toml` against the locked limits in `signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
 Open items stand in `signoff/pending`. The synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are in
 `tools/README.rst`, and every command line that names them is in `tools/`.
