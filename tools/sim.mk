@@ -27,7 +27,9 @@ SIM_CASE_RUNS := \
 	"+test=cases +cases=errors +seed=6" \
 	"+test=cases +cases=overflow_stall +stall=long +seed=7" \
 	"+test=reset +cases=overflow_stall +seed=8" \
-	"+test=reset +cases=factor_reset +seed=10"
+	"+test=reset +cases=factor_reset +seed=10" \
+	"+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11" \
+	"+test=reset +cases=tile_counts_reset +seed=12"
 SIM_RUNS := $(SIM_CASE_RUNS) "+test=workload"
 
 # Run every plusargs string of $(3) with binary $(1), logs in $(2), extra plusargs $(4)
