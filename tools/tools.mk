@@ -33,7 +33,7 @@ export FLOW_HOOKS := $(abspath $(LAYOUT_HOOKS))
 define run-stage
 mkdir -p $(BUILD)/logs
 $(stage_env) $(PINNED) $(PNR_TOOL) -threads $(THREADS) -exit $(stage_script) > $(BUILD)/logs/$(stage_log).log 2>&1 || (grep -E 'STAGE|ERROR|Error' $(BUILD)/logs/$(stage_log).log | tail -20; false)
-grep -E '^(STAGE|FLOORPLAN|GRID|SCAN|VT|CLOCK|ROUTE|ECO|FINAL|worst slack|tns)' $(BUILD)/logs/$(stage_log).log
+grep -E '^(STAGE|FLOORPLAN|GRID|SCAN|SPARE|VT|CLOCK|ROUTE|ECO|FINAL|worst slack|tns)' $(BUILD)/logs/$(stage_log).log
 endef
 
 # EQUIVALENCE
