@@ -62,7 +62,12 @@ $(BUILD)/4_global_place.odb: $(call stamp,flow/global_place.tcl $(BUILD)/3_power
 $(BUILD)/5_scan_stitch.odb: $(call stamp,flow/scan_stitch.tcl $(BUILD)/4_global_place.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(BUILD)/6_detail_place.odb: $(call stamp,flow/detail_place.tcl $(BUILD)/5_scan_stitch.odb $(FLOW_COMMON))
+$(BUILD)/5_1_spares.odb: $(call stamp,flow/spares.tcl $(BUILD)/5_scan_stitch.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(BUILD)/5_1_spares.def $(BUILD)/5_1_spares.v: $(BUILD)/5_1_spares.odb
+
+$(BUILD)/6_detail_place.odb: $(call stamp,flow/detail_place.tcl $(BUILD)/5_1_spares.odb $(FLOW_COMMON))
 	$(run-stage)
 
 $(BUILD)/7_clock_tree.odb: $(call stamp,flow/clock_tree.tcl $(BUILD)/6_detail_place.odb $(FLOW_COMMON))
@@ -94,7 +99,7 @@ $(FINAL)/$(TOP).odb: private stage_log = 11_final
 $(FINAL)/$(TOP).odb: $(call stamp,flow/final.tcl $(BUILD)/10_eco.odb $(FLOW_COMMON))
 	$(run-stage)
 
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).odb
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(FINAL)/$(TOP)_spares.rpt: $(FINAL)/$(TOP).odb
 
 # The macros have no layout of their own and stay empty cells.
 $(FINAL_GDS): $(call stamp,flow/merge_gds.py $(FINAL)/$(TOP).def)
@@ -104,7 +109,7 @@ $(FINAL_GDS): $(call stamp,flow/merge_gds.py $(FINAL)/$(TOP).def)
 	tail -1 $(BUILD)/logs/12_gds.log
 
 floorplan: $(BUILD)/1_floorplan.odb
-ci-flow: $(BUILD)/5_scan_stitch.odb
+ci-flow: $(BUILD)/5_1_spares.odb
 place: $(BUILD)/6_detail_place.odb picture
 cts: $(BUILD)/7_clock_tree.odb
 route: $(BUILD)/9_detail_route.odb
@@ -124,7 +129,7 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_REPORTS := stage_report.rpt idle_power_report.rpt
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_SDCS:%=_%.sdc))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _spares.rpt $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_SDCS:%=_%.sdc))
 HANDOFF_INPUTS := $(HANDOFF_FINAL)/$(TOP).odb $(HANDOFF_FINAL)/$(TOP).spef
 MODE_SDCS := $(HANDOFF_MODES:%=constraints/$(TOP)_%.sdc)
 sdc_mode = $(firstword $(subst _, ,$*))
@@ -146,7 +151,7 @@ $(HANDOFF_CHECK)/$(TOP)_abstract.lef: $(HANDOFF)/$(TOP)_SS.lib
 $(HANDOFF)/$(TOP).lef: scripts/handoff_lef.py $(HANDOFF_CHECK)/$(TOP)_abstract.lef
 	python3 $^ --out $@
 
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_spares.rpt: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -220,9 +225,9 @@ handoff-lef-compare:
 # stitched global placement in CI (PLACED=5_scan_stitch).
 PLACED ?= 6_detail_place
 
-EQUIV_NETLIST = $(abspath $(BUILD)/5_scan_stitch.v)
+EQUIV_NETLIST = $(abspath $(BUILD)/5_1_spares.v)
 
-equiv: $(BUILD)/5_scan_stitch.v $(SYNTH_NETLIST)
+equiv: $(BUILD)/5_1_spares.v $(SYNTH_NETLIST)
 	$(run-equivalence)
 
 early: $(BUILD)/$(PLACED).def
@@ -240,9 +245,10 @@ SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
 .PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
-  check-gate-timing check-hold-buffers check-port-timing
+  check-gate-timing check-hold-buffers check-port-timing check-spares
 
-checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention
+checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
+  check-spares
 
 check-lanes: $(CHECK_DESIGN).def
 	$(call run-layout-check,scripts/lane_balance.tcl,lane_balance,CHECK_DEF=$< CHECK_SPEF=$(CHECK_SPEF))
@@ -259,7 +265,8 @@ check-idle-power: $(CHECK_DESIGN).v $(CHECK_DESIGN).def
 
 check-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-report $(CHAIN_REPORT) \
-	  --sdc constraints/trsm_tile_shift.sdc --out $(CHECK_DIR)/scan --simulator '$(CHECK_SIM)'
+	  --sdc constraints/trsm_tile_shift.sdc --out $(CHECK_DIR)/scan --report $(CHECK_DIR)/scan_shift.rpt \
+	  --simulator '$(CHECK_SIM)'
 
 # The shift runs on the netlist of CHECK_DESIGN, not on SCAN_NETLIST.
 check-clock-edges: $(CHECK_DESIGN).v
@@ -287,6 +294,16 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	python3 scripts/sram_retention.py --netlist $(CHECK_DESIGN).v --chain-report $(CHAIN_REPORT) \
 	  --func-sdc constraints/trsm_tile_func.sdc --shift-sdc constraints/trsm_tile_shift.sdc \
 	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
+
+# Spare groups: whole, near every register and gate, and within the area
+# budget. The functional cells may take 1% more than release 1.4's
+# 6,829.1 um2. The spare stage's log gives the lattice origin, and without
+# it the groups' offsets are left out of the report.
+SPARE_AREA_LIMIT := 6897.4
+SPARE_LOG ?= $(BUILD)/logs/5_1_spares.log
+
+check-spares: $(CHECK_DESIGN).def
+	python3 scripts/spare_check.py --def $< --area-limit $(SPARE_AREA_LIMIT) --log $(SPARE_LOG) --out $(CHECK_DIR)/spares.rpt
 
 include tests/faults/checks.mk
 
@@ -321,11 +338,18 @@ ROUTED_PICTURE = $(BUILD)/$(TOP)_routed.png
 picture: $(PICTURE)
 routed-picture: $(ROUTED_PICTURE)
 
-$(PICTURE): $(call stamp,$(BUILD)/6_detail_place.def flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_detail_place.def FLOW_PICTURE=$@ $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+# The spare groups are marked on the layout tool's picture afterwards.
+define draw-picture
+QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_PICTURE=$(basename $@)_unmarked.png $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(2) 2>&1
+$(PINNED) klayout -zz -r flow/mark_spares.py -rd picture=$(basename $@)_unmarked.png -rd def_file=$(1) -rd out=$@ >> $(2) 2>&1 || (tail -3 $(2); false)
+tail -1 $(2)
+endef
 
-$(ROUTED_PICTURE): $(call stamp,$(FINAL)/$(TOP).def flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL)/$(TOP).def FLOW_PICTURE=$@ $(PINNED) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+$(PICTURE): $(call stamp,$(BUILD)/6_detail_place.def flow/picture.tcl flow/mark_spares.py)
+	$(call draw-picture,$(BUILD)/6_detail_place.def,$(BUILD)/logs/picture.log)
+
+$(ROUTED_PICTURE): $(call stamp,$(FINAL)/$(TOP).def flow/picture.tcl flow/mark_spares.py)
+	$(call draw-picture,$(FINAL)/$(TOP).def,$(BUILD)/logs/picture_routed.log)
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/*.spef $(BUILD)/logs $(BUILD)/reports $(SYNTH_DIR) \

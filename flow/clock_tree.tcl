@@ -26,6 +26,25 @@ foreach inst [macro_instances] {
     lappend sram_gates $driver
 }
 
+# SPARE CLOCK GATES
+# The spare stage put each spare gate on its feed: the free root or the net
+# below a lane or group gate. Built into the tree there, the spread-out
+# groups would stretch it for flops that never toggle, so each gate is
+# taken off now and hung after the tree on the net that feeds the nearest
+# clock gate or register of its feed's branch.
+set spare_feeds {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_\d+_gate\d+$} [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+        stage_error "spare gate [$inst getName] has no clock feed"
+        continue
+    }
+    dict set spare_feeds $inst [$iterm getNet]
+    $iterm disconnect
+}
+puts "CLOCK [dict size $spare_feeds] spare gates taken off their feeds"
+
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew \
@@ -127,6 +146,7 @@ set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set gap [expr {int(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
 set choices {}
+set sram_paths {}
 foreach gate $sram_gates {
     set iterm [sram_pin $gate]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
@@ -149,9 +169,11 @@ foreach gate $sram_gates {
         }
     }
     lappend choices $gate [lindex $chosen 1]
+    dict set sram_paths $gate [lmap net [ancestors [lindex $best 1]] {$net getName}]
 }
 
 set index 0
+set sram_feeds {}
 foreach {gate parent} $choices {
     set iterm [sram_pin $gate]
     lassign [centre_of [$iterm getBBox]] pin_x pin_y
@@ -161,6 +183,7 @@ foreach {gate parent} $choices {
     set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
+    dict set sram_feeds $buffer [list $iterm [dict get $sram_paths $gate]]
     set feed [lindex [lmap driver [$parent getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}] 0]
     if {$feed eq ""} {
         lassign [centre_of [[$block findBTerm clk] getBBox]] x y
@@ -314,26 +337,138 @@ foreach {parent members} $feeds {
 global_connect
 detailed_placement
 
+# FEEDS ON THE PLACED TREE
 # The placement estimate misses part of a feed's wire, and more so from
-# taps far up the tree. A feed whose registers lead by more than
-# port_slow_lead at SS moves one net down toward its gates, until none does.
-for {set round 0} {$round < 3} {incr round} {
+# taps far up the tree, and every feed loads the net it hangs on. So the
+# feeds are checked on the tree as built, in rounds, until none moves.
+#
+# An SRAM whose clock pin leads the registers' mean at FF by less than
+# sram_clock_lead, by more than sram_lead_tolerance, has its feed tried one
+# net up, beside that net's driver, and kept there if the lead comes nearer
+# sram_clock_lead.
+#
+# A port feed whose registers lead by more than port_slow_lead at SS, or
+# one of them by more than port_clock_window at FF, moves one net down
+# toward its gates. One whose registers lead by less than port_clock_lead
+# at FF, by more than port_lead_tolerance, is tried one net up, with the
+# strongest clock buffer that keeps its leads within port_clock_lead plus
+# the tolerance at FF and port_slow_lead at SS. The tree's own arrivals
+# overstate that gain, since the feed's wire from the upper net is longer.
+# A port feed moves one way only.
+proc feed_leads {flops} {
     estimate_parasitics -placement
-    set mean_slow [mean_clock_arrival clk slow]
-    set moved 0
-    dict for {buffer path} $feed_paths {
-        set lead [expr {$mean_slow - [flop_arrival [dict get $feed_flops $buffer] slow]}]
-        set position [lsearch -exact $path [[[$buffer findITerm A] getNet] getName]]
-        set down NULL
-        while {$position > 0 && $down eq "NULL"} {
-            incr position -1
-            set down [$block findNet [lindex $path $position]]
+    set mean_fast [mean_clock_arrival clk fast]
+    set most 0.0
+    foreach flop $flops {
+        set most [expr {max($most, $mean_fast - [pin_arrival [$flop findITerm CLK] fast])}]
+    }
+    list [expr {$mean_fast - [flop_arrival $flops fast]}] \
+        [expr {[mean_clock_arrival clk slow] - [flop_arrival $flops slow]}] $most
+}
+
+proc sram_lead {pin} {
+    estimate_parasitics -placement
+    expr {[mean_clock_arrival clk fast] - [pin_arrival $pin fast]}
+}
+
+proc path_neighbour {path net step} {
+    global block
+    set position [lsearch -exact $path [$net getName]]
+    while {$position + $step >= 0 && $position + $step < [llength $path]} {
+        incr position $step
+        set found [$block findNet [lindex $path $position]]
+        if {$found ne "NULL"} {
+            return $found
         }
-        if {$lead > $port_slow_lead && $down ne "NULL"} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $down
-            puts [format "CLOCK %s led by %.1f ps at SS, moved to %s" [$buffer getName] $lead [$down getName]]
+    }
+    return NULL
+}
+
+proc move_feed {buffer net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+}
+
+proc place_feed {buffer net} {
+    global block
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        lassign [centre_of [[$block findBTerm clk] getBBox]] x y
+    } else {
+        lassign [centre_of [$driver getBBox]] x y
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    detailed_placement
+}
+
+set lowered {}
+set raised {}
+for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+
+    # SRAM feeds
+    dict for {buffer feed} $sram_feeds {
+        lassign $feed pin path
+        set lead [sram_lead $pin]
+        if {$lead >= $sram_clock_lead - $sram_lead_tolerance} continue
+        set net [[$buffer findITerm A] getNet]
+        set up [path_neighbour $path $net 1]
+        if {$up eq "NULL"} continue
+        set location [$buffer getLocation]
+        move_feed $buffer $up
+        place_feed $buffer $up
+        set up_lead [sram_lead $pin]
+        if {abs($up_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
+            puts [format "CLOCK %s leads by %.1f ps at FF, moved to %s: %.1f" [$buffer getName] $lead [$up getName] $up_lead]
             incr moved
+        } else {
+            move_feed $buffer $net
+            $buffer setLocation {*}$location
+            detailed_placement
+            puts [format "CLOCK %s leads by %.1f ps at FF, stays: %s gives %.1f" [$buffer getName] $lead [$up getName] $up_lead]
+        }
+    }
+
+    # Port feeds
+    dict for {buffer path} $feed_paths {
+        set flops [dict get $feed_flops $buffer]
+        lassign [feed_leads $flops] lead_fast lead most
+        set net [[$buffer findITerm A] getNet]
+        set down [path_neighbour $path $net -1]
+        set up [path_neighbour $path $net 1]
+        if {($lead > $port_slow_lead || $most > $port_clock_window) && $down ne "NULL" && ![dict exists $raised $buffer]} {
+            move_feed $buffer $down
+            dict set lowered $buffer 1
+            puts [format "CLOCK %s led by %.1f ps at FF (%.1f at most), %.1f at SS, moved to %s" [$buffer getName] \
+                      $lead_fast $most $lead [$down getName]]
+            incr moved
+        } elseif {$lead_fast < $port_clock_lead - $port_lead_tolerance && $up ne "NULL" && ![dict exists $lowered $buffer]} {
+            set master [$buffer getMaster]
+            move_feed $buffer $up
+            set tried {}
+            set kept 0
+            foreach cell [lreverse $clock_buffers] {
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+                lassign [feed_leads $flops] up_fast up_slow up_most
+                lappend tried [format "%s %.1f and %.1f" [regsub {_ASAP7.*} $cell {}] $up_fast $up_slow]
+                if {$up_fast <= $port_clock_lead + $port_lead_tolerance && $up_slow <= $port_slow_lead &&
+                    $up_most <= $port_clock_window} {
+                    set kept 1
+                    break
+                }
+            }
+            if {$kept} {
+                dict set raised $buffer 1
+                puts [format "CLOCK %s led by %.1f ps at FF, %.1f at SS, moved to %s as %s: %.1f and %.1f" [$buffer getName] \
+                          $lead_fast $lead [$up getName] [regsub {_ASAP7.*} $cell {}] $up_fast $up_slow]
+                incr moved
+            } else {
+                $buffer swapMaster $master
+                move_feed $buffer $net
+                dict set lowered $buffer 1
+                puts "CLOCK [$buffer getName] stays on [$net getName]: [$up getName] gives [join $tried {, }]"
+            }
         }
     }
     if {!$moved} break
@@ -367,6 +502,70 @@ foreach corner {fast slow} {
     }
 }
 
+# SPARE CLOCK GATES
+# A clock net's branch is the net at its head: clk, or the output of the
+# gate above it. Nets below the feed buffers of the SRAM gates and of the
+# input port registers belong to no branch that a spare gate may take.
+proc branch_head {net} {
+    global clock_net
+    set seen {}
+    while {$net ne $clock_net} {
+        if {[dict exists $seen $net]} {
+            return ""
+        }
+        dict set seen $net 1
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $net
+        }
+        if {[regexp {^(port|sram)_clock_\d+_buffer$} [$driver getName]] || ![regexp {^(BUF|CKBUF)} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+set heads {}
+set taps {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] || ![regexp {^(ICG|SDFH)} $master]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    if {![dict exists $heads $net]} {
+        dict set heads $net [branch_head $net]
+    }
+    set head [dict get $heads $net]
+    if {$head ne ""} {
+        lassign [centre_of [$inst getBBox]] x y
+        dict lappend taps $head [list $x $y $net]
+    }
+}
+dict for {gate feed} $spare_feeds {
+    if {![dict exists $taps $feed]} {
+        stage_error "spare gate [$gate getName]: no clock gate or register on the branch of [$feed getName]"
+        continue
+    }
+    lassign [centre_of [$gate getBBox]] gate_x gate_y
+    set best ""
+    foreach tap [dict get $taps $feed] {
+        lassign $tap x y net
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    lassign $best distance net
+    [$gate findITerm CLK] connect $net
+    puts [format "CLOCK spare gate %s on %s, branch %s, %.1f um from its nearest sink" [$gate getName] [$net getName] \
+              [$feed getName] [expr {$distance / 1000.0}]]
+}
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is
 # read again now that the tree is there.
@@ -375,9 +574,33 @@ read_constraints $sdc
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold_delays $hold_margin
 detailed_placement
 check_placement
+
+# The spare flops, latches and gates are kept from here on, now that the
+# tree and hold repair are done.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_\d+_(flop|latch|gate)\d+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "CLOCK $kept spare flops, latches and gates kept"
+
+# The timer reads the spare gates' tied-low enables as a constant, so their
+# outputs carry no clock and the spare flops and latches stay unclocked.
+set unclocked 0
+set spare_pins 0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_\d+_(flop|latch)\d+$} [$inst getName]]} continue
+    incr spare_pins
+    if {![llength [get_property [get_pins [$inst getName]/CLK] clocks]]} {
+        incr unclocked
+    }
+}
+puts "CLOCK spare flop and latch clock pins: $unclocked of $spare_pins without a clock in the timer"
 
 # REPORTS
 estimate_parasitics -placement
@@ -386,6 +609,11 @@ report_clock_skew > $reports/7_clock_skew.rpt
 foreach corner [dict keys $timing_corners] {
     dict set arrivals $corner [mean_clock_arrival clk $corner]
     puts [format "CLOCK mean arrival at %s %.1f ps" $corner [dict get $arrivals $corner]]
+}
+dict for {buffer flops} $feed_flops {
+    puts [format "CLOCK %s on %s: registers lead by %.1f ps at FF, %.1f at SS" [$buffer getName] \
+              [[[$buffer findITerm A] getNet] getName] \
+              [expr {[dict get $arrivals fast] - [flop_arrival $flops fast]}] [expr {[dict get $arrivals slow] - [flop_arrival $flops slow]}]]
 }
 foreach inst [macro_instances] {
     set pin [get_pins [$inst getName]/clk]

@@ -38,6 +38,19 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
 }
 
+# The delay cells are kept out of every step but hold repair, which may
+# use them where one cell does the work of several buffers.
+proc repair_hold_delays {margin} {
+    global hold_delay_cells
+    if {[llength $hold_delay_cells]} {
+        unset_dont_use $hold_delay_cells
+    }
+    repair_hold $margin
+    if {[llength $hold_delay_cells]} {
+        set_dont_use $hold_delay_cells
+    }
+}
+
 # From the clock tree on, setup is repaired at SS and hold at FF in one
 # session, so both corners are loaded.
 proc read_corner_libraries {} {
@@ -175,12 +188,13 @@ proc clock_gates_above {net} {
     return $gates
 }
 
-# Returns a dict of each scan flop's leaf and branch.
+# Returns a dict of each scan flop's leaf and branch. Spare flops are no
+# register of the design and are left out.
 proc clock_branches {} {
     set block [ord::get_db_block]
     set above {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             dict set above $inst [clock_gates_above [[$inst findITerm CLK] getNet]]
         }
     }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_scan_stitch
+load_stage 5_1_spares
 set_dont_use [concat $dont_use_cells $layout_dont_use]
 
 # PORT BUFFERS

@@ -174,7 +174,7 @@ if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits || [llength $l
     }
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair_hold $eco_hold_margin
+    repair_hold_delays $eco_hold_margin
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }

@@ -19,7 +19,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold_delays $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -17,4 +17,8 @@ foreach net {VDD VSS} {
         odb::dbBTerm_destroy $bterm
     }
 }
-save_image -width 700 $::env(FLOW_PICTURE)
+# The picture covers the die exactly, so that the spare groups can be
+# marked on it afterwards from their places.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 700 $::env(FLOW_PICTURE)

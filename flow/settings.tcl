@@ -90,15 +90,18 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
 set eco_hold_margin 13               ;# ps, at FF on the routed wires
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} ;# cells that hold repair may use beside buffers
 set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
 set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
 set sram_gate_delay 25               ;# ps at FF, the SRAM clock gate
 set sram_gate_cell ICGx8DC_ASAP7_75t_R
+set sram_lead_tolerance 10          ;# ps at FF short of sram_clock_lead before an SRAM feed moves up the tree
 set port_clock_lead 30               ;# ps at FF, input port registers ahead of the registers' mean
 set port_feed_delay {fast 23 slow 53} ;# ps, a port register feed buffer and its wire
 set port_clock_window 40             ;# ps, port registers from the mean at every corner
 set port_feed_fanout 7               ;# gates on one port register feed buffer
 set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
+set port_lead_tolerance 5            ;# ps at FF short of port_clock_lead before a feed moves up the tree
 set port_move_gain 15                ;# ps, least gain of an ECO move of a port register's clock pin
 
 # ROUTING
@@ -126,6 +129,31 @@ set async_inputs {rst_n}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_ring_width 5.0              ;# um, rings round a leaf's gate in the chain order
 set port_register_inputs {in_data* in_valid out_ready}
+
+# SPARE CELLS
+# The kit of each group: kind, master and count. RVT throughout; the flops
+# and the latch are those of the chains, the gate that of synthesis.
+set spare_kit {
+    flop  SDFHx1_ASAP7_75t_R  2
+    latch DLLx1_ASAP7_75t_R   1
+    gate  ICGx1_ASAP7_75t_R   1
+    inv   INVx1_ASAP7_75t_R   2
+    nand  NAND2x1_ASAP7_75t_R 2
+    nor   NOR2x1_ASAP7_75t_R  2
+    aoi   AOI22x1_ASAP7_75t_R 1
+    oai   OAI22x1_ASAP7_75t_R 1
+    xor   XOR2x1_ASAP7_75t_R  1
+    buf   BUFx2_ASAP7_75t_R   1
+    tiehi TIEHIx1_ASAP7_75t_R 1
+    tielo TIELOx1_ASAP7_75t_R 1
+}
+set spare_row_pitch 17.0             ;# um between lattice rows; every point within this (x plus y)
+set spare_column_pitch 34.0          ;# um between groups along a row; alternate rows offset by half
+set spare_reach 20.0                 ;# um (x plus y), every functional register and gate to a group
+set spare_origin_step 1.0            ;# um, grid of the lattice origins tried
+set spare_sample 4.0                 ;# um along every eighth row, points of the standard-cell area
+set spare_voters 16                  ;# nearest registers that choose a group's clock feed, with none within a pitch
+set spare_free_share 0.15            ;# free-root share of the registers round a group (5.8% over the design) that puts its gate on the free root
 
 # PLACEMENT
 # Synthesis sets the share of SLVT cells, which must stay at or under 28%.

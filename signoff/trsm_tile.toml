@@ -38,6 +38,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while the clock is low, where a chain passes from one clock branch to another"
 
+[[allow]]
+what = "latch"
+names = ["spare_*_latch*"]
+reason = "spare lockup latches, one in each spare group, inputs tied and output open, so that a metal-only change can splice a spare flop into a chain across clock branches"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
