@@ -7,10 +7,13 @@ import scan_shift
 from clock_monitor import clock_nets, read_edges, write_monitor
 from gate_sim import ROOT, MACRO_MODELS, CheckError, cell_models, design, netlist_cells, run, simulation_netlist, verdict
 from idle_power import BENCH, BENCH_TOP, WINDOWS, bench_figures
+from spares import load_netlist_spares
 
 # Clocks that must have no rising edge in a window, by kind of net.
-STOPPED = {"idle": ("group", "lane", "sram"), "shift": ("sram",)}
-KIND_TITLES = {"clock": "free clock", "group": "group clock", "lane": "lane clock", "sram": "SRAM clock pin"}
+STOPPED = {"idle": ("group", "lane", "sram", "spare"), "shift": ("sram", "spare")}
+KIND_TITLES = {"clock": "free clock", "group": "group clock", "lane": "lane clock", "sram": "SRAM clock pin",
+               "spare": "spare clock"}
+KINDS = tuple(KIND_TITLES)
 
 
 def arguments():
@@ -28,12 +31,17 @@ def main(args):
 
     # CLOCK NETS
     netlist = simulation_netlist(args.netlist, os.path.join(args.out, "netlist.v"))
-    nets, missing = clock_nets(netlist_cells(netlist))
+    cells = netlist_cells(netlist)
+    spares = load_netlist_spares(cells, netlist)
+    nets, missing = clock_nets(cells, KINDS, spares)
     failures += missing
     kinds = [kind for kind, _, _ in nets]
     print(f"EDGES {args.netlist}: " + ", ".join(f"{kinds.count(kind)} {title}{'s' * (kinds.count(kind) != 1)}"
                                                 for kind, title in KIND_TITLES.items())
           + (f", {len(missing)} missing" if missing else ""))
+    if spares.reasons:
+        print(f"EDGES {len(spares.reasons)} cells named as spares are built as functional cells, such as "
+              f"{min(spares.reasons)} ({spares.reasons[min(spares.reasons)]})")
     if not nets:
         raise CheckError("no clock net to follow")
 
@@ -90,7 +98,8 @@ def main(args):
             rises = counts[window].get(label)
             row.append("-" if rises is None else str(rises))
             if rises and kind in STOPPED.get(window, ()):
-                failures.append(f"{label} ({KIND_TITLES[kind]}, net {net}) rises {rises} times in the {window} window")
+                where = "" if label == net else f", net {net}"
+                failures.append(f"{label} ({KIND_TITLES[kind]}{where}) rises {rises} times in the {window} window")
         print(f"EDGES {label:38} {KIND_TITLES[kind]:15}" + "".join(f"{value:>9}" for value in row))
 
     # The free clock shows that the monitor saw the whole window.

@@ -20,10 +20,10 @@ def lane_count():
     return int(match.group(1))
 
 
-def clock_nets(cells, kinds=("clock", "group", "lane", "sram")):
+def clock_nets(cells, kinds=("clock", "group", "lane", "sram"), spares=None):
     # Each clock is named by the instance that drives or takes it, and
     # followed on the net at that pin. A net that is not there is listed as
-    # missing, never dropped.
+    # missing, never dropped. Spare clocks are named by their nets.
     wanted = []
     if "clock" in kinds:
         wanted.append(("clock", "clk", None, None))
@@ -41,6 +41,12 @@ def clock_nets(cells, kinds=("clock", "group", "lane", "sram")):
             nets.append((kind, label, cells[cell][1][pin]))
         else:
             missing.append(f"no {pin} pin of {cell} in the netlist")
+    if "spare" in kinds:
+        if spares is None:
+            raise CheckError("spare clocks asked for without the netlist's spare cells")
+        found, open_pins = spares.clock_nets()
+        nets += [("spare", net, net) for net in sorted(found)]
+        missing += [f"the clock pin {pin} of a spare cell is not connected" for pin in open_pins]
     return nets, missing
 
 

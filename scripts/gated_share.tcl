@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 set def $::env(CHECK_DEF)
-set min_share 0.90
+set min_share 0.99
 
 read_layers
 read_libraries
@@ -9,11 +10,16 @@ read_def $def
 
 # FLOPS
 # The SRAM macros have clock pins too, so the registers are taken from
-# Liberty and the macros dropped.
+# Liberty and the macros dropped. Spare flops sit behind their own gates,
+# which never open, so they are left out of the share.
 set flops {}
+set spare_flops {}
 foreach cell [all_registers -edge_triggered -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[is_spare $inst]} {
+        lappend spare_flops [$inst getName]
+    } else {
         lappend flops $inst
     }
 }
@@ -82,13 +88,25 @@ foreach inst $flops {
 # REPORT
 set total [llength $flops]
 set gates 0
+set spare_gates 0
+set named_spares {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[llength [spare_group_kind [$inst getName]]] && ![is_spare $inst]} {
+        lappend named_spares "[$inst getName] ([spare_fault $inst])"
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[is_spare $inst]} {
+        incr spare_gates
+    } else {
         incr gates
     }
 }
 puts "GATING $def"
-puts "GATING $total flops, $gates clock gates: [llength $ungated] flops clocked straight from the port"
+puts "GATING $total functional flops, $gates clock gates: [llength $ungated] flops clocked straight from the port"
+puts "GATING [llength $spare_flops] spare flops and $spare_gates spare gates left out"
+foreach text [lrange [lsort $named_spares] 0 9] {
+    puts "GATING named as a spare but built as a functional cell: $text"
+}
 foreach name [lrange [lsort $ungated] 0 19] {
     puts "GATING ungated $name"
 }
@@ -106,7 +124,8 @@ if {[llength $untraced] || !$total} {
     exit 1
 }
 set share [expr {double($gated) / $total}]
-puts [format "GATING %d of %d flops behind a clock gate, %.1f%%, limit %.0f%%" $gated $total [expr {100 * $share}] [expr {100 * $min_share}]]
+puts [format "GATING %d of %d functional flops behind a clock gate, %.2f%%, limit %.0f%%" \
+          $gated $total [expr {100 * $share}] [expr {100 * $min_share}]]
 if {$share < $min_share} {
     puts "GATED SHARE FAIL"
     exit 1

@@ -2,9 +2,14 @@
 """Count the hold buffers of a routed netlist by cause."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_sim import CheckError  # noqa: E402
+from spares import listing, load_netlist_spares  # noqa: E402
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 CAUSES = ("scan input", "port input", "other")
@@ -60,6 +65,18 @@ def main():
     hold = {name for name, (cell, _) in instances.items() if re.fullmatch(r"hold\d+", name)}
     errors = []
 
+    # SPARES
+    # Spare flops stand on no chain and take no hold buffer, and a spare gate
+    # would make the gate above it look like a parent of further gates.
+    try:
+        spares = load_netlist_spares(instances, args.netlist)
+    except CheckError as error:
+        spares = None
+        errors.append(f"the spare cells could not be told apart: {error}")
+    spare_flops = sorted(name for name, (cell, _) in instances.items()
+                         if cell.startswith("SDFH") and spares and spares.is_spare(name))
+    left_out = set(spare_flops)
+
     def is_buffer(name):
         return instances[name][0].startswith("BUF")
 
@@ -87,7 +104,7 @@ def main():
 
     above = {}
     for name, (cell, connections) in instances.items():
-        if cell.startswith("SDFH") and "CLK" in connections:
+        if cell.startswith("SDFH") and "CLK" in connections and name not in left_out:
             above[name] = gates_above(connections["CLK"])
     parents = {gate for found, _ in above.values() for gate in found[1:]}
 
@@ -203,7 +220,7 @@ def main():
     # to the flop or port that launches it.
     links = Counter()
     for name, (cell, connections) in instances.items():
-        if not cell.startswith("SDFH") or "SI" not in connections:
+        if not cell.startswith("SDFH") or "SI" not in connections or name in left_out:
             continue
         net = connections["SI"]
         latched = False
@@ -261,6 +278,9 @@ def main():
     lines += ["", "Port inputs by port"]
     for port, count in sorted(ports.items()):
         lines.append(f"{port:<36}{count:>7}")
+    lines += ["", f"Spare flops left out: {len(spare_flops)}"]
+    if spares is not None and spares.reasons:
+        lines.append(f"Cells named as spares but built as functional cells: {listing(sorted(spares.reasons), 10)}")
     lines.append("")
     for error in errors:
         lines.append(f"ERROR {error}")

@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist with each scan lockup latch made a wire."""
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_sim import CheckError, netlist_cells  # noqa: E402
+from spares import load_netlist_spares  # noqa: E402
 
 
 def main():
@@ -16,13 +21,24 @@ def main():
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    # Spare latches are of the lockup latches' kind but on no chain. They
+    # read and drive nothing, so they stay as they are.
+    try:
+        spares = load_netlist_spares(netlist_cells(args.netlist), args.netlist)
+    except CheckError as error:
+        print(f"ERROR the spare cells could not be told apart: {error}")
+        sys.exit(1)
     statement = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$]+)\s*\((.*?)\);\n", re.S | re.M)
     loads = defaultdict(list)
     latches = []
+    kept = 0
     repeaters = {}
     for match in statement.finditer(text):
         master, name, body = match.groups()
         pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if master == args.cell and spares.is_spare(name.strip().lstrip("\\").strip()):
+            kept += 1
+            continue
         if master == args.cell:
             latches.append((match, pins))
             continue
@@ -63,7 +79,7 @@ def main():
     for match, pins in reversed(latches):
         text = text[:match.start()] + f" assign {pins['Q']} = {pins['D']};\n" + text[match.end():]
     open(args.out, "w").write(text)
-    print(f"LOCKUP {len(latches)} latches made wires")
+    print(f"LOCKUP {len(latches)} latches made wires, {kept} spare latches kept")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,12 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-timing
+  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-timing \
+  fault-scan-spare fault-spare-gate fault-spares
+
+# The spare faults need a layout with spares. The stitched global placement
+# that CI checks has none, so there they take the spare stage's layout.
+SPARE_DESIGN ?= $(if $(filter 5_scan_stitch,$(PLACED)),$(BUILD)/5_1_spares,$(CHECK_DESIGN))
 
 # The moved registers of the balance fault keep their old wires in a SPEF,
 # so that fault is always timed on wires estimated from the placement.
@@ -36,6 +41,28 @@ fault-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 tests/faults/damage_scan.py $(SCAN_NETLIST) $(FAULT_DIR)/scan.v
 	python3 scripts/scan_shift.py --netlist $(FAULT_DIR)/scan.v --chain-report $(CHAIN_REPORT) \
 	  --sdc constraints/trsm_tile_shift.sdc --out $(FAULT_DIR)/scan --simulator '$(CHECK_SIM)'
+
+# A functional flop off its chain under a spare flop's name.
+fault-scan-spare: $(SCAN_NETLIST) $(CHAIN_REPORT)
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_scan_spare.py $(SCAN_NETLIST) $(FAULT_DIR)/scan_spare.v
+	python3 scripts/scan_shift.py --netlist $(FAULT_DIR)/scan_spare.v --chain-report $(CHAIN_REPORT) \
+	  --sdc constraints/trsm_tile_shift.sdc --out $(FAULT_DIR)/scan_spare --report $(FAULT_DIR)/scan_spare.rpt \
+	  --simulator '$(CHECK_SIM)'
+
+# A spare gate on the free root with its enable tied high.
+fault-spare-gate: $(SPARE_DESIGN).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_spare_gate.py $< $(FAULT_DIR)/spare_gate.v
+	python3 scripts/clock_edges.py --netlist $(FAULT_DIR)/spare_gate.v --sdc constraints/trsm_tile_shift.sdc \
+	  --out $(FAULT_DIR)/spare_edges --simulator '$(CHECK_SIM)'
+
+# The spare group with the most registers round it taken out.
+fault-spares: $(SPARE_DESIGN).def
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_spares.py $< $(FAULT_DIR)/spares.def
+	python3 scripts/spare_check.py --def $(FAULT_DIR)/spares.def --area-limit $(SPARE_AREA_LIMIT) --log $(SPARE_LOG) \
+	  --out $(FAULT_DIR)/spares.rpt
 
 fault-open-gate: $(CHECK_DESIGN).v
 	@mkdir -p $(FAULT_DIR)
@@ -107,7 +134,7 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
   probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault \
-  test-counts-idle-fault test-counts-mutants-fault
+  test-counts-idle-fault test-counts-mutants-fault fault-scan-spare fault-spare-gate fault-spares
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults

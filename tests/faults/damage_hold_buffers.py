@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Pad the scan inputs of a netlist's first 200 flops with hold buffers."""
+"""Pad the scan inputs of a netlist's first 200 functional flops with hold
+buffers. Spare flops are passed over: a buffer on a spare's scan input would
+make it a functional flop off the chains."""
 import re
 import sys
 
@@ -23,7 +25,13 @@ def pad(match):
     return f".SI({buffered})"
 
 
-text = re.sub(r"\.SI\((\\\S+ |[^()\s]+)\)", pad, text)
+def pad_flop(match):
+    if match.group(1).startswith("spare_"):
+        return match.group(0)
+    return re.sub(r"\.SI\((\\\S+ |[^()\s]+)\)", pad, match.group(0))
+
+
+text = re.sub(r"^\s*SDFH\w+\s+(\\\S+\s|\S+)\s*\([^;]*\);", pad_flop, text, flags=re.M)
 if count < COUNT:
     sys.exit(f"only {count} scan inputs in {source}")
 end = text.rindex("endmodule")
