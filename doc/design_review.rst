@@ -424,3 +424,80 @@ below. The build found one more fault in the plan, listed as L4.
        stay in place without a load, since no start cell is removed.
      - sign-off's equiv of ``trsm_tile-eco1`` (the 32 registers take the
        counts); the chain lengths in ``runs/eco1.rst``
+
+Since release 1.5 the patches of ECO 1 stand in the source, and
+``trsm_tile-eco1`` and its targets are gone. The idle runs and their fault
+of L1 are ``make test-counts-idle`` and ``make test-counts-idle-fault``.
+The exception of L2 in the frozen check and the splice of L3 belonged to
+the ECO on release 1.3's layout. In release 1.5 the count registers keep
+the gates that synthesis infers, and they are placed, clocked and stitched
+like every other register (specification, section "Clocks and power").
+
+Release 1.5, ECO 1 in the source and spare cells in the base
+------------------------------------------------------------
+
+Release 1.5 applies the patches of ECO 1 to the source and places groups of
+spare cells over the core for later metal-only changes. Its plan was
+reviewed, and changed as below. The figures of the runs named here are in
+``runs/spares.rst`` and ``runs/release_1_5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 34 23
+
+   * - #
+     - finding
+     - fix
+     - test or run
+   * - M1
+     - A spare gate must take the net that feeds the clock gates of the
+       registers round its group, so that a spare flop put to use is clocked
+       like its neighbours. Over the logic that runs in the idle state that
+       net is the free root, elsewhere the net below the lane or group gate.
+       It may never be a leaf gate's output, an SRAM clock net or the input
+       port registers' branch.
+     - The spare stage gives each gate the free root where free-root
+       registers are at least 15% of the functional registers within 17 um,
+       and otherwise the net below a lane or group gate that most of them
+       have (the 16 nearest registers where none is within 17 um). The tree
+       stage takes the gates off before the tree is built and hangs each on
+       the net that feeds the nearest clock gate or register of its branch,
+       never below an SRAM or port-register feed buffer.
+     - the clock net and clock branch columns of the spare report;
+       ``make check-clock-edges``, which follows the clock pins of the spare
+       flops and latches; the idle power of ``make check-idle-power``, with
+       the spare gates' clock pins
+   * - M2
+     - The kit had no latch, so a spare flop could not be stitched into a
+       chain across a clock branch.
+     - A lockup latch of the chains' kind (DLLx1) in each group, allowed by
+       name in sign-off's structure check (``[[allow]]`` of
+       ``spare_*_latch*`` in ``signoff/trsm_tile.toml``).
+     - sign-off's structure check; the latches listed in the spare report
+   * - M3
+     - A square grid of 20 um cannot meet the 20 um rule. The middle of each
+       square lies 20 um (x plus y) from all four corners, which leaves
+       nothing for a group that must move off a macro, a halo, a blockage
+       or a tap. The kit was 15 cells.
+     - A diamond lattice with rows 17 um apart and groups 34 um apart along
+       a row, alternate rows offset by 17 um, which brings every point
+       within 17 um of a lattice point and leaves 3 um. A kit of 16 cells
+       with the latch of M2, and the spare area held to 2% of the
+       functional standard-cell area.
+     - ``make check-spares`` (distance of every functional register and
+       clock gate to a group, spare area)
+   * - M4
+     - The planned fault tied high the enable of a spare gate whose clock
+       is closed in the idle state, so it could not make the clock-edge
+       check fail in the idle window.
+     - The fault ties high the enable of a spare gate on the free root,
+       whose clock runs in the idle state.
+     - ``fault-spare-gate`` in ``make faults``
+   * - M5
+     - A dont_touch sink stops the tree builder, so the spare flops, latches
+       and gates may not be kept dont_touch before the tree is built.
+     - The logic cells, the tie cells and the tie nets are kept from the
+       spare stage on. The flops, the latch and the gate are kept only after
+       the tree and hold repair.
+     - the spare stage's log and the tree stage's log (``CLOCK 200 spare
+       flops, latches and gates kept``); the spare report after routing

@@ -4,27 +4,21 @@ Integration notes
 trsm_tile is one flat ASAP7 hard macro with a die of 161.838 x 161.73 um.
 The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
-(``doc/interface.rst``). Figures name the run they come from. The layout of
-release 1.3 is that of closure_1_3, rebuilt by the release run release_1_3,
-whose hand-off views give the figures below and were read back in a test
-top by ``make handoff-readback`` (``runs/release_1_3.rst``). Release 1.3
-changed only the lane's internal register rows and the ECO's handling of
-port registers: ports, pins, budgets, reset, scan ports and the supply are
-those of release 1.2 (release_1_2, ``runs/release_1_2.rst``). handoff_2 is the read-back of release 1.0's
-hand-off views in ``runs/handoff_readback.rst``, on the layout of run eco_13
-(``runs/hold_schedule.rst``). Its figures are marked.
+(``doc/interface.rst``). Figures name the run they come from.
 
-Release 1.4 is ECO 1 on the layout of release 1.3. STATUS word 1 now
-carries two tile counts (``doc/interface.rst``, section STATUS), and
-nothing else changes at the ports. Sign-off held the ports, the pin shapes,
-the pin order, the outline and every start cell's place to release 1.3's
-(frozen items of ``signoff/trsm_tile_eco1.toml``), and ``make handoff``
-compares the ECO layout's LEF with release 1.3's. The hand-off views are
-those of the ECO layout. Release 1.3 still builds: ``make signoff`` rebuilds
-its layout (GDS ``1ea2bfc6871c``) and signs it off before it applies the
-ECO, and ``make handoff HANDOFF_FINAL=build/flow/final
-HANDOFF_CHECKS=build/checks HANDOFF_SIGNOFF=build/signoff/trsm_tile`` gives
-its views.
+Release 1.5 carries ECO 1 of release 1.4 in the source and places spare
+cells in the base layout (section "Spare cells"). The layout is built
+again from the source, and STATUS word 1 carries the two tile counts as in
+release 1.4 (``doc/interface.rst``, section STATUS). Nothing else changes at
+the ports. ``make handoff`` compares the outline, the pins and their shapes
+of the new LEF with release 1.4's (``runs/release_1_4/trsm_tile.lef``). The
+figures of release 1.5 are in ``runs/release_1_5.rst``. The figures below
+are those of release 1.4 (release_1_4, ``runs/release_1_4.rst``) and
+earlier runs, each marked. The layout of release 1.3 is that of
+closure_1_3, rebuilt by release_1_3 (``runs/release_1_3.rst``), and
+handoff_2 is the read-back of release 1.0's hand-off views in
+``runs/handoff_readback.rst``, on the layout of run eco_13
+(``runs/hold_schedule.rst``).
 
 Views
 -----
@@ -36,14 +30,15 @@ them are named in ``tools/README.rst``.
 ===============================  ==================================================================
 file                             contents
 ===============================  ==================================================================
-``trsm_tile.gds``                the layout with the kit's cells, the SRAMs as empty cells
+``trsm_tile.gds``                the layout with the library's cells, the SRAMs as empty cells
 ``trsm_tile.lef``                abstract: pins, and obstructions closed over the block
 ``trsm_tile_SS.lib``, ``_FF``    timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
-``trsm_tile.v``                  the final netlist, scan chains included, fill and taps left out
+``trsm_tile.v``                  the final netlist, scan chains and spare cells included, fill and taps left out
 ``trsm_tile_SS.spef``, ``_FF``   the final extraction, one file under two names
 ``trsm_tile_func_SS.sdc`` ...    standalone constraints for each mode (func, shift) and corner
 ``stage_report.rpt``             the lane stage check on the routed design
 ``idle_power_report.rpt``        idle and full-load power on the routed design
+``trsm_tile_spares.rpt``         every spare cell with its group, clock and place (section "Spare cells")
 ``manifest.txt``                 commit, sign-off run, and the size and sha256 of every file
 ===============================  ==================================================================
 
@@ -98,12 +93,16 @@ at SS and 172.3 ps at FF. Release 1.0
 (handoff_2) had 297.0 ps at SS and 162.6 ps at FF; the mean came 19.8 ps
 later at SS in release 1.1, with most registers behind a group gate. The
 registers that capture in_data, in_valid and out_ready behind the skid
-buffer's gates are clocked 7.6 to 18.5 ps ahead of the mean at FF and 17.5
-to 34.7 ps at SS (sign-off of the ECO layout, ``make check-port-timing``;
-13.3 to 18.4 and 25.0 to 34.7 ps in closure_1_3, 9.0 to 17.2 and 11.8 to
-33.0 ps in closure_1_2). The least leads belong to ECO 1's count registers,
-whose gates sit on the same clock net as some of these registers. So the input hold of the budget holds with about one delay
-cell a bit.
+buffer's gates were clocked 7.6 to 18.5 ps ahead of the mean at FF and 17.5
+to 34.7 ps at SS in release 1.4 (sign-off of the ECO layout, ``make
+check-port-timing``; 13.3 to 18.4 and 25.0 to 34.7 ps in closure_1_3, 9.0
+to 17.2 and 11.8 to 33.0 ps in closure_1_2). The least leads of release 1.4
+belonged to ECO 1's count registers, whose gates sat on the same clock net
+as some of these registers. In release 1.5 the count registers' gates take
+the port registers' feeds like the skid buffer's gates, and the feeds are
+checked again on the tree as built (specification, section "Clocks and
+power"). The input hold of the budget holds with about one delay cell a
+bit.
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
@@ -139,9 +138,9 @@ pin, no wire, its flops clocked at the reference register's arrivals of the
 standalone SDC) every stream port holds at FF: in_data 48.5 ps, in_valid
 70.9, out_ready 60.1, in_ready 63.7, out_valid 67.1 and out_data 2.4 ps
 (release_1_4). out_data is the thinnest, as in release 1.3 (1.7 ps),
-release 1.2 (4.3 ps) and release 1.0 (6.3 ps, handoff_2). The block's own
-setup slack from out_ready at SS fell from 68.9 to 53.0 ps, since the count
-logic reads out_ready behind the port's buffer.
+release 1.2 (4.3 ps) and release 1.0 (6.3 ps, handoff_2). In release 1.4
+the block's own setup slack from out_ready at SS fell from 68.9 to 53.0 ps,
+since the count logic reads out_ready behind the port's buffer.
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
 moves every arc by the model's clock tree path, which read each port 67 to
@@ -167,12 +166,14 @@ no relation to clk.
 Scan
 ----
 
-Full scan uses 16 chains of 606 or 607 flops (release 1.4), stitched by clock branch
-(specification, Clocking). With scan_en high and the clock at 5 ns, chain n
-shifts from scan_in[n] to scan_out[n]. Every register clock gate's test enable is scan_en, so shift
-clocks every flop. The SRAMs are not scanned and take no clock edge in
-shift, since each SRAM gate's enable is ANDed with inverted scan_en and its
-test enable is tied low.
+Full scan uses 16 chains of 606 or 607 flops, stitched by clock branch
+(specification, section "Clocks and power"). With scan_en high and the
+clock at 5 ns, chain n shifts from scan_in[n] to scan_out[n]. Every
+register clock gate's test enable is scan_en, so shift clocks every
+functional flop. The SRAMs are not scanned and take no clock edge in shift,
+since each SRAM gate's enable is ANDed with inverted scan_en and its test
+enable is tied low. The spare flops and latches stand on no chain and take
+no edge in shift (section "Spare cells").
 
 The SRAM contents survive a shift only when the last pattern shifted in is
 the block's reset state. At the first functional edge after scan_en falls
@@ -186,44 +187,28 @@ shift, although the release 1.0 notes said so.
 ASAP7's scan flops (SDFH) have only an inverting output, and each flop's QN
 feeds the next flop's SI, so a bit is inverted at every stage. scan_out[n]
 gives scan_in[n] inverted after a chain of odd length and upright after one
-of even length. In release 1.3 chains 7 and 9 hold 605 flops and invert the
-bit, and the other fourteen hold 604 and keep it upright (chain report of
-closure_1_3), which the scan shift simulation of ``make checks`` confirms.
-In release 1.4 the same two chains hold 607 flops and the others 606,
-since ECO 1 puts two new flops at the scan-in end of every chain (chain
-report of the ECO, ``runs/eco1.rst``). In release 1.2 the chains held 600
-or 601 flops. The order of the chains is the SI wiring of the final
-netlist.
+of even length. In release 1.5 two chains hold 607 flops and invert the
+bit, and the other fourteen hold 606 and keep it upright. The stitch's log
+gives the length of every chain (``SCAN chain lengths``), and the scan
+shift simulation of ``make checks`` confirms the inversions. The order of
+the chains is the SI wiring of the final netlist. Release 1.4 had chains of
+the same lengths, made by ECO 1, which put two new flops at the scan-in end
+of every chain behind 16 further lockup latches (``runs/eco1.rst``). In
+release 1.5 the count registers are stitched like every other register, and
+those 16 latches are gone.
 
-In release 1.4 the second new flop of each chain passes to the chain's
-first flop of release 1.3 through a lockup latch clocked from the new
-flops' gate (``scan_lockup_10`` to ``scan_lockup_25``, one a chain). Ten
-further links pass from one clock branch to another, each through a lockup
+Ten links pass from one clock branch to another, each through a lockup
 latch (``scan_lockup_0`` to ``scan_lockup_9``, DLLx1, transparent while its
-clock is low and clocked from the launching flop's leaf):
-
-=====  ===============================================================
-chain  crossings, launching branch to capturing branch (closure_1_3)
-=====  ===============================================================
-2      factor bank group to the free branch, free branch to RHS bank
-       group
-5      lane 1 to reciprocal group, reciprocal to factor bank group
-7      RHS bank group to input port registers, those to the schedule
-       group
-10     stream_out group to lane 0
-11     schedule group to lane 3
-12     lane 2 to stream_out group
-14     lane 3 to lane 2
-=====  ===============================================================
-
+clock is low and clocked from the launching flop's leaf). The stitch's log
+names each latch with its chain and its launching and capturing branches.
 A tester needs nothing for them: a latch takes no shift cycle, so each
 chain's length is its flop count, and the latch only holds a bit for half a
 period. The scan outputs are driven straight by the last flop of each
 chain, with no latch. Shift is timed by sign-off's shift mode at every
-corner, where the worst hold is +11.5 ps at FF (closure_1_3). The netlist's
-equivalence to the RTL is proved with scan_en low, where the latches feed
-only unselected scan inputs, so the proof treats them as wires; their
-timing rests on the shift-mode timing alone.
+corner, where the worst hold was +11.5 ps at FF (closure_1_3). The
+netlist's equivalence to the RTL is proved with scan_en low, where the
+latches feed only unselected scan inputs, so the proof treats them as
+wires; their timing rests on the shift-mode timing alone.
 
 Power
 -----
@@ -243,9 +228,9 @@ block's own limit. The chip sets its own share of drop up to the straps.
 In the idle state (factor resident, nothing queued or in flight) every
 group, lane and SRAM gate is closed. Only the always-on registers (reset,
 input skid buffer and decode, configuration and flags, the sequencer's
-state, the gate enables) and the tree above the gates stay clocked, and the
-SRAM clock pins see no edge. At SS on the routed layout (closure_1_3, and
-``idle_power_report.rpt`` of the hand-off):
+state, the gate enables), the tree above the gates and the clock pins of
+the spare gates on the free root stay clocked, and the SRAM clock pins see
+no edge. At SS on the routed layout of closure_1_3:
 
 ==========================================  ===========  ==========
 figure, mW                                  full load    idle
@@ -262,13 +247,68 @@ rate. On the workload sign-off gives the block 43.0 mW (closure_1_3,
 43.3 mW in closure_1_2, 43.1 mW in closure_1_1 and 68.4 mW in release_1_0).
 The feed buffers of the port registers' gates stay clocked in the idle
 state, and the idle clock tree takes 0.472 mW (0.511 mW in release 1.2,
-0.433 mW in release 1.1).
+0.433 mW in release 1.1). The figures of release 1.5, in which the spare
+gates' clock pins count among the clock gates, are in
+``idle_power_report.rpt`` of the hand-off and in ``runs/release_1_5.rst``.
 
 A packet that arrives in the idle state and needs a stopped part of the
 block waits two cycles at the head of the input skid buffer
 (``doc/interface.rst``). A chip that counts on the idle figure must leave
 the block idle, with no beat offered, since any queued or offered packet
 opens the gates that it needs.
+
+Spare cells
+-----------
+
+The layout holds groups of spare cells for a later metal-only change
+(specification, section "Spare cells"). Each group of 16 cells holds two
+scan flops, a lockup latch, a clock gate, logic cells and a tie-high and a
+tie-low cell. Every data input is on one of the group's tie nets, the gate
+clocks the group's flops and latch, and every other output is open. The
+cells are part of the block like any other. The GDS holds them, the LEF abstract
+covers them with the rest of the block's metal, and the hand-off netlist
+holds them as instances whose outputs are left open. They take no port and
+change no pin.
+
+Each spare gate hangs on the clock tree (specification, section "Clocks
+and power"). A gate on the free root loads it a little in the idle state,
+since its clock pin sees every edge, while its output stays low because its
+enables are tied low. The spare flops and latches never see a clock edge.
+The flow's timer reads the tied-low enables as a constant, so the spare
+gates' outputs carry no clock, and the tree stage reports every spare flop
+and latch clock pin without a clock (``CLOCK spare flop and latch clock
+pins: 150 of 150 without a clock in the timer``). They have no timed path.
+
+The final stage writes ``trsm_tile_spares.rpt``, and ``make handoff``
+copies it beside the other views. It has one line for each spare cell:
+
+================  =========================================================
+column            contents
+================  =========================================================
+instance          ``spare_<c>_<r>_<kind><n>``, column c and row r of the
+                  group's lattice point
+cell              the cell's master
+group             ``spare_<c>_<r>``
+clock net         the group clock ``spare_<c>_<r>_clock`` for a flop or the
+                  latch, the tree net that feeds it for the gate, ``-`` for
+                  the logic and tie cells
+clock branch      the gate at the head of that clock: the group's own gate
+                  for a flop or the latch, and for the gate the lane or group
+                  gate above it, or ``clk`` on the free root
+x (um), y (um)    lower left corner of the cell
+status            placement status
+================  =========================================================
+
+A metal-only change finds a group by its name and place, and a gate that
+suits the new logic by its clock branch. To use a spare flop it connects
+the group gate's ENA to the new enable, or leaves the gate as it is and
+moves the flop's CLK to the clock net that the change needs. A logic cell
+is used by lifting its inputs off the group's tie nets. A flop that must be
+scanned is stitched into a chain by its scan pins. Where that link passes
+from one clock branch to another, it goes through the group's latch, as
+the chains' own crossings go through their lockup latches. The chain then
+grows by one flop, and the chip's test program must follow its new length
+and inversion.
 
 Estimates
 ---------
@@ -289,8 +329,11 @@ Known weaknesses
 
 - Hold is thin: 11.5 ps at FF, with 45.3 ps of setup at SS (closure_1_3).
 - With the router's registers abutting and no wire, out_data keeps only
-  1.7 ps of hold at FF in the test top (release_1_3; 4.3 ps in release_1_2).
-- The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW).
+  2.4 ps of hold at FF in the test top (release_1_4; 1.7 ps in release_1_3
+  and 4.3 ps in release_1_2).
+- The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW,
+  closure_1_1), and so do the clock pins of the spare gates on the free
+  root.
 - The SRAM contents survive a scan shift only when its last pattern is the
   reset state.
 - The stage balance is met over the four lanes together at 45.7 ps

@@ -9,7 +9,8 @@ clock ``clk`` of 833 ps (1.2 GHz), four multiply-add lanes and eight SRAM
 macros. The ports, beat formats and packets are in the interface document
 (``doc/interface.rst``). This document gives the arithmetic, the order of every
 operation, the error-correcting code, the flags, reset and clocking, and the
-floorplan. The Python model in ``model/`` follows it bit for bit.
+floorplan with its spare cells. The Python model in ``model/`` follows it bit
+for bit.
 
 Operation
 ---------
@@ -331,10 +332,13 @@ shifted in leaves the block in its reset state, because at the first
 functional edge after scan_en falls each SRAM gate follows whatever its
 port_enable flop then holds.
 
-At least 90% of the flops must sit behind a gate. In the idle state (factor
-resident, nothing queued or in flight) every group and lane gate and every
-SRAM gate is closed. Only the always-on registers and the tree above the
-gates stay clocked.
+At least 90% of the flops must sit behind a gate. The release's target is
+99%, the pass mark of the own gating check, which counts the functional
+flops only, since a spare flop sits behind a spare gate that never opens
+(section "Spare cells"). In the idle state (factor resident, nothing queued
+or in flight) every group and lane gate and every SRAM gate is closed. Only
+the always-on registers, the tree above the gates and the clock pins of the
+spare gates on the free root stay clocked.
 
 The SRAMs need 50 ps of hold on every input at every corner, and their
 inputs come straight from port registers through one inverter. Their clock
@@ -343,16 +347,25 @@ own on the ancestor net of the nearest always-on leaf where the clock comes
 closest to 60 ps at FF ahead of the registers' mean arrival, the buffer's
 and the gate's delay taken into the aim. The buffer stands beside the
 driver of that net, so the long wire to the gate does not slow the
-registers on it. The gate is the kit's largest clock gate, which keeps the
-slew at the macro pin within the clock limit. The routed layout of
-closure_1_1 has the SRAM clock pins 40 to 55 ps ahead at FF, with 40 ps of
-slew at SS. The launching registers then cover the macro hold with their
-own delay, and no delay buffer is needed at an SRAM input. The read
-path (macro, correction, operand registers) gains the same time, and the
-write, address and enable paths into the macros lose it. They keep at least
-306 ps of setup slack at SS, and the SRAM gate enables at least 292 ps, and
-the worst macro input hold is 16.5 ps at FF with no delay buffer
-(closure_1_2, ``make check-gate-timing``).
+registers on it. The gate is the library's largest clock gate (ICGx8DC),
+which keeps the slew at the macro pin within the clock limit. The
+launching registers then cover the macro hold with their own delay, and no
+delay buffer is needed at an SRAM input. The read path (macro, correction,
+operand registers) gains the same time, and the write, address and enable
+paths into the macros lose it.
+
+The aim is taken in the placement estimate, which misses part of a feed's
+wire, and every feed loads the net it hangs on. The clock-tree script
+therefore checks the SRAM and port feeds again on the tree as built, in
+rounds until none moves (four at most). An SRAM feed whose clock pin leads
+the registers' mean at FF by less than 50 ps (the aim of 60 ps less a
+tolerance of 10 ps) is tried one net up, beside that net's driver, and is
+kept there if the lead comes nearer 60 ps. Layouts from before this check
+give the scale of the margins. The routed layout of closure_1_1 had the
+SRAM clock pins 40 to 55 ps ahead at FF, with 40 ps of slew at SS. In
+closure_1_2 the paths into the macros kept at least 306 ps of setup slack
+at SS, the SRAM gate enables at least 292 ps, and the worst macro input
+hold was 16.5 ps at FF with no delay buffer (``make check-gate-timing``).
 
 The registers that capture the stream inputs are clocked ahead of the
 mean, because the port budget counts a minimum input delay of 0 from the
@@ -368,34 +381,54 @@ window binds at SS: eight ungated registers given a feed of their own led
 by 23 to 28 ps at FF and by 44 to 50 ps at SS (run port_b,
 ``runs/scan_order.rst``).
 
-The clock-tree script therefore moves the 21 inferred gates whose
-registers take in_data, in_valid or out_ready (the skid buffer's 320
-registers behind 20 gates, and seven status registers behind one) after the
-tree is built. Each gate goes to the ancestor net whose arrival, with a feed
-buffer's delay, gives the closest to a 30 ps lead at FF in the placement
-estimate. Gates that choose one net share feed buffers of at most seven
-gates, each placed among its gates, and a feed whose registers lead by more
-than 15 ps at SS in the estimate moves one net down. The routed layout
-reads lower at FF and higher at SS than that estimate. The skid buffer's
-branch runs from the root through five tree buffers to a third-level net
-(112.8 ps at FF, 209.5 ps at SS), then the feed buffer (20.1, 37.3), the
-gate (15.0, 27.6) and the gate's own buffer (17.8, 34.4), against a mean of
-171.6 and 316.2 ps (the router's timer on closure_1_2 without derates).
-Sign-off reads the port registers 9.0 to 17.2 ps ahead at FF and 11.8 to
-33.0 ps at SS, all inside the window (closure_1_2, ``make
-check-port-timing``). The bits at the smaller leads keep one delay cell,
-195 in all on in_data. The ungated registers that take in_valid or
-out_ready (head_valid, skid_valid, in_ready, config_fresh, out_valid,
-report_slot, tc_done, tc_error) stay on the free tree, because their port
-paths meet hold there and a feed of their own put them 44 to 50 ps ahead at
-SS. The early clock costs the port registers' functional paths into other
-registers some hold, 17.8 ps at least at FF, with no path under 15 ps.
+The clock-tree script therefore moves the 23 inferred gates whose registers
+take in_data, in_valid or out_ready after the tree is built. They are the
+skid buffer's 20 gates with 320 registers, one gate with seven status
+registers, and the two gates of the 32 tile-count registers. Each gate goes
+to the ancestor net whose arrival, with a feed buffer's delay, gives the
+closest to a 30 ps lead at FF in the placement estimate. Gates that choose
+one net share feed buffers of at most seven gates, each placed among its
+gates.
+
+The routed layout reads lower at FF and higher at SS than that estimate,
+by about 25 ps at SS, so each port feed is then checked on the tree as
+built, in the rounds of the SRAM feeds:
+
+- A feed whose registers lead by more than 15 ps at SS, or one of whose
+  registers leads by more than 40 ps at FF, moves one net down toward its
+  gates. With the 25 ps that routing adds, 15 ps in the estimate keeps the
+  registers inside sign-off's window of 41.65 ps.
+- A feed whose registers lead by less than 25 ps at FF (the aim of 30 ps
+  less a tolerance of 5 ps) is tried one net up, with the strongest clock
+  buffer that keeps the lead within 35 ps at FF and 15 ps at SS. If no
+  buffer does, the feed stays where it was.
+- A feed already on the lowest net of its path with a register over 40 ps
+  at FF takes the next weaker clock buffer instead.
+- A feed moves up once at most, and down again only to keep its registers
+  inside the window. The stage stops with an error when a port register
+  ends outside 40 ps of the mean at either corner.
+
+The ungated registers that take in_valid or out_ready (head_valid,
+skid_valid, in_ready, config_fresh, out_valid, report_slot, tc_done,
+tc_error) stay on the free tree, because their port paths meet hold there
+and a feed of their own put them 44 to 50 ps ahead at SS (port_b). Before
+the tile counts and this check, sign-off read the port registers of
+closure_1_2 9.0 to 17.2 ps ahead at FF and 11.8 to 33.0 ps at SS, all
+inside the window (``make check-port-timing``). The bits at the smaller
+leads kept one delay cell, 195 in all on in_data, and the early clock left
+the port registers' functional paths into other registers at least
+17.8 ps of hold at FF. The figures of release 1.5 are in
+``runs/release_1_5.rst``.
 
 Hold is repaired at FF to a margin of 10 ps before routing. That leaves room
 for the chip's flat timing, which can read hold inside a block a few ps worse
-than the block alone. The ECO stage repairs the routed wires to 13 ps, since
-sign-off's own extraction reads the clock-dominated scan paths up to 2.4 ps
-lower than the flow's.
+than the block alone. Hold repair may use the delay cells HB1xp67 to HB4xp67
+beside buffers, which are kept out of synthesis and every other repair. The
+ECO stage repairs the routed wires to 13 ps of hold, since sign-off's own
+extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
+flow's. It also repairs setup on the routed wires to 40 ps at SS, because the
+tree and the routing leave a few lane paths under that margin that placement
+and the tree stage met.
 
 Full scan uses 16 chains balanced to within one flop. Every register clock
 gate's test enable is scan_en, so every group, lane and fine gate is open in
@@ -408,25 +441,51 @@ group gate above it, or the free branch, and the input port registers form
 a branch of their own. Inside a leaf the chain runs from the flop farthest
 from the gate to the nearest, in 5 um rings taken by angle, so that each
 link launches no earlier than it captures. Leaves and branches follow one
-another by nearest centroid, and the sequence is cut into 16 chains of 600
-or 601 flops, which go to the pin pairs up the east edge in the order of
-their ends' mean height. The first stage of the reset synchroniser never
-ends a chain. A chain crosses from one branch to another only where a cut
-requires it, ten times in all, and every crossing goes through a lockup
+another by nearest centroid, and the sequence is cut into 16 chains (606 or
+607 flops in release 1.5), which go to the pin pairs up the east edge in the
+order of their ends' mean height. The first stage of the reset synchroniser
+never ends a chain. A chain crosses from one branch to another only where a
+cut requires it, ten times in all, and every crossing goes through a lockup
 latch (DLLx1, transparent while its clock is low) clocked from the
 launching flop's leaf. The latch holds the data for half a period, so the
 capturing branch may be clocked up to that much later, and it costs no
 shift cycle. With scan_en low the latches feed only unselected scan inputs.
+The stitch runs before the spare cells are placed, so the chains hold
+functional flops only.
 
-Release 1.4 adds the tile counts by an ECO on the routed layout of release
-1.3, which keeps every cell of that layout with its master and place. The tree
-is not built again, so each of the two count gates drives its 16 registers
-and one lockup latch directly. Each gate is fed from the free-root net, among
-the six nearest to it, that brings its registers closest to the mean arrival
-of the port registers, since the counts take out_ready. Two registers of one
-gate go in at the scan-in end of every chain. The link from them into the
-chain's first flop passes through a lockup latch clocked from their leaf,
-which makes 16 latches more.
+Release 1.4 added the tile counts by an ECO on the routed layout of release
+1.3. Release 1.5 carries that change in the source, and the 32 count
+registers (``u_ctrl_status.corrected_count`` and ``error_count``) and their
+two inferred gates go through synthesis, placement, the tree builder and
+the stitch like every other register. ctrl_status stays on the free root
+(design review, finding L1). The counts read out_ready, so their two gates
+are among the input port registers' gates above and take the port
+registers' early feed.
+
+Each spare group's gate (section "Spare cells") takes the net that feeds
+the clock gates of the registers round the group, so that a spare flop put
+to use is clocked like its neighbours. The spare stage looks at the
+functional registers within 17 um (x plus y) of the group's centre. Where at
+least 15% of them are on the free root, the gate goes on the free root
+(clk). Otherwise it takes the net below the lane or group gate
+(``u_lane[i].u_gate.gate``, ``u_group_*.u_gate.gate``) that most of them
+have. With no register within 17 um, the 16 nearest registers decide. Only
+5.8% of all registers are on the free root, so a share of 15% marks a group
+over the logic that runs in the idle state (stream_in, ctrl_status and the
+sequencer's state). A leaf gate's output, an SRAM clock net and the input
+port registers' branch are never a spare gate's feed.
+
+The clock-tree script takes the spare gates off their feeds before the tree
+is built. Built in as sinks, the spread-out groups stretched the tree (skew
+31.6 ps against 21.1 ps, and 391 hold buffers at the stage against 291,
+``runs/spares.rst``). After the tree each gate is hung on the net that feeds
+the nearest clock gate or register of its feed's branch, never on a net
+below an SRAM or port-register feed buffer. A spare gate on the free root
+is therefore clocked in the idle state, at its clock pin only. Its enable
+and test enable are tied low, so the spare flops and latches never see a
+clock edge in any mode, shift included, and never toggle. The flow's timer
+reads the tied-low enables as a constant, so the spare gates' outputs carry
+no clock and the spare flops and latches have no timed path.
 
 Lane pipeline
 -------------
@@ -575,3 +634,84 @@ Power straps lie on M8 and M9 only, with the supply pins on M9:
 
 Signals route on M2 to M7. Each SRAM clock pin (25 fF) has a buffer of its own,
 hung on the register tree ahead of the registers (section "Clocks and power").
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed over the whole core, so that a later
+metal-only change can add or mend logic anywhere in the block without new
+base layers. Every functional register and clock gate must lie within
+20 um (x plus y) of a spare cell. The spare cells may take at most 2% of the
+functional standard-cell area, and the functional standard cells at most
+6,897.4 um2, which is release 1.4's 6,829.1 um2 plus 1%.
+
+Every group holds the same kit of 16 RVT cells, 2.274 um2 in all, on two
+neighbouring rows 4.482 um wide. The sequential cells lie in the lower row
+and the logic in the upper. The flops are the chains' scan flops, the latch
+is the chains' lockup latch and the gate is the clock gate that synthesis
+infers.
+
+=====  ========  =====  =====  ===================================================
+kind   cell      count  row    inputs
+=====  ========  =====  =====  ===================================================
+flop   SDFHx1    2      lower  D, SI and SE low, CLK on the group clock
+latch  DLLx1     1      lower  D low, CLK on the group clock
+gate   ICGx1     1      lower  ENA and SE low, CLK on its feed
+inv    INVx1     2      upper  low
+nand   NAND2x1   2      upper  high
+nor    NOR2x1    2      upper  low
+aoi    AOI22x1   1      upper  high
+oai    OAI22x1   1      upper  low
+xor    XOR2x1    1      upper  low
+buf    BUFx2     1      upper  low
+tiehi  TIEHIx1   1      upper  none, drives the group's tie-high net
+tielo  TIELOx1   1      upper  none, drives the group's tie-low net
+=====  ========  =====  =====  ===================================================
+
+"High" and "low" name the group's own tie nets, ``spare_<c>_<r>_tiehi`` and
+``spare_<c>_<r>_tielo``. Every output is left open, but for the gate's,
+which drives the group clock ``spare_<c>_<r>_clock`` to the group's two
+flops and its latch. A spare cell is named ``spare_<c>_<r>_<kind><n>``
+after its group's column c and row r, its kind and its index
+(``spare_4_2_nand1``).
+
+The groups stand on a diamond lattice. Its rows lie 17 um apart, its groups
+34 um apart along a row, and alternate rows are offset by 17 um. The column
+number counts in 17 um steps, so even rows hold the even columns and odd
+rows the odd ones. The pitch follows from the 20 um rule. The diamonds of
+17 um (x plus y) round the lattice points tile the plane, because each
+covers 2 x 17 x 17 = 578 um2, the lattice's area per point (17 x 34 um).
+Every point therefore lies within 17 um of a lattice point, which leaves
+3 um of the rule for a group that must move off a macro, a halo, a blockage
+or a tap. A square grid of 20 um would put the middle of each square 20 um
+from all four corners and leave nothing. The core of 25,480 um2 takes some
+44 lattice cells, and a few more along its edges, against the 60 groups
+that the 2% cap allows (136.6 um2 of 6,829.1 um2).
+
+The spare stage (``flow/spares.tcl``, database 5_1_spares) runs after the
+scan stitch (5_scan_stitch) and before detailed placement. It chooses the
+lattice's origin on a 1 um grid inside one lattice cell, for the least
+distance from the farthest sample point of the standard-cell area to a
+group. The sample points lie on every eighth row, every 4 um along it, and
+fewer groups settle a tie. Along the core's edges, where the lattice stops,
+this choice keeps the farthest cells as near to a group as it can. Every
+lattice point inside the core, macros included, then gets a group at the
+nearest free place, which is a stretch of two neighbouring rows free of
+taps, fixed cells and blockages over the kit's width. The groups are placed
+fixed.
+
+The group's gate clocks its flops and latch. The feed of the gate is the
+net that clocks the registers round the group (section "Clocks and
+power"), and its tied-low enables keep the spare flops and latches still.
+The spare flops and latches stand on no scan chain.
+
+The logic cells, the tie cells and the tie nets are marked dont_touch from
+the spare stage on, so that repair leaves them as they are. The flops, the
+latch and the gate are marked only after the clock tree and its hold
+repair, because a dont_touch sink stops the tree builder (design review,
+finding M5).
+
+The final stage lists every spare cell with its group, clock net, clock
+branch and place in ``trsm_tile_spares.rpt``. The report and the use of the
+cells in a later change are described in the integration notes
+(``doc/integration.rst``, section "Spare cells").

@@ -28,7 +28,11 @@ lane, long run                     the lane bench on 1,000,000 random terms of  
                                    seed 7 (1,460,056 checks)
 lane against release 1.2           equivalence with the release 1.2 lane, loop      ``make prove-lane``
                                    opened at the registers both keep
-block                              ten bench runs on the RTL (below)                ``make test-bench``
+tile counts                        the counts of ctrl_status alone past 65,535,     ``make test-counts``
+                                   each idle case alone with and without long
+                                   stalls, 16 one-line mutants of the count logic
+                                   (section "Tile counts")
+block                              twelve bench runs on the RTL (below)             ``make test-bench``
 two lanes                          the same runs on LANES = 2                       ``make sim-lanes2``
 four-state reset                   no control output unknown after reset            ``make sim-reset-x``
 idle clocking                      wake-up after long idle, reset with every gate   ``make test-idle``
@@ -78,9 +82,10 @@ Block runs
 ----------
 
 The runs and the review findings they cover are listed in ``tb/README.rst``
-and ``doc/design_review.rst``. Stalls on both streams are random in every run
-but the workload, and one run holds out_ready low for 400 to 3,000 cycles at a
-time. The reset runs reset the block at the minimum length of 16 cycles during
+and ``doc/design_review.rst``. Two of them hold the count cases (seeds 11
+and 12, section "Tile counts"). Stalls on both streams are random in every
+run but the workload, and one run holds out_ready low for 400 to 3,000
+cycles at a time. The reset runs reset the block at the minimum length of 16 cycles during
 a factor load, an inversion, a solve and a drain, offer a beat in the first
 cycle after reset, and then run the whole case again from its start.
 
@@ -93,12 +98,15 @@ checks on the RTL of release 1.1 (``signoff run signoff/trsm_tile.toml
 release run (``runs/release_1_1.rst``). The RTL of release 1.3 gave the same
 figures and the same six survivors in closure_1_3 and release_1_3
 (``runs/release_1_3.rst``); mutant 6 now sits at ``rtl/fma_lane.sv`` line
-433, and ``make prove-survivors`` passed again on that RTL. The runs reach 99.4% of the RTL's
-lines (1,071 of 1,077) and 99.0% of its branches (481 of 486). Of the 30
-mutants drawn over all modules 27 are caught, and 17 of the 20 drawn in
-control logic. The bench and its cases are held fixed for the release, so
-each of the six survivors is answered outside them, by a probe of
-``tests/probes`` or by a proof:
+433, and ``make prove-survivors`` passed again on that RTL. The runs reach
+99.4% of the RTL's lines (1,071 of 1,077) and 99.0% of its branches (481 of
+486). Of the 30 mutants drawn over all modules 27 are caught, and 17 of the
+20 drawn in control logic. The patched RTL of release 1.4, which the RTL of
+release 1.5 equals byte for byte, gave the same shares of lines and
+branches, the same mutant figures and the same six survivors in the
+sign-off of ``trsm_tile-eco1`` (eco1_record). The bench and its cases are
+held fixed for the release, so each of the six survivors is answered
+outside them, by a probe of ``tests/probes`` or by a proof:
 
 - Mutant 6 holds lane 1's ``stage5_term`` high outside reset. The term bits
   of stages 5 to 8 only gate the invalid and overflow flags, and a slot that
@@ -214,11 +222,13 @@ The report also shows the share of flops behind a clock gate, which the
 gating check judges.
 
 ``make check-clock-edges`` runs the workload and a scan shift on the netlist
-with an edge monitor on every group clock, lane clock and SRAM clock pin, and
+with an edge monitor on every group clock, lane clock and SRAM clock pin, on
+every spare clock net (the clock pins of the spare flops and latches), and
 on clk itself, which must rise at the rate of the window so that the monitor
-is seen to cover it. The check fails on any rising edge at a group, lane or
-SRAM clock in the idle window, and on any edge at an SRAM clock pin in shift.
-A missing net, an unparsed line or an unknown value is a failure.
+is seen to cover it. The check fails on any rising edge at a group, lane,
+SRAM or spare clock in the idle window, and on any edge at an SRAM clock pin
+or a spare clock in shift. A missing net, an open spare clock pin, an
+unparsed line or an unknown value is a failure.
 
 ``make check-sram-retention`` covers the SRAM contents across a scan shift on
 the netlist. It fills the eight arrays with a seeded random pattern, resets
@@ -238,9 +248,10 @@ faults`` feeds each check a damaged copy of the design, which must fail: lane
 2's stage 5 registers moved to a corner of the die, lane 3's stage 8 renamed
 to stage 9, the lane clock gates bypassed, the factor group's gate held open,
 and the SRAM gates' test enables tied to scan_en or their AND with scan_en
-removed. The moved registers slow
-stage 5 only when the wires are estimated from placement, because a SPEF
-still holds the original wires, so that fault is always timed on estimates.
+removed. The moved registers slow stage 5 only when the wires are estimated
+from placement, because a SPEF still holds the original wires, so that
+fault is always timed on estimates. The faults of the scan latches, the
+spare cells and the tile counts are given in their own sections below.
 
 Scan order, port registers and hold buffers
 -------------------------------------------
@@ -249,21 +260,26 @@ Release 1.2 stitches the chains by clock branch with ten lockup latches and
 clocks the input port registers ahead of the mean. The scan shift check, the
 SRAM retention check and the floorplan check follow each chain through its
 latches, and the shift check also requires the netlist's latch count to
-equal the stitch's report. The equivalence proof of the stitched netlist in
-CI runs on a copy in which each lockup latch is a wire, because with the
-latches the checker gave no answer (exit 2). ``scripts/lockup_wires.py``
-makes that copy only if nothing but scan inputs reads a latch, since with
-scan_en held low those inputs are unselected; ``fault-lockup-wires`` in
-``make faults`` lets a buffer read a latch and must fail. The latches'
-timing is covered by sign-off's shift mode alone.
+equal the stitch's report. The equivalence proof in CI (``make equiv``)
+runs on the spare stage's netlist, in a copy in which each lockup latch of
+the chains is a wire, because with the latches the checker gave no answer
+(exit 2). ``scripts/lockup_wires.py`` makes that copy only if nothing but
+scan inputs reads a latch, since with scan_en held low those inputs are
+unselected. It leaves the spare latches as they are, because they read and
+drive nothing. Two faults in ``make faults`` must fail:
+``fault-lockup-wires`` lets a buffer read a latch, and
+``fault-lockup-wires-buffers`` does the same behind the buffers and
+inverters that routing puts after a latch, under the option
+(``--through-buffers``) that a proof of the routed netlist uses. The
+latches' timing is covered by sign-off's shift mode alone.
 
 Three checks read the routed layout after ``make signoff``:
 
 - ``make check-hold-buffers`` counts the hold buffers by cause (scan input,
   port input, other), splits the scan inputs by the link they serve and
-  counts the scan links by the clocks they join. It fails over 500 buffers
-  in all, 150 on scan inputs or 200 on in_data, and on any buffer it cannot
-  place. Release 1.1's routed netlist fails it (1,468, 835 and 616), and
+  counts the scan links by the clocks they join, leaving the spare flops
+  out. It fails over 500 buffers in all, 150 on scan inputs or 200 on
+  in_data, and on any buffer it cannot place. Release 1.1's routed netlist fails it (1,468, 835 and 616), and
   ``make fault-hold-buffers`` adds 200 buffers in front of scan inputs and
   must fail.
 - ``make check-port-timing`` reads sign-off's timing tables for the port
@@ -281,25 +297,78 @@ These three fault targets need a routed layout, so they are run by hand and
 are not in ``make faults``. Each was seen to fail on the layout and views
 of release_1_2.
 
-Tile counts of release 1.4
---------------------------
+Spare cells
+-----------
 
-Release 1.4 puts the tile counts into STATUS word 1 by ECO 1 (interface
-document, section "STATUS", and specification, section "Flags"). The sources
-of release 1.3 in ``rtl/``, ``tb/``, ``tests/`` and ``model/`` stay as they
-are. ``make eco1-src`` copies them to ``build/eco1/src``, applies the patches
-of ``eco/eco1`` to the RTL, the model, the bench, the tests and
-``design.json``, and adds the whole case files of ``eco/eco1/cases``. The
-checks of this section run on that copy.
+Release 1.5 places groups of spare cells over the core (specification,
+section "Spare cells"). ``make check-spares`` reads the placed or routed
+DEF and the spare stage's log, and writes ``build/checks/spares.rpt``. It
+fails when:
 
-The copy's model adds the counts, and the copy's bench compares whole beats
-with the model's case files, so word 1 is checked on every STATUS beat of
-every case. The copy's model tests pass (339 tests). The bench takes a new
-line ``//idle CYCLES EVENTS`` in an ``.in.hex`` file, which holds in_valid
-low before the next beat until the case has shown EVENTS events, and then for
-CYCLES cycles more. It reads its cases from ``tests/cases`` beside its own
-``tb`` folder, so the copy's bench reads the copy's cases. Five cases are
-new.
+- a group is not whole, that is, a cell of the kit is missing or of another
+  master, a cell is not placed fixed, an input is not on the tie net that
+  the kit gives it, a flop or the latch is not clocked by the group's gate,
+  or the gate is fed from elsewhere than the free root or a net below a
+  lane or group gate (through buffers only, never below an SRAM or port
+  feed buffer);
+- a cell named ``spare_*`` belongs to no group, or is built as a functional
+  cell (an input driven by other than its group's tie cell, or an output
+  that drives anything but the group clock);
+- the spare area or the functional standard-cell area exceeds its limit,
+  or a functional register or clock gate lies farther from a spare cell
+  than the rule allows (specification, section "Spare cells").
+
+The report lists every group with its place, its distance from its lattice
+point (from the origin in the stage's log) and its clock feed, and the
+farthest functional registers and gates.
+
+The other own checks tell the spare cells apart by the same structural
+test, so a functional cell under a spare's name is never left out:
+
+- The scan shift check names the spare flops and latches it leaves out,
+  and fails on any other flop that is on no chain and on any latch that is
+  neither on a chain nor a spare.
+- The clock-edge check follows every spare clock net (section "Lane stages
+  and idle power").
+- The gating check counts the functional flops only, against the release's
+  target (specification, section "Clocks and power").
+- The hold-buffer count leaves the spare flops out, and the lockup-latch
+  copy for the proof keeps the spare latches.
+
+Three faults in ``make faults`` must make these checks fail. The last two
+need a layout with spare cells, and in CI they read the spare stage's.
+
+=====================  ==============================================================
+target                 damaged copy, and the check that must fail
+=====================  ==============================================================
+``fault-scan-spare``   a functional flop taken off its chain and renamed as a spare
+                       flop; the scan shift check
+``fault-spare-gate``   a spare gate on the free root with its enable tied high, so its
+                       flops and latch take every edge; the clock-edge check (finding
+                       M4 of the design review)
+``fault-spares``       the spare group with the most registers round it removed; the
+                       spare check
+=====================  ==============================================================
+
+The flow's own lines show the rest of the handling. The tree stage reports
+``CLOCK spare flop and latch clock pins: 150 of 150 without a clock in the
+timer`` and ``CLOCK 200 spare flops, latches and gates kept``, and the final
+stage writes the spare report. The figures of the spare runs are in
+``runs/spares.rst`` and ``runs/release_1_5.rst``.
+
+Tile counts
+-----------
+
+Release 1.4 added the tile counts of STATUS word 1 (interface document,
+section "STATUS", and specification, section "Flags") as ECO 1, whose
+patches stood apart from the sources. Release 1.5 applies them to
+``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json``, and the
+result equals release 1.4's patched copy byte for byte. The bench and its
+cases are therefore those that release 1.4 locked. The model adds the
+counts, and the bench compares whole beats with the model's case files, so
+word 1 is checked on every STATUS beat of every case. The bench takes a line
+``//idle CYCLES EVENTS`` in an ``.in.hex`` file (``tb/README.rst``). Five
+cases hold the counts:
 
 =====================  ================================================================
 case                   contents
@@ -324,30 +393,45 @@ idle_dropped_rhs       a clean tile, a STATUS request and a valid CONFIG, which 
 =====================  ================================================================
 
 The idle gaps are 400 cycles long. The output group closes a few cycles after
-its last wake term falls, so the group is closed when each event arrives. The
-copy's ``design.json`` adds two runs to the ten of the release bench::
+its last wake term falls, so the group is closed when each event arrives.
+Two of the bench's runs in ``design.json`` hold these cases::
 
     +test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11
     +test=reset +cases=tile_counts_reset +seed=12
 
-``make test-eco1-bench`` runs the twelve through the sign-off command's bench
-check on ``signoff/trsm_tile_eco1.toml``. They passed in 17.2 s of simulation
-in Verilator, and the workload run gave the tile and factor load times of
-release 1.3.
+The other tests of the counts are in ``tests/counts`` and run under
+``make test-counts``, which ``make test`` includes:
 
-Saturation lies beyond the reach of a bench case, so a unit bench of the
-copy's ctrl_status, ``eco/eco1/tests/status_counts_tb.sv``, drives more than
-65,535 corrected tiles and as many error completions, from tiles, discarded
-CONFIGs and dropped RHS packets in turn. It checks that both counts stop at
-their limit and hold there, that a valid CONFIG and reset clear them and that
-a discarded CONFIG counts once. It passed with 525,049 checks.
+====================================  ============================================================
+command                               what runs
+====================================  ============================================================
+``make test-counts-units``            the unit bench ``tests/counts/status_counts_tb.sv`` on
+                                      ctrl_status alone
+``make test-counts-idle``             each idle case alone, once with mixed and once with long
+                                      stalls (six runs, seeds 21 to 26)
+``make test-counts-mutants``          16 one-line mutants of the count logic
+                                      (``tests/counts/mutants.py``)
+``make test-counts``                  the three above
+``make test-counts-idle-fault``       the six idle runs with the counts clocked from the output
+                                      group, which must fail
+``make test-counts-mutants-fault``    the mutant run with an equivalent mutant added, which must
+                                      fail
+====================================  ============================================================
 
-The idle cases are also run alone, each with two seeds, one with mixed and
-one with long stalls. These six runs pass. Each must fail on a copy whose
-counts are clocked from the output group's gated clock
-(``eco/eco1/faults/counts_on_output_group.patch``), since a count on that
-clock misses an event that arrives while the group is closed. All six
-failed, with word 1 of the last STATUS beat as follows.
+The two fault targets are among those of ``make faults``.
+
+Saturation lies beyond the reach of a bench case, so the unit bench drives
+more than 65,535 corrected tiles and as many error completions, from tiles,
+discarded CONFIGs and dropped RHS packets in turn. It checks that both
+counts stop at their limit and hold there, that a valid CONFIG and reset
+clear them and that a discarded CONFIG counts once.
+
+The fault of the idle runs (``tests/faults/counts_on_output_group.patch``)
+clocks the counts from the output group's gated clock, since a count on that
+clock misses an event that arrives while the group is closed (design
+review, finding L1). Each idle run must fail on it. In release 1.4 the six
+runs passed on the patched copy and all six failed on the fault, with word 1
+of the last STATUS beat as follows.
 
 =====================  ==============  ==============
 case                   fault gives     model expects
@@ -357,53 +441,24 @@ idle_valid_config      0x00010001      0x00000000
 idle_dropped_rhs       0x00000000      0x00010000
 =====================  ==============  ==============
 
-==============================  ============================================================
-command                         what runs
-==============================  ============================================================
-``make eco1-src``               the patched copy under ``build/eco1/src``
-``make test-eco1-model``        the copy's model tests
-``make test-eco1-units``        the unit bench of the counts
-``make test-eco1-bench``        the lock, design, bench and mutant checks of trsm_tile-eco1
-``make test-eco1-idle``         the idle cases alone, six runs
-``make test-eco1-idle-fault``   the same six runs on the faulty copy, which must fail
-``make test-eco1-mutants``      16 mutants of the count logic on the new-case runs and the unit bench
-``make test-eco1``              the model tests, the unit bench, the bench, the idle runs and the mutants
-``make eco1-signoff``           the sign-off of the ECO layout, the own checks on it and ``make eco1-equiv``
-``make eco1-equiv``             the equivalence checker on the routed ECO netlist against the patched RTL
-==============================  ============================================================
+In release 1.4 the sign-off command's mutant draw over the patched RTL held
+none in the count logic. ``tests/counts/mutants.py`` therefore mutates the
+count lines alone: each term of the two count conditions dropped or forced,
+the saturation removed or narrowed, each clear removed, a step of two, the
+two fields swapped, a stuck bit and word 1 loaded into the wrong word. Each
+mutant is built on a copy of ``rtl/`` and run under the two count runs of
+the bench, and under the unit bench when it changes ctrl_status. Every one
+must be caught. In release 1.4 all 16 were caught and the unit bench passed
+with 525,049 checks. Three mutants (the narrowed and the removed saturation
+and a bit stuck at the top) were caught by the unit bench only, since no
+bench case reaches 65,535. The fault run adds a rewrite of the saturation
+test that no port can tell apart, which survives, so the run must fail.
 
-``make test-eco1`` is part of ``make test``, and ``test-eco1-idle-fault``
-and ``test-eco1-mutants-fault`` are among the targets of ``make faults``.
-
-Sign-off's mutant draw of 50 mutants over the whole RTL holds none in the
-count logic. ``eco/eco1/tests/mutants.py`` therefore mutates the new lines
-alone: each term of the two count conditions dropped or forced, the
-saturation removed or narrowed, each clear removed, a step of two, the two
-fields swapped, a stuck bit and word 1 loaded into the wrong word. All 16
-were caught; three of them (the narrowed and removed saturation and a bit
-stuck at the top) only by the unit bench, since no bench case reaches
-65,535. Its fault run adds an equivalent rewrite of the saturation test,
-which must survive.
-
-The sign-off command judges the ECO as ``trsm_tile-eco1`` from
-``signoff/trsm_tile_eco1.toml``, which takes the project's locked limits and
-the copy's design description. Its function checks (bench, coverage, mutants
-and the gate-level runs of the bench on the synthesised and the final netlist)
-therefore run on the patched RTL and the copy's bench with its twelve runs.
-Its equivalence checks compare the final netlist with the synthesis of the
-patched RTL and with the RTL. The frozen check compares the ECO layout with
-release 1.3's routed database without its fill, whose ports, placement, pins,
-pin order, outline and clock tree must stay as they were, except for the 32
-count registers, their two clock gates and the 16 new lockup latches. The
-goals allow no cell moved or removed, at most 600 cells added and at most
-1,000 nets rerouted. The whole run of this configuration on the ECO layout
-(eco1_record, ``runs/eco1.rst``) gave SIGNOFF PASS with every one of these
-checks passed: 29 checks, mutants 27 of 30 and 17 of 20 with release 1.3's
-six survivors, coverage 99.4% of lines and 99.0% of branches, equiv with no
-unproved point, and rtl with 934 of 30,002 compare points resting on random
-runs, as the sign-off command notes. ``make eco1-equiv`` proved the routed
-ECO netlist equal to the patched RTL (exit 0), with the lockup latches made
-wires behind the buffers that routing put after some of them.
+Release 1.4 was judged as ``trsm_tile-eco1``, a configuration of its own
+that compared the ECO layout with release 1.3's. Release 1.5 has no such
+configuration. The sign-off command judges the block as ``trsm_tile``
+(``signoff/trsm_tile.toml``), and its function checks take the bench's
+twelve runs from ``design.json`` on the RTL of ``rtl/``.
 
 Not covered
 -----------
@@ -416,3 +471,5 @@ Not covered
 - tc_error while tc_done is low, and out_data while out_valid is low, are not
   checked, because the interface leaves them free.
 - A reset run takes one case at a time.
+- The spare cells' logic is not simulated. The spare check covers their
+  structure, ties and places, and the clock-edge check their clocks.

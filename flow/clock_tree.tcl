@@ -342,19 +342,20 @@ detailed_placement
 # taps far up the tree, and every feed loads the net it hangs on. So the
 # feeds are checked on the tree as built, in rounds, until none moves.
 #
-# An SRAM whose clock pin leads the registers' mean at FF by less than
-# sram_clock_lead, by more than sram_lead_tolerance, has its feed tried one
-# net up, beside that net's driver, and kept there if the lead comes nearer
-# sram_clock_lead.
-#
 # A port feed whose registers lead by more than port_slow_lead at SS, or
 # one of them by more than port_clock_window at FF, moves one net down
-# toward its gates. One whose registers lead by less than port_clock_lead
+# toward its gates, or on its lowest net takes the next weaker buffer. One whose registers lead by less than port_clock_lead
 # at FF, by more than port_lead_tolerance, is tried one net up, with the
 # strongest clock buffer that keeps its leads within port_clock_lead plus
 # the tolerance at FF and port_slow_lead at SS. The tree's own arrivals
 # overstate that gain, since the feed's wire from the upper net is longer.
-# A port feed moves one way only.
+# A port feed moves up once at most, and down again only to keep its
+# registers inside the window.
+#
+# An SRAM whose clock pin leads the registers' mean at FF by less than
+# sram_clock_lead, by more than sram_lead_tolerance, has its feed tried one
+# net up, beside that net's driver, and kept there if the lead comes nearer
+# sram_clock_lead.
 proc feed_leads {flops} {
     estimate_parasitics -placement
     set mean_fast [mean_clock_arrival clk fast]
@@ -407,29 +408,6 @@ set raised {}
 for {set round 0} {$round < 4} {incr round} {
     set moved 0
 
-    # SRAM feeds
-    dict for {buffer feed} $sram_feeds {
-        lassign $feed pin path
-        set lead [sram_lead $pin]
-        if {$lead >= $sram_clock_lead - $sram_lead_tolerance} continue
-        set net [[$buffer findITerm A] getNet]
-        set up [path_neighbour $path $net 1]
-        if {$up eq "NULL"} continue
-        set location [$buffer getLocation]
-        move_feed $buffer $up
-        place_feed $buffer $up
-        set up_lead [sram_lead $pin]
-        if {abs($up_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
-            puts [format "CLOCK %s leads by %.1f ps at FF, moved to %s: %.1f" [$buffer getName] $lead [$up getName] $up_lead]
-            incr moved
-        } else {
-            move_feed $buffer $net
-            $buffer setLocation {*}$location
-            detailed_placement
-            puts [format "CLOCK %s leads by %.1f ps at FF, stays: %s gives %.1f" [$buffer getName] $lead [$up getName] $up_lead]
-        }
-    }
-
     # Port feeds
     dict for {buffer path} $feed_paths {
         set flops [dict get $feed_flops $buffer]
@@ -437,13 +415,22 @@ for {set round 0} {$round < 4} {incr round} {
         set net [[$buffer findITerm A] getNet]
         set down [path_neighbour $path $net -1]
         set up [path_neighbour $path $net 1]
-        if {($lead > $port_slow_lead || $most > $port_clock_window) && $down ne "NULL" && ![dict exists $raised $buffer]} {
-            move_feed $buffer $down
+        set weaker [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers [[$buffer getMaster] getName]] - 1}]]
+        if {($most > $port_clock_window || ($lead > $port_slow_lead && ![dict exists $raised $buffer])) &&
+            ($down ne "NULL" || ($most > $port_clock_window && $weaker ne ""))} {
+            if {$down ne "NULL"} {
+                move_feed $buffer $down
+                set to "moved to [$down getName]"
+            } else {
+                $buffer swapMaster [[ord::get_db] findMaster $weaker]
+                set to "made [regsub {_ASAP7.*} $weaker {}] on its lowest net"
+            }
             dict set lowered $buffer 1
-            puts [format "CLOCK %s led by %.1f ps at FF (%.1f at most), %.1f at SS, moved to %s" [$buffer getName] \
-                      $lead_fast $most $lead [$down getName]]
+            puts [format "CLOCK %s led by %.1f ps at FF (%.1f at most), %.1f at SS, %s" [$buffer getName] \
+                      $lead_fast $most $lead $to]
             incr moved
-        } elseif {$lead_fast < $port_clock_lead - $port_lead_tolerance && $up ne "NULL" && ![dict exists $lowered $buffer]} {
+        } elseif {$lead_fast < $port_clock_lead - $port_lead_tolerance && $up ne "NULL" && ![dict exists $lowered $buffer] &&
+                  ![dict exists $raised $buffer]} {
             set master [$buffer getMaster]
             move_feed $buffer $up
             set tried {}
@@ -471,6 +458,29 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
     }
+    # SRAM feeds
+    dict for {buffer feed} $sram_feeds {
+        lassign $feed pin path
+        set lead [sram_lead $pin]
+        if {$lead >= $sram_clock_lead - $sram_lead_tolerance} continue
+        set net [[$buffer findITerm A] getNet]
+        set up [path_neighbour $path $net 1]
+        if {$up eq "NULL"} continue
+        set location [$buffer getLocation]
+        move_feed $buffer $up
+        place_feed $buffer $up
+        set up_lead [sram_lead $pin]
+        if {abs($up_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
+            puts [format "CLOCK %s leads by %.1f ps at FF, moved to %s: %.1f" [$buffer getName] $lead [$up getName] $up_lead]
+            incr moved
+        } else {
+            move_feed $buffer $net
+            $buffer setLocation {*}$location
+            detailed_placement
+            puts [format "CLOCK %s leads by %.1f ps at FF, stays: %s gives %.1f" [$buffer getName] $lead [$up getName] $up_lead]
+        }
+    }
+
     if {!$moved} break
 }
 

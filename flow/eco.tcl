@@ -106,8 +106,10 @@ puts "ECO [llength $port_flops] port registers, [llength $late_ports] to move"
 
 # The routed design is repaired to the flow's margins. Hold gets 3 ps more,
 # because sign-off's own extraction and timer read hold up to 2.4 ps lower
-# than this stage on the clock-dominated scan paths.
-if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits || [llength $late_ports]} {
+# than this stage on the clock-dominated scan paths. Setup is repaired to
+# the release's slack, since the tree and the routing leave a few lane
+# paths under it that placement and the tree stage met.
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llength $late_ports]} {
     # REPAIR
     # Unchanged cells are locked so that legalising moves only new and
     # resized ones.
@@ -173,7 +175,7 @@ if {$setup < $setup_margin || $hold < $eco_hold_margin || $limits || [llength $l
                   [$old getName] [$best getName] [lindex [dict get $leaves $best] 0]]
     }
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_hold_delays $eco_hold_margin
     foreach inst $fixed {
         $inst setPlacementStatus PLACED

@@ -7,6 +7,19 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 set reports $build_dir/reports
 
+# UNREAD BUFFERS
+# A buffer or delay cell that drives nothing is left over from a repair.
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        stage_error "[$inst getName] ([[$inst getMaster] getName]) drives nothing"
+    }
+}
+if {[llength $stage_errors]} {
+    finish_stage 11_final
+}
+
 # RESULTS
 # Written ahead of extraction, which drops the router's patches.
 write_db $final_dir/$top.odb

@@ -78,7 +78,7 @@ def main():
     left_out = set(spare_flops)
 
     def is_buffer(name):
-        return instances[name][0].startswith("BUF")
+        return instances[name][0].startswith(("BUF", "HB"))
 
     # CLOCK BRANCHES
     # A register's leaf is the first clock gate above its clock pin, and its
@@ -130,7 +130,7 @@ def main():
             if net not in drivers:
                 return ("undriven", net)
             driver, pin = drivers[net]
-            if driver in hold or (instances[driver][0].startswith(("BUF", "INV")) and pin == "Y"):
+            if driver in hold or (instances[driver][0].startswith(("BUF", "INV", "HB")) and pin == "Y"):
                 net = instances[driver][1]["A"]
                 continue
             port = port_behind(driver)
@@ -230,7 +230,7 @@ def main():
             if driver_cell.startswith("DLL"):
                 latched = True
                 net = instances[driver][1]["D"]
-            elif driver in hold or driver_cell.startswith(("BUF", "INV")):
+            elif driver in hold or driver_cell.startswith(("BUF", "INV", "HB")):
                 net = instances[driver][1]["A"]
             else:
                 break
