@@ -177,6 +177,56 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_hold_delays $eco_hold_margin
+
+    # THRESHOLD RECOVERY
+    # LVT and SLVT cells on paths with more than vt_recover_above of setup
+    # slack at SS go back to their RVT twins, which have the same footprint.
+    # A twin whose paths then keep less than vt_recover_floor goes back, until
+    # none does. This saves leakage and slows the stages that synthesis left
+    # fast, which evens the lanes' stages.
+    proc cell_slack {inst} {
+        set worst ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        return $worst
+    }
+    set recovered {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} continue
+        if {[regexp {^(ICG|DLL|SDF)} $master]} continue
+        set twin [[ord::get_db] findMaster ${stem}R]
+        if {$twin eq "NULL"} continue
+        set slack [cell_slack $inst]
+        if {$slack ne "" && $slack > $vt_recover_above} {
+            dict set recovered $inst [$inst getMaster]
+        }
+    }
+    dict for {inst master} $recovered {
+        regexp {^(.*_ASAP7_75t_)} [$master getName] -> stem
+        $inst swapMaster [[ord::get_db] findMaster ${stem}R]
+    }
+    set swapped [dict size $recovered]
+    for {set round 0} {$round < 10} {incr round} {
+        set back 0
+        dict for {inst master} $recovered {
+            set slack [cell_slack $inst]
+            if {$slack ne "" && $slack < $vt_recover_floor} {
+                $inst swapMaster $master
+                dict unset recovered $inst
+                incr back
+            }
+        }
+        if {!$back} break
+    }
+    puts [format "ECO threshold recovery: %d cells to RVT, %d kept, setup %.1f ps" $swapped [dict size $recovered] \
+              [sta::worst_slack -max]]
+
     foreach inst $fixed {
         $inst setPlacementStatus PLACED
     }

@@ -91,6 +91,8 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
 set eco_hold_margin 13               ;# ps, at FF on the routed wires
 set eco_setup_margin 40              ;# ps, at SS on the routed wires
+set vt_recover_above 90              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
+set vt_recover_floor 60              ;# ps at SS, least slack that the recovery leaves
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} ;# cells that hold repair may use beside buffers
 set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
 set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
