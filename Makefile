@@ -230,6 +230,15 @@ EQUIV_NETLIST = $(abspath $(BUILD)/5_1_spares.v)
 equiv: $(BUILD)/5_1_spares.v $(SYNTH_NETLIST)
 	$(run-equivalence)
 
+# The routed netlist with its spares, as make signoff runs it. Routing puts
+# buffers behind some lockup latches, which the proof copy follows.
+.PHONY: equiv-final
+equiv-final: private EQUIV_NETLIST = $(abspath $(FINAL)/$(TOP).v)
+equiv-final: private EQUIV_DIR = $(realpath $(BUILD))/equiv_final
+equiv-final: private LOCKUP_FLAGS = --through-buffers
+equiv-final: $(FINAL)/$(TOP).v $(SYNTH_NETLIST)
+	$(run-equivalence)
+
 early: $(BUILD)/$(PLACED).def
 	$(PINNED) signoff run signoff/$(TOP).toml --early $< --out build/signoff/early
 
@@ -327,6 +336,7 @@ signoff: signoff-inputs
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) equiv-final
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
