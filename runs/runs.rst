@@ -13,8 +13,12 @@ signed off, but its idle-power check failed. scan_a to port_d ran with
 flow changes in the working tree on top of f7ebea9 (``scan_order.rst``),
 and seed_2 with the flow of the release in the working tree. The seed runs
 used four or three threads. Overflow counts gcell edges over their real capacity.
-eco1_a to eco1_f ran with the ECO script and make rules of commit ef851f4, as they grew, in the working tree on top of 5fd7a47. DRC counts the deck's markers, or the router's where the run stopped there.
-Cell area leaves out macros, fill and taps. The figure of route_pairs
+eco1_a to eco1_f ran with the ECO script and make rules of commit ef851f4, as they grew, in the working tree on top of 5fd7a47. spares_a to spares_g and spares_i ran
+with the flow changes of the commits after them (2f388f0 to dc45147) in the
+working tree or on a copy of it, spares_h and spares_none on copies with
+one setting changed (``spares.rst``). DRC counts the deck's markers, or the router's where the run stopped there.
+Cell area leaves out macros, fill and taps, and from release 1.5 holds the
+spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
 
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
@@ -87,6 +91,17 @@ eco1_e         2026-12-24  5fd7a47  ECO final, flow timing           +33.3 fl   
 eco1_f         2026-12-24  5fd7a47  whole sign-off, FAIL (record)    +45.4      0    +12.5      0         0      6,829.1 um2
 eco1_record    2026-12-24  e3e4f91  whole sign-off, record, PASS     +45.4      0    +12.5      0         0      6,829.1 um2
 release_1_4    2026-12-24  ea5cf35  clean checkout, release, PASS    +45.4      0    +12.5      0         0      6,829.1 um2
+spares_a       2026-12-24  3f705ba  clock tree, stopped              n/a        n/a  n/a        n/a       n/a    n/a
+spares_b       2026-12-24  3f705ba  sign-off ``--only``, FAIL        +43.6      0    +11.0      n/a       n/a    n/a
+spares_c       2026-12-24  3f705ba  final database                   +20.2 fl   0    +13.1 fl   n/a       0      n/a
+spares_d       2026-12-24  3f705ba  sign-off ``--only``, PASS        +25.3      0    +11.4      n/a       n/a    n/a
+spares_e       2026-12-24  3f705ba  sign-off ``--only``, FAIL        +35.0      0    +10.7      n/a       n/a    n/a
+spares_f       2026-12-24  3f705ba  sign-off ``--only``, PASS        +33.6      0    +11.8      n/a       n/a    n/a
+spares_g       2026-12-24  a96a7d7  whole sign-off, PASS; own        +40.6      0    +11.8      0         0      6,909.1 um2
+                                    lane check FAIL
+spares_h       2026-12-24  b917a73  sign-off ``--only``, PASS        +40.6      0    +11.8      n/a       n/a    n/a
+spares_none    2026-12-24  a96a7d7  sign-off ``--only``, PASS        +30.9      0    +11.8      n/a       n/a    n/a
+spares_i       2026-12-24  11f9f67  whole sign-off, PASS             +40.5      0    +11.5      0         0      6,909.1 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -135,6 +150,8 @@ Records
   release_1_3) and the rebuild of release 1.2 (rebuild_1_2).
 - ``eco1.rst``: the runs of ECO 1 on release 1.3's routed database (eco1_a
   to eco1_f, eco1_record), with causes, fixes and the worst new paths.
+- ``spares.rst``: the spare stage of release 1.5 and the clock-tree and ECO
+  changes that it needed (spares_a to spares_i, spares_none).
 - ``release_1_4.rst``: the release run of release 1.4 (release_1_4), with
   release 1.3 rebuilt and signed off in the same run.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
