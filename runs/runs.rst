@@ -102,6 +102,7 @@ spares_g       2026-12-24  a96a7d7  whole sign-off, PASS; own        +40.6      
 spares_h       2026-12-24  b917a73  sign-off ``--only``, PASS        +40.6      0    +11.8      n/a       n/a    n/a
 spares_none    2026-12-24  a96a7d7  sign-off ``--only``, PASS        +30.9      0    +11.8      n/a       n/a    n/a
 spares_i       2026-12-24  11f9f67  whole sign-off, PASS             +40.5      0    +11.5      0         0      6,909.1 um2
+closure_1_5    2026-12-24  4736ace  clean checkout, record, PASS     +40.5      0    +11.5      0         0      6,909.1 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -160,7 +161,9 @@ Records
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure_1_2 (``scan_order.rst``), the clean-checkout sign-off of release
-1.2's layout. Those of closure_1_1 (``idle_clocking.rst``) are in the file's
+closure_1_5 (``release_1_5.rst``), the clean-checkout sign-off of release
+1.5's layout. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
+file's history at commit fa0a24e, and those of closure_1_2
+(``scan_order.rst``) before it. Those of closure_1_1 (``idle_clocking.rst``) are in the file's
 history at commit f5c7cf6. Those of closure (``closure.rst``), which release 1.0 was
 compared with, are in the file's history at commit 7d544a0.

@@ -18,22 +18,3 @@ trsm_tile,setup_slack_ns,0.040527
 trsm_tile,synth_cells,35311
 trsm_tile,timed_endpoints,40396
 trsm_tile,wire_length_um,293529
-trsm_tile-eco1,bench_busy_end_ns,31200
-trsm_tile-eco1,bench_busy_start_ns,25381
-trsm_tile-eco1,bench_factor_cycles,8358
-trsm_tile-eco1,bench_idle_end_ns,33468
-trsm_tile-eco1,bench_idle_start_ns,31470
-trsm_tile-eco1,bench_tile_cycles,7210
-trsm_tile-eco1,cell_area_um2,6829.05
-trsm_tile-eco1,core_area_um2,25479.8
-trsm_tile-eco1,die_area_um2,26174.1
-trsm_tile-eco1,excepted_endpoints,4
-trsm_tile-eco1,exceptions,6
-trsm_tile-eco1,hold_slack_ns,0.01253
-trsm_tile-eco1,max_delays_ns,5.833
-trsm_tile-eco1,period_ns,0.833
-trsm_tile-eco1,power_mw,42.9969
-trsm_tile-eco1,setup_slack_ns,0.045375
-trsm_tile-eco1,synth_cells,35311
-trsm_tile-eco1,timed_endpoints,40428
-trsm_tile-eco1,wire_length_um,292694
