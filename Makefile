@@ -334,9 +334,9 @@ signoff: signoff-inputs
 	$(MAKE) check-floorplan
 	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
-	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) equiv-final
+	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

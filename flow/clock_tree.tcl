@@ -347,10 +347,14 @@ detailed_placement
 # toward its gates, or on its lowest net takes the next weaker buffer. One whose registers lead by less than port_clock_lead
 # at FF, by more than port_lead_tolerance, is tried one net up, with the
 # strongest clock buffer that keeps its leads within port_clock_lead plus
-# the tolerance at FF and port_slow_lead at SS. The tree's own arrivals
+# the tolerance at FF and port_slow_lead at SS, and each register inside
+# the window. The tree's own arrivals
 # overstate that gain, since the feed's wire from the upper net is longer.
-# A port feed moves up once at most, and down again only to keep its
-# registers inside the window.
+# A net that a move leaves unread goes, with the tree buffers that drove
+# only it. A port feed moves up once at most, and down again only to keep its
+# registers inside the window. A gate whose registers lag the mean by more
+# than the window at SS, behind a feed shared with other gates, takes a feed
+# of its own one net further up.
 #
 # An SRAM whose clock pin leads the registers' mean at FF by less than
 # sram_clock_lead, by more than sram_lead_tolerance, has its feed tried one
@@ -359,12 +363,15 @@ detailed_placement
 proc feed_leads {flops} {
     estimate_parasitics -placement
     set mean_fast [mean_clock_arrival clk fast]
+    set mean_slow [mean_clock_arrival clk slow]
     set most 0.0
+    set least 0.0
     foreach flop $flops {
         set most [expr {max($most, $mean_fast - [pin_arrival [$flop findITerm CLK] fast])}]
+        set least [expr {min($least, $mean_slow - [pin_arrival [$flop findITerm CLK] slow])}]
     }
     list [expr {$mean_fast - [flop_arrival $flops fast]}] \
-        [expr {[mean_clock_arrival clk slow] - [flop_arrival $flops slow]}] $most
+        [expr {$mean_slow - [flop_arrival $flops slow]}] $most $least
 }
 
 proc sram_lead {pin} {
@@ -411,7 +418,7 @@ for {set round 0} {$round < 4} {incr round} {
     # Port feeds
     dict for {buffer path} $feed_paths {
         set flops [dict get $feed_flops $buffer]
-        lassign [feed_leads $flops] lead_fast lead most
+        lassign [feed_leads $flops] lead_fast lead most least
         set net [[$buffer findITerm A] getNet]
         set down [path_neighbour $path $net -1]
         set up [path_neighbour $path $net 1]
@@ -420,6 +427,7 @@ for {set round 0} {$round < 4} {incr round} {
             ($down ne "NULL" || ($most > $port_clock_window && $weaker ne ""))} {
             if {$down ne "NULL"} {
                 move_feed $buffer $down
+                drop_unread $net
                 set to "moved to [$down getName]"
             } else {
                 $buffer swapMaster [[ord::get_db] findMaster $weaker]
@@ -437,15 +445,16 @@ for {set round 0} {$round < 4} {incr round} {
             set kept 0
             foreach cell [lreverse $clock_buffers] {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
-                lassign [feed_leads $flops] up_fast up_slow up_most
+                lassign [feed_leads $flops] up_fast up_slow up_most up_least
                 lappend tried [format "%s %.1f and %.1f" [regsub {_ASAP7.*} $cell {}] $up_fast $up_slow]
                 if {$up_fast <= $port_clock_lead + $port_lead_tolerance && $up_slow <= $port_slow_lead &&
-                    $up_most <= $port_clock_window} {
+                    $up_most <= $port_clock_window && $up_least >= -$port_clock_window} {
                     set kept 1
                     break
                 }
             }
             if {$kept} {
+                drop_unread $net
                 dict set raised $buffer 1
                 puts [format "CLOCK %s led by %.1f ps at FF, %.1f at SS, moved to %s as %s: %.1f and %.1f" [$buffer getName] \
                           $lead_fast $lead [$up getName] [regsub {_ASAP7.*} $cell {}] $up_fast $up_slow]
@@ -458,6 +467,44 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
     }
+    # Port sinks far behind their feed
+    set mean_slow [mean_clock_arrival clk slow]
+    dict for {sink flops} $sinks {
+        set least 0.0
+        foreach flop $flops {
+            set least [expr {min($least, $mean_slow - [pin_arrival [$flop findITerm CLK] slow])}]
+        }
+        set feed [net_driver [$sink getNet]]
+        if {$least >= -$port_clock_window || $feed eq "" || ![dict exists $feed_paths $feed] ||
+            [llength [dict get $feed_flops $feed]] == [llength $flops]} continue
+        set path [dict get $feed_paths $feed]
+        set parent [[$feed findITerm A] getNet]
+        set up [path_neighbour $path $parent 1]
+        if {$up eq "NULL"} {
+            set up $parent
+        }
+        set net [odb::dbNet_create $block port_clock_$index]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $buffer_master port_clock_${index}_buffer]
+        [$buffer findITerm A] connect $up
+        [$buffer findITerm Y] connect $net
+        lassign [centre_of [[$sink getInst] getBBox]] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $sink disconnect
+        $sink connect $net
+        dict set feed_paths $buffer $path
+        dict set feed_flops $buffer $flops
+        dict set feed_flops $feed [lmap flop [dict get $feed_flops $feed] {expr {$flop in $flops ? [continue] : $flop}}]
+        dict set raised $buffer 1
+        global_connect
+        detailed_placement
+        puts [format "CLOCK port sink %s lagged by %.1f ps at SS on %s, took port_clock_%d from %s" \
+                  [[$sink getInst] getName] [expr {-$least}] [$feed getName] $index [$up getName]]
+        incr index
+        incr moved
+    }
+
     # SRAM feeds
     dict for {buffer feed} $sram_feeds {
         lassign $feed pin path
@@ -471,6 +518,7 @@ for {set round 0} {$round < 4} {incr round} {
         place_feed $buffer $up
         set up_lead [sram_lead $pin]
         if {abs($up_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
+            drop_unread $net
             puts [format "CLOCK %s leads by %.1f ps at FF, moved to %s: %.1f" [$buffer getName] $lead [$up getName] $up_lead]
             incr moved
         } else {

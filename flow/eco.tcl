@@ -25,7 +25,8 @@ puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d limit misses" $setup $
 # register that takes a port or drives one must be clocked within
 # port_clock_window of it at each corner. The tree builder can leave an
 # ungated one on a long detour. Such a register moves to a leaf net of the
-# free branch within 40 um whose registers are clocked at least
+# free branch, or a feed of the port registers' gates, within 40 um whose
+# registers are clocked at least
 # port_move_gain nearer the mean, the nearest and best placed; both nets are
 # routed again below. This stage's timer reads such detours up to about
 # 30 ps later than sign-off does, so its offsets only rank the leaves.
@@ -118,7 +119,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend fixed $inst
+            lappend fixed [$inst getName]
         }
     }
     set before {}
@@ -140,7 +141,19 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
             dict set leaves $net [list [clock_offset [$flop findITerm CLK]] [$flop getLocation]]
         }
     }
+    # The feeds of the input port registers' gates run free and early, so
+    # they serve an ungated port register as well.
+    foreach net [$block getNets] {
+        if {![regexp {^port_clock_\d+$} [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set leaves $net [list [clock_offset $iterm] [[$iterm getInst] getLocation]]
+                break
+            }
+        }
+    }
     set moved_nets {}
+    set early {}
     foreach flop $late_ports {
         lassign [$flop getLocation] x y
         set old [[$flop findITerm CLK] getNet]
@@ -171,9 +184,35 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
             dict set moved_nets $old_name $old
         }
         dict set moved_nets [$best getName] $best
+        if {[regexp {^port_clock_\d+$} [$best getName]]} {
+            dict lappend early $best $flop
+        }
         puts [format "ECO port register %s from %s to %s (%.1f ps from the mean)" [$flop getName] \
-                  [$old getName] [$best getName] [lindex [dict get $leaves $best] 0]]
+                  $old_name [$best getName] [lindex [dict get $leaves $best] 0]]
     }
+
+    # A feed of the port registers' gates leads the mean by about a gate and
+    # its buffer more than the registers behind those gates, so each flop
+    # moved there hangs behind a clock buffer of its own, placed beside it
+    # so that the repair below sees the wire it will get.
+    set late 0
+    dict for {feed flops} $early {
+        foreach flop $flops {
+            set name [$feed getName]_late_$late
+            set net [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] ${name}_buffer]
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $net
+            reconnect [$flop findITerm CLK] $net
+            $buffer setLocation {*}[$flop getLocation]
+            $buffer setPlacementStatus PLACED
+            dict set moved_nets $name $net
+            incr late
+        }
+    }
+    puts "ECO $late port registers behind buffers of their own on the port feeds"
+    global_connect
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_hold_delays $eco_hold_margin
@@ -227,8 +266,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     puts [format "ECO threshold recovery: %d cells to RVT, %d kept, setup %.1f ps" $swapped [dict size $recovered] \
               [sta::worst_slack -max]]
 
-    foreach inst $fixed {
-        $inst setPlacementStatus PLACED
+    # A move can leave a tree buffer without a load, which goes.
+    foreach name $fixed {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     detailed_placement
 

@@ -208,8 +208,11 @@ spread_pins $in_pins top $core_left [expr {$middle - $pin_gap / 2}]
 spread_pins $out_pins top [expr {$middle + $pin_gap / 2}] $core_right
 spread_pins $scan_pins right $core_bottom $core_top
 
-set_io_pin_constraint -pin_names {tc_done tc_error clk rst_n} -region left:* -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# The pin placer put the west pins here from release 1.0 to 1.4, and a
+# later netlist moved them, so they are placed at those centres.
+foreach {pin y} $west_pins {
+    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+}
 
 # SUPPLIES
 foreach {net type} {VDD POWER VSS GROUND} {

@@ -65,6 +65,7 @@ set bank_patterns {factor *factor* rhs *rhs*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_gap 4.0                      ;# between the two stream buses at the middle of the north edge
+set west_pins {tc_done 105.42 tc_error 105.516 clk 105.612 rst_n 105.708} ;# um, pin centres on the west edge
 
 # POWER GRID
 set strap_width 1.6
@@ -104,7 +105,7 @@ set port_feed_delay {fast 23 slow 53} ;# ps, a port register feed buffer and its
 set port_clock_window 40             ;# ps, port registers from the mean at every corner
 set port_feed_fanout 7               ;# gates on one port register feed buffer
 set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
-set port_lead_tolerance 5            ;# ps at FF short of port_clock_lead before a feed moves up the tree
+set port_lead_tolerance 8            ;# ps at FF short of port_clock_lead before a feed moves up the tree
 set port_move_gain 15                ;# ps, least gain of an ECO move of a port register's clock pin
 
 # ROUTING
