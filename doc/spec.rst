@@ -398,20 +398,30 @@ built, in the rounds of the SRAM feeds:
   registers leads by more than 40 ps at FF, moves one net down toward its
   gates. With the 25 ps that routing adds, 15 ps in the estimate keeps the
   registers inside sign-off's window of 41.65 ps.
-- A feed whose registers lead by less than 25 ps at FF (the aim of 30 ps
-  less a tolerance of 5 ps) is tried one net up, with the strongest clock
-  buffer that keeps the lead within 35 ps at FF and 15 ps at SS. If no
-  buffer does, the feed stays where it was.
+- A feed whose registers lead by less than 22 ps at FF (the aim of 30 ps
+  less a tolerance of 8 ps) is tried one net up, with the strongest clock
+  buffer that keeps the lead within 38 ps at FF and 15 ps at SS and every
+  register inside the window. If no buffer does, the feed stays where it
+  was.
 - A feed already on the lowest net of its path with a register over 40 ps
   at FF takes the next weaker clock buffer instead.
+- A gate whose registers lag the mean by more than 40 ps at SS, on a feed
+  shared with other gates, takes a feed of its own one net further up.
 - A feed moves up once at most, and down again only to keep its registers
-  inside the window. The stage stops with an error when a port register
-  ends outside 40 ps of the mean at either corner.
+  inside the window. A tree net that a move leaves unread is removed with
+  the buffers that drove only it. The stage stops with an error when a port
+  register ends outside 40 ps of the mean at either corner.
 
-The ungated registers that take in_valid or out_ready (head_valid,
-skid_valid, in_ready, config_fresh, out_valid, report_slot, tc_done,
-tc_error) stay on the free tree, because their port paths meet hold there
-and a feed of their own put them 44 to 50 ps ahead at SS (port_b). Before
+The ungated registers that take in_valid or out_ready or drive tc_done and
+tc_error (head_valid, skid_valid, in_ready, config_fresh, out_valid,
+report_slot, tc_done, tc_error) stay on the free tree, because a feed of
+their own put them 44 to 50 ps ahead at SS (port_b). Where the tree leaves
+one of them outside the window and no free-root leaf within 40 um is
+clocked at least 15 ps nearer the mean, the ECO stage moves it to a feed of
+the port registers' gates, behind a clock buffer of its own placed beside
+it. Straight on the feed such a register led by 66.7 ps at SS, one gate and
+its buffer ahead of the registers behind the gates (``runs/spares.rst``,
+spares_m1). Before
 the tile counts and this check, sign-off read the port registers of
 closure_1_2 9.0 to 17.2 ps ahead at FF and 11.8 to 33.0 ps at SS, all
 inside the window (``make check-port-timing``). The bits at the smaller
@@ -616,8 +626,11 @@ south edge.
 Above the row the factor logic lies over the factor pairs in the west and the
 RHS logic over the slots in the east, with the four lanes between them. The
 stream logic runs along the north edge (in_* on the north-west half, out_* on
-the north-east half). clk, rst_n, tc_done and tc_error are on the west edge,
-and the scan ports on the east edge.
+the north-east half). tc_done, tc_error, clk and rst_n are on the west edge,
+at 105.42, 105.516, 105.612 and 105.708 um, where the pin placer put them
+from release 1.0 to 1.4. The folded netlist of release 1.5 made it move them
+12.9 um up, so they are now placed at those centres. The scan ports are on
+the east edge.
 
 Power straps lie on M8 and M9 only, with the supply pins on M9:
 

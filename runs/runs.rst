@@ -16,7 +16,8 @@ used four or three threads. Overflow counts gcell edges over their real capacity
 eco1_a to eco1_f ran with the ECO script and make rules of commit ef851f4, as they grew, in the working tree on top of 5fd7a47. spares_a to spares_g and spares_i ran
 with the flow changes of the commits after them (2f388f0 to dc45147) in the
 working tree or on a copy of it, spares_h and spares_none on copies with
-one setting changed (``spares.rst``). DRC counts the deck's markers, or the router's where the run stopped there.
+one setting changed, and spares_j to spares_n with the changes of commit
+0822ad2 as they grew (``spares.rst``). DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps, and from release 1.5 holds the
 spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
@@ -102,7 +103,17 @@ spares_g       2026-12-24  a96a7d7  whole sign-off, PASS; own        +40.6      
 spares_h       2026-12-24  b917a73  sign-off ``--only``, PASS        +40.6      0    +11.8      n/a       n/a    n/a
 spares_none    2026-12-24  a96a7d7  sign-off ``--only``, PASS        +30.9      0    +11.8      n/a       n/a    n/a
 spares_i       2026-12-24  11f9f67  whole sign-off, PASS             +40.5      0    +11.5      0         0      6,909.1 um2
-closure_1_5    2026-12-24  4736ace  clean checkout, record, PASS     +40.5      0    +11.5      0         0      6,909.1 um2
+closure_1_5a   2026-12-24  4736ace  clean checkout, record, PASS     +40.5      0    +11.5      0         0      6,909.1 um2
+release_1_5a   2026-12-24  cddb124  clean checkout, release, PASS;   +40.5      0    +11.5      0         0      6,909.1 um2
+                                    LEF compare FAIL
+spares_j       2026-12-24  cddb124  clock tree, stage check          n/a        n/a  n/a        n/a       n/a    n/a
+spares_k       2026-12-24  cddb124  sign-off ``--only``, FAIL        +44.3      0    +11.4      n/a       n/a    n/a
+spares_l       2026-12-24  cddb124  sign-off ``--only``, FAIL        +40.3      0    +10.4      n/a       n/a    n/a
+spares_m1      2026-12-24  cddb124  sign-off ``--only``, FAIL        +40.3      0    +7.2       n/a       n/a    n/a
+spares_m2      2026-12-24  cddb124  sign-off ``--only``, PASS        +40.3      0    +2.8       n/a       n/a    n/a
+spares_m       2026-12-24  cddb124  sign-off ``--only``, PASS        +40.3      0    +10.2      n/a       n/a    n/a
+spares_n       2026-12-24  cddb124  final database                   +35.9 fl   0    +12.6 fl   n/a       0      n/a
+closure_1_5    2026-12-24  71ba1f7  clean checkout, record, PASS     +40.3      0    +10.2      0         0      6,962.4 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -162,7 +173,7 @@ Records
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
 closure_1_5 (``release_1_5.rst``), the clean-checkout sign-off of release
-1.5's layout. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
+1.5's layout; those of closure_1_5a are in its history at commit 4bd1255. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
 file's history at commit fa0a24e, and those of closure_1_2
 (``scan_order.rst``) before it. Those of closure_1_1 (``idle_clocking.rst``) are in the file's
 history at commit f5c7cf6. Those of closure (``closure.rst``), which release 1.0 was

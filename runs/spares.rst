@@ -117,8 +117,8 @@ recovery to the ECO stage: every LVT or SLVT cell whose paths keep more than
 90 ps of setup goes back to its RVT twin, and a twin whose paths then keep
 less than 60 ps goes back again. 1,842 cells stayed RVT. Stage 8 rose to
 679.9 ps and the spread fell to 42.3 ps, with setup unchanged (+40.5 ps)
-and the leakage of those cells lower. spares_i is the layout of release
-1.5: its whole sign-off and every own check pass (``runs/release_1_5.rst``).
+and the leakage of those cells lower. Its whole sign-off and every own
+check passed, but its west pins had moved (below).
 
 spares_none is spares_g with no groups (``FLOW_SPARES=0``), for comparison.
 
@@ -133,9 +133,51 @@ spares_e      b with delay cells in hold repair   +35.0 / +10.7   FAIL, 1.0   53
 spares_f      d with delay cells                  +33.6 / +11.8   PASS        306 (83/166/56)
 spares_g      joint rounds, ECO setup to 40 ps    +40.6 / +11.8   PASS        306 (83/166/56)   lane spread 86.8 ps
 spares_h      g with ECO setup to 50 ps           +40.6 / +11.8   PASS        306 (83/166/56)   no gain
-spares_i      g with threshold recovery           +40.5 / +11.5   PASS        306 (83/166/56)   adopted, spread 42.3 ps
+spares_i      g with threshold recovery           +40.5 / +11.5   PASS        306 (83/166/56)   spread 42.3 ps, pins moved
 spares_none   g without spare groups              +30.9 / +11.8   PASS        396 (89/232/75)   comparison
+spares_j      west pins at release 1.0's places   n/a             n/a         n/a               tree stage stopped
+spares_k      j, a lagging gate's own feed        +44.3 / +11.4   FAIL, 8.3   413 (86/268/58)
+spares_l      k with tolerance 8 ps               +40.3 / +10.4   FAIL, 9.2   354 (88/200/64)
+spares_m1     l, late ports on a port feed        +40.3 / +7.2    FAIL, 25.1  n/a
+spares_m2     m1 behind one shared buffer         +40.3 / +2.8    PASS        364 (93/205/64)
+spares_m      m1, a buffer for each register      +40.3 / +10.2   PASS        380 (95/218/65)   adopted
+spares_n      m, a feed may move up twice         +35.9 fl        n/a         380 (95/218/65)   no change
 ============  ==================================  ==============  ==========  ================  ========================
+
+The west pins
+-------------
+
+The first release run (release_1_5a, ``release_1_5.rst``) signed spares_i
+off and failed only the hand-off's LEF compare with release 1.4: the pin
+placer had put tc_done, tc_error, clk and rst_n 12.9 um higher on the west
+edge for the folded netlist (``DIFFERS 4 pins changed, first clk``). The
+floorplan now places those four pins at their centres of releases 1.0 to
+1.4. The clock root moved with clk, and the tree and the port feeds changed
+with it:
+
+- spares_j: the tree stage stopped twice, with a port register 42.8 ps and
+  then 60.8 ps behind the mean at SS in the estimate. One gate of the skid
+  buffer (``clockgate$_147``) shared a feed with five gates up to 40 um
+  away. Such a gate now takes a feed of its own one net up, a feed move drops
+  the tree net it leaves unread, and the final stage found two tree buffers
+  driving nothing before that rule.
+- spares_k: setup +44.3 ps, hold +11.4 ps, but sign-off's clocks check
+  failed, ``u_stream_in.skid_valid$_DFF_P_/CLK at 0.3853, mean 0.3354; 6 of
+  528 port registers over``. The ungated registers that take in_valid or
+  out_ready now sit on free-root leaves 50 ps late at SS, and the ECO found
+  no leaf within 40 um 15 ps nearer the mean. in_data took 268 buffers.
+- spares_l: the up-move tolerance at 8 ps in place of 5 brought in_data to
+  200, at setup +40.3 ps and hold +10.4 ps, with the same clocks failure.
+- spares_m1 to spares_m: the ECO stage may also move such a register to a
+  feed of the port registers' gates. Straight on the feed they led by
+  66.7 ps at SS (hold +7.2 ps); behind one shared clock buffer the clocks
+  passed but the scan links out of them kept 2.8 ps of hold, since the
+  buffer's wire was estimated far from its route. Behind a buffer of its own
+  beside each register, sign-off gave setup +40.3 ps, hold +10.2 ps and
+  every port register in the window. in_data took 218 buffers, over the
+  target of 200: the feeds that moved up first lost about 10 ps of lead
+  when the others joined the same net. Letting a feed move up twice
+  (spares_n) changed nothing. The miss stands in ``signoff/pending``.
 
 Near the groups
 ---------------
