@@ -23,10 +23,12 @@ stage of its own places 50 groups of 16 spare cells on a diamond lattice
 over the core for a later metal-only change (`doc/spec.rst`, section "Spare
 cells"; `doc/integration.rst`, section "Spare cells"). The figures below
 come from the run closure_1_5 (`make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 4736ace), and the release run release_1_5 (`make
+clean checkout of commit 71ba1f7), and the release run release_1_5 (`make
 signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make handoff-readback`
-on a clean checkout, `runs/release_1_5.rst`) rebuilt the same layout. The
-spare stage's runs are in `runs/spares.rst`.
+on a clean checkout of commit 4a439dd, `runs/release_1_5.rst`) rebuilt the
+same layout. The spare stage's runs are in `runs/spares.rst`. Two own
+targets are missed: in_data takes 218 hold buffers against 200, and out_data
+misses hold by 2.8 ps at FF in the hand-off's test top.
 
 Earlier releases, each a commit that builds as it stands:
 
@@ -52,38 +54,39 @@ differ.
 | target | limit | result | from |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS under the release bars, no new timing exception | SIGNOFF PASS, 29 checks (5 not applicable) | sign-off |
-| clock | 833 ps (1.2 GHz); at least +40 ps | setup slack +40.5 ps (+45.4), TNS 0 | sign-off, func and shift |
-| hold | met at SS and FF; at least +10 ps | +11.5 ps at FF (+12.5) | sign-off |
+| clock | 833 ps (1.2 GHz); at least +40 ps | setup slack +40.3 ps (+45.4), TNS 0 | sign-off, func and shift |
+| hold | met at SS and FF; at least +10 ps | +10.2 ps at FF (+12.5) | sign-off |
 | function | the locked bench and cases | every beat and flag of 18 cases in 12 runs, word 1 on every STATUS beat | sign-off `bench`, `gatesim` on both netlists |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles; factor load 8,358 | bench workload run |
 | tile time, two lanes | at most 15,200 cycles | 14,402 cycles | `make sim-lanes2`, workload |
 | counts in the idle state | counted and cleared | pass; counts on the output group's clock fail | `make test-counts-idle`, `test-counts-idle-fault` |
 | count saturation | holds at 65,535 | pass, 525,049 checks | `make test-counts-units` |
 | lane loop | at most 8 cycles | 8 stages in every lane | `make checks` (stage report), lane assertion |
-| lane stage balance | within 83.3 ps of the worst stage; at most 50 ps | 42.3 ps over the four lanes (45.6) | `make checks`, routed with SPEF |
-| idle power, standard cells | at most 5% of their full load | 3.7% (0.690 mW) (3.8%) | `make checks`, routed |
+| lane stage balance | within 83.3 ps of the worst stage; at most 50 ps | 39.8 ps over the four lanes (45.6) | `make checks`, routed with SPEF |
+| idle power, standard cells | at most 5% of their full load | 3.8% (0.731 mW) | `make checks`, routed |
 | clock pins in the idle window | no edge at an SRAM, spare flop or spare latch | none | `make checks` (idle power, clock edges) |
-| idle power of the block | at most 2.5 mW | 1.721 mW (estimate) (1.735) | `make checks`, routed |
+| idle power of the block | at most 2.5 mW | 1.762 mW (estimate) (1.735) | `make checks`, routed |
 | edges in scan shift | none at an SRAM, spare flop or spare latch | none | `make checks` |
-| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.371 mW (estimate) (22.321) | `make checks`, routed |
+| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.811 mW (estimate) (22.321) | `make checks`, routed |
 | flops behind clock gates | at least 90%; at least 99% of functional flops | 99.46% (9,646 of 9,698) | `make checks` |
-| SLVT share | at most 28% of cells | 0.30% (0.24%) | `make checks` |
+| SLVT share | at most 28% of cells | 0.13% (0.24%) | `make checks` |
 | outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | floorplan check, sign-off goal |
-| static IR drop | at most 3% per rail | 2.39% VDD, 2.15% VSS (1.78%, 2.12%) | sign-off (estimate) |
+| pins | release 1.0's places | the west pins placed at release 1.0's centres | `flow/floorplan.tcl`, `make handoff-lef-compare` |
+| static IR drop | at most 3% per rail | 1.59% VDD, 2.13% VSS (1.78%, 2.12%) | sign-off (estimate) |
 | layers | M1-M7 signal, M8-M9 power | M2-M7 signal, M8-M9 power | sign-off, floorplan check |
 | port budgets | 300 ps streams, 290 ps tc_* | met | sign-off `sdc` and `slack` |
 | scan | 16 chains of 606 or 607 functional flops, shift simulated, spares named and off the chains | 16 chains of 606 or 607 with 10 lockup latches, shift simulated; 100 spare flops and 50 spare latches named and left out | `make checks` |
-| hold buffers | at most 500, 150 on scan inputs, 200 on in_data | 306, 83, 166 (373, 102, 188) | `make check-hold-buffers` |
-| functional standard-cell area | at most 1% above release 1.4 (6,829.1 um2) | 6,795.3 um2 (-0.5%) | `make check-spares` |
-| spares | whole groups on the 17 um lattice, at most 2% of the standard-cell area, every functional register and gate within 20 um | 50 whole groups, 800 cells, 113.7 um2 (1.67%); worst register 19.44 um from a group | `make check-spares`, spare report |
-| port registers from the mean | within 41.65 ps at every corner | sign-off `clocks` pass; input port registers 8.3 to 18.6 ps ahead at FF, 7.8 to 33.7 at SS | sign-off `clocks`, `make check-port-timing` |
-| stream ports in a test top | hold met at FF | see `runs/release_1_5.rst` | `make handoff-readback` |
-| hand-off LEF | outline and pins of release 1.4 | see `runs/release_1_5.rst` | `make handoff-lef-compare` |
+| hold buffers | at most 500, 150 on scan inputs, 200 on in_data | 380, 95, **218, missed** (373, 102, 188) | `make check-hold-buffers` |
+| functional standard-cell area | at most 1% above release 1.4 (6,829.1 um2) | 6,848.7 um2 (+0.29%) | `make check-spares` |
+| spares | whole groups on the 17 um lattice, at most 2% of the standard-cell area, every functional register and gate within 20 um | 50 whole groups, 800 cells, 113.7 um2 (1.66%); worst register 19.44 um from a group | `make check-spares`, spare report |
+| port registers from the mean | within 41.65 ps at every corner | sign-off `clocks` pass; input port registers 3.2 to 22.6 ps ahead at FF, -0.7 to 36.2 at SS | sign-off `clocks`, `make check-port-timing` |
+| stream ports in a test top | hold met at FF | **out_data -2.8 ps at FF, missed**; every other port met | `make handoff-readback` |
+| hand-off LEF | outline and pins of release 1.4 | same size and 363 pins with the same shapes | `make handoff-lef-compare` |
 | netlist against the RTL | equal | equal (sign-off `equiv`, `rtl`; `make equiv-final` on the routed netlist with its spares) | sign-off, the equivalence checker |
 | timing exceptions | none beyond rst_n | none beyond rst_n | sign-off `exceptions` |
 | coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; 16 of 16 of the count logic | sign-off, `make test-counts-mutants` |
-| size | about 48,000 cells | 39,713 placed with the spares, 35,311 synthesised | sign-off |
+| size | about 48,000 cells | 40,232 placed with the spares, 35,311 synthesised | sign-off |
 | macro area | at least 7,022 um2 | 7,022.4 um2 | sign-off goal |
 | DRC, LVS | clean | 0 markers, clean | sign-off |
 
@@ -93,9 +96,13 @@ workload's windows, which are those of release 1.0.
 ## Status
 
 Release 1.5 signs off: SIGNOFF PASS for trsm_tile under the release bars,
-in both modes and at every corner, and the project's own checks pass on the
-routed layout. No item is open, so there is no `signoff/pending` and no
-`tb/pending`.
+in both modes and at every corner. The project's own checks pass on the
+routed layout but one: `make check-hold-buffers` finds 218 hold buffers on
+in_data against the release's 200, so `make signoff`, which runs it last,
+exits with an error. `make handoff-readback` fails too: out_data keeps
+-2.8 ps of hold at FF in the test top with abutting registers. Both are the
+project's own targets, so they have no row in `signoff/pending`, which
+takes sign-off's checks only; there is no `tb/pending` either.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 2e6a07a, which folds ECO 1
 into the source. That commit is the RTL change after the freeze of 59b0204
@@ -125,10 +132,16 @@ Closed in release 1.5 (`runs/spares.rst`, `runs/release_1_5.rst`):
   repair. The final stage writes a spare report (`trsm_tile_spares.rpt`),
   which the hand-off carries.
 - Clock tree and ECO. The SRAM and port-register feeds are checked on the
-  tree as built, hold repair may use the delay cells, the ECO stage repairs
-  setup to 40 ps on the routed wires and returns LVT and SLVT cells with
-  more than 90 ps of setup to RVT. Without the last step the lane check
-  failed the layout at 86.8 ps.
+  tree as built, and a port gate far behind its shared feed takes one of
+  its own. Hold repair may use the delay cells. The ECO stage repairs setup
+  to 40 ps on the routed wires, returns LVT and SLVT cells with more than
+  90 ps of setup to RVT (without it the lane check failed the layout at
+  86.8 ps), and moves an ungated port register left outside the window to
+  a port feed behind a clock buffer of its own.
+- Pins. The first release run (release_1_5a, commit cddb124) signed off but
+  failed the LEF compare with release 1.4: the pin placer had moved the four
+  west pins 12.9 um up for the folded netlist. They are now placed at their
+  centres of releases 1.0 to 1.4.
 - Checks. `make check-spares` checks whole groups, area and the 20 um reach;
   the scan check names the spares it leaves out, the clock-edge check
   follows every spare clock, the gated share counts functional flops only.
@@ -151,9 +164,22 @@ Known weaknesses, left open:
   the six free-root groups the flops would then toggle in the idle state,
   against the idle target, and the fault of finding M4 would have no gate
   to open. Sign-off's constrained, clocks and slack checks pass with them.
-- Setup is thin: +40.5 ps against the release's 40 ps, on one ripple of 12
-  full adders in lane 0 (stage 4 to 5) that the ECO repair cannot shorten.
-  Hold is +11.5 ps against a repair margin of 10 ps.
+- in_data takes 218 hold buffers against the target of 200 (spares_m in
+  `runs/spares.rst`). With the west pins and the clock root back at their
+  places, the feeds of the input port registers that moved up the tree
+  first lost about 10 ps of lead when the others joined the same net, and
+  the flow's rounds do not move them again.
+- out_data misses hold by 2.8 ps at FF in the hand-off's test top, where
+  the router's registers abut with no wire (2.4 ps met in release 1.4). A
+  chip top must add about 3 ps at FF on out_data, or a block ECO must delay
+  the output registers' data, before the layout is used.
+- Setup and hold are thin: +40.3 ps against the release's 40 ps, on the
+  carry ripples of lane 0's stage 4 to 5 that the ECO repair cannot
+  shorten, and +10.2 ps of hold against the release's 10 ps.
+- Nine ungated port registers (the valid, ready, done and error bits) hang
+  on a port feed behind buffers of their own, since the tree left them
+  50 ps late at SS. Their input port paths and scan links are timed by
+  sign-off like every other path.
 - Only the four-lane spread is judged. Each lane's own spread is not; lane
   0's is 86.5 ps. The threshold recovery evens the stages by slowing paths
   with slack to spare, not by moving logic.
