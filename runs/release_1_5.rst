@@ -138,8 +138,8 @@ CI
 
 ``.ci/run`` passed on a clean clone of commit 97d9503 with an empty HOME in
 14.2 minutes (exit 0), with 21 faults caught, the three spare faults among
-them. A run on the release commit is recorded in the closing note of the
-release.
+them, and on a clean clone of the release commit 4a439dd with an empty HOME
+in 13.6 minutes (exit 0).
 
 Not checked
 -----------
