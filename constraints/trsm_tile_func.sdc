@@ -33,17 +33,24 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The outputs hold 20 ps longer than the specification's budget of 0. The
+# chip's register at the pin has a hold time of its own (8.7 ps for a
+# DFFHQNx1 at FF), and shares no clock path with the block's registers, so
+# it gets none of the reconvergence credit (up to 6.4 ps) that the budget's
+# reference register gives here. The rest is margin for the model's clock
+# pin, which sees an ideal edge (doc/spec.rst, Port budgets).
+
 # Streams
 set stream_inputs [get_ports {in_valid in_data[*] out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_data[*]}]
 set_input_delay {*}$outside -max 300 $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max 300 $stream_outputs
-set_output_delay {*}$outside -min 0 $stream_outputs
+set_output_delay {*}$outside -min -20 $stream_outputs
 
 # Tile controller
 set_output_delay {*}$outside -max 290 [get_ports {tc_done tc_error}]
-set_output_delay {*}$outside -min 0 [get_ports {tc_done tc_error}]
+set_output_delay {*}$outside -min -20 [get_ports {tc_done tc_error}]
 
 # Scan, at 30% of the period
 set_input_delay {*}$outside -max 250 [get_ports {scan_en scan_in[*]}]

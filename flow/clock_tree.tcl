@@ -631,6 +631,7 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
+swap_port_delay_buffers
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_delays $hold_margin
 detailed_placement

@@ -282,6 +282,41 @@ proc port_registers {} {
 }
 
 # CHECKS
+# Delay cells as the port buffers of the ports that port_delay_buffers names
+# (flow/settings.tcl). Each bit of such a port has one buffer from
+# buffer_ports, its only load. The cells grow, so a detailed placement must
+# follow. They are kept from then on, since the repairs would size them up
+# again for slack that these paths don't need.
+proc swap_port_delay_buffers {} {
+    global port_delay_buffers
+    set block [ord::get_db_block]
+    dict for {port cell} $port_delay_buffers {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+            stage_error "no cell $cell for the port buffers of $port"
+            continue
+        }
+        set swapped 0
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![regexp {^(\w+)(\\?\[\d+\\?\])?$} $name -> base] || $base ne $port} continue
+            set loads [[$bterm getNet] getITerms]
+            set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+            if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+                stage_error "port $name has no buffer of its own"
+                continue
+            }
+            $buffer swapMaster $master
+            $buffer setDoNotTouch 1
+            incr swapped
+        }
+        if {!$swapped} {
+            stage_error "no port buffer of $port"
+        }
+        puts "CLOCK port buffers: $swapped of $port made $cell"
+    }
+}
+
 proc stage_error {text} {
     global stage_errors
     puts "STAGE ERROR: $text"

@@ -214,7 +214,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     puts "ECO $late port registers behind buffers of their own on the port feeds"
     global_connect
     repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_setup_routed $eco_setup_margin
     repair_hold_delays $eco_hold_margin
 
     # THRESHOLD RECOVERY

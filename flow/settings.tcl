@@ -107,6 +107,11 @@ set port_feed_fanout 7               ;# gates on one port register feed buffer
 set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
 set port_lead_tolerance 8            ;# ps at FF short of port_clock_lead before a feed moves up the tree
 set port_move_gain 15                ;# ps, least gain of an ECO move of a port register's clock pin
+# Every in_data bit feeds its skid register straight from the port buffer,
+# and with the router abutting (budget 0) most bits were short of hold at
+# FF. Their port buffers are delay cells, which give the delay that hold
+# repair otherwise adds as a cell of its own behind the buffer.
+set port_delay_buffers {in_data HB3xp67_ASAP7_75t_R}
 
 # ROUTING
 set signal_layers M1-M7

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Count the hold buffers of a routed netlist by cause."""
+"""Count the hold buffers of a routed netlist by cause.
+
+A port buffer built as a delay cell (HB*) does a hold buffer's work on its
+port, so it counts as one: under "port buffer, delay cell", in its port's
+figure and in the total."""
 
 import argparse
 import os
@@ -12,7 +16,7 @@ from gate_sim import CheckError  # noqa: E402
 from spares import listing, load_netlist_spares  # noqa: E402
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
-CAUSES = ("scan input", "port input", "other")
+CAUSES = ("scan input", "port input", "port buffer, delay cell", "other")
 
 
 def parse(path):
@@ -62,6 +66,16 @@ def main():
     args = parser.parse_args()
 
     inputs, instances, loads, drivers = parse(args.netlist)
+    # Output port bits, which a hold buffer may drive straight.
+    outputs = set()
+    with open(args.netlist) as handle:
+        for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s+)?([^;]+);", handle.read(), re.M):
+            for port in (name.strip() for name in names.split(",")):
+                if width:
+                    high, low = map(int, re.findall(r"\d+", width))
+                    outputs.update(f"{port}[{bit}]" for bit in range(min(low, high), max(low, high) + 1))
+                else:
+                    outputs.add(port)
     hold = {name for name, (cell, _) in instances.items() if re.fullmatch(r"hold\d+", name)}
     errors = []
 
@@ -165,6 +179,8 @@ def main():
         nets = [instances[name][1]["Y"]]
         while nets:
             net = nets.pop()
+            if net in outputs:
+                ends.append(("port", net))
             for load, pin in loads.get(net, []):
                 if load in hold or (is_buffer(load) and pin == "A"):
                     nets.append(instances[load][1]["Y"])
@@ -251,9 +267,17 @@ def main():
         else:
             links["inside one leaf"] += 1
 
+    # PORT BUFFERS AS DELAY CELLS
+    for port in sorted(inputs - quiet_ports):
+        for load, pin in loads.get(port, []):
+            if load not in hold and instances[load][0].startswith("HB") and pin == "A":
+                causes["port buffer, delay cell"] += 1
+                ports[re.sub(r"\[\d+\]$", "", port)] += 1
+    total = len(hold) + causes["port buffer, delay cell"]
+
     # LIMITS
     counts = dict(causes)
-    counts["total"] = len(hold)
+    counts["total"] = total
     counts.update(ports)
     failures = []
     for item in filter(None, args.limits.split(",")):
@@ -268,14 +292,14 @@ def main():
     lines = [f"Hold buffers of {args.netlist}", "", f"{'cause':<36}{'count':>7}"]
     for cause in CAUSES:
         lines.append(f"{cause:<36}{causes[cause]:>7}")
-    lines.append(f"{'total':<36}{len(hold):>7}")
+    lines.append(f"{'total':<36}{total:>7}")
     lines += ["", "Scan inputs by the link they serve"]
     for kind, count in sorted(scan_kinds.items()):
         lines.append(f"{kind:<36}{count:>7}")
     lines += ["", "Scan links by the clocks they join"]
     for kind, count in sorted(links.items()):
         lines.append(f"{kind:<36}{count:>7}")
-    lines += ["", "Port inputs by port"]
+    lines += ["", "Port inputs by port, delay-cell port buffers included"]
     for port, count in sorted(ports.items()):
         lines.append(f"{port:<36}{count:>7}")
     lines += ["", f"Spare flops left out: {len(spare_flops)}"]

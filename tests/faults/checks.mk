@@ -5,7 +5,7 @@ FAULT_DIR := $(CHECK_DIR)/faults
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
-  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-timing \
+  fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-delay fault-port-timing \
   fault-scan-spare fault-spare-gate fault-spares
 
 # The spare faults need a layout with spares. The stitched global placement
@@ -112,6 +112,14 @@ fault-hold-buffers: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
 	python3 tests/faults/damage_hold_buffers.py $< $(FAULT_DIR)/hold_buffers.v
 	python3 scripts/hold_buffers.py --netlist $(FAULT_DIR)/hold_buffers.v --out $(FAULT_DIR)/hold_buffers.rpt --limits '$(HOLD_BUFFER_LIMITS)'
+
+# Sixty hold buffers in front of the in_data port buffers of the routed
+# netlist: over the in_data limit only if the delay-cell port buffers are
+# counted. It runs by hand after make signoff.
+fault-port-delay: $(FINAL)/$(TOP).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_port_delay.py $< $(FAULT_DIR)/port_delay.v
+	python3 scripts/hold_buffers.py --netlist $(FAULT_DIR)/port_delay.v --out $(FAULT_DIR)/port_delay.rpt --limits '$(HOLD_BUFFER_LIMITS)'
 
 # Needs the hand-off views of a routed layout, so it also stays out of the
 # list below and runs by hand after make handoff. Every view but the FF
