@@ -38,7 +38,7 @@ set outside [at_mean_arrival clk]
 # DFFHQNx1 at FF), and shares no clock path with the block's registers, so
 # it gets none of the reconvergence credit (up to 6.4 ps) that the budget's
 # reference register gives here. The rest is margin for the model's clock
-# pin, which sees an ideal edge (doc/spec.rst, Port budgets).
+# pin, which sees an ideal edge (doc/spec.rst, section "Clocks and power").
 
 # Streams
 set stream_inputs [get_ports {in_valid in_data[*] out_ready}]

@@ -135,7 +135,7 @@ recip(d) is correctly rounded:
    solution would collapse to zero as it does for a flushed reciprocal.
 5. Otherwise 1/d is rounded once to 24 significant bits with an unbounded
    exponent. A rounded magnitude below 2^-126 gives the zero of the sign of d
-   and raises zero pivot. This happens for every |d| above 2^126 (about
+   and raises zero pivot. This happens for every ``|d|`` above 2^126 (about
    8.5e37). The result cannot overflow.
 
 Error-correcting code
@@ -430,15 +430,45 @@ the port registers' functional paths into other registers at least
 17.8 ps of hold at FF. The figures of release 1.5 are in
 ``runs/release_1_5.rst``.
 
+Each in_data bit feeds its skid register straight from its port buffer and
+its head register through one AO32, and with the leads of 8 to 19 ps at FF
+that release 1.5's tree gives, most skid paths came about 10 ps short of
+the margin: the hold repair put 218 delay cells behind the port buffers
+(release_1_5). The port buffers of in_data are therefore delay cells
+themselves: the tree stage swaps the 160 buffers that the placement stage
+gave the port (BUFx2, 16.9 ps at FF into 3 fF) for HB3xp67 (45.8 ps) before
+its repairs, and keeps them from then on. The 29 ps that this adds covers
+the shortest skid path with the margin, and costs in_data about 65 ps of
+its setup slack at SS, of which it had 244 ps. The hold-buffer count
+takes each of these cells as a hold buffer of in_data (``make
+check-hold-buffers``), so the port's figure is 160 at the least.
+
+The outputs keep 20 ps more hold than the budget of 0 asks: the functional
+SDC sets their minimum output delays to -20 ps from the reference
+register. A register of the chip that abuts the pin has a hold time of its
+own (8.7 ps for a DFFHQNx1 at FF) and shares no clock path with the
+block's registers, so it gets none of the reconvergence credit (up to
+6.4 ps) that the budget's reference register gives the output registers
+here. In release 1.5's first layout out_data kept 20.9 ps of hold at FF
+under the budget of 0 and -2.8 ps in the hand-off's test top; the rest of
+the gap lay between the hand-off model and the netlist (about 4 ps) and in
+the driving cell on clk that the hand-off SDC's reference arrivals hold and
+the model does not (4.5 to 5.7 ps), which makes the test top cautious by
+that much (``runs/spares.rst``, section "In_data's port buffers and the
+outputs' hold").
+
 Hold is repaired at FF to a margin of 10 ps before routing. That leaves room
 for the chip's flat timing, which can read hold inside a block a few ps worse
 than the block alone. Hold repair may use the delay cells HB1xp67 to HB4xp67
-beside buffers, which are kept out of synthesis and every other repair. The
+beside buffers, which are kept out of synthesis and every other repair but
+the in_data port buffers above. The
 ECO stage repairs the routed wires to 13 ps of hold, since sign-off's own
 extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
 flow's. It also repairs setup on the routed wires to 40 ps at SS, because the
 tree and the routing leave a few lane paths under that margin that placement
-and the tree stage met.
+and the tree stage met. That repair weighs area against slack, and at the
+layout tool's default price it stopped about 9 ps short of the margin with
+room left in the core (run ports_b); it runs with the period priced higher.
 
 Full scan uses 16 chains balanced to within one flop. Every register clock
 gate's test enable is scan_en, so every group, lane and fine gate is open in
@@ -590,12 +620,12 @@ again, of which 448 are the load and two the wake-up of the factor bank
 Memories
 --------
 
-====================  =====================================  ==============================================
-bank                  macros                                 contents
-====================  =====================================  ==============================================
+====================  ========================================  ==============================================
+bank                  macros                                    contents
+====================  ========================================  ==============================================
 factor                2 x fakeram_256x128, 2 x fakeram7_256x32  one factor, 16 rows a block, 448 rows for N = 56
 rhs                   2 x fakeram_256x128, 2 x fakeram7_256x32  two tile slots, one macro pair each, 224 rows
-====================  =====================================  ==============================================
+====================  ========================================  ==============================================
 
 A 128-bit row holds four words (word w in bits 32w+31:32w), and the 32-bit row
 at the same address in the check macro holds their checks (word w in bits

@@ -276,12 +276,17 @@ latches' timing is covered by sign-off's shift mode alone.
 Three checks read the routed layout after ``make signoff``:
 
 - ``make check-hold-buffers`` counts the hold buffers by cause (scan input,
-  port input, other), splits the scan inputs by the link they serve and
-  counts the scan links by the clocks they join, leaving the spare flops
-  out. It fails over 500 buffers in all, 150 on scan inputs or 200 on
-  in_data, and on any buffer it cannot place. Release 1.1's routed netlist fails it (1,468, 835 and 616), and
-  ``make fault-hold-buffers`` adds 200 buffers in front of scan inputs and
-  must fail.
+  port input, port buffer built as a delay cell, other), splits the scan
+  inputs by the link they serve and counts the scan links by the clocks
+  they join, leaving the spare flops out. A port buffer that is a delay
+  cell counts as a hold buffer of its port, and a hold buffer may drive an
+  output port. It fails over 500 buffers in all, 150 on scan inputs or 200
+  on in_data, and on any buffer it cannot place. Release 1.1's routed
+  netlist fails it (1,468, 835 and 616), and ``make fault-hold-buffers``
+  adds 200 buffers in front of scan inputs and must fail. ``make
+  fault-port-delay`` puts 60 buffers behind the first 60 in_data port
+  buffers: with the 160 delay-cell port buffers counted in_data reaches
+  220 and the check must fail, where without them it would pass.
 - ``make check-port-timing`` reads sign-off's timing tables for the port
   registers' clock arrival against the mean at SS, TT and FF, which must lie
   inside 5% of the period, the slack from in_data, in_valid and out_ready
@@ -293,9 +298,10 @@ Three checks read the routed layout after ``make signoff``:
   fails on any negative slack or missing figure; ``make fault-readback``
   raises one hold check of the FF model by 200 ps and must fail.
 
-These three fault targets need a routed layout, so they are run by hand and
-are not in ``make faults``. Each was seen to fail on the layout and views
-of release_1_2.
+These four fault targets need a routed layout, so they are run by hand and
+are not in ``make faults``. The first three were seen to fail on the layout
+and views of release_1_2, ``make fault-port-delay`` on the layout of run
+ports_c (``runs/spares.rst``).
 
 Spare cells
 -----------

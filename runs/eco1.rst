@@ -97,22 +97,22 @@ those paths.
 Figures of eco1_f
 -----------------
 
-==================================  ============  ============  =============
-figure                              release 1.3   eco1_f        target
-==================================  ============  ============  =============
-setup at SS / hold at FF (ps)       +45.3 / +11.5  +45.4 / +12.5  +40 / +10
-start cells moved, removed          n/a           0, 0          0, 0
-cells added (flow count)            n/a           314           600
-nets rerouted (sign-off)            n/a           477           1,000
-placed cells (flow count)           38,827        39,141        n/a
-standard-cell area (um2)            6,791.4       6,829.1       6,859.3
-four-lane stage spread (ps)         45.7          45.6          50
-scan chains                         604 or 605    606 or 607    every new flop
-lockup latches                      10            26            n/a
-flops behind clock gates            99.5%         99.5%         99%
-idle share / block idle             3.7% / 1.729  3.8% / 1.735  5% / 2.5 mW
-hold buffers total / scan / in_data  320/102/173  373/102/188   500/150/200
-==================================  ============  ============  =============
+===================================  =============  =============  ==============
+figure                               release 1.3    eco1_f         target
+===================================  =============  =============  ==============
+setup at SS / hold at FF (ps)        +45.3 / +11.5  +45.4 / +12.5  +40 / +10
+start cells moved, removed           n/a            0, 0           0, 0
+cells added (flow count)             n/a            314            600
+nets rerouted (sign-off)             n/a            477            1,000
+placed cells (flow count)            38,827         39,141         n/a
+standard-cell area (um2)             6,791.4        6,829.1        6,859.3
+four-lane stage spread (ps)          45.7           45.6           50
+scan chains                          604 or 605     606 or 607     every new flop
+lockup latches                       10             26             n/a
+flops behind clock gates             99.5%          99.5%          99%
+idle share / block idle              3.7% / 1.729   3.8% / 1.735   5% / 2.5 mW
+hold buffers total / scan / in_data  320/102/173    373/102/188    500/150/200
+===================================  =============  =============  ==============
 
 The gated share counts 9,646 of 9,698 flops; the 52 ungated flops are
 those of release 1.3. The scan shift simulation passed through every chain

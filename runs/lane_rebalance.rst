@@ -57,20 +57,23 @@ base       release 1.2  695.8  678.0  717.7  730.1  727.2  696.1  677.2  655.9  
 e1         m1           708.1  699.7  714.7  728.7  718.1  697.7  708.5  649.1  79.6    39.4
 e2         m2           693.2  714.6  719.6  738.2  721.7  702.2  715.8  642.5  95.7    34.9
 e3         m3           710.7  719.4  714.6  724.2  717.6  712.7  722.2  651.5  72.7    37.2
-e4         m4           clock tree stage stopped: port registers outside the window at SS
+e4         m4           n/a    n/a    n/a    n/a    n/a    n/a    n/a    n/a    n/a     n/a
 e5         m1 to m4     729.7  729.5  718.6  723.0  742.4  750.4  715.4  657.9  92.5    24.4
 f1         m5           715.5  716.5  721.1  734.4  726.2  704.8  722.0  672.0  62.4    9.5
 f2         m5 m2        693.3  709.9  722.5  727.9  711.6  694.6  697.3  673.3  54.6    31.5
 f2s2       f2, seed 2   712.2  721.8  709.7  728.2  725.9  716.1  704.9  669.7  58.5    27.9
 f2s3       f2, seed 3   682.7  714.6  699.4  727.9  719.0  720.8  693.2  662.4  65.5    33.6
 f3         m6 m2        715.1  681.6  707.7  721.1  713.1  705.2  653.5  686.5  67.7    36.3
-f4         m1 m2 m3     clock tree stage stopped: port registers outside the window at FF
+f4         m1 m2 m3     n/a    n/a    n/a    n/a    n/a    n/a    n/a    n/a    n/a     n/a
 g1         m5 m2 m3     715.2  736.7  715.0  719.8  712.3  711.8  702.7  690.9  45.8    41.5
 g1s2       g1, seed 2   715.4  721.1  704.2  731.4  723.1  705.5  726.6  713.8  27.1    27.5
 g2         g1 and m4    721.7  714.8  710.7  709.2  725.4  714.3  727.3  681.1  46.2    21.4
 g1t8s3     g1, seed 3   719.3  750.8  702.2  721.0  709.5  700.1  687.9  681.7  69.2    35.8
 g1t8s4     g1, seed 4   721.4  747.5  710.8  721.5  722.7  714.0  730.0  670.1  77.4    33.4
 =========  ===========  =====  =====  =====  =====  =====  =====  =====  =====  ======  ==========
+
+e4 and f4 reached no layout: the clock tree stage stopped with port
+registers outside the window, at SS for e4 and at FF for f4.
 
 (base is a clean clone of release 1.2's commit 5c50789, which gave release
 1.2's figures and cell count again. g1t8s1 and g1t8s2, the same as g1 and

@@ -56,17 +56,17 @@ the workload, IR drop 1.78% on VDD and 2.12% on VSS, port registers at most
 34.7 ps from the mean (window 41.65 ps). The bench gave the same tile time
 (7,210 cycles) and factor load time (8,358 cycles).
 
-=======================================  ============  ============  ===========
-figure                                   release 1.3   release 1.4   target
-=======================================  ============  ============  ===========
+=======================================  =============  =============  =================
+figure                                   release 1.3    release 1.4    target
+=======================================  =============  =============  =================
 setup at SS / hold at FF (ps)            +45.3 / +11.5  +45.4 / +12.5  +40 / +10
-four-lane stage spread (ps)              45.7          45.6          50
-scan chains                              604 or 605    606 or 607    new flops scanned
-flops behind clock gates                 99.5%         99.5%         99%
-idle share / block idle                  3.7% / 1.729  3.8% / 1.735  5% / 2.5 mW
+four-lane stage spread (ps)              45.7           45.6           50
+scan chains                              604 or 605     606 or 607     new flops scanned
+flops behind clock gates                 99.5%          99.5%          99%
+idle share / block idle                  3.7% / 1.729   3.8% / 1.735   5% / 2.5 mW
 hold buffers: total, scan, in_data       320, 102, 173  373, 102, 188  500, 150, 200
-standard-cell area (um2)                 6,791.4       6,829.1       6,859.3
-=======================================  ============  ============  ===========
+standard-cell area (um2)                 6,791.4        6,829.1        6,859.3
+=======================================  =============  =============  =================
 
 Hand-off
 --------
