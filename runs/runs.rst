@@ -17,7 +17,8 @@ eco1_a to eco1_f ran with the ECO script and make rules of commit ef851f4, as th
 with the flow changes of the commits after them (2f388f0 to dc45147) in the
 working tree or on a copy of it, spares_h and spares_none on copies with
 one setting changed, and spares_j to spares_n with the changes of commit
-0822ad2 as they grew (``spares.rst``). DRC counts the deck's markers, or the router's where the run stopped there.
+0822ad2 as they grew (``spares.rst``). ports_a to ports_c ran with the
+changes of commit 6f99ecd as they grew, on a copy of the working tree. DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps, and from release 1.5 holds the
 spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
@@ -114,6 +115,13 @@ spares_m2      2026-12-24  cddb124  sign-off ``--only``, PASS        +40.3      
 spares_m       2026-12-24  cddb124  sign-off ``--only``, PASS        +40.3      0    +10.2      n/a       n/a    n/a
 spares_n       2026-12-24  cddb124  final database                   +35.9 fl   0    +12.6 fl   n/a       0      n/a
 closure_1_5    2026-12-24  71ba1f7  clean checkout, record, PASS     +40.3      0    +10.2      0         0      6,962.4 um2
+release_1_5    2026-12-24  4a439dd  clean checkout, release, PASS;   +40.3      0    +10.2      0         0      6,962.4 um2
+                                    own hold buffers and read-back
+                                    FAIL
+ports_a        2026-12-24  571a3de  clock tree, stage check          n/a        n/a  n/a        n/a       n/a    n/a
+ports_b        2026-12-24  571a3de  final database                   +30.6 fl   0    +12.9 fl   n/a       0      n/a
+ports_c        2026-12-24  571a3de  sign-off ``--only``, PASS        +43.2      0    +12.1      n/a       0      n/a
+closure_1_5b   2026-12-24  6f99ecd  clean checkout, record, PASS     +43.2      0    +12.1      0         0      6,953.3 um2
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -163,7 +171,9 @@ Records
 - ``eco1.rst``: the runs of ECO 1 on release 1.3's routed database (eco1_a
   to eco1_f, eco1_record), with causes, fixes and the worst new paths.
 - ``spares.rst``: the spare stage of release 1.5 and the clock-tree and ECO
-  changes that it needed (spares_a to spares_i, spares_none).
+  changes that it needed (spares_a to spares_n, spares_none), and the
+  in_data port buffers and output hold of its last layout (ports_a to
+  ports_c).
 - ``release_1_4.rst``: the release run of release 1.4 (release_1_4), with
   release 1.3 rebuilt and signed off in the same run.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
@@ -172,8 +182,10 @@ Records
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure_1_5 (``release_1_5.rst``), the clean-checkout sign-off of release
-1.5's layout; those of closure_1_5a are in its history at commit 4bd1255. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
+closure_1_5b (``release_1_5.rst``), the clean-checkout sign-off of release
+1.5's layout with in_data's delay-cell port buffers; those of closure_1_5
+are in its history at commit 571a3de, those of closure_1_5a at commit
+4bd1255. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
 file's history at commit fa0a24e, and those of closure_1_2
 (``scan_order.rst``) before it. Those of closure_1_1 (``idle_clocking.rst``) are in the file's
 history at commit f5c7cf6. Those of closure (``closure.rst``), which release 1.0 was

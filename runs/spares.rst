@@ -177,7 +177,78 @@ with it:
   every port register in the window. in_data took 218 buffers, over the
   target of 200: the feeds that moved up first lost about 10 ps of lead
   when the others joined the same net. Letting a feed move up twice
-  (spares_n) changed nothing. The miss stands in ``signoff/pending``.
+  (spares_n) changed nothing. The miss could not stand in
+  ``signoff/pending``, which takes sign-off's checks only; the release
+  record listed it (``release_1_5.rst``), and the runs below mended it.
+
+In_data's port buffers and the outputs' hold
+--------------------------------------------
+
+After the release run release_1_5 two own targets were still missed:
+in_data took 218 hold buffers against 200, and out_data missed hold by
+2.8 ps at FF in the hand-off's test top. Both were traced on that layout:
+
+- Every in_data bit feeds two port registers, the skid register straight
+  from its port buffer and the head register through an AO32. The hold
+  repair had put its 218 in_data cells, all but one HB1xp67 or BUFx2, in
+  front of skid and head registers, one or two a bit; 24 skid registers
+  had none. Sign-off's
+  timer read skid[77] at +31.1 ps with its HB1xp67 (30.2 ps) and would have
+  read about +1 ps without it: the port buffer's 20 ps does not cover the
+  8 ps of uncertainty, the register's hold time and the 10 ps margin where
+  the register leads the mean by less than about 20 ps at FF. With the
+  leads at 8 to 19 ps at FF, most bits needed a cell.
+- out_data[6] kept +20.9 ps of hold at FF under the project's SDC, +14.4
+  under the hand-off SDC and -2.8 in the test top. The steps: 6.4 ps of
+  reconvergence credit that the budget's reference register shares with
+  the output register and a register in the chip does not; 4.5 to 5.7 ps
+  for the driving cell on clk, which the hand-off SDC's reference arrivals
+  hold and the model (written without it) does not; about 4 ps between the
+  model's arc and the netlist's path; and the test top's register's own
+  hold time of 8.7 ps, which no budget of 0 counts.
+
+Changes, in the runs ports_a to ports_c on a copy of the working tree
+under ``/var/cache`` (commit 571a3de with the changes, then 6f99ecd):
+
+- The 160 in_data port buffers become HB3xp67 delay cells (45.8 ps at FF
+  against BUFx2's 16.9 ps, at 3 fF).
+- The functional SDC's minimum output delays are -20 ps instead of 0 (the
+  hold time and the credit above, with margin), so that hold repair pads
+  the outputs inside the block.
+
+============  ==================================  ==============  ==========  ================  ========================
+run           change                              setup / hold    clocks      hold buffers      note
+============  ==================================  ==============  ==========  ================  ========================
+ports_a       port buffers swapped at placement   n/a             n/a         n/a               tree stage stopped
+ports_b       swapped after the tree              +30.6 / +12.9   n/a         344 (95/178/67)   flow's timing (fl)
+ports_c       kept; ECO setup priced higher       +43.2 / +12.1   PASS        330 (96/160/74)   adopted
+============  ==================================  ==============  ==========  ================  ========================
+
+- ports_a: swapped in the detailed-placement stage, the cells moved the
+  placement, and the tree stage stopped with a port register 40.8 ps behind
+  the mean at SS (a port feed of one gate moved down a net).
+- ports_b: swapped in the tree stage before its repairs, the placement up
+  to the tree is that of release_1_5 and the port feeds too. Its slack is
+  the flow's own on the extracted wires. The setup
+  repair then sized 71 of the 160 cells up to buffers (BUFx3 to BUFx6f)
+  and the hold repair put cells behind them; in_data counted 178 (90 delay
+  port buffers and 88 more). The ECO's setup repair stopped at 30.8 ps
+  against its margin of 40 ps, reporting that further steps cost more area
+  than they gained with room left in the core.
+- ports_c: the swapped cells are dont_touch, and the ECO's setup repair
+  prices the period higher (``tools/layout_hooks.tcl``,
+  repair_setup_routed). in_data kept its 160 delay cells and took no other
+  hold cell. Sign-off's slack check read setup +43.2 ps and hold +12.1 ps,
+  its clocks and electrical checks passed; the lanes' spread was 35.9 ps,
+  the functional area 6,839.5 um2 and the SLVT share 0.21%. In the test top
+  out_data held +5.3 ps at FF and out_valid +13.3 ps
+  (``make handoff-readback``, READBACK PASS).
+
+The hold-buffer check counts a delay-cell port buffer as a hold buffer of
+its port, so in_data counts its 160 port buffers; fault-port-delay puts 60
+more cells behind them and fails (220 over 200), which it would not if the
+port buffers went uncounted. The figures of the adopted layout are those of
+closure_1_5b and release_1_5b (``release_1_5.rst``).
 
 Near the groups
 ---------------
