@@ -102,7 +102,16 @@ as some of these registers. In release 1.5 the count registers' gates take
 the port registers' feeds like the skid buffer's gates, and the feeds are
 checked again on the tree as built (specification, section "Clocks and
 power"). The input hold of the budget holds with about one delay cell a
-bit.
+bit: in release 1.5 each in_data bit's port buffer is that delay cell
+(HB3xp67), so the in_data pins of the model take 0.66 to 4.96 fF at SS
+(release_1_5b), where a buffer took 0.44 to 1.22 fF.
+
+The outputs hold 20 ps longer than the budget of 0 asks: the project's
+minimum output delays are -20 ps from the reference register, for the
+hold time of the chip's register at the pin and the clock credit that the
+budget's reference register gives inside the block and a chip register
+does not get (specification, section "Clocks and power"). The standalone
+SDC carries the 20 ps in its minimum output delays.
 
 The standalone SDC states the budgets as plain delays against the edge at the
 clk pin. An input delay is the budget plus the late arrival, and an output
@@ -135,12 +144,17 @@ in release 1.0). That variant of the test top was not run again.
 
 In the test top of ``make handoff-readback`` (one DFFHQNx1 on every stream
 pin, no wire, its flops clocked at the reference register's arrivals of the
-standalone SDC) every stream port holds at FF: in_data 48.5 ps, in_valid
-70.9, out_ready 60.1, in_ready 63.7, out_valid 67.1 and out_data 2.4 ps
-(release_1_4). out_data is the thinnest, as in release 1.3 (1.7 ps),
-release 1.2 (4.3 ps) and release 1.0 (6.3 ps, handoff_2). In release 1.4
-the block's own setup slack from out_ready at SS fell from 68.9 to 53.0 ps,
-since the count logic reads out_ready behind the port's buffer.
+standalone SDC) every stream port holds at FF: in_data 61.0 ps, in_valid
+109.8, out_ready 54.7, in_ready 43.6, out_valid 13.3 and out_data 5.3 ps
+(release_1_5b, ``runs/release_1_5.rst``). out_data is the thinnest, as in
+release 1.4 (2.4 ps), release 1.3 (1.7 ps), release 1.2 (4.3 ps) and
+release 1.0 (6.3 ps, handoff_2); release 1.5's first layout kept -2.8 ps
+there before the outputs' 20 ps allowance. Those reference arrivals count
+the BUFx4 driving cell on clk, which the model's arcs leave out, so the
+test top clocks its flops about 5 ps later than the model's frame, which is
+cautious for hold. In release 1.4 the block's own setup slack from
+out_ready at SS fell from 68.9 to 53.0 ps, since the count logic reads
+out_ready behind the port's buffer.
 
 The model must be timed with propagated clocks. With an ideal clock OpenSTA
 moves every arc by the model's clock tree path, which read each port 67 to
@@ -327,10 +341,11 @@ SDC do not rest on them.
 Known weaknesses
 ----------------
 
-- Hold is thin: 11.5 ps at FF, with 45.3 ps of setup at SS (closure_1_3).
+- Hold is thin: 12.1 ps at FF, with 43.2 ps of setup at SS (closure_1_5b;
+  11.5 and 45.3 ps in closure_1_3).
 - With the router's registers abutting and no wire, out_data keeps only
-  2.4 ps of hold at FF in the test top (release_1_4; 1.7 ps in release_1_3
-  and 4.3 ps in release_1_2).
+  5.3 ps of hold at FF in the test top (release_1_5b; 2.4 ps in
+  release_1_4, 1.7 ps in release_1_3 and 4.3 ps in release_1_2).
 - The SRAM gates' feed buffers stay clocked in the idle state (0.091 mW,
   closure_1_1), and so do the clock pins of the spare gates on the free
   root.

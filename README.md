@@ -21,14 +21,17 @@ and error-completion counts) are applied to `rtl/`, `tb/`, `model/`,
 placement, the tree builder and the stitch like every other register. A
 stage of its own places 50 groups of 16 spare cells on a diamond lattice
 over the core for a later metal-only change (`doc/spec.rst`, section "Spare
-cells"; `doc/integration.rst`, section "Spare cells"). The figures below
-come from the run closure_1_5 (`make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 71ba1f7), and the release run release_1_5 (`make
+cells"; `doc/integration.rst`, section "Spare cells"). The in_data port
+buffers are delay cells, and the outputs keep 20 ps more hold than their
+budget asks (`doc/spec.rst`, section "Clocks and power"). The figures below
+come from the run closure_1_5b (`make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 6f99ecd), and the release run release_1_5b (`make
 signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make handoff-readback`
-on a clean checkout of commit 4a439dd, `runs/release_1_5.rst`) rebuilt the
-same layout. The spare stage's runs are in `runs/spares.rst`. Two own
-targets are missed: in_data takes 218 hold buffers against 200, and out_data
-misses hold by 2.8 ps at FF in the hand-off's test top.
+on a clean checkout of commit 014492d, `runs/release_1_5.rst`) rebuilt the
+same layout byte for byte and passed every step. The spare stage's runs and
+those of the port buffers are in `runs/spares.rst`. The first release run
+of this release (release_1_5, commit 4a439dd) missed two own targets, which
+this layout meets.
 
 Earlier releases, each a commit that builds as it stands:
 
@@ -53,40 +56,40 @@ differ.
 
 | target | limit | result | from |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS under the release bars, no new timing exception | SIGNOFF PASS, 29 checks (5 not applicable) | sign-off |
-| clock | 833 ps (1.2 GHz); at least +40 ps | setup slack +40.3 ps (+45.4), TNS 0 | sign-off, func and shift |
-| hold | met at SS and FF; at least +10 ps | +10.2 ps at FF (+12.5) | sign-off |
+| sign-off verdict | SIGNOFF PASS under the release bars, no new timing exception | SIGNOFF PASS, 29 checks (5 not applicable), record 21 of 21 | sign-off |
+| clock | 833 ps (1.2 GHz); at least +40 ps | setup slack +43.2 ps (+45.4), TNS 0 | sign-off, func and shift |
+| hold | met at SS and FF; at least +10 ps | +12.1 ps at FF (+12.5) | sign-off |
 | function | the locked bench and cases | every beat and flag of 18 cases in 12 runs, word 1 on every STATUS beat | sign-off `bench`, `gatesim` on both netlists |
 | tile time, four lanes | at most 7,600 cycles | 7,210 cycles; factor load 8,358 | bench workload run |
 | tile time, two lanes | at most 15,200 cycles | 14,402 cycles | `make sim-lanes2`, workload |
 | counts in the idle state | counted and cleared | pass; counts on the output group's clock fail | `make test-counts-idle`, `test-counts-idle-fault` |
 | count saturation | holds at 65,535 | pass, 525,049 checks | `make test-counts-units` |
 | lane loop | at most 8 cycles | 8 stages in every lane | `make checks` (stage report), lane assertion |
-| lane stage balance | within 83.3 ps of the worst stage; at most 50 ps | 39.8 ps over the four lanes (45.6) | `make checks`, routed with SPEF |
-| idle power, standard cells | at most 5% of their full load | 3.8% (0.731 mW) | `make checks`, routed |
+| lane stage balance | within 83.3 ps of the worst stage; at most 50 ps | 35.9 ps over the four lanes (45.6) | `make checks`, routed with SPEF |
+| idle power, standard cells | at most 5% of their full load | 3.8% (0.734 mW) | `make checks`, routed |
 | clock pins in the idle window | no edge at an SRAM, spare flop or spare latch | none | `make checks` (idle power, clock edges) |
-| idle power of the block | at most 2.5 mW | 1.762 mW (estimate) (1.735) | `make checks`, routed |
+| idle power of the block | at most 2.5 mW | 1.765 mW (estimate) (1.735) | `make checks`, routed |
 | edges in scan shift | none at an SRAM, spare flop or spare latch | none | `make checks` |
-| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.811 mW (estimate) (22.321) | `make checks`, routed |
+| full load, standard cells and SRAMs | no higher than 47.3 mW | 22.751 mW (estimate) (22.321) | `make checks`, routed |
 | flops behind clock gates | at least 90%; at least 99% of functional flops | 99.46% (9,646 of 9,698) | `make checks` |
-| SLVT share | at most 28% of cells | 0.13% (0.24%) | `make checks` |
+| SLVT share | at most 28% of cells | 0.21% (0.24%) | `make checks` |
 | outline | aspect at most 1.2, 53% start, die at most 26,200 um2 | 1.00, 53.0%, 26,174 um2 (161.838 x 161.73 um) | floorplan check, sign-off goal |
 | pins | release 1.0's places | the west pins placed at release 1.0's centres | `flow/floorplan.tcl`, `make handoff-lef-compare` |
-| static IR drop | at most 3% per rail | 1.59% VDD, 2.13% VSS (1.78%, 2.12%) | sign-off (estimate) |
+| static IR drop | at most 3% per rail | 1.66% VDD, 2.13% VSS (1.78%, 2.12%) | sign-off (estimate) |
 | layers | M1-M7 signal, M8-M9 power | M2-M7 signal, M8-M9 power | sign-off, floorplan check |
-| port budgets | 300 ps streams, 290 ps tc_* | met | sign-off `sdc` and `slack` |
+| port budgets | 300 ps streams, 290 ps tc_* | met; the outputs hold 20 ps beyond the budget of 0 | sign-off `sdc` and `slack` |
 | scan | 16 chains of 606 or 607 functional flops, shift simulated, spares named and off the chains | 16 chains of 606 or 607 with 10 lockup latches, shift simulated; 100 spare flops and 50 spare latches named and left out | `make checks` |
-| hold buffers | at most 500, 150 on scan inputs, 200 on in_data | 380, 95, **218, missed** (373, 102, 188) | `make check-hold-buffers` |
-| functional standard-cell area | at most 1% above release 1.4 (6,829.1 um2) | 6,848.7 um2 (+0.29%) | `make check-spares` |
+| hold buffers | at most 500, 150 on scan inputs, 200 on in_data | 330, 96, 160 (373, 102, 188); in_data's 160 are its delay-cell port buffers, counted as hold buffers | `make check-hold-buffers` |
+| functional standard-cell area | at most 1% above release 1.4 (6,829.1 um2) | 6,839.5 um2 (+0.15%) | `make check-spares` |
 | spares | whole groups on the 17 um lattice, at most 2% of the standard-cell area, every functional register and gate within 20 um | 50 whole groups, 800 cells, 113.7 um2 (1.66%); worst register 19.44 um from a group | `make check-spares`, spare report |
-| port registers from the mean | within 41.65 ps at every corner | sign-off `clocks` pass; input port registers 3.2 to 22.6 ps ahead at FF, -0.7 to 36.2 at SS | sign-off `clocks`, `make check-port-timing` |
-| stream ports in a test top | hold met at FF | **out_data -2.8 ps at FF, missed**; every other port met | `make handoff-readback` |
+| port registers from the mean | within 41.65 ps at every corner | sign-off `clocks` pass; input port registers 1.6 to 22.3 ps ahead at FF, -2.0 to 35.0 at SS | sign-off `clocks`, `make check-port-timing` |
+| stream ports in a test top | hold met at FF | every port met; out_data +5.3 ps, out_valid +13.3 ps at FF (out_data +2.4) | `make handoff-readback` |
 | hand-off LEF | outline and pins of release 1.4 | same size and 363 pins with the same shapes | `make handoff-lef-compare` |
 | netlist against the RTL | equal | equal (sign-off `equiv`, `rtl`; `make equiv-final` on the routed netlist with its spares) | sign-off, the equivalence checker |
 | timing exceptions | none beyond rst_n | none beyond rst_n | sign-off `exceptions` |
 | coverage | 90% lines and branches | 99.4% lines, 99.0% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20; 16 of 16 of the count logic | sign-off, `make test-counts-mutants` |
-| size | about 48,000 cells | 40,232 placed with the spares, 35,311 synthesised | sign-off |
+| size | about 48,000 cells | 40,097 placed with the spares, 35,311 synthesised | sign-off |
 | macro area | at least 7,022 um2 | 7,022.4 um2 | sign-off goal |
 | DRC, LVS | clean | 0 markers, clean | sign-off |
 
@@ -96,13 +99,10 @@ workload's windows, which are those of release 1.0.
 ## Status
 
 Release 1.5 signs off: SIGNOFF PASS for trsm_tile under the release bars,
-in both modes and at every corner. The project's own checks pass on the
-routed layout but one: `make check-hold-buffers` finds 218 hold buffers on
-in_data against the release's 200, so `make signoff`, which runs it last,
-exits with an error. `make handoff-readback` fails too: out_data keeps
--2.8 ps of hold at FF in the test top with abutting registers. Both are the
-project's own targets, so they have no row in `signoff/pending`, which
-takes sign-off's checks only; there is no `tb/pending` either.
+in both modes and at every corner, and every own check passes on the routed
+layout (release_1_5b): `make signoff` ends with exit 0, `make handoff`
+compares its LEF with release 1.4's and passes, and `make handoff-readback`
+passes. There is no `signoff/pending` and no `tb/pending`.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit 2e6a07a, which folds ECO 1
 into the source. That commit is the RTL change after the freeze of 59b0204
@@ -148,10 +148,25 @@ Closed in release 1.5 (`runs/spares.rst`, `runs/release_1_5.rst`):
   Three new faults fail as they must (a functional flop off its chain under
   a spare's name, a free-root spare gate held open, a group removed).
 - Review findings M1 to M5 have their tests or runs (`doc/design_review.rst`).
-- The flow's and sign-off's hold were compared at 19,301 register inputs of
-  the release layout (`runs/release_1_5.rst`). The flow reads at most
-  7.2 ps more hold than sign-off, so the 9 ps gap of release 1.4 did not
-  show again, and its cause stays untraced.
+- In_data's port buffers and the outputs' hold. The first release run
+  (release_1_5, commit 4a439dd) signed off but missed two own targets:
+  218 hold buffers on in_data, and -2.8 ps of hold on out_data at FF in the
+  test top. Each in_data bit feeds its skid register straight from its port
+  buffer, so the tree stage now makes the 160 port buffers HB3xp67 delay
+  cells and keeps them (in_data then takes no other hold cell; the count
+  takes the 160 as its hold buffers). The outputs' minimum output delay is
+  -20 ps against the budget's 0, for the hold time of the chip's register
+  at the pin and the clock credit that it does not share; out_data holds
+  +5.3 ps in the test top. The ECO's setup repair runs at a higher price of
+  the period and reaches its margin (runs ports_a to ports_c,
+  `runs/spares.rst`).
+- The two timers. On the first layout the flow read at most 7.2 ps more
+  hold than sign-off at 19,301 register inputs. On the release layout it
+  reads up to 9.5 ps more at two SRAM inputs; OpenSTA gives each side's
+  figure from each side's SPEF, so the gap lies in the extraction (more
+  wire capacitance on the SRAM gate's long clock feed, less on the short
+  data nets), and the registers' thin hold paths differ by 4.1 ps at most
+  (`runs/release_1_5.rst`, section "The two timers on closure_1_5b").
 
 Releases 1.4 to 1.0 are described in their own records (`runs/eco1.rst`,
 `runs/release_1_4.rst` and earlier).
@@ -164,30 +179,28 @@ Known weaknesses, left open:
   the six free-root groups the flops would then toggle in the idle state,
   against the idle target, and the fault of finding M4 would have no gate
   to open. Sign-off's constrained, clocks and slack checks pass with them.
-- in_data takes 218 hold buffers against the target of 200 (spares_m in
-  `runs/spares.rst`). With the west pins and the clock root back at their
-  places, the feeds of the input port registers that moved up the tree
-  first lost about 10 ps of lead when the others joined the same net, and
-  the flow's rounds do not move them again.
-- out_data misses hold by 2.8 ps at FF in the hand-off's test top, where
-  the router's registers abut with no wire (2.4 ps met in release 1.4). A
-  chip top must add about 3 ps at FF on out_data, or a block ECO must delay
-  the output registers' data, before the layout is used.
-- Setup and hold are thin: +40.3 ps against the release's 40 ps, on the
-  carry ripples of lane 0's stage 4 to 5 that the ECO repair cannot
-  shorten, and +10.2 ps of hold against the release's 10 ps.
+- in_data's count rests on its delay-cell port buffers: every bit carries
+  one, so the port's figure cannot fall below 160. Legalising the wider
+  cells moved some up to 25 um from their pins, and the in_data pins of the
+  model take up to 4.96 fF (1.22 fF before).
+- out_data's hold in the test top is +5.3 ps and out_valid's +13.3 ps. The
+  test top clocks its flops at reference arrivals that count the clk
+  driving cell while the model does not, which makes it cautious by about
+  5 ps; that was left so.
+- Setup and hold: +43.2 ps against the release's 40 ps, on lane paths of
+  stage 4 to 5, and +12.1 ps of hold against 10 ps. A change away from the
+  lanes (ports_b) moved the flow's own setup by 5.3 ps, so the margin rests
+  on the ECO's repair to 40 ps.
 - Nine ungated port registers (the valid, ready, done and error bits) hang
   on a port feed behind buffers of their own, since the tree left them
   50 ps late at SS. Their input port paths and scan links are timed by
   sign-off like every other path.
-- Only the four-lane spread is judged. Each lane's own spread is not; lane
-  0's is 86.5 ps. The threshold recovery evens the stages by slowing paths
+- Only the four-lane spread is judged. Each lane's own spread is not (it
+  was not read on the release layout; lane 0's was 86.5 ps on the first). The threshold recovery evens the stages by slowing paths
   with slack to spare, not by moving logic.
 - The farthest sample of the standard-cell area lies 20.6 um from a group,
   in corners that hold no register. Only one placement seed was run with the
   groups.
-- Hold repair turned three input port buffers into delay cells. They are
-  not counted as hold buffers.
 - The SRAM timing and power views are typical only, so their 10% derate and
   every figure that rests on them are estimates.
 - The sign-off command's mutant draw leaves the same survivors as in release
