@@ -249,7 +249,9 @@ CI
 ``.ci/run`` passed on a clean clone of commit 97d9503 with an empty HOME in
 14.2 minutes (exit 0), with 21 faults caught, the three spare faults among
 them, and on a clean clone of the release commit 4a439dd with an empty HOME
-in 13.6 minutes (exit 0).
+in 13.6 minutes (exit 0). For release_1_5b it passed on a clean clone of
+commit b839709 (the release record, with the flow of 014492d) with an
+empty HOME in 12.2 minutes (exit 0).
 
 Not checked
 -----------
