@@ -195,8 +195,9 @@ Known weaknesses, left open:
   on a port feed behind buffers of their own, since the tree left them
   50 ps late at SS. Their input port paths and scan links are timed by
   sign-off like every other path.
-- Only the four-lane spread is judged. Each lane's own spread is not (it
-  was not read on the release layout; lane 0's was 86.5 ps on the first). The threshold recovery evens the stages by slowing paths
+- Only the four-lane spread is judged. Each lane's own spread is not: on
+  release_1_5b's lane report lanes 0 to 3 spread their stages over 38.0,
+  57.4, 55.0 and 121.2 ps (lane 3's stage 8 at 604.0 ps). The threshold recovery evens the stages by slowing paths
   with slack to spare, not by moving logic.
 - The farthest sample of the standard-cell area lies 20.6 um from a group,
   in corners that hold no register. Only one placement seed was run with the
