@@ -122,6 +122,8 @@ ports_a        2026-12-24  571a3de  clock tree, stage check          n/a        
 ports_b        2026-12-24  571a3de  final database                   +30.6 fl   0    +12.9 fl   n/a       0      n/a
 ports_c        2026-12-24  571a3de  sign-off ``--only``, PASS        +43.2      0    +12.1      n/a       0      n/a
 closure_1_5b   2026-12-24  6f99ecd  clean checkout, record, PASS     +43.2      0    +12.1      0         0      6,953.3 um2
+release_1_5b   2026-12-24  014492d  clean checkout, release, PASS;   +43.2      0    +12.1      0         0      6,953.3 um2
+                                    every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
