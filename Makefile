@@ -371,8 +371,9 @@ clean-flow:
 .PHONY: test test-model test-units test-lane-long test-lane-fault prove-lane prove-lane-fault test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
 include tools/sim.mk
 include tests/counts/counts.mk
+include eco/eco2/eco2.mk
 
-test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors
+test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors test-eco2
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model
