@@ -120,9 +120,10 @@ gds: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from an SDC without the
 # driving cells, which would count into every arc of the timing model.
-HANDOFF_FINAL ?= $(FINAL)
-HANDOFF_CHECKS ?= $(CHECK_DIR)
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+# Release 1.6's views come from the ECO 2 layout (eco/eco2/eco2.mk).
+HANDOFF_FINAL ?= build/eco2/flow/final
+HANDOFF_CHECKS ?= build/eco2/checks
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)-eco2
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK := $(HANDOFF)_check
 HANDOFF_CORNERS := SS FF
@@ -151,7 +152,14 @@ $(HANDOFF_CHECK)/$(TOP)_abstract.lef: $(HANDOFF)/$(TOP)_SS.lib
 $(HANDOFF)/$(TOP).lef: scripts/handoff_lef.py $(HANDOFF_CHECK)/$(TOP)_abstract.lef
 	python3 $^ --out $@
 
-$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_spares.rpt: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The spare report of the ECO layout marks the spares put to use.
+HANDOFF_SPARES ?= build/eco2/flow/final/$(TOP)_spares_used.rpt
+
+$(HANDOFF)/$(TOP)_spares.rpt: $(HANDOFF_SPARES)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -211,10 +219,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDO
 	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
 	$(MAKE) --no-print-directory handoff-lef-compare
 
-# The LEF against release 1.4's (runs/release_1_4/trsm_tile.lef, written by
-# make handoff at release 1.4's commit): outline, pins and their shapes must
-# be equal; obstructions are counted.
-HANDOFF_REFERENCE_LEF := runs/release_1_4/$(TOP).lef
+# The LEF against release 1.5's (runs/release_1_5/trsm_tile.lef, written
+# from release 1.5's layout with HANDOFF_FINAL=build/flow/final): outline,
+# pins and their shapes must be equal; obstructions are counted.
+HANDOFF_REFERENCE_LEF := runs/release_1_5/$(TOP).lef
 
 .PHONY: handoff-lef-compare
 handoff-lef-compare:
@@ -310,9 +318,12 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 # it the groups' offsets are left out of the report.
 SPARE_AREA_LIMIT := 6897.4
 SPARE_LOG ?= $(BUILD)/logs/5_1_spares.log
+# Spare cells that a metal-only change puts to use (ECO 2 gives its own).
+SPARE_USED ?=
 
 check-spares: $(CHECK_DESIGN).def
-	python3 scripts/spare_check.py --def $< --area-limit $(SPARE_AREA_LIMIT) --log $(SPARE_LOG) --out $(CHECK_DIR)/spares.rpt
+	python3 scripts/spare_check.py --def $< --area-limit $(SPARE_AREA_LIMIT) --log $(SPARE_LOG) --out $(CHECK_DIR)/spares.rpt \
+	  $(if $(SPARE_USED),--used $(SPARE_USED))
 
 include tests/faults/checks.mk
 
@@ -337,6 +348,7 @@ signoff: signoff-inputs
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) equiv-final
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) eco2-signoff
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

@@ -156,6 +156,7 @@ def main(args, lines):
     expected = {f"{kind}{index}": (kind, master) for kind, (master, count) in kit.items() for index in range(count)}
     broken = {}
     feeds = {}
+    used = []
     for (column, row), members in sorted(groups.items()):
         group = f"spare_{column}_{row}"
         faults = [f"no {cell}" for cell in sorted(set(expected) - set(members))]
@@ -170,6 +171,9 @@ def main(args, lines):
                 faults.append(f"{name} is a {found_master}, the kit's {kind} a {master}")
             if status != "FIXED":
                 faults.append(f"{name} is {status}, not FIXED")
+            if name in args.used:
+                used.append(name)
+                continue
             if not spares.is_spare(name):
                 faults.append(f"{name} is no spare: {spares.reasons.get(name, 'not told apart')}")
                 continue
@@ -189,6 +193,10 @@ def main(args, lines):
                     faults.append(f"{name}: {fault}")
         if faults:
             broken[group] = faults
+    missing = sorted(set(args.used) - set(used))
+    if missing:
+        failures.append(f"{len(missing)} cells named in use are no cells of a spare group: {listing(missing, 5)}")
+    lines.append(f"SPARE {len(used)} spare cells in use by a change: {', '.join(sorted(used)) or 'none'}")
     spare_names = [name for name in components if spares.is_spare(name)]
     for group, faults in broken.items():
         failures.append(f"group {group} is not whole: {'; '.join(faults[:3])}"
@@ -331,6 +339,7 @@ if __name__ == "__main__":
     parser.add_argument("--area-limit", type=float, required=True, help="um2, functional standard cells")
     parser.add_argument("--log", default="", help="log of the spare stage, for the lattice origin")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", nargs="*", default=[], help="spare cells that a change puts to use")
     options = parser.parse_args()
     report = []
     try:

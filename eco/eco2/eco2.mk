@@ -116,8 +116,9 @@ eco2-gds: eco2-final
 # The ECO's own configuration against release 1.5's routed DEF, then the
 # project's checks on the ECO layout with folders of their own.
 ECO2_INPUTS := $(ECO2_BUILD)/signoff/inputs
-ECO2_CHECKS := CHECK_DIR=$(ECO2_BUILD)/checks CHECK_DESIGN=$(ECO2_FINAL)/$(TOP) CHECK_SPEF=$(ECO2_FINAL)/$(TOP).spef \
-  SCAN_NETLIST=$(ECO2_FINAL)/$(TOP).v SIGNOFF_TIMING=build/signoff/$(TOP)-eco2/timing
+ECO2_USED = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_FLOW)/plan.json"))["spares"]))')
+ECO2_CHECKS = CHECK_DIR=$(ECO2_BUILD)/checks CHECK_DESIGN=$(ECO2_FINAL)/$(TOP) CHECK_SPEF=$(ECO2_FINAL)/$(TOP).spef \
+  SCAN_NETLIST=$(ECO2_FINAL)/$(TOP).v SIGNOFF_TIMING=build/signoff/$(TOP)-eco2/timing SPARE_USED="$(ECO2_USED)"
 
 .PHONY: eco2-signoff-inputs eco2-signoff eco2-checks eco2-equiv
 eco2-signoff-inputs: eco2-gds
@@ -127,7 +128,7 @@ eco2-signoff-inputs: eco2-gds
 
 eco2-signoff: eco2-signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco2-checks eco2-equiv
+	$(MAKE) --no-print-directory eco2-checks eco2-equiv eco2-paths
 
 eco2-checks:
 	python3 scripts/check_floorplan.py --def $(ECO2_FINAL)/$(TOP).def --start $(BUILD)/2_scan_swap.def --settings flow/settings.tcl
@@ -143,3 +144,12 @@ eco2-equiv: $(ECO2_FINAL)/$(TOP).v $(ECO2_SYNTH)
 	$(run-equivalence)
 
 include $(ECO2)/tests.mk
+
+# PATHS
+# The worst paths through each spare in use, at SS and FF.
+.PHONY: eco2-paths
+eco2-paths: private stage_log = 14_paths
+eco2-paths: private BUILD := $(ECO2_FLOW)
+eco2-paths: private stage_env = FLOW_BUILD=$(ECO2_FLOW) ECO_FINAL=$(ECO2_FINAL) ECO_PLAN=$(ECO2_FLOW)/plan.tcl ECO_PATHS=$(ECO2_FLOW)/reports/14_paths.txt
+eco2-paths: $(call stamp,$(ECO2)/report_paths.tcl $(ECO2_FINAL)/$(TOP).odb $(FLOW_COMMON))
+	$(run-stage)
