@@ -324,6 +324,22 @@ the chains' own crossings go through their lockup latches. The chain then
 grows by one flop, and the chip's test program must follow its new length
 and inversion.
 
+ECO 2 (release 1.6)
+-------------------
+
+Release 1.6 changes metal only. Against release 1.5 the masks of M1 to M5
+and V1 to V4 change in the area of ctrl_status, between about (62, 96) and
+(101, 141) um; the base layers (wells, implants, diffusion, poly and the
+cells' own shapes), M6 to M9 and V5 to V8 are unchanged, which sign-off's
+frozen check confirms against release 1.5's routed DEF. Five spare cells are
+in use: spare_5_7_nor0, spare_5_7_inv0, spare_5_7_inv1 and spare_5_7_nand0
+(the OR of the reset-or-valid-CONFIG net and status_request), and
+spare_4_6_inv1 (the old clear of four status_union bits). The hand-off's
+spare report marks them with their new nets. Every other group is whole,
+and spare_5_7 and spare_4_6 keep their flops, latch, gate and the rest of
+their logic cells for a later change. The LEF equals release 1.5's in
+outline, pins and obstructions.
+
 Estimates
 ---------
 

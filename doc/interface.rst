@@ -132,11 +132,21 @@ packets alike (a discarded CONFIG or a dropped RHS packet). Dropped single
 beats give no tc_done and are not counted. Reset and a valid CONFIG clear both
 counts, at the same time as the status union. A discarded CONFIG leaves them
 as they are, and its own tc_done with tc_error counts as an error completion.
-Each count stops at 65,535 and holds there until it is cleared. A STATUS
-beat's counts cover exactly the tiles and refused packets that its union
-covers (section "Tiles, tc_done and tc_error"). They are the counts as they
-stood when the request was applied, so a CONFIG, tile or refused packet that
-comes after the request does not show in them.
+Each count stops at 65,535 and holds there until it is cleared. The counts are
+the counts as they stood when the request was applied, so a CONFIG, tile or
+refused packet that comes after the request does not show in them.
+
+From release 1.6 (ECO 2) both counts also return to zero at each STATUS
+beat's snapshot, the clock edge at which the request loads the beat's words.
+A beat then carries the events since the previous beat's snapshot, or since
+the last reset or valid CONFIG if that came later, so software can add each
+beat's counts into wider counters. The status union in word 0 still runs from
+the last valid CONFIG or reset, so word 0 and word 1 cover different spans
+from the second STATUS beat after a valid CONFIG on. No event is lost at a
+snapshot: a count event never falls in the cycle of a STATUS request (section
+"Requests that meet"). In release 1.5 and earlier the counts run from the
+last reset or valid CONFIG, and each beat covers exactly the tiles and
+refused packets that its union covers.
 
 Handling of input beats
 -----------------------
@@ -236,7 +246,11 @@ STATUS_REQ with tiles in flight                    the beat waits for their tc_d
 CONFIG ahead of a STATUS_REQ                       the beat shows the counts cleared by a valid CONFIG, or with the
                                                    error completion of a discarded one
 refused packet ahead of a STATUS_REQ               the beat waits for its tc_done and counts it
-CONFIG, tile or refused packet after a STATUS_REQ  not in the beat's counts
+CONFIG, tile or refused packet after a STATUS_REQ  not in the beat's counts; from release 1.6 in the next beat's
+STATUS_REQ in the cycle of a count event            never happens: a request needs a STATUS_REQ head with no packet in
+                                                   progress and both slots idle, a count event needs a CONFIG head, a
+                                                   packet in progress or a tile in a slot, and a STATUS_REQ beat
+                                                   inside a packet is a dropped beat of that packet
 two completions close together                     each is counted once, since a refused packet's tc_done comes after
                                                    that of every earlier tile, and two refused packets' pulses are at
                                                    least one low cycle apart

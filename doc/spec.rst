@@ -227,6 +227,12 @@ clearing and saturation are given in the interface document (section
 two of these events fall in one cycle (interface document, section "Requests
 that meet"). At the STATUS request the counts are loaded into word 1 of the
 STATUS beat's register (``status_words`` in stream_out), together with word 0.
+From release 1.6 (ECO 2) status_request also clears both counts at that edge,
+as a third clear beside reset and a valid CONFIG, and opens their two clock
+gates. The clear wins over a count event in the same cycle, which is safe
+only because no count event can meet a request; the proof of
+``eco/eco2/proof`` shows that on the patched RTL, and an assertion in
+ctrl_status holds it in every simulation.
 Release 1.3 already had these 32 flops and loaded them with zero.
 
 The counts are always-on registers on the free clock, each behind the fine

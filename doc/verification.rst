@@ -303,6 +303,44 @@ are not in ``make faults``. The first three were seen to fail on the layout
 and views of release_1_2, ``make fault-port-delay`` on the layout of run
 ports_c (``runs/spares.rst``).
 
+ECO 2 (release 1.6)
+-------------------
+
+ECO 2's patches (``eco/eco2``) are checked on the patched copy under
+``build/eco2/src`` by ``make test-eco2``, part of ``make test``:
+
+- The patched model clears both counts when it sends a STATUS beat. Its
+  tests and the committed cases agree with what the generators write. Seven
+  existing cases change their expected word 1 (``eco/eco2/cases/README.rst``)
+  and six cases are new: two and three requests with tiles, refused packets
+  and a valid CONFIG between them (status_spans), a request first after
+  reset and after a valid CONFIG (status_first), STATUS_REQ beats inside
+  dropped RHS packets (status_inside_drop), requests in the idle state after
+  a discarded CONFIG and after a dropped RHS packet (idle_status_discard,
+  idle_status_drop) and a reset between two requests (status_reset, a reset
+  run). The bench compares every beat bit for bit, so word 1 is checked on
+  every STATUS beat of every case.
+- Sign-off takes twelve bench runs at most, so in the copy's design.json the
+  new cases join the count run of seed 11 and the long-stall run of seed 7,
+  nb_upper joins nb_lower's run, and status_reset takes the run freed. The
+  release's separate nb_upper run still runs in ``make test-eco2-cases``.
+- The count logic's unit bench saturates both counts, then reads (the
+  counts of the request cycle are loaded, and both are zero after the
+  edge), then counts from zero again.
+- The exclusion that no count event meets status_request is proved on the
+  patched RTL (``make prove-eco2``, ``eco/eco2/proof``), and the assertion in
+  ctrl_status checks it on every simulated run.
+- Faults that must fail: the ECO bench on a copy whose clear takes no
+  status_request (``test-eco2-clear-fault``), the unit bench on a copy that
+  clears only the corrected count at a read (``test-eco2-units-fault``), and
+  the proof on a copy whose request does not wait for idle slots
+  (``prove-eco2-fault``).
+- The ECO netlist is proved equal to the patched RTL's synthesised netlist
+  by sign-off's equiv and rtl and by ``make eco2-equiv``. The sign-off
+  command's mutant draw on trsm_tile-eco2 leaves the six survivors of
+  release 1.5 and none in the count clear; it drew no mutant inside the
+  clear itself, which the clear fault above stands in for.
+
 Spare cells
 -----------
 

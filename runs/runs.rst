@@ -18,7 +18,10 @@ with the flow changes of the commits after them (2f388f0 to dc45147) in the
 working tree or on a copy of it, spares_h and spares_none on copies with
 one setting changed, and spares_j to spares_n with the changes of commit
 0822ad2 as they grew (``spares.rst``). ports_a to ports_c ran with the
-changes of commit 6f99ecd as they grew, on a copy of the working tree. DRC counts the deck's markers, or the router's where the run stopped there.
+changes of commit 6f99ecd as they grew, on a copy of the working tree. eco2_a
+to eco2_k ran the ECO 2 script as it grew in the working tree on release
+1.5's routed database (``eco2.rst``), and eco2_l to eco2_record the script of
+62c1f94 with the record's own changes beside it. DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps, and from release 1.5 holds the
 spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
@@ -124,6 +127,23 @@ ports_c        2026-12-24  571a3de  sign-off ``--only``, PASS        +43.2      
 closure_1_5b   2026-12-24  6f99ecd  clean checkout, record, PASS     +43.2      0    +12.1      0         0      6,953.3 um2
 release_1_5b   2026-12-24  014492d  clean checkout, release, PASS;   +43.2      0    +12.1      0         0      6,953.3 um2
                                     every own check PASS
+eco2_a         2026-12-24  3d53716  ECO route, M6/M7 used, FAIL      n/a        n/a  n/a        n/a       n/a    n/a
+eco2_b         2026-12-24  3d53716  ECO route, nets redrawn, FAIL    n/a        n/a  n/a        n/a       n/a    n/a
+eco2_c         2026-12-24  3d53716  ECO route, DRT-0073 FAIL         n/a        n/a  n/a        n/a       n/a    n/a
+eco2_d         2026-12-24  3d53716  ECO route, 26 violations FAIL    n/a        n/a  n/a        n/a       26     n/a
+eco2_e         2026-12-24  3d53716  ECO route, DRT-0073 FAIL         n/a        n/a  n/a        n/a       n/a    n/a
+eco2_f         2026-12-24  3d53716  ECO route, M6/M8 used, FAIL      n/a        n/a  n/a        n/a       n/a    n/a
+eco2_g         2026-12-24  3d53716  ECO route, M6/M7 changed, FAIL   n/a        n/a  n/a        n/a       n/a    n/a
+eco2_h         2026-12-24  3d53716  ECO route, 5 violations FAIL     n/a        n/a  n/a        n/a       5      n/a
+eco2_i         2026-12-24  3d53716  ECO final database               -79.8 fl   n/a  +13.1 fl   n/a       0      n/a
+eco2_j         2026-12-24  3d53716  ECO final database               +2.3 fl    0    +13.1 fl   n/a       0      n/a
+eco2_k         2026-12-24  3d53716  ECO route, 300 violations FAIL   n/a        n/a  n/a        n/a       300    n/a
+eco2_l         2026-12-24  62c1f94  ECO final database               +16.7 fl   0    +13.1 fl   n/a       0      n/a
+eco2_signoff   2026-12-24  62c1f94  sign-off trsm_tile-eco2, FAIL    +43.2      0    +12.1      n/a       0      6,953.3 um2
+                                    (record: no rows yet)
+eco2_record    2026-12-24  62c1f94  sign-off ``--record``, PASS;     +43.2      0    +12.1      n/a       0      6,953.3 um2
+                                    own checks, equivalence,
+                                    hand-off, read-back PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records

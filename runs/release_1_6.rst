@@ -1,0 +1,72 @@
+Release 1.6
+===========
+
+Release 1.6 is ECO 2 (``eco2.rst``): both counts of STATUS word 1 return to
+zero at each STATUS beat's snapshot, as a metal-only change on release
+1.5's routed database. Release 1.5's RTL, flow scripts, constraints and
+``signoff/trsm_tile.toml`` are unchanged, and ``make`` rebuilt its layout
+byte for byte (GDS ``6f7368b05694``, DEF ``60ad043bc03b``).
+
+The record run: eco2_record
+---------------------------
+
+eco2_record is ``signoff run signoff/trsm_tile_eco2.toml --record`` on the
+ECO layout (GDS ``4fd5a94bc084``, DEF ``0cdccc10ab9c``) built by ``make
+eco2-gds`` in the working tree of commit 62c1f94 (12.8 minutes, eight
+threads). Its figures stand in ``signoff.csv`` under trsm_tile-eco2. The run
+before it (eco2_signoff, the same layout) passed every check but record,
+which had no rows to compare with yet.
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 186 s
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS trsm_tile-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's goals of the ECO: 0 cells added, removed, moved and resized, 12
+nets rerouted. Setup +43.2 ps at SS and hold +12.1 ps at FF (func and shift),
+as on release 1.5; the error count's gate enable, the endpoint that the ECO
+slows most, reads +43.4 ps. Standard-cell area 6,953.3 um2 with the spares,
+as on release 1.5. IR drop 2.13% on VSS, 43.55 mW on the workload, DRC 0
+markers, coverage 99.4% of lines and 99.0% of branches, mutants 27 of 30 and
+17 of 20 in control, tile time 7,210 cycles and factor load 8,358.
+
+Then ``make eco2-checks eco2-equiv`` and ``make handoff handoff-readback``
+on the same layout:
+
+.. code-block:: text
+
+   CHECK FLOORPLAN PASSED
+   BALANCE  worst stage 725.2 ps  spread 35.9 ps  limit 83.3 ps
+   GATING 9646 of 9698 functional flops behind a clock gate, 99.46%, limit 99%
+   VT SLVT share 0.21%, limit 28%
+   POWER idle over full load 3.8%, limit 5%
+   POWER idle power of the block 1.766 mW with the SRAM estimates, limit 2.5 mW
+   SCAN SHIFT PASS
+   CLOCK EDGES PASS
+   SPARE 5 spare cells in use by a change: spare_4_6_inv1, spare_5_7_inv0, spare_5_7_inv1, spare_5_7_nand0, spare_5_7_nor0
+   SPARE functional standard cells 6839.8 um2, limit 6897.4 um2
+   SPARE CHECK PASS
+   GATE TIMING PASS
+   PORT TIMING PASS
+   HOLD BUFFERS PASS   (330 in all, 96 on scan inputs, 160 on in_data)
+   Verdict: EQUIVALENT (exit 0)
+   PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+   LEF COMPARE PASS   (against release 1.5's LEF: 363 pins and every obstruction layer equal)
+   FF hold out_valid 13.3 ps
+   FF hold out_data 5.3 ps
+   READBACK PASS
+
+The functional standard-cell area grows by 0.3 um2 only because the spare
+check counts the five spares in use as functional cells; no cell was added.
+The hand-off's spare report marks the five spares with their new nets.
+
+Not run for this record
+-----------------------
+
+The bench of the patched copy, its faults and the mutant draw ran in ``make
+test-eco2`` and sign-off's bench and mutants checks (``eco/eco2/tests.mk``).
+The exclusion proof (``make prove-eco2``) ran on its own, outside this run.

@@ -14,26 +14,28 @@ The picture is drawn from the final DEF of the release run by `make
 routed-picture` (`flow/picture.tcl`), with the 50 spare groups marked by
 white squares (`flow/mark_spares.py`).
 
-This is release 1.5 of trsm_tile: ECO 1 in the source, and spare cells in
-the base. The patches of release 1.4 (STATUS word 1 with the corrected-tile
-and error-completion counts) are applied to `rtl/`, `tb/`, `model/`,
-`tests/` and `design.json`, and the count registers go through synthesis,
-placement, the tree builder and the stitch like every other register. A
-stage of its own places 50 groups of 16 spare cells on a diamond lattice
-over the core for a later metal-only change (`doc/spec.rst`, section "Spare
-cells"; `doc/integration.rst`, section "Spare cells"). The in_data port
-buffers are delay cells, and the outputs keep 20 ps more hold than their
-budget asks (`doc/spec.rst`, section "Clocks and power"). The figures below
-come from the run closure_1_5b (`make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 6f99ecd), and the release run release_1_5b (`make
-signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make handoff-readback`
-on a clean checkout of commit 014492d, `runs/release_1_5.rst`) rebuilt the
-same layout byte for byte and passed every step. The spare stage's runs and
-those of the port buffers are in `runs/spares.rst`. The first release run
-of this release (release_1_5, commit 4a439dd) missed two own targets, which
-this layout meets.
+This is release 1.6 of trsm_tile: ECO 2, the counts of STATUS word 1
+cleared by the STATUS read, as a metal-only change on release 1.5. Both
+counts return to zero at each STATUS beat's snapshot, so a beat carries the
+events since the previous one (`doc/interface.rst`, section "STATUS"). The
+RTL, model, bench and case changes are patches in `eco/eco2/`, which `make
+eco2-src` applies to a copy under `build/`; `rtl/`, `tb/`, `tests/`,
+`model/`, the flow scripts, constraints and `signoff/trsm_tile.toml` stay
+those of release 1.5. The ECO rewires five spare cells of two groups on
+metal below M6 (`runs/eco2.rst`). `make signoff` rebuilds release 1.5 byte
+for byte (GDS 6f7368b05694), signs it off, applies ECO 2 and signs the ECO
+layout off with its own configuration, `signoff/trsm_tile_eco2.toml`. The
+figures below come from the ECO layout (GDS 4fd5a94bc084, DEF 0cdccc10ab9c)
+and its runs eco2_record (`signoff run signoff/trsm_tile_eco2.toml
+--record`, 12.8 minutes) and eco2_checks (`make eco2-checks eco2-equiv`),
+made in the working tree of commit 62c1f94 with the record's changes
+(`runs/release_1_6.rst`).
 
 Earlier releases, each a commit that builds as it stands:
+
+- Release 1.5, commit 3d53716 (`runs/release_1_5.rst`, `runs/spares.rst`):
+  ECO 1 in the source and 50 groups of spare cells in the base; its layout
+  is the start of ECO 2.
 
 - Release 1.4, commit fa0a24e (`runs/release_1_4.rst`, `runs/eco1.rst`):
   ECO 1 on release 1.3's routed database. Its `eco/eco1/` holds the patches,
