@@ -70,6 +70,9 @@ $(ECO2_FLOW)/cut.def: $(call stamp,$(ECO2)/wires.py $(ECO2_FLOW)/plan.json $(ECO
 	$(ECO2_WIRES) cut --def $(ECO2_START).def --plan $(ECO2_FLOW)/plan.json --lef $(ECO2_LEFS) \
 	  --out $@ --record $(ECO2_FLOW)/cut.json | tee $(ECO2_FLOW)/logs/eco2_cut.log
 
+# The route ends with a check of the whole design once the blockages are
+# gone. A dead end is allowed, since a cut on M1 leaves the start wire that
+# ran to the pin; any other violation, or no report, fails the stage.
 $(ECO2_FLOW)/10_eco.odb: private BUILD := $(ECO2_FLOW)
 $(ECO2_FLOW)/10_eco.odb: private stage_log = 10_eco
 $(ECO2_FLOW)/10_eco.odb: private stage_env = FLOW_BUILD=$(ECO2_FLOW) ECO_HOOKS=$(ECO_HOOKS) ECO_CUT=$(ECO2_FLOW)/cut.def ECO_MENDED=$(ECO2_FLOW)/cut.mended \
@@ -77,7 +80,9 @@ $(ECO2_FLOW)/10_eco.odb: private stage_env = FLOW_BUILD=$(ECO2_FLOW) ECO_HOOKS=$
 $(ECO2_FLOW)/10_eco.odb: $(call stamp,$(ECO2)/route.tcl $(ECO_HOOKS) $(ECO2_FLOW)/cut.def $(ECO2_FLOW)/plan.tcl $(ECO2_FLOW)/blockages.tcl $(FLOW_COMMON))
 	@mkdir -p $(ECO2_FLOW)/reports
 	$(run-stage)
-	@test ! -s $(ECO2_FLOW)/reports/10_eco_drc.rpt || (echo "ECO ERROR: the route left violations, see $(ECO2_FLOW)/reports/10_eco_drc.rpt"; rm -f $@; false)
+	@test -f $(ECO2_FLOW)/reports/10_eco_drc.rpt || (echo "ECO ERROR: no violation report"; rm -f $@; false)
+	@! grep -A1 'violation type' $(ECO2_FLOW)/reports/10_eco_drc.rpt | grep -v -e '^--' | paste - - | grep -v 'DeadEnd' | grep -q . \
+	  || (echo "ECO ERROR: the route left violations, see $(ECO2_FLOW)/reports/10_eco_drc.rpt"; rm -f $@; false)
 
 # The start's wires against the ECO's, net by net, with the layers that change.
 $(ECO2_FLOW)/nets_changed.txt: $(call stamp,$(ECO2)/wires.py $(ECO2_FLOW)/10_eco.odb $(ECO2_START).def)

@@ -73,7 +73,7 @@ foreach edit [dict get $plan connect] {
 }
 limit_net_layers [dict get $plan new_nets] M2-M5
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC)
+detailed_route -output_drc $::env(ECO_DRC).route
 
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
@@ -81,6 +81,10 @@ foreach obstruction $obstructions {
 foreach net $held {
     $net clearSpecial
 }
+
+# The violations left once the blockages are gone; the blockages themselves
+# stand close to wires and count against them while the route runs.
+detailed_route -check_only -output_drc $::env(ECO_DRC)
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -447,6 +447,7 @@ def compare(args):
              if any(level(layer) > 5 for layer in item["lost_layers"] + item["added_layers"])}
     # Where each new branch meets the start wires of its net.
     meets = []
+    bad_meets = []
     for name, driver in plan["branches"].items():
         net = design.nets[name]
         low = reach(net, design, cells, [tuple(driver)], "M5")
@@ -457,6 +458,8 @@ def compare(args):
         to_low = sum(1 for shape in low_shapes if any(touches(a, shape) for a in added))
         to_rest = sum(1 for shape in rest_shapes if any(touches(a, shape) for a in added))
         meets.append(f"{name}: the new wires meet {to_low} start shapes that reach the driver below M6 and {to_rest} that reach it only above M5")
+        if to_rest or not to_low:
+            bad_meets.append(name)
     text = ["net                    start   kept   lost  added  layers lost              layers added"] + lines
     text += ["", f"{len(record)} nets rerouted, {len(upper)} with a change above M5"] + meets
     Path(args.out).write_text("\n".join(text) + "\n")
@@ -464,6 +467,8 @@ def compare(args):
     print("\n".join(text))
     if upper:
         raise SystemExit(f"COMPARE ERROR: wires above M5 changed on {sorted(upper)}")
+    if bad_meets:
+        raise SystemExit(f"COMPARE ERROR: the branches of {bad_meets} do not meet their start wires below M6 alone")
 
 
 def spares(args):
@@ -584,44 +589,106 @@ def cut(args):
               + (f", {len(item['moved'])} M1/M2 elements move to {item['to']}" if item["moved"] else ""))
 
 
+def special_boxes(design, layers, margin):
+    """Boxes of the special wiring (the supply grid) on the given layers."""
+    boxes = {layer: [] for layer in layers}
+    inside = False
+    for line in design.lines:
+        if line.startswith("SPECIALNETS"):
+            inside = True
+            continue
+        if line.startswith("END SPECIALNETS"):
+            break
+        match = re.search(r"(?:ROUTED|NEW) (M\d) (\d+)", line) if inside else None
+        if not match or match.group(1) not in boxes:
+            continue
+        half = int(match.group(2)) // 2 + margin
+        points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", line)]
+        if points:
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            boxes[match.group(1)].append((min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+    return boxes
+
+
+def free_rects(layer, region, boxes, strip=200):
+    """The parts of a region on one layer that no box covers, in strips."""
+    x1, y1, x2, y2 = region
+    rects = []
+    for y in range(y1, y2, strip):
+        taken = sorted((b[0], b[2]) for b in boxes if b[1] < y + strip and y < b[3])
+        x = x1
+        for begin, finish in taken + [(x2, x2)]:
+            if begin > x:
+                rects.append((layer, x, y, min(begin, x2), y + strip))
+            x = max(x, finish)
+            if x >= x2:
+                break
+    return rects
+
+
+def shape_boxes(design, layers, window, margin=150, via_margin=None):
+    boxes = {layer: [] for layer in layers}
+    x1, y1, x2, y2 = window
+    for net in design.nets.values():
+        for element in net["elements"]:
+            for shape in primitives(element):
+                for layer in shape_layers(shape):
+                    if layer not in boxes:
+                        continue
+                    xs = [p[0] for p in key_point_list(shape)]
+                    ys = [p[1] for p in key_point_list(shape)]
+                    grow = via_margin if shape[0] == "via" and via_margin is not None else margin
+                    box = (min(xs) - grow, min(ys) - grow, max(xs) + grow, max(ys) + grow)
+                    if box[0] < x2 and x1 < box[2] and box[1] < y2 and y1 < box[3]:
+                        boxes[layer].append(box)
+    return boxes
+
+
 def blockages(args):
-    """Blockages on M6 and M7 round the ECO, but for the wires already there."""
+    """Blockages on M6 and M7 round the ECO, but for the wires already there.
+
+    Round the start wires of a net that gains a branch where they reach its
+    driver only above M5, near the new pin, M2 to M5 are closed too, but for
+    the wires already there, so that the branch meets the part below M6."""
     design, plan, cells = load(args)
     points = [rect[:2] for inst, pin, _ in plan["connect"] for rect in pin_rects(design, cells, inst, pin)]
     margin = 10000
-    x1 = min(x for x, _ in points) - margin
-    y1 = min(y for _, y in points) - margin
-    x2 = max(x for x, _ in points) + margin
-    y2 = max(y for _, y in points) + margin
-    keep_out = {"M6": [], "M7": []}
-    upper = re.compile(r"^(M6|M7)\b|VIA56|VIA67|VIA78")
-    for net in design.nets.values():
-        for element in net["elements"]:
-            if not upper.search(element):
+    window = (min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
+              max(x for x, _ in points) + margin, max(y for _, y in points) + margin)
+    upper = shape_boxes(design, ["M6", "M7"], window)
+    rects = [rect for layer in ("M6", "M7") for rect in free_rects(layer, window, upper[layer])]
+
+    lower_layers = ["M2", "M3", "M4", "M5"]
+    guards = []
+    for name, driver in plan["branches"].items():
+        net = design.nets[name]
+        low = reach(net, design, cells, [tuple(driver)], "M5")
+        pins = [rect for inst, pin in plan["new_pins"][name] for rect in pin_rects(design, cells, inst, pin)]
+        for index, element in enumerate(net["elements"]):
+            if index in low:
                 continue
             for shape in primitives(element):
-                for layer in shape_layers(shape):
-                    if layer in keep_out:
-                        xs = [p[0] for p in key_point_list(shape)]
-                        ys = [p[1] for p in key_point_list(shape)]
-                        box = (min(xs) - 150, min(ys) - 150, max(xs) + 150, max(ys) + 150)
-                        if box[0] < x2 and x1 < box[2] and box[1] < y2 and y1 < box[3]:
-                            keep_out[layer].append(box)
-    strip = 200
-    rects = []
-    for layer, boxes in keep_out.items():
-        for y in range(y1, y2, strip):
-            taken = sorted((b[0], b[2]) for b in boxes if b[1] < y + strip and y < b[3])
-            x = x1
-            for begin, finish in taken + [(x2, x2)]:
-                if begin > x:
-                    rects.append(f"{{{layer} {x} {y} {min(begin, x2)} {y + strip}}}")
-                x = max(x, finish)
-                if x >= x2:
-                    break
-    Path(args.out).write_text(" ".join(rects) + "\n")
-    Path(args.record).write_text(json.dumps({"window": [x1, y1, x2, y2], "blockages": len(rects)}) + "\n")
-    print(f"BLOCKAGES window ({x1 / 1000:.1f} {y1 / 1000:.1f}) to ({x2 / 1000:.1f} {y2 / 1000:.1f}) um, {len(rects)} on M6 and M7")
+                if not any(2 <= level(layer) <= 5 for layer in shape_layers(shape)):
+                    continue
+                xs = [p[0] for p in key_point_list(shape)]
+                ys = [p[1] for p in key_point_list(shape)]
+                if min(abs(x - r[0]) + abs(y - r[1]) for x in xs for y in ys for r in pins) > 8000:
+                    continue
+                guards.append((min(xs) - 1500, min(ys) - 1500, max(xs) + 1500, max(ys) + 1500))
+    if guards:
+        span = (min(g[0] for g in guards), min(g[1] for g in guards), max(g[2] for g in guards), max(g[3] for g in guards))
+        # Wires keep one spacing from the blockages, via pads their width.
+        lower = shape_boxes(design, lower_layers, span, margin=40, via_margin=240)
+        supply = special_boxes(design, lower_layers, 40)
+        for layer in lower_layers:
+            for guard in guards:
+                rects += free_rects(layer, guard, lower[layer] + supply[layer])
+    text = " ".join("{%s %d %d %d %d}" % rect for rect in rects)
+    Path(args.out).write_text(text + "\n")
+    Path(args.record).write_text(json.dumps({"window": list(window), "blockages": len(rects), "guards": len(guards)}) + "\n")
+    print(f"BLOCKAGES window ({window[0] / 1000:.1f} {window[1] / 1000:.1f}) to ({window[2] / 1000:.1f} {window[3] / 1000:.1f}) um, "
+          f"{len(rects)} in all, {len(guards)} guards on M2 to M5 round start wires that reach a driver only above M5")
 
 
 def key_point_list(shape):
