@@ -87,25 +87,33 @@ round the change with 8,958 blockages that leave every existing wire there
 free, keeps the new nets to M2 to M5, and makes the pin changes inside an
 incremental global route, so that the router goes on from the start wires.
 The nets cut on M2 are routed with the change, so that the router can mend a
-stub that the cut leaves with too little metal. The route ended with no
-violation (``reports/10_eco_drc.rpt`` empty). ``nets_changed.txt``:
+stub that the cut leaves with too little metal. Round the start
+wires of status_request that reach its driver only above M5 (a via stack to
+M6 and M7 at (94.5, 123.5) um, 3.6 um from the new NOR2), M2 to M5 are
+closed too, one spacing clear of every wire, so that the branch meets the
+part of the route below M6. The route ends with a check of the whole
+design once the blockages are gone; it finds one dead end, on the tie net
+spare_5_7_tiehi, where the cut on M1 left the start wire that ran to the
+NAND2's pin. ``nets_changed.txt``:
 
 .. code-block:: text
 
    net                    start   kept   lost  added  layers lost              layers added
-   _11245_                   111    110      1      6  M4                       M1 M2 M3 M4
-   _11568_                    25      7     18     63  M1 M2 M3 M4 M5           M1 M2 M3
+   _11245_                   111    111      0     10  -                        M1 M2 M3 M4
+   _11568_                    25      7     18     67  M1 M2 M3 M4 M5           M1 M2 M3 M4
    eco2_clear_nor              0      0      0      7  -                        M1 M2
    eco2_clear_or               0      0      0     15  -                        M1 M2 M3 M4
    eco2_count_or               0      0      0     35  -                        M1 M2 M3 M4
-   eco2_enable_or              0      0      0     70  -                        M1 M2 M3 M4
+   eco2_enable_or              0      0      0     66  -                        M1 M2 M3 M4
    eco2_old_clear              0      0      0     32  -                        M1 M2 M3 M4
    net1707                   275    239     36      1  M1 M2 M3 M4 M5           M5
    net3347                   120     82     38      0  M1 M2 M3 M4 M5           -
    spare_4_6_tielo            74     73      1      0  M1 M2                    -
    spare_5_7_tiehi            20     19      1      0  M1 M2                    -
-   spare_5_7_tielo            73     49     24      6  M1 M2 M3                 M1 M2
+   spare_5_7_tielo            73     16     57     58  M1 M2 M3 M4              M1 M2 M3
    12 nets rerouted, 0 with a change above M5
+   _11245_: the new wires meet 2 start shapes that reach the driver below M6 and 0 that reach it only above M5
+   _11568_: the new wires meet 3 start shapes that reach the driver below M6 and 0 that reach it only above M5
 
 (``_11245_`` is status_request, ``_11568_`` the reset-or-valid-CONFIG net;
 the table is written by ``make eco2`` into
@@ -119,22 +127,25 @@ extraction (slack in ps):
 
 .. code-block:: text
 
-   spare_5_7_nor0     max  slow      16.7 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> clockgate$_141/ENA
-   spare_5_7_nor0     min  fast     142.2 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> u_ctrl_status.error_count[12]$_DFFE_PP_/D
-   spare_5_7_inv0     max  slow      47.0 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.error_count[1]$_DFFE_PP_/D
-   spare_5_7_inv0     min  fast     162.6 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> u_ctrl_status.error_count[15]$_DFFE_PP_/D
-   spare_5_7_nand0    max  slow     124.3 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.error_count[2]$_DFFE_PP_/D
-   spare_5_7_inv1     max  slow      16.7 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> clockgate$_141/ENA
-   spare_4_6_inv1     max  slow     185.0 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.status_union[5]$_DFFE_PP_/D
+   spare_5_7_nor0     max  slow      15.6 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> clockgate$_141/ENA
+   spare_5_7_nor0     min  fast     143.1 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> u_ctrl_status.error_count[12]$_DFFE_PP_/D
+   spare_5_7_inv0     max  slow      44.9 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.error_count[1]$_DFFE_PP_/D
+   spare_5_7_inv0     min  fast     164.0 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> u_ctrl_status.error_count[15]$_DFFE_PP_/D
+   spare_5_7_nand0    max  slow     123.8 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.error_count[2]$_DFFE_PP_/D
+   spare_5_7_nand0    min  fast     143.1 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> u_ctrl_status.error_count[12]$_DFFE_PP_/D
+   spare_5_7_inv1     max  slow      15.6 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> clockgate$_141/ENA
+   spare_5_7_inv1     min  fast     181.9 ps  u_stream_in.head[156]$_DFFE_PP_/QN -> clockgate$_141/ENA
+   spare_4_6_inv1     max  slow     185.5 ps  u_stream_out.skid_valid$_SDFFE_PP0P_/QN -> u_ctrl_status.status_union[5]$_DFFE_PP_/D
+   spare_4_6_inv1     min  fast     142.0 ps  u_stream_in.config_fresh$_DFF_P_/QN -> u_ctrl_status.status_union[2]$_DFFE_PP_/D
 
 The worst path through the change starts at the output skid buffer's valid
 flag, which decides a valid CONFIG, and reaches the error count's gate
 enable through the NOR2, the inverter and the OA332. status_request itself
 arrives about 80 ps before the reset-or-valid-CONFIG net. In the start the
 same enable had 149.5 ps on the flow's timer, and the two gate delays of the
-OR take about 130 ps of it. Sign-off reads that endpoint at +43.4 ps of
+OR take about 134 ps of it. Sign-off reads that endpoint at +43.4 ps of
 setup at SS (``timing/func/SS/sta.tsv`` of trsm_tile-eco2, worst from the
-out_ready port), against the flow timer's 16.7 ps; the 27 ps between the
+out_ready port), against the flow timer's 15.6 ps; the 28 ps between the
 two timers on this path was not traced. Sign-off's worst setup of the whole
 design is +43.2 ps, as in release 1.5.
 
@@ -164,7 +175,10 @@ eco2_i   nets cut on M2 routed; old clear a NOR2 of the two terms, new      no v
 eco2_j   NOR2 of the reset-or-valid-CONFIG net and status_request, one      flow setup +2.3 ps (inverter with 137 ps slew)
          inverter for all eight pins
 eco2_k   rings of blockages round status_request's wires above M5           300 violations, status_request routed anew; dropped
-eco2_l   three inverting cells after the NOR2 (adopted)                     no violation; flow +16.7 ps, sign-off +43.2 ps
+eco2_l   three inverting cells after the NOR2                               no violation; flow +16.7 ps, sign-off +43.2 ps;
+                                                                            status_request's branch meets wires above M5
+eco2_m   M2 to M5 closed round status_request's wires that reach the        branch meets the part below M6; only the tie
+         driver only above M5, near the new pin (adopted)                   net's dead end left; flow +15.6 ps
 =======  =================================================================  =================================================
 
 Frozen items
@@ -179,16 +193,9 @@ kit has no antenna rules, so sign-off's antenna check is not applicable.
 Open
 ----
 
-- The new branch of status_request meets its start route at a via stack on
-  M3 and M4 at (94.5, 123.5) um that reaches the driver only through M6 and
-  M7, not at a point of the route below M6. Three attempts to steer it
-  failed (eco2_d, eco2_e, eco2_k). The kit has no antenna rule, so the
-  antenna risk is not judged. It is an open item of the README, since
-  sign-off's lock check fails on a row under an own key in
-  ``signoff/pending``.
 - The nets cut on M2 (the reset-or-valid-CONFIG net, the repair buffer's
   net, the clear and one tie net) lose their start wires to the moved pins
   beyond the cut, on M1 to M5, where the router mended the stubs: a changed
   net does not keep every start wire. It is an open item of the README.
-- The flow's timer reads 16.7 ps of setup at the error gate's enable, where
+- The flow's timer reads 15.6 ps of setup at the error gate's enable, where
   sign-off reads +43.4 ps; the gap was not traced.

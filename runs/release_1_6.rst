@@ -7,15 +7,17 @@ zero at each STATUS beat's snapshot, as a metal-only change on release
 ``signoff/trsm_tile.toml`` are unchanged, and ``make`` rebuilt its layout
 byte for byte (GDS ``6f7368b05694``, DEF ``60ad043bc03b``).
 
-The record run: eco2_record
----------------------------
+The record run: eco2_record2
+----------------------------
 
-eco2_record is ``signoff run signoff/trsm_tile_eco2.toml --record`` on the
-ECO layout (GDS ``4fd5a94bc084``, DEF ``0cdccc10ab9c``) built by ``make
-eco2-gds`` in the working tree of commit 62c1f94 (12.8 minutes, eight
-threads). Its figures stand in ``signoff.csv`` under trsm_tile-eco2. The run
-before it (eco2_signoff, the same layout) passed every check but record,
-which had no rows to compare with yet.
+eco2_record2 is ``make eco2-signoff SIGNOFF_FLAGS=--record`` on the ECO
+layout (GDS ``5a6aada1953b``, DEF ``7e6c3b45d95e``) built by ``make
+eco2-gds`` at commit b16d428, followed by ``make handoff`` and ``make
+handoff-readback`` (eight threads). Its figures stand in ``signoff.csv``
+under trsm_tile-eco2. Two earlier runs on the layout of eco2_l (commit
+62c1f94), whose status_request branch met wires above M5, gave the same
+sign-off figures: eco2_signoff passed every check but record, which had no
+rows yet, and eco2_record passed.
 
 .. code-block:: text
 
@@ -34,8 +36,8 @@ as on release 1.5. IR drop 2.13% on VSS, 43.55 mW on the workload, DRC 0
 markers, coverage 99.4% of lines and 99.0% of branches, mutants 27 of 30 and
 17 of 20 in control, tile time 7,210 cycles and factor load 8,358.
 
-Then ``make eco2-checks eco2-equiv`` and ``make handoff handoff-readback``
-on the same layout:
+The own checks, equivalence and paths of ``make eco2-signoff``, and the
+hand-off and read-back, on the same layout:
 
 .. code-block:: text
 

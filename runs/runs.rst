@@ -20,8 +20,7 @@ one setting changed, and spares_j to spares_n with the changes of commit
 0822ad2 as they grew (``spares.rst``). ports_a to ports_c ran with the
 changes of commit 6f99ecd as they grew, on a copy of the working tree. eco2_a
 to eco2_k ran the ECO 2 script as it grew in the working tree on release
-1.5's routed database (``eco2.rst``), and eco2_l to eco2_record the script of
-62c1f94 with the record's own changes beside it. DRC counts the deck's markers, or the router's where the run stopped there.
+1.5's routed database (``eco2.rst``), and eco2_l to eco2_record2 the committed script of the commit given. DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps, and from release 1.5 holds the
 spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
@@ -139,9 +138,13 @@ eco2_i         2026-12-24  3d53716  ECO final database               -79.8 fl   
 eco2_j         2026-12-24  3d53716  ECO final database               +2.3 fl    0    +13.1 fl   n/a       0      n/a
 eco2_k         2026-12-24  3d53716  ECO route, 300 violations FAIL   n/a        n/a  n/a        n/a       300    n/a
 eco2_l         2026-12-24  62c1f94  ECO final database               +16.7 fl   0    +13.1 fl   n/a       0      n/a
+eco2_m         2026-12-24  b16d428  ECO final database               +15.6 fl   0    +13.1 fl   n/a       0      n/a
 eco2_signoff   2026-12-24  62c1f94  sign-off trsm_tile-eco2, FAIL    +43.2      0    +12.1      n/a       0      6,953.3 um2
                                     (record: no rows yet)
 eco2_record    2026-12-24  62c1f94  sign-off ``--record``, PASS;     +43.2      0    +12.1      n/a       0      6,953.3 um2
+                                    own checks, equivalence,
+                                    hand-off, read-back PASS
+eco2_record2   2026-12-24  b16d428  sign-off ``--record``, PASS;     +43.2      0    +12.1      n/a       0      6,953.3 um2
                                     own checks, equivalence,
                                     hand-off, read-back PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========

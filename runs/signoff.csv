@@ -36,4 +36,4 @@ trsm_tile-eco2,power_mw,43.5472
 trsm_tile-eco2,setup_slack_ns,0.043183
 trsm_tile-eco2,synth_cells,35693
 trsm_tile-eco2,timed_endpoints,40396
-trsm_tile-eco2,wire_length_um,295091
+trsm_tile-eco2,wire_length_um,295097

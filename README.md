@@ -25,11 +25,9 @@ those of release 1.5. The ECO rewires five spare cells of two groups on
 metal below M6 (`runs/eco2.rst`). `make signoff` rebuilds release 1.5 byte
 for byte (GDS 6f7368b05694), signs it off, applies ECO 2 and signs the ECO
 layout off with its own configuration, `signoff/trsm_tile_eco2.toml`. The
-figures below come from the ECO layout (GDS 4fd5a94bc084, DEF 0cdccc10ab9c)
-and its runs eco2_record (`signoff run signoff/trsm_tile_eco2.toml
---record`, 12.8 minutes) and eco2_checks (`make eco2-checks eco2-equiv`),
-made in the working tree of commit 62c1f94 with the record's changes
-(`runs/release_1_6.rst`).
+figures below come from the ECO layout (GDS 5a6aada1953b, DEF 7e6c3b45d95e)
+and its run eco2_record2 (`make eco2-signoff SIGNOFF_FLAGS=--record`, then
+`make handoff` and `make handoff-readback`, `runs/release_1_6.rst`).
 
 Earlier releases, each a commit that builds as it stands:
 
