@@ -385,7 +385,7 @@ include tools/sim.mk
 include tests/counts/counts.mk
 include eco/eco2/eco2.mk
 
-test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors test-eco2
+test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors test-eco2 prove-eco2
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model

@@ -158,3 +158,5 @@ eco2-paths: private BUILD := $(ECO2_FLOW)
 eco2-paths: private stage_env = FLOW_BUILD=$(ECO2_FLOW) ECO_FINAL=$(ECO2_FINAL) ECO_PLAN=$(ECO2_FLOW)/plan.tcl ECO_PATHS=$(ECO2_FLOW)/reports/14_paths.txt
 eco2-paths: $(call stamp,$(ECO2)/report_paths.tcl $(ECO2_FINAL)/$(TOP).odb $(FLOW_COMMON))
 	$(run-stage)
+
+include $(ECO2)/proof/proof.mk
