@@ -96,7 +96,50 @@ differ.
 The idle and full-load figures are at SS on the routed layout, with the
 workload's windows, which are those of release 1.0.
 
+## Release 1.6 targets
+
+The ECO layout's own figures (eco2_record2). Every target of the table
+below holds on it with release 1.5's figures, but where this table says
+otherwise.
+
+| target | limit | result | from |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS for trsm_tile and trsm_tile-eco2, no new timing exception | trsm_tile-eco2: SIGNOFF PASS, 29 checks, record written; trsm_tile as release 1.5 | sign-off |
+| cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals |
+| base layers, M6 to M9 and V5 to V8 | unchanged | unchanged; frozen 15 of 15 | sign-off `frozen` |
+| nets rerouted | only those whose connections change, at most 30 | 12, each with its layers in `runs/eco2.rst`, none above M5 | sign-off goal, `make eco2` |
+| spare cells used | about six, at most 12, each within 20 um of the logic it joins | 5 of two groups, farthest reach 17.5 um | `eco/eco2/wires.py plan`, spare report |
+| setup at SS, hold at FF | at least +40 ps, +10 ps | +43.2 ps, +12.1 ps; the error count's gate enable +43.4 ps | sign-off |
+| scan | 16 chains of 606 or 607, shift simulated | unchanged, shift simulated on the ECO layout | `make eco2-checks` |
+| gated flops, idle | at least 99%; at most 5% / 2.5 mW, no edge at an SRAM, spare flop or latch | 99.46%; 3.8% / 1.766 mW; no edge | `make eco2-checks` |
+| hold buffers | 330, 96, 160 | 330, 96, 160 | `make check-hold-buffers` |
+| standard-cell area, outline, pins | unchanged; LEF equal to release 1.5's | 6,953.3 um2; LEF COMPARE PASS, every obstruction layer equal | sign-off, `make handoff-lef-compare` |
+| stream ports in a test top | hold met at FF | out_data +5.3 ps, out_valid +13.3 ps | `make handoff-readback` |
+| ECO netlist against the patched RTL | equal | sign-off `equiv` and `rtl`; `make eco2-equiv` EQUIVALENT | sign-off, the equivalence checker |
+| function | word 1 on every STATUS beat, six new cases | every case of the copy, 15 bench items | `make test-eco2`, sign-off `bench` |
+
 ## Status
+
+Release 1.6 signs off on the ECO layout (eco2_record2): SIGNOFF PASS for
+trsm_tile-eco2, every own check, EQUIVALENT, PORTS AGREE, LEF COMPARE PASS
+and READBACK PASS. Release 1.5's layout, rebuilt byte for byte, keeps its
+sign-off. Open in release 1.6 (`runs/eco2.rst`):
+
+- The four nets cut on M2 (the reset-or-valid-CONFIG net, the clear
+  driver's input net, the clear and one tie net) lose their start wires to
+  the moved pins beyond the cut, on M1 to M5, where the router mended stubs
+  that the cuts left under minimum area. A changed net therefore does not
+  keep every start wire. Nothing above M5 changes. The item cannot stand in
+  `signoff/pending`, since sign-off's lock check fails on a row under a key
+  of the project's own.
+- The flow's timer reads 15.6 ps of setup at the error count's gate enable,
+  where sign-off reads +43.4 ps; the gap was not traced.
+- The exclusion proof (`make prove-eco2`, k-induction in seconds, in `make
+  test`) is on the RTL with the lanes and SRAMs cut free, and with 14
+  helper invariants of its own. A fault whose request ignores a packet in
+  progress was not made into a target (`eco/eco2/proof/README.rst`).
+- The ECO's spare and clear choices rest on the query of release 1.5's
+  netlist; a change of the base would need them run again.
 
 Release 1.5 signs off: SIGNOFF PASS for trsm_tile under the release bars,
 in both modes and at every corner, and every own check passes on the routed
