@@ -7,6 +7,27 @@ zero at each STATUS beat's snapshot, as a metal-only change on release
 ``signoff/trsm_tile.toml`` are unchanged, and ``make`` rebuilt its layout
 byte for byte (GDS ``6f7368b05694``, DEF ``60ad043bc03b``).
 
+The release run: release_1_6
+----------------------------
+
+release_1_6 is ``make signoff SIGNOFF_FLAGS=--release``, then ``make
+handoff`` and ``make handoff-readback``, on a clean clone of commit 9b1cc1c
+under ``/work`` with an empty HOME (33.7 minutes, eight threads for the
+flow and four for the checks). ``make signoff`` rebuilt release 1.5 and the
+ECO layout byte for byte (GDS ``6f7368b05694`` and ``5a6aada1953b``, DEF
+``60ad043bc03b`` and ``7e6c3b45d95e``), and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS trsm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trsm_tile-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s   (each configuration)
+   Verdict: EQUIVALENT (exit 0)                   (each routed netlist)
+   HOLD BUFFERS PASS, SPARE CHECK PASS, SCAN SHIFT PASS   (each layout)
+   PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off
+   LEF COMPARE PASS
+   READBACK PASS
+
 The record run: eco2_record2
 ----------------------------
 

@@ -147,6 +147,8 @@ eco2_record    2026-12-24  62c1f94  sign-off ``--record``, PASS;     +43.2      
 eco2_record2   2026-12-24  b16d428  sign-off ``--record``, PASS;     +43.2      0    +12.1      n/a       0      6,953.3 um2
                                     own checks, equivalence,
                                     hand-off, read-back PASS
+release_1_6    2026-12-24  9b1cc1c  clean checkout, release, PASS    +43.2      0    +12.1      0         0      6,953.3 um2
+                                    for both; every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records

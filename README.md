@@ -10,9 +10,9 @@ a (39,32) SEC-DED check. The block is one flat ASAP7 hard macro, level and top
 
 ![trsm_tile after routing](doc/trsm_tile_routed.png)
 
-The picture is drawn from the final DEF of the release run by `make
-routed-picture` (`flow/picture.tcl`), with the 50 spare groups marked by
-white squares (`flow/mark_spares.py`).
+The picture is drawn from the ECO layout's final DEF (DEF 7e6c3b45d95e, the
+layout of eco2_record2 and release_1_6) by `flow/picture.tcl`, with the 50
+spare groups marked by white squares (`flow/mark_spares.py`).
 
 This is release 1.6 of trsm_tile: ECO 2, the counts of STATUS word 1
 cleared by the STATUS read, as a metal-only change on release 1.5. Both
@@ -27,7 +27,12 @@ for byte (GDS 6f7368b05694), signs it off, applies ECO 2 and signs the ECO
 layout off with its own configuration, `signoff/trsm_tile_eco2.toml`. The
 figures below come from the ECO layout (GDS 5a6aada1953b, DEF 7e6c3b45d95e)
 and its run eco2_record2 (`make eco2-signoff SIGNOFF_FLAGS=--record`, then
-`make handoff` and `make handoff-readback`, `runs/release_1_6.rst`).
+`make handoff` and `make handoff-readback`, `runs/release_1_6.rst`). The
+release run release_1_6 (`make signoff SIGNOFF_FLAGS=--release`, `make
+handoff` and `make handoff-readback` on a clean checkout of commit 9b1cc1c
+with an empty HOME, 33.7 minutes) rebuilt both layouts byte for byte and
+passed every step: SIGNOFF PASS for trsm_tile and for trsm_tile-eco2 under
+the release bars, record 21 of 21 for each.
 
 Earlier releases, each a commit that builds as it stands:
 
@@ -98,13 +103,13 @@ workload's windows, which are those of release 1.0.
 
 ## Release 1.6 targets
 
-The ECO layout's own figures (eco2_record2). Every target of the table
+The ECO layout's own figures (eco2_record2 and release_1_6). Every target of the table
 below holds on it with release 1.5's figures, but where this table says
 otherwise.
 
 | target | limit | result | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS for trsm_tile and trsm_tile-eco2, no new timing exception | trsm_tile-eco2: SIGNOFF PASS, 29 checks, record written; trsm_tile as release 1.5 | sign-off |
+| sign-off | SIGNOFF PASS for trsm_tile and trsm_tile-eco2, no new timing exception | SIGNOFF PASS for both under the release bars (29 and 30 checks), record 21 of 21 each (release_1_6) | sign-off |
 | cells added, removed, moved, resized | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off goals |
 | base layers, M6 to M9 and V5 to V8 | unchanged | unchanged; frozen 15 of 15 | sign-off `frozen` |
 | nets rerouted | only those whose connections change, at most 30 | 12, each with its layers in `runs/eco2.rst`, none above M5 | sign-off goal, `make eco2` |
@@ -120,10 +125,11 @@ otherwise.
 
 ## Status
 
-Release 1.6 signs off on the ECO layout (eco2_record2): SIGNOFF PASS for
-trsm_tile-eco2, every own check, EQUIVALENT, PORTS AGREE, LEF COMPARE PASS
-and READBACK PASS. Release 1.5's layout, rebuilt byte for byte, keeps its
-sign-off. Open in release 1.6 (`runs/eco2.rst`):
+Release 1.6 signs off (release_1_6): SIGNOFF PASS for trsm_tile and
+trsm_tile-eco2 under the release bars, every own check on both layouts,
+EQUIVALENT for both routed netlists, PORTS AGREE, LEF COMPARE PASS against
+release 1.5 and READBACK PASS. There is no `signoff/pending` and no
+`tb/pending`. Open in release 1.6 (`runs/eco2.rst`):
 
 - The four nets cut on M2 (the reset-or-valid-CONFIG net, the clear
   driver's input net, the clear and one tie net) lose their start wires to
