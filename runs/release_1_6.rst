@@ -93,3 +93,13 @@ Not run for this record
 The bench of the patched copy, its faults and the mutant draw ran in ``make
 test-eco2`` and sign-off's bench and mutants checks (``eco/eco2/tests.mk``).
 The exclusion proof (``make prove-eco2``) ran on its own, outside this run.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit e4b499f under ``/work`` with
+an empty HOME in 18.1 minutes (exit 0): ``make test`` with ECO 2's model,
+units, cases, bench, mutant draw and proof, the flow through the spare
+stage and its checks, and ``make faults`` with 44 faults caught, among them
+ECO 2's clear and unit faults and the proof's fault. Later commits change
+only documents and records.
