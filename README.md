@@ -264,7 +264,7 @@ Known weaknesses, left open:
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, and the tile counts' tests (`make test-counts`: unit bench past 65,535, each idle case alone, 16 count mutants) |
+| `make test` | the test command: model tests, unit benches with the lane's directed cases, the long lane run, the lane proof against release 1.2, the sign-off command's function checks (lock, design, bench, coverage, mutants), the two-lane run, the four-state reset check, the idle-clocking benches, the probe cases and the probes against the sign-off mutant survivors, the tile counts' tests (`make test-counts`: unit bench past 65,535, each idle case alone, 16 count mutants), and ECO 2's tests on the patched copy (`make test-eco2`: model, count unit bench, every case run, sign-off's function checks of trsm_tile-eco2) and its exclusion proof (`make prove-eco2`) |
 | `make place` | synthesis, floorplan, scan, power grid, placement, the spare groups and timing repair, and the placed picture |
 | `make ci-flow equiv` | the flow through the spare stage and the equivalence proof of its netlist, as CI runs them |
 | `make check-floorplan early PLACED=5_1_spares` | the floorplan and scan check, and the sign-off command's early constraint check |
@@ -273,12 +273,13 @@ Known weaknesses, left open:
 | `make check-hold-buffers`, `make check-port-timing` | after `make signoff` (which runs them): the hold buffers by cause against the release's targets, and the input port registers' lead and slack from the sign-off timing tables |
 | `make handoff-readback` | after `make handoff`: the timing models in a test top with a flop on every stream pin |
 | `make faults` | feeds each own check a damaged design, which it must fail |
-| `make signoff` | rebuilds the design to GDS, runs its whole sign-off, the own checks and `make equiv-final` (the routed netlist with its spares against the RTL) |
+| `make signoff` | rebuilds release 1.5 to GDS, runs its whole sign-off, the own checks and `make equiv-final` (the routed netlist with its spares against the RTL), then applies ECO 2 and runs `make eco2-signoff`: sign-off of trsm_tile-eco2, the own checks on the ECO layout, `make eco2-equiv` and `make eco2-paths` |
+| `make eco2-gds` | the patched copy, its synthesis, and the ECO on release 1.5's routed database to GDS under `build/eco2/flow/` |
 | `make routed-picture` | the routed layout with the spare groups marked |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the reports and a manifest under `build/flow/handoff/`, and the LEF compared with release 1.4's (`make handoff-lef-compare`, reference `runs/release_1_4/trsm_tile.lef`) |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, standalone SDC for each mode and corner, the reports and a manifest under `build/flow/handoff/`, from the ECO layout, and the LEF compared with release 1.5's (`make handoff-lef-compare`, reference `runs/release_1_5/trsm_tile.lef`) |
 
 The project needs the sign-off command `signoff` (read `signoff help`), which
-judges the design from `signoff/trsm_tile.toml` against the locked limits in `signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
+judges the design from `signoff/trsm_tile.toml` and the ECO layout from `signoff/trsm_tile_eco2.toml` against the locked limits in `signoff/trsm_tile.limits.toml`. Only its SIGNOFF PASS counts as signed off.
 Open items stand in `signoff/pending`. The synthesis, layout, simulation and
 equivalence tools, their versions and which one runs each step are in
 `tools/README.rst`, and every command line that names them is in `tools/`.
