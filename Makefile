@@ -120,10 +120,9 @@ gds: $(FINAL_GDS)
 # HAND-OFF VIEWS
 # Each corner is written in a session of its own, from an SDC without the
 # driving cells, which would count into every arc of the timing model.
-# Release 1.6's views come from the ECO 2 layout (eco/eco2/eco2.mk).
-HANDOFF_FINAL ?= build/eco2/flow/final
-HANDOFF_CHECKS ?= build/eco2/checks
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)-eco2
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_CHECKS ?= $(CHECK_DIR)
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CHECK := $(HANDOFF)_check
 HANDOFF_CORNERS := SS FF
@@ -156,8 +155,7 @@ $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v: $(HANDOFF)/%: $(HANDOFF_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The spare report of the ECO layout marks the spares put to use.
-HANDOFF_SPARES ?= build/eco2/flow/final/$(TOP)_spares_used.rpt
+HANDOFF_SPARES ?= $(HANDOFF_FINAL)/$(TOP)_spares.rpt
 
 $(HANDOFF)/$(TOP)_spares.rpt: $(HANDOFF_SPARES)
 	@mkdir -p $(@D)
@@ -219,10 +217,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDO
 	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
 	$(MAKE) --no-print-directory handoff-lef-compare
 
-# The LEF against release 1.5's (runs/release_1_5/trsm_tile.lef, written
-# from release 1.5's layout with HANDOFF_FINAL=build/flow/final): outline,
-# pins and their shapes must be equal; obstructions are counted.
-HANDOFF_REFERENCE_LEF := runs/release_1_5/$(TOP).lef
+# The LEF against release 1.6's (runs/release_1_6/trsm_tile.lef, written by
+# make handoff from release 1.6's layout): outline, pins and their shapes
+# must be equal; obstructions are counted.
+HANDOFF_REFERENCE_LEF := runs/release_1_6/$(TOP).lef
 
 .PHONY: handoff-lef-compare
 handoff-lef-compare:
@@ -348,7 +346,6 @@ signoff: signoff-inputs
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) equiv-final
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
-	$(MAKE) eco2-signoff
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick
@@ -383,9 +380,9 @@ clean-flow:
 .PHONY: test test-model test-units test-lane-long test-lane-fault prove-lane prove-lane-fault test-bench test-idle mutants-idle probe-survivors probe-survivors-fault
 include tools/sim.mk
 include tests/counts/counts.mk
-include eco/eco2/eco2.mk
 
-test: test-model test-units test-counts test-lane-long prove-lane test-bench sim-lanes2 sim-reset-x test-idle sim-probes probe-survivors test-eco2 prove-eco2
+test: test-model test-units test-counts test-lane-long prove-lane prove-status-clear test-bench sim-bench sim-lanes2 sim-reset-x \
+  test-idle sim-probes probe-survivors
 
 test-model:
 	python3 -m pytest -p no:cacheprovider -q tests/model
@@ -445,3 +442,16 @@ prove-lane:
 # The same proof on a lane that loses the alignment sticky: it must fail.
 prove-lane-fault:
 	OUT=$(abspath build/formal_lane_fault) bash tests/formal/lane_rebalance.sh fault
+
+# No tile count event meets status_request, whose STATUS snapshot clears
+# both counts (tests/formal/status_clear, k-induction, about 40 s).
+.PHONY: prove-status-clear prove-status-fault
+prove-status-clear:
+	bash tests/formal/status_clear/run.sh
+
+# The request without its idle-slot condition: this target must fail, and
+# says so in a verdict line for make faults.
+prove-status-fault:
+	bash tests/formal/status_clear/run.sh fault
+
+FAULT_TARGETS += prove-status-fault

@@ -53,17 +53,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=cases +cases=nb_lower +seed=1",
-      "+test=cases +cases=nb_upper +seed=2",
+      "+test=cases +cases=nb_lower,nb_upper +seed=1",
       "+test=cases +cases=r1_t_register,r2_infinities,fma_corners +seed=3",
       "+test=cases +cases=r4_slot_flags,r5_factor_damaged +seed=4",
       "+test=cases +cases=r7_zero_pivot,protocol +seed=5",
       "+test=cases +cases=errors +seed=6",
-      "+test=cases +cases=overflow_stall +stall=long +seed=7",
+      "+test=cases +cases=overflow_stall,idle_status_discard,idle_status_drop +stall=long +seed=7",
       "+test=reset +cases=overflow_stall +seed=8",
       "+test=reset +cases=factor_reset +seed=10",
-      "+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11",
+      "+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs,status_spans,status_first,status_inside_drop,idle_status_discard,idle_status_drop +seed=11",
       "+test=reset +cases=tile_counts_reset +seed=12",
+      "+test=reset +cases=status_reset +seed=34",
       "+test=workload"
     ]
   },

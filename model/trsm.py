@@ -27,7 +27,10 @@ FACTOR_DAMAGED = 1 << 5
 PROTOCOL = 1 << 6
 ERROR_FLAGS = 0x7F & ~CORRECTED
 
-# Each tile count of STATUS word 1 stops here until it is cleared.
+# Each tile count of STATUS word 1 stops here until it is cleared. Both
+# counts are cleared by reset, by a valid CONFIG and by every STATUS beat,
+# once its words are taken, so that a beat carries the events since the
+# previous beat, or since the last reset or valid CONFIG if that came later.
 COUNT_LIMIT = 0xFFFF
 
 
@@ -263,6 +266,10 @@ class TrsmTile:
         counts = self.error_count << 16 | self.corrected_count
         words = [self.status_union | self.factor_flags, counts, state, self.factor_flags]
         self.events.append((BEAT, pack_beat(STATUS, words)))
+        # The counts start again from zero at the beat's snapshot; the union
+        # of word 0 runs on from the last valid CONFIG.
+        self.corrected_count = 0
+        self.error_count = 0
 
     # FACTOR LOAD AND INVERSION
 

@@ -514,6 +514,7 @@ module trsm_tile #(
     .drain_uncorrectable       (drain_uncorrectable),
     .drain_flag_slot           (drain_flag_slot),
     .last_taken                (last_taken),
+    .status_request            (status_request),
     .configured                (configured),
     .factor_resident           (factor_resident),
     .shape                     (shape),

@@ -13,13 +13,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 
 # RUNS
-# The two runs of design.json's bench runs that hold the count cases.
+# The three runs of design.json's bench runs that hold the count and
+# STATUS cases.
 RUNS = [
-    ("cases", "+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11"),
+    ("cases", "+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs,"
+              "status_spans,status_first,status_inside_drop,idle_status_discard,idle_status_drop +seed=11"),
     ("reset", "+test=reset +cases=tile_counts_reset +seed=12"),
+    ("status_reset", "+test=reset +cases=status_reset +seed=34"),
 ]
 
-# The unit bench holds ctrl_status alone, so it runs on the mutants of that file.
+# The unit bench holds ctrl_status alone, so it runs on the mutants of that
+# file. It is the bench with STATUS reads (tests/counts/run_read.sh).
 UNIT_FILE = "ctrl_status.sv"
 
 
@@ -33,8 +37,9 @@ def mutant(name, file, old, new, change):
 
 COUNT_CORRECTED = "assign count_corrected = last_taken && reported[CORRECTED];"
 COUNT_ERROR = "assign count_error     = last_taken ? tile_error : (config_discard || packet_dropped);"
-CLEAR_CORRECTED = "    if (rst || config_apply) begin\n      corrected_count <= 16'd0;"
-CLEAR_ERROR = "    if (rst || config_apply) begin\n      error_count <= 16'd0;"
+CLEAR = "assign count_clear     = rst || config_apply || status_request;"
+CLEAR_CORRECTED = "    if (count_clear) begin\n      corrected_count <= 16'd0;"
+CLEAR_ERROR = "    if (count_clear) begin\n      error_count <= 16'd0;"
 STEP_CORRECTED = "end else if (count_corrected && !(&corrected_count)) begin"
 STEP_ERROR = "end else if (count_error && !(&error_count)) begin"
 COUNTS = "assign status_counts = {error_count, corrected_count};"
@@ -71,10 +76,21 @@ MUTANTS = [
            "end else if (count_error) begin", "error limit removed"),
 
     # CLEARS AND STEP
-    mutant("corrected_clear_config_removed", "ctrl_status.sv", CLEAR_CORRECTED,
-           CLEAR_CORRECTED.replace("rst || config_apply", "rst"), "corrected count: clear by config_apply removed"),
-    mutant("error_clear_rst_removed", "ctrl_status.sv", CLEAR_ERROR,
-           CLEAR_ERROR.replace("rst || config_apply", "config_apply"), "error count: clear by rst removed"),
+    mutant("clear_config_removed", "ctrl_status.sv", CLEAR,
+           CLEAR.replace("rst || config_apply || status_request", "rst || status_request"),
+           "count clear: config_apply removed"),
+    mutant("clear_rst_removed", "ctrl_status.sv", CLEAR,
+           CLEAR.replace("rst || config_apply || status_request", "config_apply || status_request"),
+           "count clear: rst removed"),
+    mutant("clear_read_removed", "ctrl_status.sv", CLEAR,
+           CLEAR.replace("rst || config_apply || status_request", "rst || config_apply"),
+           "count clear: status_request removed"),
+    mutant("corrected_clear_read_removed", "ctrl_status.sv", CLEAR_CORRECTED,
+           CLEAR_CORRECTED.replace("count_clear", "rst || config_apply"),
+           "corrected count: clear by status_request removed"),
+    mutant("error_clear_read_removed", "ctrl_status.sv", CLEAR_ERROR,
+           CLEAR_ERROR.replace("count_clear", "rst || config_apply"),
+           "error count: clear by status_request removed"),
     mutant("error_step_2", "ctrl_status.sv", "error_count <= error_count + 16'd1;",
            "error_count <= error_count + 16'd2;", "error count steps by 2"),
 
@@ -154,7 +170,7 @@ def unit_run(args, rtl, folder):
     """Returns ('pass' | 'fail' | 'error', line)."""
     env = {**os.environ, "RTL": str(rtl), "OUT": str(folder / "units"), "VERILATOR": args.unit}
     try:
-        result = subprocess.run(["bash", str(ROOT / "tests/counts/run.sh")], cwd=ROOT, env=env,
+        result = subprocess.run(["bash", str(ROOT / "tests/counts/run_read.sh")], cwd=ROOT, env=env,
                                 capture_output=True, text=True, timeout=args.timeout * 4)
         log = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
@@ -245,7 +261,7 @@ def main():
         verdict, caught, note, seconds = base.result()
         base_ok = verdict == "SURVIVED"
         if base_ok:
-            print(f"PASS      {0:2d} {'unchanged':32s} cases, reset, units pass ({seconds:.0f} s)", flush=True)
+            print(f"PASS      {0:2d} {'unchanged':32s} cases, reset, status_reset, units pass ({seconds:.0f} s)", flush=True)
         else:
             print(f"FAIL      {0:2d} {'unchanged':32s} fails ({seconds:.0f} s)", flush=True)
             for line in note.splitlines():

@@ -328,7 +328,7 @@ def test_corrected_factor_counts_every_tile():
     assert status_words(events)[1] == 2
 
 
-def test_counts_stop_at_limit_until_a_valid_config():
+def test_counts_stop_at_limit_until_cleared():
     rng = random.Random(33)
     model = trsm.TrsmTile()
     for beat in [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(
@@ -344,10 +344,113 @@ def test_counts_stop_at_limit_until_a_valid_config():
         model.push(beat)
     assert status_words(model.events)[1] == 0xFFFFFFFF
 
+    # The STATUS beat cleared both counts.
     model.push(trsm.config_beat(trsm.LOWER, 0))
     model.push(status)
-    assert status_words(model.events)[1] == 0xFFFFFFFF
+    assert status_words(model.events)[1] == 1 << 16
 
+    model.corrected_count = model.error_count = trsm.COUNT_LIMIT
     model.push(trsm.config_beat(trsm.LOWER, 1))
     model.push(status)
     assert status_words(model.events)[1] == 0
+
+
+# COUNT SPANS
+# Each STATUS beat returns both counts to zero once its words are taken.
+
+STATUS = trsm.pack_beat(trsm.STATUS_REQ, [0] * 4)
+
+
+def loaded_model(rng, shape=trsm.LOWER, factor_errors=()):
+    model = trsm.TrsmTile()
+    factor = trsm.factor_packet(shape, 1, random_factor(rng, shape, 1))
+    for index, mask in factor_errors:
+        factor[index] ^= mask
+    for beat in [trsm.config_beat(shape, 1)] + factor:
+        model.push(beat)
+    return model
+
+
+def tile_beats(rng, single=False, double=False):
+    beats = trsm.rhs_packet(random_rhs(rng, 1))
+    if single:
+        beats[2] ^= 1 << 11
+    if double:
+        beats[6] ^= 0b11 << 40
+    return beats
+
+
+def push_all(model, beats):
+    for beat in beats:
+        model.push(beat)
+
+
+def all_status_words(events):
+    found = []
+    for kind, beat in events:
+        beat_type, words, _ = trsm.unpack_beat(beat)
+        if kind == trsm.BEAT and beat_type == trsm.STATUS:
+            found.append(words)
+    return found
+
+
+def test_status_beat_clears_both_counts():
+    rng = random.Random(35)
+    model = loaded_model(rng)
+    push_all(model, tile_beats(rng, single=True) + tile_beats(rng, double=True) + [STATUS])
+    assert status_words(model.events)[1] == 1 << 16 | 1
+    assert model.corrected_count == 0 and model.error_count == 0
+    model.push(STATUS)
+    assert status_words(model.events)[1] == 0
+    push_all(model, tile_beats(rng, single=True) + [STATUS])
+    assert status_words(model.events)[1] == 1
+
+
+def test_three_requests_cover_their_own_spans():
+    rng = random.Random(37)
+    model = loaded_model(rng)
+    push_all(model, [STATUS] + tile_beats(rng, double=True) + [STATUS])
+    push_all(model, tile_beats(rng, single=True) + tile_beats(rng, double=True) + [STATUS])
+    push_all(model, [trsm.config_beat(trsm.LOWER, 0), STATUS])
+    assert [words[1] for words in all_status_words(model.events)] == [0, 1 << 16, 1 << 16 | 1, 1 << 16]
+
+
+def test_valid_config_between_requests_clears_the_span():
+    rng = random.Random(39)
+    model = loaded_model(rng)
+    push_all(model, [STATUS] + tile_beats(rng, single=True, double=True))
+    push_all(model, [trsm.config_beat(trsm.LOWER, 1)] + tile_beats(rng) + [STATUS])
+    assert [words[1] for words in all_status_words(model.events)] == [0, 1 << 16]
+
+
+def test_union_and_factor_flags_run_on_across_requests():
+    rng = random.Random(41)
+    model = loaded_model(rng, factor_errors=[(0, 1 << 3)])
+    push_all(model, tile_beats(rng, double=True) + [STATUS] + tile_beats(rng) + [STATUS])
+    first, second = all_status_words(model.events)
+    assert first[0] == second[0] == trsm.CORRECTED | trsm.UNCORRECTABLE
+    assert first[3] == second[3] == trsm.CORRECTED
+    assert first[1] == 1 << 16 | 1
+    assert second[1] == 1
+
+
+def test_status_request_inside_a_dropped_packet_is_a_dropped_beat():
+    rng = random.Random(43)
+    model = trsm.TrsmTile()
+    packet = trsm.rhs_packet(random_rhs(rng, 1))
+    packet.insert(9, STATUS)
+    push_all(model, [trsm.config_beat(trsm.LOWER, 1)] + packet)
+    assert model.events == [(trsm.DONE_ERROR, 0)]
+    model.push(STATUS)
+    words = status_words(model.events)
+    assert words[1] == 1 << 16
+    assert words[0] == trsm.PROTOCOL
+
+
+def test_reset_between_requests_clears_the_counts():
+    rng = random.Random(45)
+    model = loaded_model(rng)
+    push_all(model, [STATUS] + tile_beats(rng, single=True, double=True))
+    model.reset()
+    model.push(STATUS)
+    assert model.events == [(trsm.BEAT, trsm.pack_beat(trsm.STATUS, [0, 0, 0, 0]))]

@@ -1,8 +1,8 @@
 #!/bin/bash
 set -euo pipefail
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-here=$root/eco/eco2/proof
-out=${OUT:-$root/build/eco2/proof}
+here=$root/tests/formal/status_clear
+out=${OUT:-$root/build/formal_status}
 mode=${1:-}
 
 if [ "$mode" = fault ]; then
@@ -17,7 +17,7 @@ rm -rf "$work" && mkdir -p "$work"
 # DESIGN FILES
 # With the argument fault, a copy of stream_in.sv raises status_request
 # without waiting for idle slots.
-python3 - "$root" "$root/build/eco2/design.json" "$work" "$mode" <<'PY'
+python3 - "$root" "$root/design.json" "$work" "$mode" <<'PY'
 import json, os, sys
 root, design, work, mode = sys.argv[1:]
 spec = json.load(open(design))
@@ -40,7 +40,7 @@ if mode == "fault":
             f = target
         copied.append(f)
     files = copied
-files.append(os.path.join(root, "eco/eco2/proof/status_clear_check.sv"))
+files.append(os.path.join(root, "tests/formal/status_clear/status_clear_check.sv"))
 missing = [f for f in files if not os.path.isfile(f)]
 if missing:
     sys.exit("missing design files: " + " ".join(missing))
@@ -89,9 +89,9 @@ if [ "$mode" = fault ]; then
   if [ "$(status trace)" = FAIL ] && grep -q "failed assertion .*status_clear_check.sv:$exclusion\." "$work/status_clear_trace/logfile.txt"; then
     step=$(grep -h "Checking assertions in step" "$work/status_clear_trace/logfile.txt" | tail -1 | sed 's/.*step \([0-9]*\).*/\1/')
     echo "Counterexample: status_request and a count event in step $step, trace $work/status_clear_trace/engine_0/trace.vcd (${seconds} s)"
-    echo "ECO2 STATUS PROOF ON REQUESTS WITH BUSY SLOTS FAIL"
+    echo "STATUS CLEAR PROOF ON REQUESTS WITH BUSY SLOTS FAIL"
   else
-    echo "ECO2 STATUS PROOF ON REQUESTS WITH BUSY SLOTS UNDECIDED: no counterexample, see $work/sby.log"
+    echo "STATUS CLEAR PROOF ON REQUESTS WITH BUSY SLOTS UNDECIDED: no counterexample, see $work/sby.log"
   fi
   exit 1
 fi
@@ -104,5 +104,5 @@ for task in $tasks; do
     *) [ $verdict = FAIL ] || verdict=UNDECIDED ;;
   esac
 done
-echo "ECO2 STATUS PROOF $verdict: $tasks in ${seconds} s, $work"
+echo "STATUS CLEAR PROOF $verdict: $tasks in ${seconds} s, $work"
 [ $verdict = PASS ]

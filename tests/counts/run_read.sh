@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# The unit bench of the tile counts on the patched ctrl_status of ECO 2.
+# The unit bench of the tile counts with the STATUS read (status_request).
 set -u
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-rtl=${RTL:-$root/build/eco2/src/rtl}
-out=${OUT:-$root/build/eco2/verif/units}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+rtl=${RTL:-$root/rtl}
+out=${OUT:-$root/build/counts/read}
 verilator=${VERILATOR:-verilator}
 mkdir -p "$out"
 
@@ -12,7 +12,7 @@ mkdir -p "$out"
 rm -rf "$out/obj"
 if ! $verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --quiet \
     --Mdir "$out/obj" --top-module status_counts_tb \
-    "$rtl/ctrl_status.sv" "$root/eco/eco2/tests/status_counts_tb.sv" >"$out/build.log" 2>&1; then
+    "$rtl/ctrl_status.sv" "$root/tests/counts/status_read_tb.sv" >"$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log"
   echo "FAIL build"
   exit 1
