@@ -29,8 +29,16 @@ SIM_CASE_RUNS := \
 	"+test=reset +cases=overflow_stall +seed=8" \
 	"+test=reset +cases=factor_reset +seed=10" \
 	"+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs +seed=11" \
-	"+test=reset +cases=tile_counts_reset +seed=12"
+	"+test=reset +cases=tile_counts_reset +seed=12" \
+	"+test=cases +cases=nb_lower,nb_upper +seed=1" \
+	"+test=cases +cases=overflow_stall,idle_status_discard,idle_status_drop +stall=long +seed=7" \
+	"+test=cases +cases=tile_counts,idle_discarded_config,idle_valid_config,idle_dropped_rhs,status_spans,status_first,status_inside_drop,idle_status_discard,idle_status_drop +seed=11" \
+	"+test=reset +cases=status_reset +seed=34"
 SIM_RUNS := $(SIM_CASE_RUNS) "+test=workload"
+
+# The tile and factor load times of the workload (release 1.6's figures).
+SIM_TILE_CYCLES := 7210
+SIM_FACTOR_CYCLES := 8358
 
 # Run every plusargs string of $(3) with binary $(1), logs in $(2), extra plusargs $(4)
 define sim_run_all
@@ -60,8 +68,17 @@ $(SIM_DIR)/obj/Vtrsm_tile_tb: $(SIM_DESIGN) $(SIM_MODELS) $(SIM_BENCH)
 	$(SIM_VERILATE) -Mdir $(@D) $(SIM_DESIGN) $(SIM_MODELS) $(SIM_BENCH) > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
+# Every run of design.json, which sign-off's bench takes, must be among
+# SIM_RUNS, and the workload must keep its tile and factor load times.
 sim-bench: $(SIM_DIR)/obj/Vtrsm_tile_tb
+	python3 -c 'import json, sys; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  missing = [run for run in runs if run not in sys.argv[1:]]; \
+	  [print(f"run of design.json not in SIM_RUNS: {run}") for run in missing]; sys.exit(1 if missing else 0)' $(SIM_RUNS)
 	$(call sim_run_all,$<,$(SIM_DIR)/logs,$(SIM_RUNS),)
+	@grep -qx 'FIGURE tile_cycles $(SIM_TILE_CYCLES)' '$(SIM_DIR)/logs/test=workload.log' \
+	  && grep -qx 'FIGURE factor_cycles $(SIM_FACTOR_CYCLES)' '$(SIM_DIR)/logs/test=workload.log' \
+	  && echo "tile and factor load times $(SIM_TILE_CYCLES) and $(SIM_FACTOR_CYCLES) cycles" \
+	  || { echo "ERROR: tile or factor load time not $(SIM_TILE_CYCLES) and $(SIM_FACTOR_CYCLES) cycles"; exit 1; }
 
 # PROBES
 # The four-lane bench on the probe cases that tests/probes runs.

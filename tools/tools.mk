@@ -28,9 +28,6 @@ PNR_TOOL := laypnr
 # set_wire_values.
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 export FLOW_HOOKS := $(abspath $(LAYOUT_HOOKS))
-# Commands of the layout tool's own for a metal-only ECO, sourced by its
-# route step.
-ECO_HOOKS := tools/eco_hooks.tcl
 # The Makefile gives the stage's script (stage_script), log name (stage_log)
 # and any variables of its own (stage_env).
 define run-stage
