@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

@@ -1,7 +1,7 @@
 # Times in ps and loads in fF, the units of the kit's libraries.
 
 # CLOCK
-create_clock -name clk -period 833 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -53,17 +53,17 @@ set_output_delay {*}$outside -max 290 [get_ports {tc_done tc_error}]
 set_output_delay {*}$outside -min -20 [get_ports {tc_done tc_error}]
 
 # Scan, at 30% of the period
-set_input_delay {*}$outside -max 250 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 240 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 240 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset
-set_input_delay {*}$outside -max 250 [get_ports rst_n]
+set_input_delay {*}$outside -max 240 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous and only enters the two-stage synchroniser. Its
 # wire to the first stage is bounded to one period, and the hold check is
 # dropped because the synchroniser resolves a late or early edge.
-set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

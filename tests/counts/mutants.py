@@ -220,7 +220,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--verilate", required=True, help="command that builds the bench, without files")
     parser.add_argument("--unit", required=True, help="command that builds the unit bench (VERILATOR of run.sh)")
-    parser.add_argument("--period", default="0.833", help="clock period in ns for +period_ns")
+    parser.add_argument("--period", default="0.8", help="clock period in ns for +period_ns")
     parser.add_argument("--src", type=Path, default=ROOT, help="folder that holds rtl/ and tb/")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "counts" / "mutants")
     parser.add_argument("--jobs", type=int, default=6)

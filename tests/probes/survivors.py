@@ -117,7 +117,7 @@ def run(binary, probe, log):
     """Runs a probe; returns (passed, first error line)."""
     _, plusargs = PROBES[probe]
     with open(log, "w") as out:
-        code = subprocess.call([str(binary), *plusargs, "+period_ns=0.833"], stdout=out,
+        code = subprocess.call([str(binary), *plusargs, "+period_ns=0.8"], stdout=out,
                                stderr=subprocess.STDOUT, cwd=ROOT, timeout=600)
     lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
     errors = [line for line in lines if line.startswith("ERROR") or "%Error" in line]
