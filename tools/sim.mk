@@ -1,6 +1,6 @@
 # SETTINGS
 SIM_THREADS   ?= 4
-SIM_PERIOD_NS ?= 0.833
+SIM_PERIOD_NS ?= 0.8
 SIM_DIR       ?= build/bench
 
 SIM_TOP     ?= rtl/trsm_tile.sv
