@@ -88,6 +88,16 @@ $(BUILD)/10_eco.odb: private stage_env = FLOW_SPEF=$(BUILD)/9_extract.spef
 $(BUILD)/10_eco.odb: $(call stamp,flow/eco.tcl $(BUILD)/9_detail_route.odb $(BUILD)/9_extract.spef $(FLOW_COMMON))
 	$(run-stage)
 
+# A second round on the first round's wires, which it routed anew.
+$(BUILD)/10_extract.spef: private stage_log = 10_extract
+$(BUILD)/10_extract.spef: private stage_env = FLOW_STAGE=10_eco FLOW_SPEF=$(BUILD)/10_extract.spef
+$(BUILD)/10_extract.spef: $(call stamp,flow/extract.tcl $(BUILD)/10_eco.odb $(FLOW_COMMON))
+	$(run-stage)
+
+$(BUILD)/10_1_eco.odb: private stage_env = FLOW_SPEF=$(BUILD)/10_extract.spef ECO_FROM=10_eco ECO_STAGE=10_1_eco
+$(BUILD)/10_1_eco.odb: $(call stamp,flow/eco.tcl $(BUILD)/10_eco.odb $(BUILD)/10_extract.spef $(FLOW_COMMON))
+	$(run-stage)
+
 # FINAL VIEWS
 FINAL := $(BUILD)/final
 FINAL_GDS := $(FINAL)/$(TOP).gds
@@ -96,7 +106,7 @@ CELL_LEFS = $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs
 PLATFORM = $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)
 
 $(FINAL)/$(TOP).odb: private stage_log = 11_final
-$(FINAL)/$(TOP).odb: $(call stamp,flow/final.tcl $(BUILD)/10_eco.odb $(FLOW_COMMON))
+$(FINAL)/$(TOP).odb: $(call stamp,flow/final.tcl $(BUILD)/10_1_eco.odb $(FLOW_COMMON))
 	$(run-stage)
 
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(FINAL)/$(TOP)_spares.rpt: $(FINAL)/$(TOP).odb
@@ -113,7 +123,7 @@ ci-flow: $(BUILD)/5_1_spares.odb
 place: $(BUILD)/6_detail_place.odb picture
 cts: $(BUILD)/7_clock_tree.odb
 route: $(BUILD)/9_detail_route.odb
-eco: $(BUILD)/10_eco.odb
+eco: $(BUILD)/10_1_eco.odb
 final: $(FINAL)/$(TOP).odb
 gds: $(FINAL_GDS)
 
@@ -298,6 +308,27 @@ check-gate-timing: $(CHECK_DESIGN).v
 check-port-timing: $(CHECK_DESIGN).v
 	python3 scripts/port_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/port_timing.rpt
 
+# The flow's timer against sign-off's on the 200 worst setup endpoints at SS
+# and hold endpoints at FF of the last sign-off run: the flow's own reading
+# (both corners, the flow's SPEF), and the flow's timer on sign-off's SPEF of
+# each corner, which splits the gap into extraction and timer.
+SIGNOFF_PARASITICS = $(dir $(SIGNOFF_TIMING))parasitics
+TIMER_DIR = $(CHECK_DIR)/timer
+compare_session = COMPARE_ODB=$(CHECK_DESIGN).odb COMPARE_ENDS=$(TIMER_DIR)/ends.tsv FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FUNC) \
+  FLOW_BUILD=$(TIMER_DIR) COMPARE_FLOW_SPEF=$(CHECK_DESIGN).spef
+
+.PHONY: check-timer-compare
+check-timer-compare: $(CHECK_DESIGN).odb $(CHECK_DESIGN).spef
+	@mkdir -p $(TIMER_DIR)
+	python3 scripts/timer_compare.py select --timing $(SIGNOFF_TIMING) --count 200 --out $(TIMER_DIR)/ends.tsv
+	$(compare_session) COMPARE_SESSION=flow COMPARE_OUT=$(TIMER_DIR)/flow.tsv $(CHECK_LAYOUT) scripts/timer_compare.tcl > $(TIMER_DIR)/flow.log 2>&1 || (tail -5 $(TIMER_DIR)/flow.log; false)
+	$(compare_session) COMPARE_SESSION=signoff COMPARE_CORNER=SS COMPARE_SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/SS.spef \
+	  COMPARE_OUT=$(TIMER_DIR)/signoff_SS.tsv $(CHECK_LAYOUT) scripts/timer_compare.tcl > $(TIMER_DIR)/signoff_SS.log 2>&1 || (tail -5 $(TIMER_DIR)/signoff_SS.log; false)
+	$(compare_session) COMPARE_SESSION=signoff COMPARE_CORNER=FF COMPARE_SIGNOFF_SPEF=$(SIGNOFF_PARASITICS)/FF.spef \
+	  COMPARE_OUT=$(TIMER_DIR)/signoff_FF.tsv $(CHECK_LAYOUT) scripts/timer_compare.tcl > $(TIMER_DIR)/signoff_FF.log 2>&1 || (tail -5 $(TIMER_DIR)/signoff_FF.log; false)
+	python3 scripts/timer_compare.py report --timing $(SIGNOFF_TIMING) --ends $(TIMER_DIR)/ends.tsv --flow $(TIMER_DIR)/flow.tsv \
+	  --signoff-ss $(TIMER_DIR)/signoff_SS.tsv --signoff-ff $(TIMER_DIR)/signoff_FF.tsv --out $(TIMER_DIR)/timer_compare.rpt
+
 # The release's own targets for hold buffers, counted by cause on the
 # routed netlist.
 HOLD_BUFFER_LIMITS := total=500,scan input=150,in_data=200
@@ -346,6 +377,22 @@ signoff: signoff-inputs
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) equiv-final
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
+
+# PLACEMENT SEEDS
+# The layout with another placement seed, built in a folder of its own,
+# timed by sign-off alone (--only timing, its own --out) and measured by the
+# lane check on its routed wires. make seed SEED=N.
+SEED ?= 2
+SEED_BUILD = build/seed_$(SEED)
+SEED_FINAL = $(SEED_BUILD)/flow/final/$(TOP)
+
+.PHONY: seed
+seed:
+	FLOW_PLACE_SEED=$(SEED) $(MAKE) --no-print-directory gds BUILD=$(SEED_BUILD)/flow
+	rm -rf $(SEED_BUILD)/inputs && mkdir -p $(SEED_BUILD)/inputs
+	cp $(SEED_BUILD)/flow/synth/$(TOP).v $(SEED_FINAL).def $(SEED_FINAL).gds $(SEED_BUILD)/inputs/
+	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only timing -D inputs=$(SEED_BUILD)/inputs --out build/signoff/seed_$(SEED)
+	$(MAKE) --no-print-directory check-lanes CHECK_DESIGN=$(SEED_FINAL) CHECK_SPEF=$(SEED_FINAL).spef CHECK_DIR=$(SEED_BUILD)/checks
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

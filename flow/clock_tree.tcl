@@ -45,6 +45,155 @@ foreach inst [$block getInsts] {
 }
 puts "CLOCK [dict size $spare_feeds] spare gates taken off their feeds"
 
+proc centre_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc sram_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+}
+
+# GATE ENABLES
+# Each group, lane and SRAM gate's enable launches at a leaf and is captured
+# at the gate, near the root, so its path has the period less the insertion
+# delay below the gate, which placement with an ideal clock does not see.
+# The tree builder puts a group or lane gate at the middle of its sinks, and
+# an SRAM gate goes beside its macro's clock pin below. Each gate goes there
+# now, and its enable register, the cell between that register and the
+# gate, and the OR that drives the register's input go beside it, before the
+# tree is built. A cell that also drives other logic stays where it is, and
+# so does a buffer between (repair sizes and buffers the wire).
+proc gate_sink_centre {gate} {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [centre_of [[$iterm getInst] getBBox]] x y
+        incr xs $x
+        incr ys $y
+        incr count
+    }
+    if {!$count} {
+        return ""
+    }
+    list [expr {$xs / $count}] [expr {$ys / $count}]
+}
+
+proc only_load {inst pin} {
+    # The one cell that inst's output drives, or "" when it drives more or a macro.
+    set net [[$inst findITerm $pin] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [[lindex $loads 0] getInst] : ""}
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+    return ""
+}
+
+proc enable_cells {gate} {
+    # The register behind the gate's enable, through at most one cell, and
+    # the cells that move with it.
+    set between [net_driver [[$gate findITerm ENA] getNet]]
+    if {$between eq "" || [string match SDFH* [[$between getMaster] getName]]} {
+        set register $between
+        set between ""
+    } else {
+        set register ""
+        foreach iterm [$between getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [net_driver [$iterm getNet]]
+            if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                set driver [net_driver [[$driver findITerm A] getNet]]
+            }
+            if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
+                set register $driver
+            }
+        }
+    }
+    if {$register eq ""} {
+        return {}
+    }
+    set cells [list $register]
+    if {$between ne ""} {
+        set others [lmap iterm [[[$between findITerm [output_pin $between]] getNet] getITerms] {
+            expr {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+        if {![llength $others]} {
+            lappend cells $between
+        }
+    }
+    set input [net_driver [[$register findITerm D] getNet]]
+    if {$input ne "" && [only_load $input [output_pin $input]] eq $register &&
+        ![string match SDFH* [[$input getMaster] getName]]} {
+        lappend cells $input
+    }
+    return $cells
+}
+
+proc sram_gate_place {gate} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set iterm [sram_pin $gate]
+    lassign [centre_of [$iterm getBBox]] pin_x pin_y
+    set master [$gate getMaster]
+    set macro [[$iterm getInst] getBBox]
+    set gap [expr {int(2 * $macro_halo * [$block getDbUnitsPerMicron])}]
+    if {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
+        set x [expr {[$macro xMin] - $gap - [$master getWidth]}]
+    } else {
+        set x [expr {[$macro xMax] + $gap}]
+    }
+    list $x [expr {$pin_y - [$master getHeight] / 2}]
+}
+
+set enable_moves 0
+foreach gate [$block getInsts] {
+    set name [$gate getName]
+    if {[regexp {^u_(lane\\?\[\d\\?\]|group_\w+)\.u_gate\.gate$} $name]} {
+        set place [gate_sink_centre $gate]
+    } elseif {[lsearch $sram_gates $gate] >= 0} {
+        set place [sram_gate_place $gate]
+    } else {
+        continue
+    }
+    set cells [enable_cells $gate]
+    if {$place eq "" || ![llength $cells]} {
+        stage_error "gate $name: no sinks or no enable register found"
+        continue
+    }
+    lassign $place x y
+    lassign [$gate getLocation] old_x old_y
+    set register [lindex $cells 0]
+    lassign [$register getLocation] reg_x reg_y
+    set before [expr {(abs($reg_x - $old_x) + abs($reg_y - $old_y)) / 1000.0}]
+    $gate setLocation $x $y
+    set offset [[$gate getMaster] getWidth]
+    foreach cell $cells {
+        $cell setLocation [expr {$x + $offset}] $y
+        incr offset [[$cell getMaster] getWidth]
+        incr enable_moves
+    }
+    puts [format "CLOCK gate %s at %.1f %.1f: enable register %s was %.1f um from the gate, moves with %d cells" \
+              $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$register getName] $before [expr {[llength $cells] - 1}]]
+}
+detailed_placement
+foreach gate [$block getInsts] {
+    if {![regexp {^u_(lane\\?\[\d\\?\]|group_\w+)\.u_gate\.gate$} [$gate getName]] && [lsearch $sram_gates $gate] < 0} continue
+    set register [lindex [enable_cells $gate] 0]
+    lassign [$gate getLocation] x y
+    lassign [$register getLocation] a b
+    puts [format "CLOCK gate %s: enable register %.1f um away after legalising" [$gate getName] \
+              [expr {(abs($x - $a) + abs($y - $b)) / 1000.0}]]
+}
+
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew \
@@ -90,17 +239,7 @@ if {![llength $leaves]} {
     stage_error "no ungated leaf of the register tree for the SRAM clocks"
 }
 
-proc centre_of {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
-proc sram_pin {gate} {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return $iterm
-        }
-    }
-}
 
 # SRAM CLOCK SCHEDULE
 # The macros want 50 ps of hold at every corner. Each SRAM gate is fed by a

@@ -1,7 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
+# Two rounds: the first on the routed design (ECO_FROM 9_detail_route,
+# ECO_STAGE 10_eco), the second on the first's extracted wires (10_eco,
+# 10_1_eco), so that the wires the first round routes anew are timed too.
+# Port registers move to other clock nets in the first round only: a move
+# is repaired on estimated wires, and the second round repairs on routed
+# ones what the first round's moves left.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "9_detail_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "10_eco"}]
 set ::clock_tree_built 1
-load_stage 9_detail_route both
+load_stage $eco_from both
 set block [ord::get_db_block]
 set_dont_use [concat $dont_use_cells $layout_dont_use]
 set reports $build_dir/reports
@@ -16,8 +24,8 @@ read_constraints $sdc
 # MISSES
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_before.rpt
-set limits [regexp -all {VIOLATED} [read_file $reports/10_eco_before.rpt]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_before.rpt
+set limits [regexp -all {VIOLATED} [read_file $reports/${eco_stage}_before.rpt]]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d limit misses" $setup $hold $limits]
 
 # PORT REGISTER CLOCKS
@@ -97,6 +105,11 @@ foreach flop $port_flops {
         lassign [dict get $places $flop] leaf branch
         if {$leaf ne "root"} {
             puts [format "ECO port register %s clocked %.1f ps from the mean, behind a gate, left" [$flop getName] $offset]
+            continue
+        }
+        if {$eco_stage ne "10_eco"} {
+            puts [format "ECO port register %s clocked %.1f ps from the mean, left: registers move in the first round only" \
+                      [$flop getName] $offset]
             continue
         }
         lappend late_ports $flop
@@ -303,12 +316,12 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     set_routing_layers -signal $route_layers -clock $clock_layers
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $reports/10_route_drc.rpt -verbose 1
-    check_antennas -report_file $reports/10_antenna.rpt
+    detailed_route -output_drc $reports/${eco_stage}_route_drc.rpt -verbose 1
+    check_antennas -report_file $reports/${eco_stage}_antenna.rpt
 
-    check_route $reports/10_route_drc.rpt ECO
+    check_route $reports/${eco_stage}_route_drc.rpt ECO
 } else {
     puts "ECO nothing to repair"
 }
 
-finish_stage 10_eco
+finish_stage $eco_stage

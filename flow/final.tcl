@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 10_eco both
+load_stage 10_1_eco both
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -90,7 +90,7 @@ set clock_max_slew 45                ;# ps at SS, clock pins
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
-set eco_hold_margin 13               ;# ps, at FF on the routed wires
+set eco_hold_margin 16               ;# ps, at FF on the routed wires
 set eco_setup_margin 40              ;# ps, at SS on the routed wires
 set vt_recover_above 90              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
 set vt_recover_floor 60              ;# ps at SS, least slack that the recovery leaves
@@ -104,7 +104,7 @@ set port_clock_lead 30               ;# ps at FF, input port registers ahead of 
 set port_feed_delay {fast 23 slow 53} ;# ps, a port register feed buffer and its wire
 set port_clock_window 40             ;# ps, port registers from the mean at every corner
 set port_feed_fanout 7               ;# gates on one port register feed buffer
-set port_slow_lead 15                ;# ps at SS in the placement estimate, which routing raises by about 25
+set port_slow_lead 12                ;# ps at SS in the placement estimate, which routing raises by about 25
 set port_lead_tolerance 8            ;# ps at FF short of port_clock_lead before a feed moves up the tree
 set port_move_gain 15                ;# ps, least gain of an ECO move of a port register's clock pin
 # Every in_data bit feeds its skid register straight from the port buffer,

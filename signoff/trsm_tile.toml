@@ -2,11 +2,15 @@ include = "signoff/trsm_tile.limits.toml"
 design = "design.json"
 
 # Copies that make signoff takes of build/flow/synth and build/flow/final,
-# so that a layout rebuilt during a run does not mix into it.
+# so that a layout rebuilt during a run does not mix into it. A placement
+# seed's run names its own copies with -D inputs=FOLDER (make seed).
+[vars]
+inputs = "build/signoff/inputs"
+
 [files]
-synth = "build/signoff/inputs/trsm_tile.v"
-def = "build/signoff/inputs/trsm_tile.def"
-gds = "build/signoff/inputs/trsm_tile.gds"
+synth = "$inputs/trsm_tile.v"
+def = "$inputs/trsm_tile.def"
+gds = "$inputs/trsm_tile.gds"
 
 # MODES
 [[mode]]
