@@ -9,6 +9,12 @@ from gate_sim import ROOT, CheckError, netlist_cells, verdict
 CORNERS = ("SS", "FF")
 GROUP_GATE = re.compile(r"^u_group_\w+\.u_gate\.gate$")
 LANE_GATE = re.compile(r"^u_lane\[\d+\]\.u_gate\.gate$")
+COUNT_REGISTER = re.compile(r"^u_ctrl_status\.(corrected|error)_count")
+SPARE = re.compile(r"^spare_\d+_\d+_")
+# The release's floor for the setup slack of every gate enable at SS, in ps:
+# group, lane, SRAM and count gates, and the other gates that synthesis
+# inferred for register enables.
+SETUP_FLOOR_SS = 15.0
 
 
 def endpoint_slacks(path):
@@ -69,18 +75,46 @@ def main(args):
         raise CheckError(f"no SRAM macro in {args.netlist}")
 
     # GATES
+    # A gate's cells are found below its output through clock buffers.
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin in ("CLK", "clk", "A"):
+            if pin in pins:
+                loads.setdefault(pins[pin], []).append(name)
+
+    def clocked_cells(net, loads):
+        found, nets, seen = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for cell in loads.get(current, []):
+                master, cell_pins = cells[cell]
+                if re.match(r"(BUF|CKBUF)", master) and cell_pins.get("A") == current:
+                    nets.append(cell_pins.get("Y"))
+                elif cell_pins.get("CLK") == current or cell_pins.get("clk") == current:
+                    found.append(cell)
+        return found
+
     gates = []
     for name, (master, pins) in sorted(cells.items()):
         if not master.startswith("ICG"):
             continue
-        loads = [cell for cell, (_, cell_pins) in cells.items() if cell in macros and cell_pins.get("clk") == pins.get("GCLK")]
+        if SPARE.match(name):
+            continue
+        clocked = clocked_cells(pins.get("GCLK"), loads)
         if GROUP_GATE.match(name):
             gates.append(("group", name))
         elif LANE_GATE.match(name):
             gates.append(("lane", name))
-        elif loads:
+        elif any(cell in macros for cell in clocked):
             gates.append(("SRAM", name))
-    for kind, count in (("group", 5), ("SRAM", len(macros))):
+        elif any(COUNT_REGISTER.match(cell) for cell in clocked):
+            gates.append(("count", name))
+        else:
+            gates.append(("reg", name))
+    for kind, count in (("group", 5), ("lane", 4), ("SRAM", len(macros)), ("count", 2)):
         found = len([gate for gate in gates if gate[0] == kind])
         if found != count:
             failures.append(f"{found} {kind} gates in the netlist, {count} expected")
@@ -90,8 +124,13 @@ def main(args):
     lines = ["Clock gate enables and SRAM inputs of trsm_tile", "",
              f"{'Netlist':12} {args.netlist}", f"{'Timing':12} {args.timing} (func mode)",
              f"{'Written':12} {time.strftime('%Y-%m-%d %H:%M UTC', time.gmtime())}", "",
-             "Enable slack at the gates (ps), from the sign-off timing tables", "",
+             "Enable slack at the gates (ps), from the sign-off timing tables. Kinds: group, lane and",
+             "SRAM gates of the RTL, the two count gates and the other gates that synthesis inferred",
+             f"for register enables (reg). Every enable must keep {SETUP_FLOOR_SS:.0f} ps of setup slack at SS.",
+             "Every gate is checked; of the reg gates the ten with the least setup slack at SS are listed.", "",
              f"{'kind':6} {'gate':44} {'setup SS':>9} {'setup FF':>9} {'hold SS':>9} {'hold FF':>9}"]
+    reg_rank = sorted((slacks["SS"]["max"].get(f"{name}/ENA", -1.0), name) for kind, name in gates if kind == "reg")
+    listed_regs = {name for _, name in reg_rank[:10]}
     for kind, name in gates:
         row = []
         for check, corner in (("max", "SS"), ("max", "FF"), ("min", "SS"), ("min", "FF")):
@@ -102,8 +141,23 @@ def main(args):
                 continue
             if value < 0:
                 failures.append(f"{name}/ENA misses {'setup' if check == 'max' else 'hold'} at {corner} by {-1000 * value:.1f} ps")
+            elif check == "max" and corner == "SS" and 1000 * value < SETUP_FLOOR_SS:
+                failures.append(f"{kind} gate {name}/ENA keeps {1000 * value:.1f} ps of setup at SS, "
+                                f"under the floor of {SETUP_FLOOR_SS:.0f} ps")
             row.append(f"{1000 * value:9.1f}")
-        lines.append(f"{kind:6} {name:44} {' '.join(row)}")
+        if kind != "reg" or name in listed_regs:
+            lines.append(f"{kind:6} {name:44} {' '.join(row)}")
+
+    worst = {}
+    for kind, name in gates:
+        value = slacks["SS"]["max"].get(f"{name}/ENA")
+        if value is not None and (kind not in worst or value < worst[kind][0]):
+            worst[kind] = (value, name)
+    lines += ["", "Worst setup slack at SS by kind"]
+    for kind in ("group", "lane", "SRAM", "count", "reg"):
+        if kind in worst:
+            count = len([gate for gate in gates if gate[0] == kind])
+            lines.append(f"{kind:6} {count:3d} gates, worst {1000 * worst[kind][0]:7.1f} ps at {worst[kind][1]}")
 
     # SRAM INPUTS
     # A hold buffer at an SRAM input is one that the hold repair named, on

@@ -32,6 +32,25 @@ def port_registers(instances, loads, drivers):
     return feeds, gates, flops
 
 
+def port_data_flops(instances, loads):
+    # The flops whose D takes a stream input's data, through logic alone
+    # (no flop, clock gate, latch or macro between).
+    nets = [net for net in loads if re.fullmatch(r"(in_data|in_valid|out_ready)(\[\d+\])?", net)]
+    seen, found = set(nets), set()
+    while nets:
+        for name, pin in loads.get(nets.pop(), []):
+            cell, pins = instances[name][0], instances[name][1]
+            if cell.startswith("SDFH"):
+                if pin == "D":
+                    found.add(name)
+            elif not cell.startswith(("ICG", "DLL", "fakeram")):
+                for out in ("Y", "CON", "SN", "QN"):
+                    if out in pins and pins[out] not in seen:
+                        seen.add(pins[out])
+                        nets.append(pins[out])
+    return found
+
+
 def read_table(path):
     if not os.path.exists(path):
         raise SystemExit(f"ERROR no timing table {path}")
@@ -59,9 +78,15 @@ def main():
     args = parser.parse_args()
 
     inputs, instances, loads, drivers = parse(args.netlist)
-    feeds, gates, flops = port_registers(instances, loads, drivers)
+    feeds, gates, behind = port_registers(instances, loads, drivers)
+    # The window holds for the registers that take a port's data. A gate
+    # whose enable reads a port (the tile counts') shares the feed, and its
+    # registers are reported apart, since no port path ends at them.
+    flops = behind & port_data_flops(instances, loads)
+    others = behind - flops
     lines = [f"Input port registers of {args.netlist}", f"Timing       {args.timing} (func mode)", "",
-             f"{len(flops)} flops behind {len(gates)} gates on {len(feeds)} port clock feeds", ""]
+             f"{len(behind)} flops behind {len(gates)} gates on {len(feeds)} port clock feeds: "
+             f"{len(flops)} take a port's data, {len(others)} do not", ""]
     failures = []
     if not flops:
         failures.append("no register on a port clock feed")
@@ -80,10 +105,14 @@ def main():
         if len(leads) != len(flops):
             failures.append(f"{corner}: {len(flops) - len(leads)} port registers have no clock arrival")
             continue
-        lines.append(f"{corner:<8}{mean:>8.1f}{window:>8.1f}{min(leads):>10.1f}{max(leads):>10.1f}")
+        other_leads = [mean - sinks[f"{flop}/CLK"] for flop in others if f"{flop}/CLK" in sinks]
+        lines.append(f"{corner:<8}{mean:>8.1f}{window:>8.1f}{min(leads):>10.1f}{max(leads):>10.1f}"
+                     + (f"   others {min(other_leads):.1f} to {max(other_leads):.1f}" if other_leads else ""))
         if max(abs(lead) for lead in leads) > window:
             failures.append(f"{corner}: a port register lies {max(abs(lead) for lead in leads):.1f} ps from the mean")
-    lines += ["", "The lead is the mean arrival less the register's, in ps.", ""]
+    lines += ["", "The lead is the mean arrival less the register's, in ps. The window is judged on the",
+              "registers that take a port's data; 'others' are the registers behind the same feeds that",
+              "take none (reported, not judged).", ""]
 
     # PORT PATHS
     # The tables hold the worst path of each endpoint. A port that is on
@@ -136,6 +165,7 @@ def main():
         lines.append(f"ERROR {failure}")
     lines.append("PORT TIMING FAIL" if failures else "PORT TIMING PASS")
     report = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as out:
         out.write(report)
     sys.stdout.write(report)

@@ -2,8 +2,14 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 set def $::env(CHECK_DEF)
 set max_share 0.28
+# The release's own bars: SLVT at most 10% of the cells, and the leakage that
+# LVT and SLVT cells add at SS over their RVT twins at most 0.25 mW (about
+# 5% of standard-cell full load at 800 ps less the idle power without it).
+set release_share 0.10
+set release_added_mw 0.25
 
 read_layers
+read_libraries
 read_def $def
 
 # COUNT
@@ -40,8 +46,57 @@ if {!$cells} {
     exit 1
 }
 set share [expr {double([dict get $counts SL]) / $cells}]
-puts [format "VT SLVT share %.2f%%, limit %.0f%%" [expr {100 * $share}] [expr {100 * $max_share}]]
+puts [format "VT SLVT share %.2f%%, limit %.0f%%, release bar %.0f%%" [expr {100 * $share}] [expr {100 * $max_share}] \
+          [expr {100 * $release_share}]]
+
+# LEAKAGE AT SS
+# The standard cells' leakage from the SS libraries (sequential,
+# combinational and clock groups of the timer's power report), then again
+# with every LVT and SLVT cell swapped for its RVT twin in this session,
+# which is never written back.
+proc cell_leakage {} {
+    set power [sta::design_power [sta::cmd_corner]]
+    # Groups of four (internal, switching, leakage, total): total, sequential,
+    # combinational, clock, macro, pad.
+    expr {1000.0 * ([lindex $power 6] + [lindex $power 10] + [lindex $power 14])}
+}
+set leakage [cell_leakage]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
+        set twin [[ord::get_db] findMaster ${stem}R]
+        if {$twin eq "NULL"} {
+            puts "FAIL: no RVT twin of [[$inst getMaster] getName]"
+            puts "VT SHARE FAIL"
+            exit 1
+        }
+        $inst swapMaster $twin
+        incr swapped
+    }
+}
+set rvt_leakage [cell_leakage]
+set added [expr {$leakage - $rvt_leakage}]
+puts [format "VT leakage at SS %.4f mW, %.4f mW with all %d LVT and SLVT cells at RVT: %.4f mW added, release bar %.2f mW" \
+          $leakage $rvt_leakage $swapped $added $release_added_mw]
+if {$leakage <= 0 || $rvt_leakage <= 0} {
+    puts "FAIL: no leakage read from the SS libraries"
+    puts "VT SHARE FAIL"
+    exit 1
+}
+set failed 0
 if {$share > $max_share} {
+    puts "FAIL: SLVT share over the specification's limit"
+    set failed 1
+}
+if {$share > $release_share} {
+    puts "FAIL: SLVT share over the release's bar"
+    set failed 1
+}
+if {$added > $release_added_mw} {
+    puts "FAIL: added leakage over the release's bar"
+    set failed 1
+}
+if {$failed} {
     puts "VT SHARE FAIL"
     exit 1
 }

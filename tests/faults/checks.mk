@@ -6,7 +6,7 @@ SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-delay fault-port-timing \
-  fault-scan-spare fault-spare-gate fault-spares
+  fault-scan-spare fault-spare-gate fault-spares fault-gate-floor
 
 # The spare faults need a layout with spares. The stitched global placement
 # that CI checks has none, so there they take the spare stage's layout.
@@ -100,6 +100,17 @@ fault-gate-timing: $(FINAL)/$(TOP).v
 	python3 tests/faults/damage_hold_sram.py $< $(FAULT_DIR)/hold_sram.v
 	python3 scripts/gate_timing.py --netlist $(FAULT_DIR)/hold_sram.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/gate_timing.rpt
 
+# The floor of the gate enables on tables written from the netlist: the
+# check passes with 100 ps at every enable and must fail once the error
+# count's gate keeps 10 ps of setup at SS. It needs no sign-off run.
+fault-gate-floor: $(SPARE_DESIGN).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_gate_timing.py $< $(FAULT_DIR)/gate_floor_even
+	python3 scripts/gate_timing.py --netlist $< --timing $(FAULT_DIR)/gate_floor_even --out $(FAULT_DIR)/gate_floor_even.rpt \
+	  > $(FAULT_DIR)/gate_floor_even.log || { tail -3 $(FAULT_DIR)/gate_floor_even.log; echo "the undamaged tables fail: no verdict"; exit 2; }
+	python3 tests/faults/damage_gate_timing.py $< $(FAULT_DIR)/gate_floor --damage
+	python3 scripts/gate_timing.py --netlist $< --timing $(FAULT_DIR)/gate_floor --out $(FAULT_DIR)/gate_floor.rpt
+
 # The port clock feeds renamed, so no register is found on one.
 fault-port-timing: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
@@ -142,7 +153,7 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
   probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault \
-  test-counts-idle-fault test-counts-mutants-fault fault-scan-spare fault-spare-gate fault-spares
+  test-counts-idle-fault test-counts-mutants-fault fault-scan-spare fault-spare-gate fault-spares fault-gate-floor
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane|FAILED| FAIL$$
 
 .PHONY: fault-floorplan faults
