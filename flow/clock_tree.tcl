@@ -110,8 +110,10 @@ proc enable_cells {gate} {
         set register ""
         foreach iterm [$between getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            # Through buffers and inverters that repair put on the wire.
             set driver [net_driver [$iterm getNet]]
-            if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            for {set step 0} {$step < 4 && $driver ne "" &&
+                               [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {incr step} {
                 set driver [net_driver [[$driver findITerm A] getNet]]
             }
             if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
@@ -188,6 +190,7 @@ detailed_placement
 foreach gate [$block getInsts] {
     if {![regexp {^u_(lane\\?\[\d\\?\]|group_\w+)\.u_gate\.gate$} [$gate getName]] && [lsearch $sram_gates $gate] < 0} continue
     set register [lindex [enable_cells $gate] 0]
+    if {$register eq ""} continue
     lassign [$gate getLocation] x y
     lassign [$register getLocation] a b
     puts [format "CLOCK gate %s: enable register %.1f um away after legalising" [$gate getName] \
