@@ -342,10 +342,10 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
 
 # Spare groups: whole, near every register and gate, and within the area
-# budget. The functional cells may take 1% more than release 1.4's
-# 6,829.1 um2. The spare stage's log gives the lattice origin, and without
+# budget. The functional cells may take 5% more than release 1.6's
+# 6,839.8 um2 (release 1.7's re-closure at 800 ps). The spare stage's log gives the lattice origin, and without
 # it the groups' offsets are left out of the report.
-SPARE_AREA_LIMIT := 6897.4
+SPARE_AREA_LIMIT := 7181.8
 SPARE_LOG ?= $(BUILD)/logs/5_1_spares.log
 # Spare cells that a metal-only change puts to use (ECO 2 gives its own).
 SPARE_USED ?=

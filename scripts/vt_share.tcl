@@ -63,7 +63,8 @@ proc cell_leakage {} {
 set leakage [cell_leakage]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem]} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(DECAP|FILL|TAP)} $name] && [regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> stem]} {
         set twin [[ord::get_db] findMaster ${stem}R]
         if {$twin eq "NULL"} {
             puts "FAIL: no RVT twin of [[$inst getMaster] getName]"
