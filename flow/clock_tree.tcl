@@ -567,13 +567,33 @@ for {set round 0} {$round < 4} {incr round} {
         set weaker [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers [[$buffer getMaster] getName]] - 1}]]
         if {($most > $port_clock_window || ($lead > $port_slow_lead && ![dict exists $raised $buffer])) &&
             ($down ne "NULL" || ($most > $port_clock_window && $weaker ne ""))} {
+            # A move that leaves a register lagging the mean by more than
+            # the window at SS is taken back; the next weaker buffer on the
+            # same net is tried instead where a register leads by more than
+            # the window at FF.
+            set to ""
             if {$down ne "NULL"} {
                 move_feed $buffer $down
-                drop_unread $net
-                set to "moved to [$down getName]"
-            } else {
-                $buffer swapMaster [[ord::get_db] findMaster $weaker]
-                set to "made [regsub {_ASAP7.*} $weaker {}] on its lowest net"
+                lassign [feed_leads $flops] down_fast down_slow down_most down_least
+                if {$down_least >= -$port_clock_window} {
+                    drop_unread $net
+                    set to "moved to [$down getName]"
+                } else {
+                    move_feed $buffer $net
+                    set to [format "kept on [$net getName]: [$down getName] lags by %.1f ps at SS" [expr {-$down_least}]]
+                }
+            }
+            if {[string match kept* $to] || $to eq ""} {
+                if {$most > $port_clock_window && $weaker ne ""} {
+                    set master [$buffer getMaster]
+                    $buffer swapMaster [[ord::get_db] findMaster $weaker]
+                    lassign [feed_leads $flops] weak_fast weak_slow weak_most weak_least
+                    if {$weak_least >= -$port_clock_window} {
+                        append to "; made [regsub {_ASAP7.*} $weaker {}]"
+                    } else {
+                        $buffer swapMaster $master
+                    }
+                }
             }
             dict set lowered $buffer 1
             puts [format "CLOCK %s led by %.1f ps at FF (%.1f at most), %.1f at SS, %s" [$buffer getName] \
