@@ -90,7 +90,7 @@ set clock_max_slew 45                ;# ps at SS, clock pins
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
-set eco_hold_margin 16               ;# ps, at FF on the routed wires
+set eco_hold_margin 14               ;# ps, at FF on the routed wires
 set eco_setup_margin 40              ;# ps, at SS on the routed wires
 set vt_recover_above 90              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
 set vt_recover_floor 60              ;# ps at SS, least slack that the recovery leaves

@@ -315,6 +315,7 @@ def main():
         lines.append("ERROR no hold buffer found")
     lines.append(verdict)
     report = "\n".join(lines) + "\n"
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as out:
         out.write(report)
     sys.stdout.write(report)
