@@ -391,8 +391,9 @@ seed:
 	FLOW_PLACE_SEED=$(SEED) $(MAKE) --no-print-directory gds BUILD=$(SEED_BUILD)/flow
 	rm -rf $(SEED_BUILD)/inputs && mkdir -p $(SEED_BUILD)/inputs
 	cp $(SEED_BUILD)/flow/synth/$(TOP).v $(SEED_FINAL).def $(SEED_FINAL).gds $(SEED_BUILD)/inputs/
-	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only timing -D inputs=$(SEED_BUILD)/inputs --out build/signoff/seed_$(SEED)
-	$(MAKE) --no-print-directory check-lanes CHECK_DESIGN=$(SEED_FINAL) CHECK_SPEF=$(SEED_FINAL).spef CHECK_DIR=$(SEED_BUILD)/checks
+	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only timing -D inputs=$(SEED_BUILD)/inputs --out build/signoff/seed_$(SEED); \
+	  status=$$?; $(MAKE) --no-print-directory check-lanes CHECK_DESIGN=$(SEED_FINAL) CHECK_SPEF=$(SEED_FINAL).spef \
+	  CHECK_DIR=$(SEED_BUILD)/checks || status=1; exit $$status
 
 signoff-quick: signoff-inputs
 	$(PINNED) signoff run signoff/$(TOP).toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out build/signoff/quick

@@ -73,10 +73,18 @@ must be held low in functional use.
 Clock and port budgets
 ----------------------
 
-clk is the only clock, 833 ps in functional use and 5 ns in scan shift. The
-block assumes 300 ps outside on each stream path and 290 ps on tc_done and
-tc_error, which leaves the router's abutting registers 533 ps. These budgets
-count from the mean clock arrival at the block's registers:
+clk is the only clock, 5 ns in scan shift and, in functional use, 800 ps
+(1.25 GHz, the tile clock of the 10.0 Gb/s HBM3E parts, the pin rate divided
+by eight) since release 1.7. The same views serve the 9.6 Gb/s parts at
+833 ps (1.2 GHz): every single-cycle setup path gains 33 ps there, and hold
+does not depend on the period. The hand-off SDC of the functional mode is
+written at 800 ps; a chip at 833 ps may set its own clock. The block assumes
+300 ps outside on each stream path and 290 ps on tc_done and tc_error,
+budgets of the neighbours that do not follow the period, which leaves the
+block 475 ps on a stream path and 485 ps on tc_* at 800 ps, less
+uncertainty's 25 ps already taken (specification, section "Timing
+budgets"). These budgets count from the mean clock arrival at the block's
+registers:
 
 ==============================================  ============  ============
 figure (release_1_4 hand-off), ps               SS            FF

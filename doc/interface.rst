@@ -14,7 +14,7 @@ Ports
 ===============  =====  =====  =====  ==============================================
 port             dir    width  edge   use
 ===============  =====  =====  =====  ==============================================
-clk              in     1      west   the only clock, 833 ps in func, 5 ns in shift
+clk              in     1      west   the only clock, 800 ps in func, 5 ns in shift
 rst_n            in     1      west   asynchronous reset, active low
 in_valid         in     1      north  input beat offered
 in_ready         out    1      north  input beat taken

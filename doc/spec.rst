@@ -5,8 +5,8 @@ Charmeuse-TRSM solves T X = B for one tile of the accelerator. T is a resident
 lower or upper triangular factor of order N = 8 NB, with NB from 1 to 7, kept
 in 8 x 8 blocks. B is an N x 16 right-hand-side tile, and X overwrites it. The
 block is one flat hard macro, level and top module ``trsm_tile``, with a single
-clock ``clk`` of 833 ps (1.2 GHz), four multiply-add lanes and eight SRAM
-macros. The ports, beat formats and packets are in the interface document
+clock ``clk`` of 800 ps (1.25 GHz), four multiply-add lanes and eight SRAM
+macros. The same layout serves parts whose tile clock is 833 ps (1.2 GHz). The ports, beat formats and packets are in the interface document
 (``doc/interface.rst``). This document gives the arithmetic, the order of every
 operation, the error-correcting code, the flags, reset and clocking, and the
 floorplan with its spare cells. The Python model in ``model/`` follows it bit
@@ -267,8 +267,10 @@ are loaded. in_ready is high by the sixth rising edge after rst_n rises.
 Clocks and power
 ----------------
 
-There is one clock, ``clk``, at 833 ps in the functional mode (``func``,
+There is one clock, ``clk``, at 800 ps in the functional mode (``func``,
 scan_en held at 0) and 5 ns in scan shift (``shift``, scan_en held at 1).
+Release 1.7 closes the layout at 800 ps; at 833 ps every single-cycle setup
+path gains 33 ps, and hold does not depend on the period.
 Clock gating has three tiers below the free clock:
 
 - Group gates near the root stop each group of registers that rests in the
@@ -286,7 +288,19 @@ Clock gating has three tiers below the free clock:
 A group or lane gate's enable is registered one cycle ahead and ORed with
 the reset copy, with nothing between the register and the gate. The
 register is an always-on leaf and the gate sits near the root, so the path
-has the period less the full insertion delay below the gate.
+has the period less the full insertion delay below the gate, about 467 ps
+at SS at 800 ps, which placement with an ideal clock does not see. These
+enables, those of the SRAM gates and those of the gates that synthesis
+infers are one closure class, read at every layout from sign-off's tables
+(``make check-gate-timing``): every enable keeps at least 15 ps of setup
+at SS. Before the tree is built, the tree stage puts each group and lane
+gate at the middle of its sinks, where the tree builder would put it, and
+each SRAM gate beside its macro's clock pin, and moves the enable register,
+the cell between it and the gate, and the OR at the register's input beside
+the gate. A cell that also drives other logic stays, and sizing, threshold
+and a repeater on a long wire are left to repair. An SRAM pair's data and
+check gates share one enable register, which sits beside the data gate,
+about 48 um from the check gate.
 
 The always-on registers are those that must see a new packet arrive: the reset
 synchroniser and its copies, stream_in (skid buffer, type decode and packet
@@ -381,8 +395,8 @@ and must stay until 1.05 (M - L) + 8 ps + the flop's hold time of about
 2 ps, where L is the register's lead. At M = 173 ps the bit misses by
 about 10 ps with no lead, and meets the flow's 10 ps margin at
 L = (0.1 M + 20 - 17) / 1.05, about 19 ps. The lead may not exceed
-sign-off's window for port registers, 5% of the period (41.65 ps), at any
-corner. A short branch gains about twice as much at SS as at FF, so the
+sign-off's window for port registers, 5% of the period (40 ps at 800 ps),
+at any corner. A short branch gains about twice as much at SS as at FF, so the
 window binds at SS: eight ungated registers given a feed of their own led
 by 23 to 28 ps at FF and by 44 to 50 ps at SS (run port_b,
 ``runs/scan_order.rst``).
@@ -400,13 +414,14 @@ The routed layout reads lower at FF and higher at SS than that estimate,
 by about 25 ps at SS, so each port feed is then checked on the tree as
 built, in the rounds of the SRAM feeds:
 
-- A feed whose registers lead by more than 15 ps at SS, or one of whose
+- A feed whose registers lead by more than 12 ps at SS, or one of whose
   registers leads by more than 40 ps at FF, moves one net down toward its
-  gates. With the 25 ps that routing adds, 15 ps in the estimate keeps the
-  registers inside sign-off's window of 41.65 ps.
+  gates. With the 25 ps that routing adds, 12 ps in the estimate keeps the
+  registers inside sign-off's window of 40 ps (15 ps served the window of
+  41.65 ps at 833 ps).
 - A feed whose registers lead by less than 22 ps at FF (the aim of 30 ps
   less a tolerance of 8 ps) is tried one net up, with the strongest clock
-  buffer that keeps the lead within 38 ps at FF and 15 ps at SS and every
+  buffer that keeps the lead within 38 ps at FF and 12 ps at SS and every
   register inside the window. If no buffer does, the feed stays where it
   was.
 - A feed already on the lowest net of its path with a register over 40 ps
@@ -468,9 +483,12 @@ for the chip's flat timing, which can read hold inside a block a few ps worse
 than the block alone. Hold repair may use the delay cells HB1xp67 to HB4xp67
 beside buffers, which are kept out of synthesis and every other repair but
 the in_data port buffers above. The
-ECO stage repairs the routed wires to 13 ps of hold, since sign-off's own
-extraction reads the clock-dominated scan paths up to 2.4 ps lower than the
-flow's. It also repairs setup on the routed wires to 40 ps at SS, because the
+ECO stage repairs the routed wires to 16 ps of hold: on the layouts at
+800 ps sign-off read hold up to 3.6 ps below the flow on the port and scan
+paths (extraction), and the ECO's own rerouting moved the last endpoints by
+about 2 ps more (``runs/release_1_7.rst``). The ECO runs in two rounds: the
+second repairs on the extracted wires of the first, and port registers
+move to other clock nets in the first round only. It also repairs setup on the routed wires to 40 ps at SS, because the
 tree and the routing leave a few lane paths under that margin that placement
 and the tree stage met. That repair weighs area against slack, and at the
 layout tool's default price it stopped about 9 ps short of the margin with
@@ -506,7 +524,12 @@ two inferred gates go through synthesis, placement, the tree builder and
 the stitch like every other register. ctrl_status stays on the free root
 (design review, finding L1). The counts read out_ready, so their two gates
 are among the input port registers' gates above and take the port
-registers' early feed.
+registers' early feed. They take no port's data, so the port-register
+window is not theirs: the own port check reports them apart. Taken off the
+feed onto the tree, their gates and the status gate beside them sat near
+the root, and the enable path from out_ready lost about 20 ps of setup in
+the flow's reading (run flow_e, ``runs/release_1_7.rst``), so they stay on
+the feed.
 
 Each spare group's gate (section "Spare cells") takes the net that feeds
 the clock gates of the registers round the group, so that a spare flop put
@@ -533,13 +556,46 @@ clock edge in any mode, shift included, and never toggle. The flow's timer
 reads the tied-low enables as a constant, so the spare gates' outputs carry
 no clock and the spare flops and latches have no timed path.
 
+Timing budgets
+--------------
+
+The functional SDC (``constraints/trsm_tile_func.sdc``) holds the clock at
+800 ps with 25 ps of setup and 8 ps of hold uncertainty, derates of 0.95
+and 1.05 on cells and wires, and 0.90 and 1.10 on the SRAM cells, whose
+views are typical only. The port budgets are absolute: they are the
+neighbours' clock-to-output and wire, not a share of the tile's period, so
+they did not change with the period. Every budget counts from the mean
+clock arrival of the block's registers. The time that a path has inside the
+block follows:
+
+==============================  ==========  ======================  ======================
+port                            outside     inside at 800 ps        inside at 833 ps
+==============================  ==========  ======================  ======================
+stream inputs (in_valid,        300 ps      800 - 300 - 25 = 475    508
+in_data, out_ready)
+stream outputs (in_ready,       300 ps      475                     508
+out_valid, out_data)
+tc_done, tc_error               290 ps      800 - 290 - 25 = 485    518
+scan_en, scan_in, scan_out in   30% of the  800 - 240 - 25 = 535    558
+func                            period,
+                                240 ps
+rst_n to the synchroniser       one period  800 (set_max_delay)     833
+==============================  ==========  ======================  ======================
+
+Each inside figure is less the derate on its own path. The outputs hold to
+a minimum output delay of -20 ps (section "Clocks and power"). In shift
+(5 ns) every port but the clock has 1,500 ps, 30% of the shift period,
+outside. The rules that are a share of the period follow it: the lane stage
+rule is 10% of it (80 ps) and the port-register window 5% (40 ps).
+
 Lane pipeline
 -------------
 
 The lane's loop runs from the operand registers through the multiply-add and
 back to the addend select, in exactly eight register stages. A stage is the
 same register row in all four lanes. The worst setup path into each stage,
-taken over the four lanes, must lie within 10% of the period (83.3 ps) of the
+taken over the four lanes, must lie within 10% of the period (80 ps at
+800 ps) of the
 worst stage's. Paths are measured from the launching clock pin to the D pin,
 so clock skew does not move them. The check also prints each lane's own
 spread. That is not judged, and it moves from lane to lane and from run to

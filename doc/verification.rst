@@ -303,43 +303,68 @@ are not in ``make faults``. The first three were seen to fail on the layout
 and views of release_1_2, ``make fault-port-delay`` on the layout of run
 ports_c (``runs/spares.rst``).
 
-ECO 2 (release 1.6)
--------------------
+STATUS read (ECO 2, in the source since release 1.7)
+----------------------------------------------------
 
-ECO 2's patches (``eco/eco2``) are checked on the patched copy under
-``build/eco2/src`` by ``make test-eco2``, part of ``make test``:
+Release 1.6 made the STATUS read clear both counts by a metal-only ECO,
+with its patches checked on a patched copy. Release 1.7 carries the change
+in ``rtl/``, ``model/``, ``tb/`` and ``tests/``, byte for byte the copy of
+release 1.6 (``make eco2-src`` at 8b61d0f), and the lock holds its cases.
+``make test`` checks it:
 
-- The patched model clears both counts when it sends a STATUS beat. Its
-  tests and the committed cases agree with what the generators write. Seven
-  existing cases change their expected word 1 (``eco/eco2/cases/README.rst``)
-  and six cases are new: two and three requests with tiles, refused packets
-  and a valid CONFIG between them (status_spans), a request first after
-  reset and after a valid CONFIG (status_first), STATUS_REQ beats inside
-  dropped RHS packets (status_inside_drop), requests in the idle state after
-  a discarded CONFIG and after a dropped RHS packet (idle_status_discard,
-  idle_status_drop) and a reset between two requests (status_reset, a reset
-  run). The bench compares every beat bit for bit, so word 1 is checked on
-  every STATUS beat of every case.
-- Sign-off takes twelve bench runs at most, so in the copy's design.json the
-  new cases join the count run of seed 11 and the long-stall run of seed 7,
-  nb_upper joins nb_lower's run, and status_reset takes the run freed. The
-  release's separate nb_upper run still runs in ``make test-eco2-cases``.
-- The count logic's unit bench saturates both counts, then reads (the
-  counts of the request cycle are loaded, and both are zero after the
-  edge), then counts from zero again.
-- The exclusion that no count event meets status_request is proved on the
-  patched RTL (``make prove-eco2``, ``eco/eco2/proof``), and the assertion in
-  ctrl_status checks it on every simulated run.
-- Faults that must fail: the ECO bench on a copy whose clear takes no
-  status_request (``test-eco2-clear-fault``), the unit bench on a copy that
-  clears only the corrected count at a read (``test-eco2-units-fault``), and
-  the proof on a copy whose request does not wait for idle slots
-  (``prove-eco2-fault``).
-- The ECO netlist is proved equal to the patched RTL's synthesised netlist
-  by sign-off's equiv and rtl and by ``make eco2-equiv``. The sign-off
-  command's mutant draw on trsm_tile-eco2 leaves the six survivors of
-  release 1.5 and none in the count clear; it drew no mutant inside the
-  clear itself, which the clear fault above stands in for.
+- The model clears both counts when it sends a STATUS beat. Seven earlier
+  cases carry release 1.6's word 1, and six cases are new: two and three
+  requests with tiles, refused packets and a valid CONFIG between them
+  (status_spans), a request first after reset and after a valid CONFIG
+  (status_first), STATUS_REQ beats inside dropped RHS packets
+  (status_inside_drop), requests in the idle state after a discarded CONFIG
+  and after a dropped RHS packet (idle_status_discard, idle_status_drop) and
+  a reset between two requests (status_reset, a reset run). The bench
+  compares every beat bit for bit. design.json's twelve runs are sign-off's
+  (``make test-bench``), and ``make sim-bench`` runs them with the earlier
+  separate runs (nb_upper alone, among others), fails on a design.json run
+  that it lacks, and checks the workload's tile and factor load times.
+- The read unit bench (``make test-counts-read``,
+  ``tests/counts/status_read_tb.sv``) saturates both counts, then reads (the
+  counts of the request cycle are loaded, and both are zero after the edge),
+  then counts from zero again. The earlier unit bench still runs
+  (``make test-counts-units``).
+- The exclusion that no count event meets status_request is proved by
+  k-induction (``make prove-status-clear``, ``tests/formal/status_clear``),
+  and the assertion in ctrl_status checks it on every simulated run.
+- The 19 count mutants (``make test-counts-mutants``) include the clear
+  without config_apply, without rst and without status_request, and each
+  count's clear without the read; every one is caught by the bench runs of
+  the count and STATUS cases or the read unit bench.
+- Faults that must fail, in ``make faults``: the STATUS cases each alone on
+  a copy whose clear takes no status_request (``test-counts-clear-fault``),
+  the read unit bench on a copy that clears only the corrected count at a
+  read (``test-counts-read-fault``), and the proof on a copy whose request
+  does not wait for idle slots (``prove-status-fault``).
+
+Release 1.7 at 800 ps
+---------------------
+
+- Gate enables: ``make check-gate-timing`` classes every clock gate of the
+  routed netlist (group, lane, SRAM, count and the other inferred gates) and
+  fails on an enable with less than 15 ps of setup at SS in sign-off's
+  tables. ``fault-gate-floor`` (in ``make faults``) writes tables from the
+  netlist with 100 ps at every enable, which must pass, and again with the
+  error count's gate at 10 ps, which must fail.
+- Threshold and leakage: ``make check-vt`` reads the standard cells'
+  leakage at SS and again with every LVT and SLVT cell at its RVT twin, and
+  fails over 10% SLVT or 0.25 mW added (``fault-vt`` fails on both).
+- The two timers: ``make check-timer-compare`` times the 200 worst setup
+  endpoints at SS and hold endpoints at FF of the last sign-off run with the
+  flow's timer, as the ECO stage reads them and on sign-off's SPEF, and
+  splits the gap into extraction and timer by path class. It reads the
+  layout it is pointed at: the layout and sign-off run must be the same.
+- Placement seeds: ``make seed SEED=N`` builds and routes the layout with
+  another placement seed and runs sign-off's timing group and the lane
+  check on it.
+- Port registers: ``make check-port-timing`` judges the 40 ps window on the
+  registers behind the port feeds that take a port's data, and reports the
+  tile counts behind the same feeds apart.
 
 Spare cells
 -----------
