@@ -332,6 +332,18 @@ the chains' own crossings go through their lockup latches. The chain then
 grows by one flop, and the chip's test program must follow its new length
 and inversion.
 
+Release 1.7
+-----------
+
+Release 1.7 is a new base at 800 ps, built from a source that holds ECO 2;
+every mask may change against release 1.6, while outline, pins, macro
+places, power grid, chain order by clock branch and the spare lattice stay.
+Its hand-off views are written from its own layout: the functional SDC at
+800 ps, Liberty at SS and FF each written in a session of its own. The LEF
+is compared with release 1.6's (``runs/release_1_6/trsm_tile.lef``) in
+outline and pins. The spare report lists 50 whole groups and no spare in
+use. Figures of its release run are in ``runs/release_1_7.rst``.
+
 ECO 2 (release 1.6)
 -------------------
 
@@ -365,8 +377,11 @@ SDC do not rest on them.
 Known weaknesses
 ----------------
 
-- Hold is thin: 12.1 ps at FF, with 43.2 ps of setup at SS (closure_1_5b;
-  11.5 and 45.3 ps in closure_1_3).
+- Hold is thin: 13.3 ps at FF, with 44.0 ps of setup at SS at 800 ps
+  (closure_1_7; 12.1 and 43.2 ps at 833 ps in closure_1_5b).
+- A further placement seed (seed2_c) put 16 port registers outside the
+  40 ps window at SS (46.1 ps): the tree stage sets the port feeds on a
+  placement estimate. The release layout holds them within 23.2 ps.
 - With the router's registers abutting and no wire, out_data keeps only
   5.3 ps of hold at FF in the test top (release_1_5b; 2.4 ps in
   release_1_4, 1.7 ps in release_1_3 and 4.3 ps in release_1_2).

@@ -20,7 +20,7 @@ one setting changed, and spares_j to spares_n with the changes of commit
 0822ad2 as they grew (``spares.rst``). ports_a to ports_c ran with the
 changes of commit 6f99ecd as they grew, on a copy of the working tree. eco2_a
 to eco2_k ran the ECO 2 script as it grew in the working tree on release
-1.5's routed database (``eco2.rst``), and eco2_l to eco2_record2 the committed script of the commit given. DRC counts the deck's markers, or the router's where the run stopped there.
+1.5's routed database (``eco2.rst``), and eco2_l to eco2_record2 the committed script of the commit given. a800 to f800, flow_d, flow_e, flow_g, _h and the seed runs of release 1.7 ran with the changes of the next commits in the working tree (``release_1_7.rst``). DRC counts the deck's markers, or the router's where the run stopped there.
 Cell area leaves out macros, fill and taps, and from release 1.5 holds the
 spare cells (113.7 um2). The figure of route_pairs
 still holds the taps.
@@ -149,6 +149,23 @@ eco2_record2   2026-12-24  b16d428  sign-off ``--record``, PASS;     +43.2      
                                     hand-off, read-back PASS
 release_1_6    2026-12-24  9b1cc1c  clean checkout, release, PASS    +43.2      0    +12.1      0         0      6,953.3 um2
                                     for both; every own check PASS
+a800           2026-12-25  384edba  sign-off ``--only``, FAIL        +45.0      0    +4.0       0         n/a    n/a
+b800           2026-12-25  384edba  whole sign-off, FAIL (clocks)    +48.5      0    +7.2       0         0      7,077.7 um2
+c800           2026-12-25  384edba  whole sign-off, FAIL (record)    +45.8      0    +9.7       0         0      7,032.7 um2
+flow_d         2026-12-25  384edba  final database                   -46.2 fl   n/a  n/a        0         0      n/a
+flow_e         2026-12-25  384edba  final database                   +22.2 fl   0    +16.1 fl   0         0      n/a
+f800           2026-12-25  384edba  whole sign-off, FAIL (record)    +44.0      0    +15.0      0         0      7,031.7 um2
+closure_m16    2026-12-25  19c55a7  sign-off ``--record``, PASS;     +44.0      0    +15.0      0         0      7,031.7 um2
+                                    hold-buffer check FAIL
+flow_g, _h     2026-12-25  e879d1c  final database                   +39.95 fl  0    +16.1 fl   0         0      n/a
+closure_1_7    2026-12-25  cd1d8e2  sign-off ``--record``, PASS;     +44.0      0    +13.3      0         0      7,024.8 um2
+                                    every own check PASS
+seed2_a        2026-12-25  4ff4f0e  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
+seed2_b        2026-12-25  4ff4f0e  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
+seed3_a        2026-12-25  4ff4f0e  sign-off ``--only``, PASS        +47.5      0    +14.9      0         n/a    n/a
+seed2_m16      2026-12-25  e879d1c  sign-off ``--only``, FAIL        +30.5      0    +14.2      0         n/a    n/a
+seed2_c        2026-12-25  cd1d8e2  sign-off ``--only``, FAIL        +32.6      0    +12.7      0         n/a    n/a
+seed3_c        2026-12-25  cd1d8e2  sign-off ``--only``, PASS        +47.7      0    +12.9      0         n/a    n/a
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -203,14 +220,22 @@ Records
   ports_c).
 - ``release_1_4.rst``: the release run of release 1.4 (release_1_4), with
   release 1.3 rebuilt and signed off in the same run.
+- ``release_1_7.rst``: the fold of ECO 2 and the re-closure at 800 ps
+  (a800 to f800, closure_m16, closure_1_7), the placement seeds (seed2_a
+  to seed3_c), the worst path of each class before and after, the two
+  timers compared (``release_1_7/timer_compare_*.rpt``), leakage after
+  each repair, each lane's spread and the release run release_1_7.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
+closure_1_7 (``release_1_7.rst``). Those of release 1.6 (trsm_tile and
+trsm_tile-eco2) are in its history at commit 8b61d0f. Those of
 closure_1_5b (``release_1_5.rst``), the clean-checkout sign-off of release
-1.5's layout with in_data's delay-cell port buffers; those of closure_1_5
+1.5's layout with in_data's delay-cell port buffers, are in its history at
+commit 3d53716; those of closure_1_5
 are in its history at commit 571a3de, those of closure_1_5a at commit
 4bd1255. Those of release 1.4 (trsm_tile and trsm_tile-eco1) are in the
 file's history at commit fa0a24e, and those of closure_1_2
