@@ -598,6 +598,23 @@ def idle_valid_config(case):
     assert case.counts() == (0, 0)
 
 
+def idle_config_unread(case):
+    # Since release 1.6 the STATUS beat of idle_opening clears the counts,
+    # so a CONFIG after it has nothing left to clear. Here the counts of two
+    # tiles are still unread when the block goes quiet, and only the valid
+    # CONFIG in the idle state can return them to zero.
+    case.config(LOWER, 1)
+    case.factor()
+    assert case.tile(errors=[((2, 4), (12, 31))],
+                     label="tile 1, double error in an RHS word") == [trsm.DONE_ERROR]
+    assert case.tile(errors=[((6, 13), (37,))], label="tile 2, single error in an RHS word") == [trsm.DONE]
+    case.idle()
+    assert case.config(UPPER, 2, label="config upper NB=2 in the idle state, counts unread") == []
+    case.idle()
+    case.status()
+    assert case.counts() == (0, 0)
+
+
 def idle_dropped_rhs(case):
     # An RHS packet is dropped whole only while no factor is resident, so
     # this one meets a block that has lost its factor to a CONFIG. The tile
@@ -812,7 +829,7 @@ CASES = [nb_lower, nb_upper, r1_t_register, r2_infinities, r4_slot_flags, r5_fac
          r7_zero_pivot, errors, protocol, overflow_stall, workload, fma_corners, factor_reset,
          tile_counts, tile_counts_reset, idle_discarded_config, idle_valid_config, idle_dropped_rhs,
          status_spans, status_first, status_inside_drop, idle_status_discard,
-         idle_status_drop, status_reset]
+         idle_status_drop, status_reset, idle_config_unread]
 
 
 def main():

@@ -14,13 +14,32 @@ COUNTS_IDLE_RUNS := \
 	"+test=cases +cases=idle_dropped_rhs +seed=23" \
 	"+test=cases +cases=idle_discarded_config +stall=long +seed=24" \
 	"+test=cases +cases=idle_valid_config +stall=long +seed=25" \
-	"+test=cases +cases=idle_dropped_rhs +stall=long +seed=26"
+	"+test=cases +cases=idle_dropped_rhs +stall=long +seed=26" \
+	"+test=cases +cases=idle_config_unread +seed=27" \
+	"+test=cases +cases=idle_config_unread +stall=long +seed=28"
 
-# The bench with the RTL of folder $(1), built into $(2).
+# The runs that must each fail on counts clocked from the output group.
+# idle_valid_config is not among them: since release 1.6 the STATUS read of
+# its opening clears the counts, so the CONFIG in the idle state has
+# nothing left to clear and the case passes on that fault (seen on the
+# fold, 2 of 8 runs). idle_config_unread, whose counts are still unread when
+# the block goes quiet, takes its place.
+COUNTS_IDLE_FAULT_RUNS := \
+	"+test=cases +cases=idle_discarded_config +seed=21" \
+	"+test=cases +cases=idle_dropped_rhs +seed=23" \
+	"+test=cases +cases=idle_discarded_config +stall=long +seed=24" \
+	"+test=cases +cases=idle_dropped_rhs +stall=long +seed=26" \
+	"+test=cases +cases=idle_config_unread +seed=27" \
+	"+test=cases +cases=idle_config_unread +stall=long +seed=28"
+
+# The bench with the RTL of folder $(1), built into $(2). The shell lists
+# the files, since a fault's copy is written by the same recipe; a build
+# without the design fails.
 define counts_bench
 	mkdir -p $(2)
-	$(SIM_VERILATE) -Mdir $(2) $(filter %_pkg.sv,$(wildcard $(1)/*.sv)) $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv)) \
-	  $(SIM_MODELS) $(SIM_BENCH) > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
+	files="$$(ls $(1)/*_pkg.sv 2>/dev/null) $$(ls $(1)/*.sv | grep -v '_pkg\.sv$$')"; \
+	  echo "$$files" | grep -q 'trsm_tile\.sv' || { echo "no trsm_tile.sv in $(1)"; exit 1; }; \
+	  $(SIM_VERILATE) -Mdir $(2) $$files $(SIM_MODELS) $(SIM_BENCH) > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
 endef
 
 .PHONY: test-counts test-counts-units test-counts-idle test-counts-idle-fault test-counts-idle-fault-runs \
@@ -98,9 +117,20 @@ test-counts-idle:
 	$(call sim_run_all,$(COUNTS_BUILD)/idle/obj/Vtrsm_tile_tb,$(COUNTS_BUILD)/idle/logs,$(COUNTS_IDLE_RUNS),)
 
 # The counts on the output group's gated clock: this target must fail, and
-# says so in a verdict line for make faults.
+# says so in a verdict line for make faults only when every idle run ran
+# and failed; a copy that does not build or a patch that does not apply
+# gives no verdict.
 test-counts-idle-fault:
-	$(MAKE) --no-print-directory test-counts-idle-fault-runs || { echo "IDLE CASES ON THE OUTPUT GROUP FAIL"; false; }
+	@rm -rf $(COUNTS_BUILD)/idle_fault/logs; $(MAKE) --no-print-directory test-counts-idle-fault-runs; \
+	set -- $(COUNTS_IDLE_FAULT_RUNS); runs=$$#; caught=0; \
+	for log in $(COUNTS_BUILD)/idle_fault/logs/*.log; do \
+	  [ -f "$$log" ] || continue; \
+	  if grep -q '^BENCH FAIL' "$$log"; then caught=$$((caught + 1)); \
+	  else echo "passed on the fault: $$(basename "$$log" .log)"; fi; \
+	done; \
+	if [ $$caught -eq $$runs ]; then echo "IDLE CASES ON THE OUTPUT GROUP FAIL"; exit 1; fi; \
+	if [ $$caught -eq 0 ]; then echo "the fault runs did not run: see $(COUNTS_BUILD)/idle_fault"; exit 1; fi; \
+	echo "$$caught of $$runs runs find the fault: it is missed"
 
 test-counts-idle-fault-runs:
 	rm -rf $(COUNTS_FAULT) && mkdir -p $(COUNTS_FAULT)
@@ -108,7 +138,7 @@ test-counts-idle-fault-runs:
 	patch -s -p1 -d $(COUNTS_FAULT) < tests/faults/counts_on_output_group.patch
 	grep -q 'posedge count_clk' $(COUNTS_FAULT)/rtl/ctrl_status.sv
 	$(call counts_bench,$(COUNTS_FAULT)/rtl,$(COUNTS_BUILD)/idle_fault/obj)
-	$(call sim_run_all,$(COUNTS_BUILD)/idle_fault/obj/Vtrsm_tile_tb,$(COUNTS_BUILD)/idle_fault/logs,$(COUNTS_IDLE_RUNS),)
+	$(call sim_run_all,$(COUNTS_BUILD)/idle_fault/obj/Vtrsm_tile_tb,$(COUNTS_BUILD)/idle_fault/logs,$(COUNTS_IDLE_FAULT_RUNS),)
 
 # One-line mutants of the count logic, each on a copy of rtl/, under the two
 # count runs of the bench and the unit bench. Every mutant must be caught.

@@ -154,7 +154,7 @@ FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-id
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
   probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault \
   test-counts-idle-fault test-counts-mutants-fault fault-scan-spare fault-spare-gate fault-spares fault-gate-floor
-FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane|FAILED| FAIL$$
+FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane| FAILED(: |$$)| FAIL$$
 
 .PHONY: fault-floorplan faults
 faults:
