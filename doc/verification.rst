@@ -477,12 +477,13 @@ command                               what runs
 ``make test-counts-units``            the unit bench ``tests/counts/status_counts_tb.sv`` on
                                       ctrl_status alone
 ``make test-counts-idle``             each idle case alone, once with mixed and once with long
-                                      stalls (six runs, seeds 21 to 26)
-``make test-counts-mutants``          16 one-line mutants of the count logic
+                                      stalls (eight runs, seeds 21 to 28, idle_config_unread
+                                      since release 1.7)
+``make test-counts-mutants``          19 one-line mutants of the count logic
                                       (``tests/counts/mutants.py``)
 ``make test-counts``                  the three above
-``make test-counts-idle-fault``       the six idle runs with the counts clocked from the output
-                                      group, which must fail
+``make test-counts-idle-fault``       six idle runs (all but idle_valid_config's two) with the
+                                      counts clocked from the output group, which must each fail
 ``make test-counts-mutants-fault``    the mutant run with an equivalent mutant added, which must
                                       fail
 ====================================  ============================================================
@@ -500,7 +501,14 @@ clocks the counts from the output group's gated clock, since a count on that
 clock misses an event that arrives while the group is closed (design
 review, finding L1). Each idle run must fail on it. In release 1.4 the six
 runs passed on the patched copy and all six failed on the fault, with word 1
-of the last STATUS beat as follows.
+of the last STATUS beat as follows. Since the fold of ECO 2 (release 1.7),
+the STATUS read that ends idle_opening clears the counts, so the valid
+CONFIG of idle_valid_config has nothing left to clear and that case passes
+on the fault (both of its runs, seen on the fold). The case
+idle_config_unread goes quiet with two tiles' counts unread, so only the
+CONFIG in the idle state clears them; it fails on the fault, and the
+fault's runs are idle_discarded_config, idle_dropped_rhs and
+idle_config_unread, each with both stall settings.
 
 =====================  ==============  ==============
 case                   fault gives     model expects

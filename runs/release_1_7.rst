@@ -218,4 +218,47 @@ sign-off power on the workload         43.55 mW             44.92 mW
 The release run: release_1_7
 ----------------------------
 
-(recorded below once it has run)
+release_1_7 is ``make signoff SIGNOFF_FLAGS=--release``, then ``make
+handoff`` and ``make handoff-readback``, on a clean clone of commit f501129
+under ``/work`` with ``build/`` linked under ``/var/cache`` and an empty
+HOME (18.2 minutes; eight threads for the flow, the checks on three cores).
+It rebuilt closure_1_7's layout byte for byte (DEF ``c57d9d3cf000``, GDS
+``1cbf83c3e187``) and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS trsm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... setup_slack_ns=0.044049 hold_slack_ns=0.013262 ... power_mw=44.922 period_ns=0.8
+   LANE BALANCE PASS, GATED SHARE PASS, VT SHARE PASS, IDLE POWER PASS, SCAN SHIFT PASS,
+   CLOCK EDGES PASS, SRAM RETENTION PASS, SPARE CHECK PASS, GATE TIMING PASS,
+   PORT TIMING PASS, HOLD BUFFERS PASS, CHECK FLOORPLAN PASSED
+   Verdict: EQUIVALENT (exit 0)                     (routed netlist with its spares)
+   PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off   (four SDCs)
+   LEF COMPARE PASS                                 (size 161.838 BY 161.73, 363 pins, against release 1.6)
+   READBACK PASS
+
+The LEF's obstructions on M2 to M7 differ from release 1.6's, as the
+layout is new; size and pins are equal. Read-back, the models in a test top
+with a flop on every stream pin (ps, slack in the test top):
+
+=========  ========  =======  ========  =======
+pins       SS setup  SS hold  FF setup  FF hold
+=========  ========  =======  ========  =======
+in_data    329.0     122.6    560.2     49.5
+in_valid   240.3     162.7    521.2     71.7
+out_ready  283.6     113.2    519.1     52.2
+in_ready   441.5     148.0    610.9     61.6
+out_valid  488.8     105.2    628.5     45.3
+out_data   481.8     21.7     636.3     5.8
+tc_done    465.5     110.7    625.5     48.6
+tc_error   464.6     124.6    625.7     49.8
+=========  ========  =======  ========  =======
+
+Every stream port holds at FF; out_data's 5.8 ps stays the thinnest (5.3 ps
+in release 1.6).
+
+Commits after f501129 change tests and documents only: bf73707 adds the
+case idle_config_unread and mends the count faults that CI on f501129
+(ci17) passed for the wrong reasons (``tests/counts/counts.mk``). The
+layout and its sources are unchanged.

@@ -166,6 +166,8 @@ seed3_a        2026-12-25  4ff4f0e  sign-off ``--only``, PASS        +47.5      
 seed2_m16      2026-12-25  e879d1c  sign-off ``--only``, FAIL        +30.5      0    +14.2      0         n/a    n/a
 seed2_c        2026-12-25  cd1d8e2  sign-off ``--only``, FAIL        +32.6      0    +12.7      0         n/a    n/a
 seed3_c        2026-12-25  cd1d8e2  sign-off ``--only``, PASS        +47.7      0    +12.9      0         n/a    n/a
+release_1_7    2026-12-25  f501129  clean checkout, release, PASS;   +44.0      0    +13.3      0         0      7,024.8 um2
+                                    every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records

@@ -21,8 +21,9 @@ release 1.6's patched copy byte for byte (commit c9ad903, the RTL change
 after the freeze of 2e6a07a). Figures below come from the record run
 closure_1_7 (`make signoff SIGNOFF_FLAGS=--record` at commit cd1d8e2) and
 the release run release_1_7 (`make signoff SIGNOFF_FLAGS=--release`, `make
-handoff`, `make handoff-readback` on a clean checkout of the release commit
-with an empty HOME), which rebuilt the same layout (`runs/release_1_7.rst`).
+handoff`, `make handoff-readback` on a clean checkout of commit f501129
+with an empty HOME, 18.2 minutes), which rebuilt the same layout byte for
+byte (GDS 1cbf83c3e187) and passed every step (`runs/release_1_7.rst`).
 
 ## Targets and results
 
@@ -31,12 +32,12 @@ Setup at SS (0.63 V, 100 C), hold at FF, both with 5% OCV; 25 ps setup and
 
 | figure | release 1.6 (833 ps) | target of release 1.7 | release 1.7 (800 ps) | from |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at 833 ps | SIGNOFF PASS at 800 ps under the release bars, no new timing exception | SIGNOFF PASS, 28 checks (5 not applicable), exceptions only rst_n's (closure_1_7; release_1_7 under the release bars) | sign-off |
+| sign-off | SIGNOFF PASS at 833 ps | SIGNOFF PASS at 800 ps under the release bars, no new timing exception | SIGNOFF PASS under the release bars, 29 checks (5 not applicable), record 21 of 21, exceptions only rst_n's (release_1_7) | sign-off |
 | setup at SS / hold at FF | +43.2 / +12.1 ps | at least +15 / +10 ps at 800 ps | +44.0 / +13.3 ps, func and shift (closure_1_7) | sign-off |
 | gate enables | +43.6 ps | every group, lane, SRAM and count gate at least +15 ps at SS | group +323.1, lane +339.3, SRAM +251.4, count +70.2, other inferred gates +72.4 ps (closure_1_7) | `make check-gate-timing` |
 | further placement seeds | one seed | two more, timed by sign-off: setup at least 0, four-lane spread within 80 ps | seed 2: +32.6 ps, spread 33.5 ps; seed 3: +47.7 ps, spread 27.0 ps; seed 2 fails sign-off's port-register window (46.1 ps, see Status) | `make seed` (seed2_c, seed3_c) |
 | lane stage spread | 35.9 ps | at most 50 ps, each lane's own with its cause | 27.8 ps over four lanes; lanes 26.0, 30.0, 31.8, 30.7 ps (`runs/release_1_7.rst`) | `make checks` |
-| port registers from the mean | within 41.65 ps | within 40 ps at every corner; every stream port holds at FF in the read-back top | sign-off 23.2 ps at SS (529 registers); own check 23.2 ps; read-back: see release_1_7 | sign-off `clocks`, `make check-port-timing`, `make handoff-readback` |
+| port registers from the mean | within 41.65 ps | within 40 ps at every corner; every stream port holds at FF in the read-back top | sign-off 23.2 ps at SS (529 registers); own check 23.2 ps; every stream port holds in the test top at FF, out_data +5.8 ps (release_1_7) | sign-off `clocks`, `make check-port-timing`, `make handoff-readback` |
 | SLVT share, leakage | 0.21% | at most 10% and about 0.25 mW added at SS | 0.10%; 0.030 mW added after routed repair, 0.035 mW after placement repair | `make check-vt` |
 | idle, standard cells / block | 3.8% / 1.766 mW | at most 5% / 2.5 mW; no edge at an SRAM, spare flop or latch | 4.3% / 1.888 mW (estimate); no edge | `make checks` |
 | full load, cells and SRAMs | 22.751 mW | at most 26.0 mW (estimate) | 23.854 mW (estimate) | `make checks` |
@@ -47,15 +48,16 @@ Setup at SS (0.63 V, 100 C), hold at FF, both with 5% OCV; 25 ps setup and
 | scan | 16 chains of 606 or 607 | 16 chains within one flop, shift simulated | 16 chains of 606 or 607, 10 lockup latches, shift simulated | `make checks` |
 | static IR drop | 1.66% VDD, 2.13% VSS | at most 3% per rail | 1.83% VDD, 2.25% VSS, peak at the clock root buffer (estimate) | sign-off `ir` |
 | tile time / factor load | 7,210 / 8,358 cycles | at most 7,600; every locked case bit-exact | 7,210 / 8,358; 24 cases in 12 runs, both netlists | sign-off `bench`, `gatesim` |
-| outline, pins, LEF | release 1.0's | unchanged; LEF size and pins equal to release 1.6's | 161.838 x 161.73 um, 363 pins: see release_1_7 | `make handoff-lef-compare` |
+| outline, pins, LEF | release 1.0's | unchanged; LEF size and pins equal to release 1.6's | 161.838 x 161.73 um, 363 pins with the same shapes; LEF COMPARE PASS (release_1_7) | `make handoff-lef-compare` |
 | netlist against the RTL | equal | equal | EQUIVALENT (routed netlist with spares); sign-off `equiv`, `rtl` | `make equiv-final` |
 | coverage, mutants | 99.4/99.0%; 27 of 30, 17 of 20 | 90%; 85%, 70% | 99.4/99.0%; 27 of 30, 17 of 20; count mutants 19 of 19 | sign-off, `make test-counts-mutants` |
 | size | 40,097 placed | about 48,000 cells | 40,659 placed with the spares, 35,523 synthesised | sign-off |
 
 ## Status
 
-Release 1.7 signs off at 800 ps (closure_1_7; release_1_7 repeats it under
-the release bars, `runs/release_1_7.rst`). `tb/pending` held the lock's row
+Release 1.7 signs off at 800 ps: closure_1_7, and release_1_7 under the
+release bars with every own check, EQUIVALENT, PORTS AGREE, LEF COMPARE
+PASS and READBACK PASS (`runs/release_1_7.rst`). `tb/pending` held the lock's row
 `trsm_tile:*` while the work went on and was dropped at the release commit;
 there is no `signoff/pending`.
 
@@ -92,8 +94,14 @@ Open, and weaknesses:
   lead the mean by up to 42.7 ps at SS (closure_1_7). They take no port
   data, so the window does not judge them; taking their gates off the feed
   cost the out_ready enable path about 20 ps of setup (flow_e).
-- Hold at the ports stays thin in the read-back top (release_1_7 gives the
-  figures); the VSS drop peaks at the clock root buffer (2.25%).
+- Hold at the ports stays thin in the read-back top: out_data +5.8 ps at
+  FF (release_1_7). The VSS drop peaks at the clock root buffer (2.25%).
+- idle_valid_config no longer tells counts clocked from the output group
+  (the STATUS read of its opening clears them first, since the fold); the
+  new case idle_config_unread does, and the count fault's runs leave
+  idle_valid_config out. CI on f501129 had passed two count faults for the
+  wrong reasons (a patch that no longer applied, a bench built without the
+  design); bf73707 mends both.
 - The flow reads the spare gates' tied-low enables as constants, so spare
   flops and latches are unclocked in its timer; sign-off times them.
 - The SRAM timing and power views are typical only; lockup latches are
