@@ -262,3 +262,8 @@ Commits after f501129 change tests and documents only: bf73707 adds the
 case idle_config_unread and mends the count faults that CI on f501129
 (ci17) passed for the wrong reasons (``tests/counts/counts.mk``). The
 layout and its sources are unchanged.
+
+CI: ``.ci/run`` on a clean clone of bf73707 with an empty HOME (ci17b)
+passed in 13.1 minutes (exit 0): ``make test``, the CI flow and its
+equivalence, the placed checks, and ``make faults`` with 25 fault targets
+caught and none missed.
