@@ -17,7 +17,7 @@ fakeram7_256x32 = 1.0
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.833                  # 1.2 GHz
+period_ns = 0.8                    # 1.25 GHz grade; 1.2 GHz parts use the same layout
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
