@@ -482,14 +482,24 @@ prove-survivors:
 prove-survivors-fault:
 	OUT=$(abspath build/formal_fault) bash tests/formal/run.sh fault
 
-# The lane against the release 1.2 lane, with the loop opened at the
-# registers that both keep (tests/formal/lane_rebalance.sh, seconds).
+# The lane against the release 1.2 lane, in two proofs of seconds each: the
+# release 1.7 lane against the release 1.2 lane, with the loop opened at the
+# registers that both keep (tests/formal/lane_rebalance.sh), and the lane of
+# rtl/, whose special word and T index rows are held, against the release
+# 1.7 lane (tests/formal/lane_held_rows.sh).
 prove-lane:
 	bash tests/formal/lane_rebalance.sh
+	bash tests/formal/lane_held_rows.sh
 
-# The same proof on a lane that loses the alignment sticky: it must fail.
+# The first proof on a lane that loses the alignment sticky, and the second
+# on a lane whose stage 5 special word takes the wrong enable: both must
+# fail.
+.PHONY: prove-lane-held-fault
 prove-lane-fault:
 	OUT=$(abspath build/formal_lane_fault) bash tests/formal/lane_rebalance.sh fault
+
+prove-lane-held-fault:
+	OUT=$(abspath build/formal_held_fault) bash tests/formal/lane_held_rows.sh fault
 
 # No tile count event meets status_request, whose STATUS snapshot clears
 # both counts (tests/formal/status_clear, k-induction, about 40 s).

@@ -84,7 +84,12 @@ module fma_lane (
     stage1_c     <= issue_c_init ? c_source : loop_value;
     {stage1_c_zero, stage1_c_infinite, stage1_c_nan}
       <= issue_c_init ? {source_zero, source_infinite, source_nan} : {loop_zero, loop_infinite, loop_nan};
-    stage1_index <= issue_t_index;
+  end
+
+  // The index is read only by the T capture at stage 8, so each stage takes
+  // it only behind that slot's capture flag and holds it otherwise.
+  always_ff @(posedge clk) begin
+    if (issue_t_capture) stage1_index <= issue_t_index;
   end
 
   always_ff @(posedge clk) begin
@@ -169,9 +174,17 @@ module fma_lane (
     stage2_sign          <= stage1_a[31] ^ stage1_b[31];
     stage2_subtract      <= stage1_a[31] ^ stage1_b[31] ^ stage1_c[31];
     stage2_special       <= special;
-    stage2_special_word  <= special_word;
     stage2_invalid       <= invalid;
-    stage2_index         <= stage1_index;
+  end
+
+  // The special word is read only where the stage's special flag is set
+  // (about a tenth of the workload's slots), so each stage takes it only
+  // behind the flag of the stage before and holds it otherwise. The addend,
+  // when it is the result, stays whole here: no register of the datapath
+  // holds it raw after stage 3.
+  always_ff @(posedge clk) begin
+    if (special) stage2_special_word <= special_word;
+    if (stage1_capture) stage2_index <= stage1_index;
   end
 
   always_ff @(posedge clk) begin
@@ -275,9 +288,12 @@ module fma_lane (
     stage3_reference    <= stage2_reference;
     stage3_sign         <= stage2_sign;
     stage3_special      <= stage2_special;
-    stage3_special_word <= stage2_special_word;
     stage3_invalid      <= stage2_invalid;
-    stage3_index        <= stage2_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage2_special) stage3_special_word <= stage2_special_word;
+    if (stage2_capture) stage3_index <= stage2_index;
   end
 
   always_ff @(posedge clk) begin
@@ -375,9 +391,12 @@ module fma_lane (
     stage4_reference    <= stage3_reference;
     stage4_sign         <= stage3_sign;
     stage4_special      <= stage3_special;
-    stage4_special_word <= stage3_special_word;
     stage4_invalid      <= stage3_invalid;
-    stage4_index        <= stage3_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage3_special) stage4_special_word <= stage3_special_word;
+    if (stage3_capture) stage4_index <= stage3_index;
   end
 
   always_ff @(posedge clk) begin
@@ -424,9 +443,12 @@ module fma_lane (
     stage5_reference    <= stage4_reference;
     stage5_sign         <= stage4_sign;
     stage5_special      <= stage4_special;
-    stage5_special_word <= stage4_special_word;
     stage5_invalid      <= stage4_invalid;
-    stage5_index        <= stage4_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage4_special) stage5_special_word <= stage4_special_word;
+    if (stage4_capture) stage5_index <= stage4_index;
   end
 
   always_ff @(posedge clk) begin
@@ -468,9 +490,12 @@ module fma_lane (
     stage6_reference    <= stage5_reference;
     stage6_sign         <= stage5_sign ^ negative;
     stage6_special      <= stage5_special;
-    stage6_special_word <= stage5_special_word;
     stage6_invalid      <= stage5_invalid;
-    stage6_index        <= stage5_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage5_special) stage6_special_word <= stage5_special_word;
+    if (stage5_capture) stage6_index <= stage5_index;
   end
 
   always_ff @(posedge clk) begin
@@ -538,9 +563,12 @@ module fma_lane (
     stage7_reference    <= stage6_reference;
     stage7_sign         <= stage6_sign;
     stage7_special      <= stage6_special;
-    stage7_special_word <= stage6_special_word;
     stage7_invalid      <= stage6_invalid;
-    stage7_index        <= stage6_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage6_special) stage7_special_word <= stage6_special_word;
+    if (stage6_capture) stage7_index <= stage6_index;
   end
 
   always_ff @(posedge clk) begin
@@ -591,9 +619,12 @@ module fma_lane (
     stage8_exponent     <= exponent;
     stage8_sign         <= stage7_sign;
     stage8_special      <= stage7_special;
-    stage8_special_word <= stage7_special_word;
     stage8_invalid      <= stage7_invalid;
-    stage8_index        <= stage7_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage7_special) stage8_special_word <= stage7_special_word;
+    if (stage7_capture) stage8_index <= stage7_index;
   end
 
   always_ff @(posedge clk) begin

@@ -152,7 +152,7 @@ fault-floorplan: $(BUILD)/$(PLACED).def $(BUILD)/2_scan_swap.def
 # so a crash or a missing file is not taken for a catch.
 FAULT_TARGETS := fault-floorplan fault-gating fault-vt fault-scan-shift fault-idle-power fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-lanes-balance fault-lanes-loop sim-reset-x-fault \
-  probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault \
+  probe-survivors-fault fault-lockup-wires fault-lockup-wires-buffers test-lane-fault prove-lane-fault prove-lane-held-fault \
   test-counts-idle-fault test-counts-mutants-fault fault-scan-spare fault-spare-gate fault-spares fault-gate-floor
 FAULT_VERDICTS := ^ERROR|^BENCH FAIL|^FAIL fma_lane| FAILED(: |$$)| FAIL$$
 

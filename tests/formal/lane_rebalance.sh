@@ -1,6 +1,10 @@
 #!/bin/bash
-# Equivalence of the lane with the release 1.2 lane (tests/formal/release_1_2),
-# with the loop opened at the registers that both keep.
+# Equivalence of the release 1.7 lane (tests/formal/release_1_7, or LANE_DIR)
+# with the release 1.2 lane (tests/formal/release_1_2), with the loop opened
+# at the registers that both keep. The lane of rtl/ holds its special word
+# and T index rows, which this proof's pipeline rows cannot take; it is
+# proved equal to the release 1.7 lane by lane_held_rows.sh, and the two
+# proofs together make it equal to the release 1.2 lane.
 #
 # Both lanes are read by Yosys (an open tool, from the PATH). Every register
 # outside stages 4 to 8 (stages 1 to 3, the hold and T registers, the
@@ -18,7 +22,7 @@
 # those rows; stage 5 (the sum) and stage 8 hold the same values in both
 # lanes and are kept, which splits the proof at them.
 #
-# With the argument fault, the alignment sticky (tail) of the current lane is
+# With the argument fault, the alignment sticky (tail) of the lane is
 # lost on its way to stage 4 (ANDed with the carry-in, which is 0 whenever the
 # tail is 1), which must fail the proof. The folder is
 # build/formal_lane, or OUT.
@@ -27,7 +31,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/formal_lane}
 rm -rf "$out" && mkdir -p "$out/old" "$out/new"
 cp "$root"/tests/formal/release_1_2/fma_*.sv "$out/old/"
-cp "$root"/rtl/fma_*.sv "$out/new/"
+cp "${LANE_DIR:-$root/tests/formal/release_1_7}"/fma_*.sv "$out/new/"
 if [ "${1:-}" = fault ]; then
   python3 - "$out/new/fma_lane.sv" <<'PY'
 import sys
@@ -110,7 +114,7 @@ if [ "$status" -eq 0 ]; then
   timeout 1800 yosys-abc -c "read_aiger miter.aig; print_stats; strash; iprove -v" > abc.log 2>&1 || status=$?
 fi
 if [ "$status" -eq 0 ] && grep -q "^UNSATISFIABLE" abc.log; then
-  echo "LANE PROOF PASS: the lane equals the release 1.2 lane ($(grep -m1 'i/o =' abc.log | sed 's/.*i\/o/i\/o/' | tr -s ' ')), $out"
+  echo "LANE PROOF PASS: the release 1.7 lane equals the release 1.2 lane ($(grep -m1 'i/o =' abc.log | sed 's/.*i\/o/i\/o/' | tr -s ' ')), $out"
   exit 0
 fi
 grep -hE "ERROR|SATISFIABLE|UNDECIDED" proof.log yosys.out abc.log 2>/dev/null | head -5 || true
