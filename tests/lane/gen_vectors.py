@@ -234,12 +234,14 @@ class Schedule:
 
     def __init__(self):
         self.cycles = []
+        self.held_rows = 0
 
     def slot(self, **fields):
         entry = {name: 0 for name in FIELDS}
         for name, value in fields.items():
             assert name in entry, name
             entry[name] = value
+        entry["held_rows"] = self.held_rows
         self.cycles.append(entry)
         return len(self.cycles) - 1
 
@@ -346,7 +348,8 @@ def simulate(cycles):
         loop_value = value[t - LOOP] if loop_known else 0
         inputs = " ".join(f"{cycle[name]:x}" for name in FIELDS)
         lines.append(f"{inputs} {want['check']:x} {want['valid']:x} {want['word']:08x} "
-                     f"{want['invalid']:x} {want['overflow']:x} {loop_known:x} {loop_value:08x}\n")
+                     f"{want['invalid']:x} {want['overflow']:x} {loop_known:x} {loop_value:08x} "
+                     f"{cycle['held_rows']:x}\n")
     return lines
 
 
@@ -462,11 +465,249 @@ for row in range(args.rows):
 
 schedule.idle(LOOP + 2)
 
+# HELD ROWS
+# The special word of stages 2 to 8 loads only behind the stage's special
+# flag, and the T index of stages 1 to 8 only behind the capture flag. A row
+# that took the wrong enable would hand a slot the word or index of an
+# earlier slot, so next to each special slot or capture stand slots whose
+# word or index differs. This part comes last, so that the draws above stay
+# as they were.
+INFINITY = fp32.POSITIVE_INFINITY
+SMALL_ADDEND = (0x0000_0000, 0x7180_0000, 0x1780_0000, 0x1780_0000)   # +0 x 2^100 + 2^-80
+
+got = fp32.fma(*SMALL_ADDEND[:3])[0]
+if got != SMALL_ADDEND[3]:
+    raise SystemExit(f"model gives {got:08x} for +0 x 2^100 + 2^-80, the held rows case wants 17800000")
+
+
+def signed(bits):
+    return bits | rng.getrandbits(1) << 31
+
+
+def finite():
+    return random_word(90, 160)
+
+
+def nan_word():
+    return word(rng.getrandbits(1), 0xFF, rng.randint(1, (1 << 23) - 1))
+
+
+def zero_word():
+    # Subnormals count as zeros of their sign.
+    return signed(rng.choice([0, 0, rng.randint(1, (1 << 23) - 1)]))
+
+
+def either_way(x, y):
+    return (x, y) if rng.getrandbits(1) else (y, x)
+
+
+# SPECIAL CLASSES
+def zero_times_infinity():
+    c = rng.choice([random_word(), nan_word(), signed(INFINITY)])
+    return dict(a=zero_word(), b=signed(INFINITY), c=c)
+
+
+def infinity_times_zero():
+    return dict(a=signed(INFINITY), b=zero_word(), c=rng.choice([random_word(), nan_word()]))
+
+
+def infinite_product():
+    a, b = either_way(signed(INFINITY), finite())
+    same = INFINITY | fp32.sign_of(a ^ b) << 31
+    return dict(a=a, b=b, c=rng.choice([random_word(), zero_word(), same]))
+
+
+def opposite_infinities():
+    a, b = either_way(signed(INFINITY), finite())
+    return dict(a=a, b=b, c=INFINITY | (fp32.sign_of(a ^ b) ^ 1) << 31)
+
+
+def nan_operand():
+    operands = [finite(), finite(), random_word()]
+    operands[rng.randrange(3)] = nan_word()
+    return dict(zip("abc", operands))
+
+
+def infinite_addend():
+    return dict(a=finite(), b=finite(), c=signed(INFINITY))
+
+
+def zero_product():
+    a, b = either_way(zero_word(), finite())
+    return dict(a=a, b=b, c=random_word())
+
+
+def zero_sum():
+    a, b = either_way(zero_word(), rng.choice([finite(), zero_word()]))
+    return dict(a=a, b=b, c=zero_word())
+
+
+def small_addend():
+    return dict(zip("abc", SMALL_ADDEND[:3]))
+
+
+def pass_data():
+    return dict(term=0, a=rng.getrandbits(32), b=rng.getrandbits(32), c=rng.getrandbits(32))
+
+
+def pass_loop():
+    return dict(term=0, a=rng.getrandbits(32), b=rng.getrandbits(32), c=None)
+
+
+def ordinary():
+    return dict(a=moderate(), b=moderate(), c=moderate())
+
+
+# No two NaN classes stand next to each other, also across the wrap, so that
+# consecutive special slots can always differ in word.
+SPECIALS = [zero_times_infinity, infinite_product, infinity_times_zero, zero_product, nan_operand,
+            infinite_addend, opposite_infinities, zero_sum, pass_data, small_addend, pass_loop]
+INPUT_SPECIALS = SPECIALS[:-1]
+
+held_words = {}
+
+
+def issue(operands, result=1, capture=0, index=None):
+    """Issue one slot with its own held operand and return the model's word."""
+    t = len(schedule.cycles)
+    term = operands.get("term", 1)
+    fields = dict(term=term, a=operands["a"], b_load=1, b_data=operands["b"], result=result,
+                  t_capture=capture, t_index=rng.getrandbits(3) if index is None else index)
+    c = operands["c"]
+    if c is None:
+        c = held_words[t - LOOP]
+    else:
+        fields.update(c_init=1, c_data=c)
+    held_words[t] = fp32.fma(operands["a"], operands["b"], c)[0] if term else c
+    schedule.slot(**fields)
+    return held_words[t]
+
+
+def special(kind, previous, **fields):
+    """Issue a special slot of the given class whose word differs from the previous special's."""
+    t = len(schedule.cycles)
+    if kind is pass_loop:
+        loop_word = held_words.get(t - LOOP)
+        if loop_word is None or loop_word == previous or fp32.is_nan(loop_word):
+            kind = pass_data
+    for _ in range(100):
+        operands = kind()
+        if operands["c"] is None:
+            break
+        term = operands.get("term", 1)
+        value = fp32.fma(operands["a"], operands["b"], operands["c"])[0] if term else operands["c"]
+        if value != previous:
+            break
+    return issue(operands, **fields)
+
+
+schedule.held_rows = 1
+
+# SPECIALS AT EVERY GAP
+# Special slot n is followed by n % 8 + 1 ordinary terms. With 11 classes
+# and 8 gaps every class meets every gap once.
+previous = None
+for _ in range(LOOP):
+    issue(ordinary())
+special_words = []
+for n in range(len(SPECIALS) * LOOP):
+    special_words.append(special(SPECIALS[n % len(SPECIALS)], previous))
+    previous = special_words[-1]
+    for _ in range(n % LOOP + 1):
+        issue(ordinary())
+for earlier, later in zip(special_words, special_words[1:]):
+    assert earlier != later, f"two special slots in a row give {later:08x}"
+
+# PASS SLOTS IN A ROW
+# Eight rows of three slots, where a pass slot carries the row's word, special
+# or ordinary, from one turn of the loop to the next.
+for r in range(8):
+    issue(ordinary() if r % 2 else rng.choice(INPUT_SPECIALS)(), result=0)
+for k in (1, 2):
+    for r in range(8):
+        loop_slot = pass_loop() if (r + k) % 2 else dict(a=moderate(), b=moderate(), c=None)
+        issue(loop_slot, result=int(k == 2))
+
+
+# T CAPTURES
+# Each turn reloads T, issues a window with an ordinary capture at loop
+# position `turn` right after a special slot and a special capture at
+# position turn + 3 right after an ordinary slot, both among slots of other
+# indices, and reads all of T back.
+def read_back(indices):
+    for index in indices:
+        schedule.slot(c_init=1, c_from_t=1, c_index=index, result=1, a=rng.getrandbits(32),
+                      t_index=rng.getrandbits(3))
+
+
+def read_through_product(index):
+    schedule.slot(term=1, a=0x3F80_0000, b_load=1, b_from_t=1, b_index=index,
+                  c_init=1, c_data=fp32.NEGATIVE_ZERO, result=1, t_index=rng.getrandbits(3))
+
+
+for turn in range(LOOP):
+    for index in range(8):
+        schedule.load(index, moderate())
+    first, second = rng.sample(range(8), 2)
+    others = [i for i in range(8) if i not in (first, second)]
+    start = len(schedule.cycles)
+    ordinary_capture = 1 + (turn - start - 1) % LOOP
+    special_capture = LOOP + 1 + (turn + 3 - start - LOOP - 1) % LOOP
+    previous = None
+    for offset in range(2 * LOOP + 1):
+        if offset == ordinary_capture:
+            issue(ordinary(), capture=1, index=first)
+        elif offset == special_capture:
+            previous = special(rng.choice(INPUT_SPECIALS), previous, capture=1, index=second)
+        elif offset == special_capture - 1:
+            issue(ordinary(), index=rng.choice(others))
+        elif offset == ordinary_capture - 1 or rng.random() < 0.3:
+            previous = special(rng.choice(INPUT_SPECIALS), previous, index=rng.choice(others))
+        else:
+            issue(ordinary(), index=rng.choice(others))
+    schedule.idle(LOOP)
+    read_back(range(8))
+    read_through_product(first)
+    read_through_product(second)
+
+# RESET IN FLIGHT
+# A reset of eight cycles, the lane's share of the block's minimum, lands
+# after two captures and on three more in flight among special and ordinary
+# slots. The dropped captures leave their T words as loaded. In a plan a
+# number is a capture into T[order[number]], special when odd.
+def issue_plan(plan, order, ordinary_index, special_index):
+    previous = None
+    for entry in plan:
+        if entry == "ordinary":
+            issue(ordinary(), index=ordinary_index)
+        elif entry == "special":
+            previous = special(rng.choice(INPUT_SPECIALS), previous, index=special_index)
+        elif entry % 2:
+            previous = special(rng.choice(INPUT_SPECIALS), previous, capture=1, index=order[entry])
+        else:
+            issue(ordinary(), capture=1, index=order[entry])
+
+
+for index in range(8):
+    schedule.load(index, moderate())
+order = rng.sample(range(8), 8)
+issue_plan(["special", 0, "ordinary", 1, "special", 2, "ordinary", 3, "ordinary", "special", 4, "special"],
+           order, order[7], order[6])
+schedule.reset(LOOP)
+issue_plan(["special", 2, "ordinary", "ordinary", 3, "special", "ordinary", "ordinary", "ordinary"],
+           order, order[5], order[6])
+schedule.idle(LOOP)
+read_back(range(8))
+read_through_product(order[4])
+
+schedule.idle(LOOP + 2)
+schedule.held_rows = 0
+
 # WRITE
 args.out.mkdir(parents=True, exist_ok=True)
 lines = simulate(schedule.cycles)
 with open(args.out / "lane.hex", "w") as out:
     out.write("// generated by tests/lane/gen_vectors.py\n")
-    out.write(f"// {' '.join(FIELDS)} check valid word invalid overflow loop_known loop_value\n")
+    out.write(f"// {' '.join(FIELDS)} check valid word invalid overflow loop_known loop_value held_rows\n")
     out.writelines(lines)
 print(f"{len(lines)} cycles, {sum(1 for c in schedule.cycles if c['term'] and not c['rst'])} terms")

@@ -49,7 +49,8 @@ status=$?
 cat "$log"
 
 # An assertion in the design stops the run, or at least sets its exit status.
-checks=$(sed -n 's/.* \([0-9]*\) checks passed, \([0-9]*\) failed$/\1 \2/p' "$log")
+# The total line only; the held rows line above it counts a share of the same checks.
+checks=$(sed -n 's/^[0-9]* cycles, \([0-9]*\) checks passed, \([0-9]*\) failed$/\1 \2/p' "$log")
 checks=${checks:-0 1}
 passed=$((passed + ${checks% *}))
 failed=$((failed + ${checks#* }))
