@@ -288,6 +288,17 @@ check-idle-power: $(CHECK_DESIGN).v $(CHECK_DESIGN).def
 	python3 scripts/idle_power.py --netlist $(CHECK_DESIGN).v --def $(CHECK_DESIGN).def --spef "$(CHECK_SPEF)" \
 	  --out $(CHECK_DIR)/power --simulator '$(CHECK_SIM)' --window '$(CHECK_SIM_WINDOW)' --layout '$(CHECK_LAYOUT)'
 
+# The lanes' register rows and the clock tree, read from a finished
+# check-idle-power folder: power by row with how often each row is read, and
+# the tree's buffers by size and level. REPORT_DIR puts them elsewhere.
+REPORT_DIR ?= $(CHECK_DIR)
+
+.PHONY: report-power
+report-power:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/power_rows.py --check-dir $(CHECK_DIR) --out $(REPORT_DIR)/power_rows.rpt
+	python3 scripts/clock_tree_report.py --check-dir $(CHECK_DIR) --out $(REPORT_DIR)/clock_tree.rpt
+
 check-scan-shift: $(SCAN_NETLIST) $(CHAIN_REPORT)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chain-report $(CHAIN_REPORT) \
 	  --sdc constraints/trsm_tile_shift.sdc --out $(CHECK_DIR)/scan --report $(CHECK_DIR)/scan_shift.rpt \

@@ -4,7 +4,11 @@ set def $::env(CHECK_DEF)
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set report_file $::env(CHECK_POWER_REPORT)
 set scope trsm_tile_tb/dut
-set max_ratio 0.05
+# The package budget is set on the idle state's absolute power, so release
+# 1.7's 5% of 20.1 mW is fixed as a limit in mW: a lower full load no longer
+# fails an unchanged idle state.
+set max_idle_standard 1.00e-3         ;# W, standard cells
+set max_ratio 0.15
 set max_block_idle 2.5e-3             ;# W, standard cells and SRAM estimates
 set max_full_load 47.305e-3           ;# W, release 1.0 at full load (20.416 + 26.889 mW)
 set min_annotated 0.95
@@ -22,6 +26,7 @@ set standard_power {}
 set timer_total {}
 set annotation {}
 set macro_power {}
+set tree_power {}
 set edges $::env(CHECK_CLOCK_EDGES)
 set failures {}
 file delete $report_file
@@ -134,6 +139,34 @@ set counts [lmap group [concat $groups sram_buffers sram_gates filler macros] {
 }]
 puts "POWER cell groups: [join $counts {, }]"
 
+# FREE ROOT
+# The tree cells that clk reaches through buffers alone, ahead of every
+# gate. They toggle in the idle state too, and are only shown.
+set free_root {}
+set clock_port_net [get_nets -quiet clk]
+if {[llength $clock_port_net] != 1} {
+    lappend failures "no net clk in $def"
+}
+set nets $clock_port_net
+while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $tree_cells $name] && ![dict exists $free_root $name]} {
+            dict set free_root $name 1
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend nets {*}[get_nets -quiet -of_objects $pin]
+            }
+        }
+    }
+}
+puts "POWER free root: [dict size $free_root] clock tree cells ahead of the gates"
+if {$spef ne "" && ![dict size $free_root]} {
+    lappend failures "no clock tree cell hangs on clk ahead of the gates of a routed layout"
+}
+
 # FLOPS BEHIND GATES
 # Each gate's output is followed through the tree's buffers down to the
 # register clock pins.
@@ -234,6 +267,9 @@ foreach window {busy idle} {
                     continue
                 }
                 set sum [expr {$sum + [lindex $words 3]}]
+                if {$group eq "clock_tree"} {
+                    dict set tree_power $window [string map {\\ {}} [lindex $words 4]] [lindex $words 3]
+                }
                 if {$group eq "macros"} {
                     dict set macro_power $window [string map {\\ {}} [lindex $words 4]] [lindex $words 3]
                 }
@@ -272,6 +308,14 @@ foreach window {busy idle} {
 }
 
 # VERDICT
+if {[dict exists $standard_power idle]} {
+    puts [format "POWER idle power of the standard cells %.3f mW, limit %.2f mW" \
+              [expr {1e3 * [dict get $standard_power idle]}] [expr {1e3 * $max_idle_standard}]]
+    if {[dict get $standard_power idle] > $max_idle_standard} {
+        lappend failures [format "the standard cells draw %.3f mW in the idle state" [expr {1e3 * [dict get $standard_power idle]}]]
+    }
+}
+
 set ratio ""
 if {[dict size $standard_power] == 2 && [dict get $standard_power busy] > 0} {
     set ratio [expr {[dict get $standard_power idle] / [dict get $standard_power busy]}]
@@ -304,6 +348,24 @@ if {[dict exists $block busy]} {
     if {[dict get $block busy] > $max_full_load} {
         lappend failures [format "the block draws %.3f mW at full load" [expr {1e3 * [dict get $block busy]}]]
     }
+}
+
+set free_power {}
+foreach window [dict keys $power] {
+    set sum 0.0
+    foreach name [dict keys $free_root] {
+        set key [string map {\\ {}} $name]
+        if {![dict exists $tree_power $window $key]} {
+            lappend failures "$window: no power row of free root cell $key"
+            continue
+        }
+        set sum [expr {$sum + [dict get $tree_power $window $key]}]
+    }
+    dict set free_power $window $sum
+}
+if {[dict exists $free_power busy] && [dict exists $free_power idle]} {
+    puts [format "POWER free root, %d cells: full load %.3f mW, idle %.3f mW" [dict size $free_root] \
+              [expr {1e3 * [dict get $free_power busy]}] [expr {1e3 * [dict get $free_power idle]}]]
 }
 
 set idle_edges 0
@@ -425,6 +487,8 @@ lappend lines [format $row "SRAM share of the block, estimate" \
 lappend lines ""
 lappend lines "Figures" ""
 set row "%-44s %10s   %s"
+lappend lines [format $row "idle power of the standard cells" "[milliwatts $standard_power idle] mW" \
+                   [format "limit %.2f mW" [expr {1e3 * $max_idle_standard}]]]
 lappend lines [format $row "idle over full load, standard cells" \
                    [expr {$ratio eq "" ? "-" : [format %.1f%% [expr {100 * $ratio}]]}] \
                    [format "limit %.0f%%" [expr {100 * $max_ratio}]]]
@@ -434,6 +498,9 @@ lappend lines [format $row "idle power of the block, estimate" "[milliwatts $blo
                    [format "limit %.1f mW" [expr {1e3 * $max_block_idle}]]]
 lappend lines [format $row "full load of the block, estimate" "[milliwatts $block busy] mW" \
                    [format "limit %.3f mW" [expr {1e3 * $max_full_load}]]]
+lappend lines [format $row "free root, full load" "[milliwatts $free_power busy] mW" \
+                   "shown, [dict size $free_root] clock tree cells"]
+lappend lines [format $row "free root, idle" "[milliwatts $free_power idle] mW" shown]
 lappend lines [format $row "flops behind clock gates" [format %.1f%% [expr {100 * $gated_share}]] \
                    [format "limit %.0f%%, %d of %d flops" [expr {100 * $min_gated}] $gated_count $flop_count]]
 foreach window {busy idle} {
@@ -443,6 +510,13 @@ foreach window {busy idle} {
                            [format "limit %.0f%%" [expr {100 * $min_annotated}]]]
     }
 }
+lappend lines ""
+lappend lines "The package budget is set on the idle state's absolute power, so release 1.7's 5% of"
+lappend lines [format "20.1 mW is fixed at %.2f mW, and a lower full load no longer fails an unchanged idle state." \
+                   [expr {1e3 * $max_idle_standard}]]
+lappend lines ""
+lappend lines "The free root is the clock tree cells that clk reaches through buffers alone, ahead of"
+lappend lines "every clock gate: the part of the tree that toggles in the idle state."
 lappend lines ""
 lappend lines "The share of gated flops is judged by the gating check and only shown here. The"
 lappend lines "SRAM macros' power comes from views that are typical only, so every figure that"
