@@ -226,15 +226,27 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) $(HANDO
 	  --checks $(HANDOFF_SDCS:%=$(HANDOFF_CHECK)/%_ports.rpt) --out $(HANDOFF)/manifest.txt \
 	  $(HANDOFF_VIEWS) $(HANDOFF_REPORTS:%=$(HANDOFF)/%)
 	$(MAKE) --no-print-directory handoff-lef-compare
+	$(MAKE) --no-print-directory handoff-drop-in
 
-# The LEF against release 1.6's (runs/release_1_6/trsm_tile.lef, written by
-# make handoff from release 1.6's layout): outline, pins and their shapes
+# The LEF against release 1.7's (runs/release_1_7/trsm_tile.lef, written by
+# make handoff from release 1.7's layout): outline, pins and their shapes
 # must be equal; obstructions are counted.
-HANDOFF_REFERENCE_LEF := runs/release_1_6/$(TOP).lef
+HANDOFF_REFERENCE_LEF := runs/release_1_7/$(TOP).lef
 
 .PHONY: handoff-lef-compare
 handoff-lef-compare:
 	python3 scripts/compare_lef.py $(HANDOFF_REFERENCE_LEF) $(HANDOFF)/$(TOP).lef --out $(HANDOFF)/lef_compare.txt
+
+# The views against release 1.7's (runs/release_1_7/drop_in.csv, written by
+# scripts/drop_in.py reference from release 1.7's hand-off folder): the mean
+# clock arrival at the registers, the clock tree paths of clk and every clk
+# arc of the stream and tc_* pins within 5 ps at FF and 10 ps at SS, so the
+# chip's tree needs no rebalance.
+DROP_IN_REFERENCE := runs/release_1_7/drop_in.csv
+
+.PHONY: handoff-drop-in
+handoff-drop-in:
+	python3 scripts/drop_in.py compare $(DROP_IN_REFERENCE) $(HANDOFF) --out $(HANDOFF)/drop_in.txt
 
 # CHECKS
 # The placed design that the checks read: detailed placement here, the

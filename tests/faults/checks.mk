@@ -132,6 +132,23 @@ fault-port-delay: $(FINAL)/$(TOP).v
 	python3 tests/faults/damage_port_delay.py $< $(FAULT_DIR)/port_delay.v
 	python3 scripts/hold_buffers.py --netlist $(FAULT_DIR)/port_delay.v --out $(FAULT_DIR)/port_delay.rpt --limits '$(HOLD_BUFFER_LIMITS)'
 
+# One out_data bit's clock-to-output at FF 6 ps later than the views give.
+# The undamaged views must pass first, so that the failure is the fault's.
+# Like the read-back fault it needs hand-off views and runs by hand after
+# make handoff.
+DROP_IN_VIEWS ?= $(HANDOFF)
+
+.PHONY: fault-drop-in
+fault-drop-in:
+	rm -rf $(FAULT_DIR)/drop_in_views && mkdir -p $(FAULT_DIR)/drop_in_views
+	python3 scripts/drop_in.py compare $(DROP_IN_REFERENCE) $(DROP_IN_VIEWS) --out $(FAULT_DIR)/drop_in_even.txt \
+	  > $(FAULT_DIR)/drop_in_even.log || { echo "the undamaged views do not pass, see $(FAULT_DIR)/drop_in_even.txt"; exit 2; }
+	for view in $(abspath $(DROP_IN_VIEWS))/*; do \
+	  [ "$$view" = "$(abspath $(DROP_IN_VIEWS))/$(TOP)_FF.lib" ] || ln -s "$$view" $(FAULT_DIR)/drop_in_views/; \
+	done
+	python3 tests/faults/damage_liberty.py $(DROP_IN_VIEWS)/$(TOP)_FF.lib $(FAULT_DIR)/drop_in_views/$(TOP)_FF.lib
+	python3 scripts/drop_in.py compare $(DROP_IN_REFERENCE) $(FAULT_DIR)/drop_in_views --out $(FAULT_DIR)/drop_in.txt
+
 # Needs the hand-off views of a routed layout, so it also stays out of the
 # list below and runs by hand after make handoff. Every view but the FF
 # model is linked into the damaged folder.
