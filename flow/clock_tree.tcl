@@ -199,7 +199,7 @@ foreach gate [$block getInsts] {
 
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew \
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew -max_slew $clock_leaf_slew \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # SRAM LEAVES
@@ -785,6 +785,13 @@ dict for {gate feed} $spare_feeds {
     puts [format "CLOCK spare gate %s on %s, branch %s, %.1f um from its nearest sink" [$gate getName] [$net getName] \
               [$feed getName] [expr {$distance / 1000.0}]]
 }
+
+# CLOCK NET SPACING
+# The leaf nets carry most of the tree's wire. Every clock net, leaves and
+# feeds included, is routed at twice the spacing, which takes coupling off
+# wires that switch on every enabled cycle.
+create_ndr -name clock_spacing -spacing *2
+assign_ndr -ndr clock_spacing -all_clocks
 
 # TIMING AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is

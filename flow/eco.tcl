@@ -228,14 +228,15 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     global_connect
     repair_design
     repair_setup_routed $eco_setup_margin
-    repair_hold_delays $eco_hold_margin
 
     # THRESHOLD RECOVERY
     # LVT and SLVT cells on paths with more than vt_recover_above of setup
     # slack at SS go back to their RVT twins, which have the same footprint.
     # A twin whose paths then keep less than vt_recover_floor goes back, until
     # none does. This saves leakage and slows the stages that synthesis left
-    # fast, which evens the lanes' stages.
+    # fast, which evens the lanes' stages. The second round only repairs:
+    # the wires that the first round routes anew cost a few ps, and a
+    # recovery there would spend them again.
     proc cell_slack {inst} {
         set worst ""
         foreach iterm [$inst getITerms] {
@@ -248,7 +249,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
         return $worst
     }
     set recovered {}
-    foreach inst [$block getInsts] {
+    foreach inst [expr {$eco_stage eq "10_eco" ? [$block getInsts] : {}}] {
         set master [[$inst getMaster] getName]
         if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} continue
         if {[regexp {^(ICG|DLL|SDF)} $master]} continue
@@ -278,6 +279,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     }
     puts [format "ECO threshold recovery: %d cells to RVT, %d kept, setup %.1f ps" $swapped [dict size $recovered] \
               [sta::worst_slack -max]]
+    repair_hold_delays $eco_hold_margin
 
     # A move can leave a tree buffer without a load, which goes.
     foreach name $fixed {

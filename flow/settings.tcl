@@ -86,14 +86,19 @@ set timing_corners {slow SS fast FF}
 # M5 (19 ohm/um), one of the clock routing layers below.
 set clock_wire_layer M5
 set clock_max_skew 30                ;# ps
-set clock_max_slew 45                ;# ps at SS, clock pins
+# Sign-off allows 60 ps of clock slew at TT, about 80 at SS. The leaves aim
+# at 45 ps at SS, where release 1.7's tree aimed at 36: a leaf then drives
+# more pins, the tree has fewer and smaller buffers, and its mean arrival
+# stays within a few ps of release 1.7's.
+set clock_max_slew 65                ;# ps at SS, clock pins
+set clock_leaf_slew 45               ;# ps at SS, what the leaves aim at
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
 set eco_hold_margin 14               ;# ps, at FF on the routed wires
-set eco_setup_margin 40              ;# ps, at SS on the routed wires
-set vt_recover_above 90              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
-set vt_recover_floor 60              ;# ps at SS, least slack that the recovery leaves
+set eco_setup_margin 15              ;# ps, at SS on the routed wires
+set vt_recover_above 25              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
+set vt_recover_floor 15              ;# ps at SS, least slack that the recovery leaves
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} ;# cells that hold repair may use beside buffers
 set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
 set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
