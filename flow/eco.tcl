@@ -291,12 +291,20 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
     detailed_placement
 
     # Nets whose pins were added, resized or moved lose their wires and are
-    # routed again.
+    # routed again. A cell that only took its twin of another threshold
+    # keeps its wires: the kit's RVT, LVT and SLVT cells have the same
+    # outline and pins, and routing their nets again moved the slack of
+    # paths that the recovery had left at its floor by up to 2 ps.
+    proc twin_stem {master} {
+        regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+    }
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] &&
             [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
+            [twin_stem [lindex [dict get $before $name] 0]] eq [twin_stem [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {

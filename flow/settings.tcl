@@ -96,9 +96,15 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10                   ;# ps, at FF
 set eco_hold_margin 14               ;# ps, at FF on the routed wires
-set eco_setup_margin 15              ;# ps, at SS on the routed wires
-set vt_recover_above 25              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
-set vt_recover_floor 15              ;# ps at SS, least slack that the recovery leaves
+# The release's setup target is 15 ps at sign-off. On the first routed
+# layout of release 1.8 (closure_1_8a) the flow's timer read bank paths up to
+# 1.4 ps above sign-off, and the lane, gate-enable and other paths 2.1 ps or
+# more below; the second round's rerouting left the flow 0.9 ps short of its
+# margin. The margin by class is then 15 + 1.4 + 1.6 for bank paths and
+# 15 + 1.6 for the rest, and repair and recovery take the larger, 18 ps.
+set eco_setup_margin 18              ;# ps, at SS on the routed wires
+set vt_recover_above 28              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
+set vt_recover_floor 18              ;# ps at SS, least slack that the recovery leaves
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} ;# cells that hold repair may use beside buffers
 set sram_clock_lead 60               ;# ps at FF, SRAM clock pins ahead of the registers' mean
 set sram_buffer_delay 20             ;# ps at FF, the feed buffer of an SRAM gate and its wire
