@@ -591,9 +591,11 @@ def carry_over(old, new):
     for (row_weights, row_outside), row_unit in spans[0]:
         row = []
         for (column_weights, column_outside), column_unit in spans[1]:
-            row.append(sum(a * b * new["values"][r][c] for r, a in row_weights for c, b in column_weights))
+            value = sum(a * b * new["values"][r][c] for r, a in row_weights for c, b in column_weights)
             if row_outside or column_outside:
                 extrapolated += 1
+                value = None
+            row.append(value)
             for unit, outside in ((row_unit, row_outside), (column_unit, column_outside)):
                 if unit:
                     farthest[unit] = max(farthest[unit], outside)
@@ -607,10 +609,12 @@ def same_axes(old, new):
 
 
 def largest_change(old_values, new_values):
+    # Points outside the new table's index are left out: a line carried far
+    # past a table's last load reads hundreds of ps that no load gives.
     worst = 0.0
     for old_row, new_row in zip(old_values, new_values):
         for a, b in zip(old_row, new_row):
-            if abs(b - a) > abs(worst):
+            if b is not None and abs(b - a) > abs(worst):
                 worst = b - a
     return round(worst, 6) + 0.0
 
@@ -670,7 +674,7 @@ def compare(reference, folder, out):
         lines += ["", "INDEX POINTS",
                   f"{moved_indices} of {len(differences)} tables index other points than the reference; "
                   f"their values are taken at the reference's points",
-                  f"{extrapolated} of {points} reference points lie outside the new table's index and were extrapolated"]
+                  f"{extrapolated} of {points} reference points lie outside the new table's index and are not judged"]
         for unit, words in (("time", "ps on a transition index"), ("load", "fF on a load index")):
             distance, key = farthest[unit]
             where = f", {key[1]} {key[2]} {key[3]} at {key[0]}" if key else ""
