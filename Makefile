@@ -365,10 +365,10 @@ check-sram-retention: $(CHECK_DESIGN).v $(CHAIN_REPORT)
 	  --out $(CHECK_DIR)/sram --simulator '$(CHECK_SIM)'
 
 # Spare groups: whole, near every register and gate, and within the area
-# budget. The functional cells may take 5% more than release 1.6's
-# 6,839.8 um2 (release 1.7's re-closure at 800 ps). The spare stage's log gives the lattice origin, and without
-# it the groups' offsets are left out of the report.
-SPARE_AREA_LIMIT := 7181.8
+# budget. The functional cells may take no more than release 1.7's
+# 6,911.0 um2, release 1.8's target. The spare stage's log gives the lattice
+# origin, and without it the groups' offsets are left out of the report.
+SPARE_AREA_LIMIT := 6911.0
 SPARE_LOG ?= $(BUILD)/logs/5_1_spares.log
 # Spare cells that a metal-only change puts to use (ECO 2 gives its own).
 SPARE_USED ?=

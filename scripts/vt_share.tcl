@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 set def $::env(CHECK_DEF)
 set max_share 0.28
 # The release's own bars: SLVT at most 10% of the cells, and the leakage that
-# LVT and SLVT cells add at SS over their RVT twins at most 0.25 mW (about
-# 5% of standard-cell full load at 800 ps less the idle power without it).
+# LVT and SLVT cells add at SS over their RVT twins at most 0.14 mW. All of
+# it shows in the idle state, whose bar of 1.00 mW leaves 0.14 mW over
+# release 1.7's 0.857 mW.
 set release_share 0.10
-set release_added_mw 0.25
+set release_added_mw 0.14
 
 read_layers
 read_libraries
