@@ -99,9 +99,9 @@ set eco_hold_margin 14               ;# ps, at FF on the routed wires
 # The release's setup target is 15 ps at sign-off. On the first routed
 # layout of release 1.8 (closure_1_8a) the flow's timer read bank paths up to
 # 1.4 ps above sign-off, and the lane, gate-enable and other paths 2.1 ps or
-# more below; the second round's rerouting left the flow 0.9 ps short of its
-# margin. The margin by class is then 15 + 1.4 + 1.6 for bank paths and
-# 15 + 1.6 for the rest, and repair and recovery take the larger, 18 ps.
+# more below, so the margin by class is 16.4 ps for bank paths and 15 ps for
+# the rest. Routing after the repair moved the flow's slack by up to 1.8 ps,
+# so repair and recovery stop at 18 ps.
 set eco_setup_margin 18              ;# ps, at SS on the routed wires
 set vt_recover_above 28              ;# ps at SS, paths whose LVT and SLVT cells go back to RVT
 set vt_recover_floor 18              ;# ps at SS, least slack that the recovery leaves
