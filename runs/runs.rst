@@ -227,13 +227,20 @@ Records
   to seed3_c), the worst path of each class before and after, the two
   timers compared (``release_1_7/timer_compare_*.rpt``), leakage after
   each repair, each lane's spread and the release run release_1_7.
+- ``release_1_8.rst``: the power recovery at 800 ps: where the power was,
+  the held rows, the tree runs a to c8 with what each gained, closure_1_8a
+  and closure_1_8, the tree by size and level, the two timers by class
+  (``release_1_8/timer_compare_*.rpt``), leakage, each lane's spread, the
+  seeds, the drop-in comparison with release 1.7's views
+  (``release_1_8/drop_in_closure_1_8.txt``) and the release run.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure_1_7 (``release_1_7.rst``). Those of release 1.6 (trsm_tile and
+closure_1_8 (``release_1_8.rst``). Those of closure_1_7 are in its history
+at commit 8eb2f3e. Those of release 1.6 (trsm_tile and
 trsm_tile-eco2) are in its history at commit 8b61d0f. Those of
 closure_1_5b (``release_1_5.rst``), the clean-checkout sign-off of release
 1.5's layout with in_data's delay-cell port buffers, are in its history at
