@@ -623,3 +623,70 @@ runs named here are in ``runs/release_1_7.rst``.
        ``trsm_tile:*`` in ``tb/pending`` until release 1.7 signs off.
      - sign-off ``lock`` and ``bench`` on the folded RTL (``make
        test-bench``)
+
+Release 1.8, full-load power recovery at 800 ps as a drop-in
+-------------------------------------------------------------
+
+Release 1.8 takes power out of the standard cells' full load with the same
+outline, pins and LEF as release 1.7. Its plan was reviewed once, and
+changed as below. The runs named here are in ``runs/release_1_8.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 34 23
+
+   * - #
+     - finding
+     - fix
+     - test or run
+   * - P1
+     - Resized and regrouped leaf buffers move the registers' mean clock
+       arrival, by about 10 ps at FF and 20 ps at SS for one level fewer.
+       The port budgets count from that mean and the chip's tree was
+       balanced to release 1.7's, so a tile swapped in without a rebalance
+       would launch out_data early into the abutting router at FF, and the
+       read-back top, built on the new views, cannot see it.
+     - The mean arrival and the hand-off Liberty's arcs at every stream and
+       tc_* pin, and the clock tree paths of clk, stay within 5 ps of
+       release 1.7's at FF and 10 ps at SS. Tree settings that moved the
+       mean by 17 to 43 ps at SS were not taken.
+     - ``make handoff-drop-in`` (in ``make handoff``) against
+       ``runs/release_1_7/drop_in.csv``; ``fault-drop-in`` by hand;
+       sign-off's port-register window; ``make handoff-readback``
+   * - P2
+     - The idle bar of 0.86 mW left 3 uW over release 1.7's 0.857 mW,
+       while the plan allowed 0.25 mW of added leakage, all of which shows
+       in idle.
+     - The idle bar is absolute: standard cells at most 1.00 mW and 15% of
+       full load, the block at most 2.5 mW. Added leakage at SS is held to
+       0.14 mW.
+     - ``make check-idle-power`` on every routed layout
+       (``fault-idle-power`` in ``make faults``); ``make check-vt`` after
+       placement and routed repair
+   * - P3
+     - Gates placed with the fewest buffers below them would move a gate
+       on the free root, or a lane or group gate, away from the root, and
+       the wire and buffers above it would then toggle in every idle cycle.
+     - No gate placement changes: the lane, group and SRAM gates and the
+       free-root gates are placed as in release 1.7, and only the tree's
+       buffers change.
+     - the free root's idle power in the idle-power report, before and
+       after
+   * - P4
+     - The repair margin was to come from release 1.7's timer comparison,
+       made on a tree that this release replaces; downsizing brings paths
+       never sampled down to the margin.
+     - Setup repair and the threshold recovery stop at +15 ps on the flow's
+       own timer, with no credit for the gap, until the timers are compared
+       by class on release 1.8's first routed layout.
+     - ``make check-timer-compare`` on closure_1_8; sign-off timing of the
+       release layout and of seeds 2 and 3 (``make seed``)
+   * - P5
+     - A short code for the special word would take the addend from the
+       datapath, which after stage 3 holds it only aligned: with a = +0,
+       b = 2^100 and c = 2^-80 the addend is in the sticky bit.
+     - The special word is held whole behind an enable of its own; no short
+       code is used.
+     - the lane bench's held rows case (+0 x 2^100 + 2^-80 among it, a pass
+       slot, a reset in mid-stream); ``make prove-lane`` against release
+       1.2 in two steps; ``make prove-lane-held-fault``

@@ -6,6 +6,19 @@ The chip places 128 copies, each abutting the fabric router on its north
 edge. These notes give what the chip needs beyond the interface document
 (``doc/interface.rst``). Figures name the run they come from.
 
+Release 1.8 has release 1.7's function, outline, pins and LEF (``make
+handoff-lef-compare`` against ``runs/release_1_7/trsm_tile.lef``), with less
+power at full load (``runs/release_1_8.rst``). ``make handoff-drop-in``
+compares its views with release 1.7's. The mean clock arrival at the
+registers moves by +0.8 ps at FF and -0.1 ps at SS, and the latest
+insertion path of clk by +5.5 and +10.1 ps, so the chip's tree needs no
+rebalance. The arcs at the stream pins move by more: in_data's setup
+constraint rises by 10 ps at the median at FF and its hold constraint falls
+by 11 ps, and out_data leaves 5.1 ps earlier at the median and up to
+19.6 ps earlier at FF (closure_1_8). The chip must time its ports again with
+release 1.8's views before it takes the tile; the hold margin at the
+abutting router is where an early out_data bit shows.
+
 Release 1.5 carries ECO 1 of release 1.4 in the source and places spare
 cells in the base layout (section "Spare cells"). The layout is built
 again from the source, and STATUS word 1 carries the two tile counts as in

@@ -352,13 +352,66 @@ shifted in leaves the block in its reset state, because at the first
 functional edge after scan_en falls each SRAM gate follows whatever its
 port_enable flop then holds.
 
+Two rows of each lane are held rather than clocked on every cycle, because
+their values are read in few cycles of the workload. The special word of
+stages 2 to 8 (the addend, a canonical NaN, a signed infinity or a signed
+zero, which replaces the rounded sum) is read only where the stage's special
+flag is set, in 10.5% of the cycles; clocked on every cycle, its 896 flops
+took 1.62 mW of release 1.7's full load. The T index of stages 1 to 8 is read
+only by a T capture, in 2.7% of the cycles (96 flops, 0.19 mW). Each stage
+now takes the word only behind the special flag of the stage before, and
+the index only behind the capture flag, so synthesis gives each row fine
+gates of its own. The addend stays whole in the held word: after stage 3
+the datapath holds it only aligned to the product, and with a = +0,
+b = 2^100 and c = 2^-80 that alignment shifts it into the sticky bit. No
+stage is added or moved. The other rows of the lane are read on every slot
+that carries a term, 89.5% of the cycles, and stay as they are; the figures
+of each row are in ``runs/release_1_8.rst`` (``make report-power``).
+
 At least 90% of the flops must sit behind a gate. The release's target is
 99%, the pass mark of the own gating check, which counts the functional
 flops only, since a spare flop sits behind a spare gate that never opens
 (section "Spare cells"). In the idle state (factor resident, nothing queued
 or in flight) every group and lane gate and every SRAM gate is closed. Only
 the always-on registers, the tree above the gates and the clock pins of the
-spare gates on the free root stay clocked.
+spare gates on the free root stay clocked. The standard cells may then draw
+at most 15% of their full load and at most 1.00 mW at SS with the
+workload's activity, and the block with the SRAM estimates at most 2.5 mW.
+The package budget is set on the idle state's absolute power, so the bar of
+release 1.7 (5% of 20.1 mW) is kept as a figure in milliwatts, which a lower
+full load does not tighten.
+
+Full load, at SS with the workload's activity on the routed layout (mW;
+release 1.7 from release_1_7, release 1.8 from closure_1_8; the SRAM figures
+are estimates from typical views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.7
+     - release 1.8
+   * - registers (lane rows)
+     - 9.840 (8.808)
+     - 8.176 (7.173)
+   * - clock tree
+     - 4.763
+     - 3.913
+   * - logic
+     - 5.221
+     - 4.953
+   * - clock gates
+     - 0.280
+     - 0.346
+   * - standard cells
+     - 20.103
+     - 17.387
+   * - SRAM macros
+     - 3.750
+     - 3.750
+   * - block
+     - 23.854
+     - 21.137
 
 The SRAMs need 50 ps of hold on every input at every corner, and their
 inputs come straight from port registers through one inverter. Their clock
@@ -483,16 +536,27 @@ for the chip's flat timing, which can read hold inside a block a few ps worse
 than the block alone. Hold repair may use the delay cells HB1xp67 to HB4xp67
 beside buffers, which are kept out of synthesis and every other repair but
 the in_data port buffers above. The
-ECO stage repairs the routed wires to 16 ps of hold: on the layouts at
+ECO stage repairs the routed wires to 14 ps of hold: on the layouts at
 800 ps sign-off read hold up to 3.6 ps below the flow on the port and scan
 paths (extraction), and the ECO's own rerouting moved the last endpoints by
 about 2 ps more (``runs/release_1_7.rst``). The ECO runs in two rounds: the
 second repairs on the extracted wires of the first, and port registers
-move to other clock nets in the first round only. It also repairs setup on the routed wires to 40 ps at SS, because the
-tree and the routing leave a few lane paths under that margin that placement
-and the tree stage met. That repair weighs area against slack, and at the
+move to other clock nets in the first round only. It also repairs setup on the routed wires to 15 ps at SS, the release's
+target, with no credit for the gap between the flow's timer and
+sign-off's, and the first round then returns LVT cells to RVT on every path
+that keeps more than 15 ps. The second round only repairs. That repair weighs area against slack, and at the
 layout tool's default price it stopped about 9 ps short of the margin with
 room left in the core (run ports_b); it runs with the period priced higher.
+
+The tree is built for power. Its leaves aim at a clock slew of 45 ps at SS
+within a limit of 65 ps (sign-off allows 60 ps at TT), where release 1.7's
+aimed at 36 ps, so a leaf drives more pins and the tree needs fewer and
+smaller buffers. Slews of 52 ps, the library's smaller buffer sizes or a
+stronger root gave less power in some runs but moved the registers' mean
+arrival by 17 to 43 ps at SS, which the chip's tree would have to follow
+(``runs/release_1_8.rst``). Every clock net is routed at twice the spacing.
+The lane, group and SRAM gates and the gates on the free root are placed as
+in release 1.7.
 
 Full scan uses 16 chains balanced to within one flop. Every register clock
 gate's test enable is scan_en, so every group, lane and fine gate is open in

@@ -22,12 +22,14 @@ model                              FP32 multiply-add and reciprocal against an  
 units                              check code (every single and double error),      ``make test-units``
                                    reciprocal (21,462 divisors), SRAM and clock
                                    gate models, and the lane against the model
-                                   (24 directed cases first, 35,120 checks, loop
-                                   latency asserted)
+                                   (24 directed cases first, the held rows case
+                                   last, 36,037 checks, loop latency asserted)
 lane, long run                     the lane bench on 1,000,000 random terms of      ``make test-lane-long``
-                                   seed 7 (1,460,056 checks)
-lane against release 1.2           equivalence with the release 1.2 lane, loop      ``make prove-lane``
-                                   opened at the registers both keep
+                                   seed 7 (1,460,970 checks)
+lane against release 1.2           the release 1.7 lane against the release 1.2     ``make prove-lane``
+                                   lane, loop opened at the registers both keep;
+                                   the lane against the release 1.7 lane, held
+                                   rows kept and every other register cut
 tile counts                        the counts of ctrl_status alone past 65,535,     ``make test-counts``
                                    each idle case alone with and without long
                                    stalls, 16 one-line mutants of the count logic
@@ -77,6 +79,42 @@ arithmetic's corners, so the moved rows have checks of their own:
 - The lane bench's assertions (the constant places of the compressor rows
   and the loop latency) are unchanged, since stages 3 and 4 keep their
   rows; they ran in every bench run above.
+
+Held rows of release 1.8
+------------------------
+
+Release 1.8 holds two rows of the lane that were clocked on every cycle: the
+special word of stages 2 to 8 takes a value only behind the special flag of
+the stage before, and the T index of stages 1 to 8 only behind its capture
+flag (specification, section "Clocks and power"). The function is unchanged,
+and two checks show it:
+
+- The lane bench ends with a directed case of 924 cycles (917 checks). Each
+  special class (canonical NaN from 0 x inf with invalid, a NaN operand, the
+  signed infinity, opposite infinities with invalid, an infinite addend, the
+  addend of a zero product, the signed zero, pass slots from the inputs and
+  from the loop) is followed by ordinary terms at every distance from 1 to 8
+  cycles and then by another special slot with another word, so that every
+  stage holds a special word while its neighbours hold ordinary slots. The
+  case also holds +0 x 2^100 + 2^-80, whose result is exactly 2^-80 (the
+  datapath's aligned addend has shifted it into the sticky bit), pass slots
+  carried through three turns of the loop, a reset of 8 cycles with special
+  slots and T captures in flight, and T captures at every loop position
+  between slots of other indices, read back through the loop. On a lane whose
+  stage 5 word takes the capture flag as its enable, the case fails 282
+  checks; on one whose stage 4 index takes the special flag, 49.
+- ``make prove-lane`` now proves in two steps. The release 1.7 lane, kept in
+  ``tests/formal/release_1_7``, is proved equal to the release 1.2 lane as
+  before. The lane of ``rtl/`` is proved equal to the release 1.7 lane by
+  ``tests/formal/lane_held_rows.sh``: Yosys reads both, the held rows and the
+  flags that enable and read them stay registers (30 on each side, checked by
+  name and width), every other register is cut into a shared input and a
+  compared output, and ABC's dprove proves the sequential miter from a start
+  with every register at 0 (511 latches, about 10 s). The first step holds
+  for every state; the second is proved from that start only, and a start
+  with other values is left to the bench's reset case.
+  ``make prove-lane-held-fault`` (stage 5's word on the capture flag) fails
+  with a trace of 7 cycles and is in ``make faults``.
 
 Block runs
 ----------
@@ -151,6 +189,23 @@ counter to 1 instead of clearing it, and the miter must then fail. On the
 RTL of release 1.1 (2026-12-23) both proofs passed, the sequencer proof in
 4.4 minutes, and the fault run failed as it must, with a counterexample.
 
+The held rows of release 1.8 moved the draw. closure_1_8 catches 26 of the
+30 mutants over all modules and 17 of the 20 in control logic, with
+mutants 2 and 101 proved equivalent by the sign-off command. The survivors
+are the changes above under new numbers (6, 7 and 18; in control 103 for
+the RHS bank's tile_uncorrectable reset, 104 for the sequencer's group
+clear and 110 for factor_pending) and one new one. Mutant 17 resets
+ctrl_status.inject_row to 8. The RHS bank reads inject_row only together
+with inject, which resets to 0 and loads with it, so the reset value is
+never read. ``tests/formal/ctrl_inject_row.sby`` compares ctrl_status with
+that copy from reset on every input sequence (both copies without their
+assertion on status_request, which ``tests/formal/status_clear`` proves):
+every other output equal, inject equal, and inject_row equal wherever
+inject is set. It is the third proof of ``make prove-survivors`` (under a
+second); with the fault, the copy also resets inject to 1 and the proof
+fails. Coverage reaches 99.5% of the lines (1,092 of 1,098) and 99.0% of
+the branches (521 of 526).
+
 Mutants 9, 14 and 15 of the first draw survived until the cases
 ``fma_corners`` (a sum rounded up by the sticky bit alone, and an exponent
 gap of 273 between product and addend) and ``factor_reset`` (a reset while a
@@ -212,14 +267,21 @@ an edge monitor in the same runs. The macro rows rest on the typical-only
 views and are marked as estimates. The check fails when any of these misses
 its target (section "Clocks and power" of the specification):
 
-- idle standard-cell power at most 5% of standard-cell full load,
+- idle standard-cell power at most 1.00 mW and at most 15% of
+  standard-cell full load,
 - no rising edge at any SRAM clock pin in the idle window,
 - idle power of the whole block, SRAM estimates included, at most 2.5 mW,
 - full load of standard cells and SRAMs no higher than release 1.0's
   47.305 mW (20.416 mW standard cells and 26.889 mW SRAM estimates).
 
 The report also shows the share of flops behind a clock gate, which the
-gating check judges.
+gating check judges, and the free root's cells and power (the tree that clk
+reaches through buffers alone, ahead of every gate). ``make report-power``
+reads a finished check folder and writes two reports: each lane register
+row's power with the share of full-load cycles in which its value is read
+(the duty of the flag that reads it, from the simulation's activity), and
+the tree's buffers by master, level and place. Both stop on a missing file,
+an unparsed line or a lane row without a read condition.
 
 ``make check-clock-edges`` runs the workload and a scan shift on the netlist
 with an edge monitor on every group clock, lane clock and SRAM clock pin, on
