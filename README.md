@@ -61,8 +61,8 @@ from typical-only views.
 closure_1_8 signs off at 800 ps, with every own check and EQUIVALENT;
 its hand-off gives PORTS AGREE, LEF COMPARE PASS against release 1.7 and
 READBACK PASS. The release run is recorded in `runs/release_1_8.rst`.
-`tb/pending` holds the lock's row `trsm_tile:*` until the release commit;
-there is no `signoff/pending`.
+`tb/pending` held the lock's row `trsm_tile:*` while the work went on and
+was dropped at the release commit; there is no `signoff/pending`.
 
 Closed in release 1.8:
 
