@@ -224,15 +224,28 @@ timing group with its own folder, and measured by the idle-power check:
 seed     setup / hold    spread   port skew   full load  mean FF / SS
 =======  ==============  =======  ==========  =========  ==============
 2        +23.4 / +13.1   25.4     36.4 ps     18.089     229.0 / 416.8
-3        see below
+3        +24.2 / +12.4   26.8     44.0 ps     18.072     205.8 / 371.7
 =======  ==============  =======  ==========  =========  ==============
 
-The mean arrival is the tree stage's estimate. Seed 2's port registers now
-keep inside sign-off's window (36.4 ps against 40; release 1.7's seed2_c
-read 46.1 ps). Its tree is 65 ps slower at SS than closure_1_8's: the tree
-builder gave it 951 cells, against 859, and its clock latency reads 357 ps
-at sign-off against 319 ps. A seed is not a drop-in for release 1.7's clock
-tree without its own check; only the release layout is compared.
+The mean arrival is the tree stage's estimate, the full load the
+idle-power check's (standard cells, mW). Both seeds meet setup, hold and
+the lane spread, and both draw more than the release layout (17.387 mW),
+mostly in the tree (4.378 and 4.267 mW against 3.913).
+
+Seed 2's port registers now keep inside sign-off's window (36.4 ps against
+40; release 1.7's seed2_c read 46.1 ps). Seed 3 misses it: 112 of 529 port
+registers lead the mean by up to 44.0 ps at SS (u_stream_in.skid[110]),
+and sign-off's clocks check fails on that item alone. The cause is the one
+of release 1.7's seed 2: the tree stage sets the port feeds on a placement
+estimate, in which seed 3's registers led by at most 20.7 ps at SS against
+the 12 ps that the feed check allows for the routing's addition, and no
+feed could move down without another register lagging by more than the
+window; routing then added about 23 ps. The release layout reads 29.7 ps.
+
+The seeds' trees are also slower: seed 2's clock latency reads 357 ps at
+sign-off and seed 3's 329 ps, against 319 ps on closure_1_8 and 319 ps on
+release 1.7. A seed is therefore not a drop-in for release 1.7's clock tree
+without its own comparison; only the release layout is compared.
 
 Drop-in
 -------

@@ -41,7 +41,7 @@ from typical-only views.
 | setup at SS / hold at FF | +44.0 / +13.3 ps | at least +15 / +10 ps | +19.8 / +11.7 ps | sign-off |
 | gate enables | +70.2 ps worst | every gate at least +15 ps at SS | group +236.0, lane +340.5, SRAM +227.1, count +40.7, other inferred (88 new among them) +19.8 ps | `make check-gate-timing` |
 | mean register clock arrival; arcs at the stream and tc_* pins | release 1.7's views | within 5 ps at FF, 10 ps at SS | mean +0.8 / -0.1 ps; latest insertion +5.5 / +10.1 ps; pin arcs miss (see Status) | `make handoff-drop-in` |
-| further seeds | +32.6, +47.7 ps | setup at least 0, spread within 80 ps, each with its power | seed 2: +23.4 ps, spread 25.4 ps, 18.089 mW, port skew 36.4 ps; seed 3: see `runs/release_1_8.rst` | `make seed` |
+| further seeds | +32.6, +47.7 ps | setup at least 0, spread within 80 ps, each with its power | seed 2: +23.4 ps, spread 25.4 ps, 18.089 mW; seed 3: +24.2 ps, spread 26.8 ps, 18.072 mW, fails sign-off's port window (44.0 ps, see Status) | `make seed` |
 | lane stage spread | 27.8 ps | at most 50 ps, each lane's own with its cause | 14.8 ps over four lanes; lanes 76.9, 21.8, 66.7, 35.6 ps, causes in `runs/release_1_8.rst` | `make checks` |
 | port registers from the mean | 23.2 ps | within 40 ps at every corner; every stream port holds in the read-back top | sign-off 29.7 ps at SS; every stream port holds at FF, out_data +2.5 ps | sign-off `clocks`, `make handoff-readback` |
 | functional standard-cell area | 6,911.0 um2 | at most release 1.7's | 6,856.0 um2 | `make check-spares` |
@@ -86,9 +86,14 @@ Open, and weaknesses:
   median and up to 19.6 ps earlier at FF. The latest insertion path of clk
   misses by 0.5 ps at FF and 0.1 ps at SS. The chip must time its ports
   again with release 1.8's views; its tree needs no change for the mean.
+- Seed 3 fails sign-off's port-register window: 112 of 529 registers lead
+  the mean by up to 44.0 ps at SS. The tree stage sets the port feeds on a
+  placement estimate that reads SS leads about 23 ps below the routed ones;
+  seed 2, which missed in release 1.7, now passes (36.4 ps), as does the
+  release layout (29.7 ps). The seeds' trees are 10 and 38 ps later at
+  sign-off than the release layout's.
 - Each lane's own spread reaches 76.9 ps (lane 0): with the repair at 18 ps,
-  stage 8 keeps its slack. Seed 2's tree is 38 ps later at sign-off than the
-  release layout's.
+  stage 8 keeps its slack.
 - The count registers share the port registers' early feed and are not
   judged by the window; thin output hold in the read-back top (out_data
   +2.5 ps at FF); the VSS drop peaks at the clock root buffer; spare flops
