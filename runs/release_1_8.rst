@@ -77,6 +77,48 @@ What each change gained, on its own layout:
   measurable; every clock net at twice the spacing, leaves included (c8),
   took 0.031 mW off the tree and routed without violations.
 
+Before and after
+----------------
+
+Standard cells at SS with the workload's activity (mW), release_1_7
+against closure_1_8:
+
+================  ====================  ====================
+group             release 1.7           release 1.8
+================  ====================  ====================
+registers         9,858, 9.840 / 0.108  9,858, 8.176 / 0.107
+clock tree        954, 4.763 / 0.629    859, 3.913 / 0.542
+logic             29,429, 5.221 / 0.085 28,872, 4.953 / 0.077
+clock gates       418, 0.280 / 0.035    506, 0.346 / 0.038
+standard cells    20.103 / 0.857        17.387 / 0.764
+SRAMs, estimate   3.750 / 1.031         3.750 / 1.031
+block, estimate   23.854 / 1.888        21.137 / 1.795
+================  ====================  ====================
+
+Each entry is cells, full load / idle. The lanes' register rows at full
+load (``release_1_8/power_rows_*.rpt``; flops over the four lanes):
+
+===========================  =====  ===========  ===========
+rows                         flops  release 1.7  release 1.8
+===========================  =====  ===========  ===========
+special word, stages 2 to 8  896    1.623        0.205
+T index, stages 1 to 8       96     0.189        0.010
+stage 1                      420    0.747        0.691
+stage 2                      536    0.966        0.767
+stage 3                      1,112  2.117        1.890
+stage 4                      652    1.333        1.092
+stage 5                      508    0.983        0.760
+stage 6                      504    0.918        0.693
+stage 7                      424    0.780        0.554
+stage 8                      364    0.660        0.423
+T words, hold register       1,152  0.254        0.254
+all lane rows                5,813  8.808        7.173
+===========================  =====  ===========  ===========
+
+The stage totals hold the special word and index rows of their stage.
+Sign-off's own power figure (TT, with the SRAMs at the limits file's
+3.0 and 1.0 mW) went from 44.922 to 41.534 mW.
+
 Held rows
 ---------
 
