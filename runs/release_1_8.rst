@@ -316,3 +316,35 @@ takes the arrival of its own leaf, which a new tree moves by up to about
 20 ps either way. A chip that swaps the tile in needs no change of its tree
 for the mean, but must time its ports again with release 1.8's views: an
 out_data bit can leave up to 19.6 ps earlier at FF than release 1.7's.
+
+Release run
+-----------
+
+release_1_8: ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
+``make handoff-readback`` and ``make handoff-drop-in`` on a clean clone of
+7a8e995 (the release commit, which drops ``tb/pending``) with an empty HOME,
+18.4 minutes in all:
+
+- It rebuilt closure_1_8's layout byte for byte: DEF 2224dca144ba, GDS
+  3595ec20f994.
+- SIGNOFF PASS under the release bars: 29 checks (lock 3 of 3, record 21
+  of 21; frozen, antenna, rebuilt, levels and faults not applicable), with
+  the same figures as closure_1_8.
+- Every own check passed, and ``make equiv-final`` gave EQUIVALENT.
+- ``make handoff``: PORTS AGREE for both modes at both corners (360 ports
+  within 0.5 ps), LEF COMPARE PASS against release 1.7's LEF.
+- ``make handoff-readback``: READBACK PASS; every stream port holds at FF in
+  the test top, out_data by 2.5 ps, out_valid by 40.3 ps.
+- ``make handoff-drop-in``: DROP-IN FAIL, as on closure_1_8 (section
+  "Drop-in"): the mean arrival passes, clk's latest insertion path and the
+  pin arcs miss.
+
+An earlier run of the same commit in a clone outside the project's
+workspace (release_1_8a) gave the same layout and results, but sign-off
+found no lock to compare with there and counted its lock check as not
+applicable (28 checks); ``signoff lock`` on that clone against the lock
+passed. It is not the release record.
+
+CI (``.ci/run`` on a clean clone of 7a8e995 with an empty HOME, three cores)
+passed in 20.3 minutes with 26 fault targets caught and none missed,
+prove-lane-held-fault among them.

@@ -232,7 +232,7 @@ Records
   and closure_1_8, the tree by size and level, the two timers by class
   (``release_1_8/timer_compare_*.rpt``), leakage, each lane's spread, the
   seeds, the drop-in comparison with release 1.7's views
-  (``release_1_8/drop_in_closure_1_8.txt``) and the release run.
+  (``release_1_8/drop_in_closure_1_8.txt``) and the release run release_1_8.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the

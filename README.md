@@ -21,8 +21,11 @@ RTL change after the freeze of 2e6a07a), the clock tree's leaves aim at a
 higher slew with every clock net at twice the spacing, and the repair on
 the routed wires stops at the margin that the timer comparison gives.
 Figures below come from the record run closure_1_8 (`make signoff
-SIGNOFF_FLAGS=--record` at commit 88c9926) unless another run is named;
-the runs are in `runs/release_1_8.rst`.
+SIGNOFF_FLAGS=--record` at commit 88c9926) and the release run release_1_8
+(`make signoff SIGNOFF_FLAGS=--release`, `make handoff`, `make
+handoff-readback`, `make handoff-drop-in` on a clean checkout of commit
+7a8e995 with an empty HOME, 18.4 minutes), which rebuilt the same layout
+byte for byte (GDS 3595ec20f994); the runs are in `runs/release_1_8.rst`.
 
 ## Targets and results
 
@@ -37,7 +40,7 @@ from typical-only views.
 | block at full load, SRAM estimates | 23.854 mW | at most 21.8 mW | 21.137 mW | `make checks` |
 | sign-off's power figure (TT) | 44.922 mW | reported | 41.534 mW | sign-off `power` |
 | idle, standard cells / block | 0.857 mW / 1.888 mW | at most 1.00 mW and 15% / 2.5 mW; no edge at an SRAM or spare | 0.764 mW (4.4%) / 1.795 mW; no edge; free root 0.620 to 0.534 mW | `make checks` |
-| sign-off | SIGNOFF PASS at 800 ps | SIGNOFF PASS under the release bars, no new exception | SIGNOFF PASS, 28 checks, exceptions only rst_n's; the release run: see Status | sign-off |
+| sign-off | SIGNOFF PASS at 800 ps | SIGNOFF PASS under the release bars, no new exception | SIGNOFF PASS under the release bars, 29 checks, record 21 of 21, exceptions only rst_n's (release_1_8) | sign-off |
 | setup at SS / hold at FF | +44.0 / +13.3 ps | at least +15 / +10 ps | +19.8 / +11.7 ps | sign-off |
 | gate enables | +70.2 ps worst | every gate at least +15 ps at SS | group +236.0, lane +340.5, SRAM +227.1, count +40.7, other inferred (88 new among them) +19.8 ps | `make check-gate-timing` |
 | mean register clock arrival; arcs at the stream and tc_* pins | release 1.7's views | within 5 ps at FF, 10 ps at SS | mean +0.8 / -0.1 ps; latest insertion +5.5 / +10.1 ps; pin arcs miss (see Status) | `make handoff-drop-in` |
@@ -58,9 +61,10 @@ from typical-only views.
 
 ## Status
 
-closure_1_8 signs off at 800 ps, with every own check and EQUIVALENT;
-its hand-off gives PORTS AGREE, LEF COMPARE PASS against release 1.7 and
-READBACK PASS. The release run is recorded in `runs/release_1_8.rst`.
+Release 1.8 signs off at 800 ps: closure_1_8, and release_1_8 under the
+release bars with every own check, EQUIVALENT, PORTS AGREE, LEF COMPARE
+PASS against release 1.7 and READBACK PASS; `make handoff-drop-in` fails
+at the pins (below).
 `tb/pending` held the lock's row `trsm_tile:*` while the work went on and
 was dropped at the release commit; there is no `signoff/pending`.
 
