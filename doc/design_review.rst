@@ -650,9 +650,12 @@ changed as below. The runs named here are in ``runs/release_1_8.rst``.
        tc_* pin, and the clock tree paths of clk, stay within 5 ps of
        release 1.7's at FF and 10 ps at SS. Tree settings that moved the
        mean by 17 to 43 ps at SS were not taken.
-     - ``make handoff-drop-in`` (in ``make handoff``) against
-       ``runs/release_1_7/drop_in.csv``; ``fault-drop-in`` by hand;
-       sign-off's port-register window; ``make handoff-readback``
+     - ``make handoff-drop-in`` after ``make handoff``, against
+       ``runs/release_1_7/drop_in.csv`` (``fault-drop-in`` by hand): on
+       release_1_8 the mean passes (+0.8 ps at FF, -0.1 ps at SS), clk's
+       latest insertion path misses by 0.5 and 0.1 ps and the pin arcs
+       miss (``runs/release_1_8.rst``, section "Drop-in"); sign-off's
+       port-register window; ``make handoff-readback``
    * - P2
      - The idle bar of 0.86 mW left 3 uW over release 1.7's 0.857 mW,
        while the plan allowed 0.25 mW of added leakage, all of which shows
