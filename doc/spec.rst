@@ -269,7 +269,7 @@ Clocks and power
 
 There is one clock, ``clk``, at 800 ps in the functional mode (``func``,
 scan_en held at 0) and 5 ns in scan shift (``shift``, scan_en held at 1).
-Release 1.7 closes the layout at 800 ps; at 833 ps every single-cycle setup
+Releases 1.7 and 1.8 close the layout at 800 ps; at 833 ps every single-cycle setup
 path gains 33 ps, and hold does not depend on the period.
 Clock gating has three tiers below the free clock:
 
