@@ -75,7 +75,12 @@ What each change gained, on its own layout:
   those was kept.
 - Spacing: non-default rules on every upper level (c7) changed nothing
   measurable; every clock net at twice the spacing, leaves included (c8),
-  took 0.031 mW off the tree and routed without violations.
+  took 0.031 mW off the tree and routed without violations. The clock
+  layers stay M4 to M7; other layer ranges were not tried.
+
+The tree builder clusters the sinks of each leaf up to the slew aim and
+sizes every buffer to its load; the leaf slew is therefore what sets the
+sinks per leaf and the leaf drive.
 
 Before and after
 ----------------
