@@ -322,6 +322,13 @@ takes the arrival of its own leaf, which a new tree moves by up to about
 for the mean, but must time its ports again with release 1.8's views: an
 out_data bit can leave up to 19.6 ps earlier at FF than release 1.7's.
 
+A trial on bd6bce0 (port_p1) aimed the port feeds at a lead of 20 ps at FF
+instead of 30. The tree stage chose the same nets for every feed and the
+flow gave closure_1_8's DEF byte for byte: the feeds' taps come in steps of
+a tree level, about 20 ps at FF, so the aim alone cannot move the in_data
+registers by 10 ps. Matching each pin within 5 ps would need per-port
+delay or clock control on the routed layout, which the flow does not have.
+
 Release run
 -----------
 
