@@ -211,7 +211,7 @@ def r2_infinities(case):
             last_row = n - 1 if shape == LOWER else 0
             rhs[last_row][0] = PLUS_INF
             rhs[last_row][5] = MINUS_INF
-            rhs[3 if shape == LOWER else n - 4][11] = 0x7FA5A5A5
+            rhs[3 if shape == LOWER else n - 4][11] = 0x7FE5A5A5
 
             if nb == 2:
                 # Column 2 carries an infinity into every row of the second
