@@ -107,8 +107,11 @@ fma(a, b, c) is computed as follows, in this order of precedence:
 1. A subnormal input is taken as a zero of the same sign.
 2. If a x b is zero times infinity, the result is the canonical NaN and the
    invalid flag is raised, whatever c is.
-3. If any input is a NaN, the result is the canonical NaN (0x7FC00000). NaN
-   inputs raise no flag, so signalling and quiet NaNs are treated alike.
+3. If any input is a NaN, the result is the canonical NaN (0x7FC00000). The
+   invalid flag is raised when any NaN input is signalling, that is when bit
+   22 of its fraction is clear, as the IEEE Standard for Floating-Point
+   Arithmetic (IEEE 754-2008), section 7.2, asks. Quiet NaN inputs raise no
+   flag.
 4. If a x b is infinite: the result is the canonical NaN with invalid when c
    is the infinity of the other sign, else the infinity of the product's sign.
 5. If c is infinite, the result is c.
@@ -129,7 +132,7 @@ Reciprocal
 recip(d) is correctly rounded:
 
 1. A subnormal d is taken as a zero of the same sign.
-2. A NaN gives the canonical NaN.
+2. A NaN gives the canonical NaN. A signalling NaN also raises invalid.
 3. A zero gives the infinity of its sign and raises zero pivot.
 4. An infinity gives the zero of its sign and raises zero pivot, because the
    solution would collapse to zero as it does for a flushed reciprocal.
@@ -188,7 +191,8 @@ Flags
 =====  ================  ===========================================================
 bit    flag              raised by
 =====  ================  ===========================================================
-0      invalid           a multiply-add of step 2 or 4 above
+0      invalid           a multiply-add of step 2, 3 or 4 above, or a reciprocal of a
+                         signalling NaN
 1      overflow          a multiply-add that rounds to infinity
 2      zero_pivot        a reciprocal of a zero or an infinity, or one that flushes to zero
 3      corrected         a single-bit error corrected at a read

@@ -34,6 +34,11 @@ def is_nan(bits):
     return exponent_field(bits) == 0xFF and fraction_field(bits) != 0
 
 
+def is_signalling(bits):
+    """True for a NaN whose fraction has bit 22 clear."""
+    return is_nan(bits) and not bits >> 22 & 1
+
+
 def is_infinite(bits):
     """True for either infinity."""
     return exponent_field(bits) == 0xFF and fraction_field(bits) == 0
@@ -137,7 +142,8 @@ def fma(a, b, c):
 
     The rules are applied in order: subnormal inputs become zeros of their
     sign; zero times infinity gives the canonical NaN with invalid, even with
-    a NaN addend; any NaN gives the canonical NaN with no flag; an infinite
+    a NaN addend; any NaN gives the canonical NaN, with invalid when a NaN
+    input is signalling; an infinite
     product gives its infinity, or the canonical NaN with invalid against the
     opposite infinity; an infinite addend is returned; a zero product returns
     the addend, or +0.0 from two zeros unless both are negative; otherwise the
@@ -150,7 +156,8 @@ def fma(a, b, c):
         return CANONICAL_NAN, True, False
 
     if is_nan(a) or is_nan(b) or is_nan(c):
-        return CANONICAL_NAN, False, False
+        signalling = is_signalling(a) or is_signalling(b) or is_signalling(c)
+        return CANONICAL_NAN, signalling, False
 
     if is_infinite(a) or is_infinite(b):
         if is_infinite(c) and sign_of(c) != product_sign:
@@ -175,10 +182,11 @@ def fma(a, b, c):
 # RECIPROCAL
 
 def recip(d):
-    """Return (bits, zero_pivot) of the correctly rounded 1/d.
+    """Return (bits, invalid, zero_pivot) of the correctly rounded 1/d.
 
     A subnormal divisor counts as a zero of its sign. A NaN gives the
-    canonical NaN, a zero gives the infinity of its sign and an infinity the
+    canonical NaN, with invalid when it is signalling. A zero gives the
+    infinity of its sign and an infinity the
     zero of its sign, both with zero_pivot. A finite quotient
     whose rounded magnitude falls below 2^-126 (every |d| above 2^126) gives
     the zero of the sign of d and also raises zero_pivot.
@@ -186,11 +194,11 @@ def recip(d):
     d = flush(d)
 
     if is_nan(d):
-        return CANONICAL_NAN, False
+        return CANONICAL_NAN, is_signalling(d), False
     if is_zero(d):
-        return infinity(sign_of(d)), True
+        return infinity(sign_of(d)), False, True
     if is_infinite(d):
-        return zero(sign_of(d)), True
+        return zero(sign_of(d)), False, True
 
     bits, _ = round_fraction(1 / to_fraction(d))
-    return bits, is_zero(bits)
+    return bits, False, is_zero(bits)

@@ -301,9 +301,8 @@ class TrsmTile:
             return data
 
         def reciprocal(r):
-            bits, zero_pivot = fp32.recip(read(r, r))
-            if zero_pivot:
-                self.factor_flags |= ZERO_PIVOT
+            bits, invalid, zero_pivot = fp32.recip(read(r, r))
+            self.factor_flags |= (INVALID if invalid else 0) | (ZERO_PIVOT if zero_pivot else 0)
             return bits
 
         def multiply_add(a, b, c):

@@ -29,6 +29,8 @@ def classify(word):
     exponent = word >> 23 & 0xFF
     fraction = word & 0x7FFFFF
     sign = word >> 31
+    if exponent == 0xFF and fraction and not fraction >> 22:
+        return "snan", sign, 0, 0
     if exponent == 0xFF:
         return ("nan" if fraction else "inf"), sign, 0, 0
     if exponent == 0:
@@ -67,6 +69,8 @@ def reference_fma(a, b, c):
 
     if kinds == {"zero", "inf"}:
         return NAN, True, False
+    if "snan" in (kind_a, kind_b, kind_c):
+        return NAN, True, False
     if "nan" in (kind_a, kind_b, kind_c):
         return NAN, False, False
     if "inf" in kinds:
@@ -96,18 +100,20 @@ def reference_fma(a, b, c):
 
 def reference_recip(d):
     kind, sign, man, exp = classify(d)
+    if kind == "snan":
+        return NAN, True, False
     if kind == "nan":
-        return NAN, False
+        return NAN, False, False
     if kind == "zero":
-        return sign << 31 | 0x7F800000, True
+        return sign << 31 | 0x7F800000, False, True
     if kind == "inf":
-        return sign << 31, True
+        return sign << 31, False, True
 
     # 1/(m 2^e) = (2^80 / m) 2^(-e-80), and a set sticky bit keeps ties apart.
     quotient, remainder = divmod(1 << 80, man)
     quotient = quotient << 1 | (remainder != 0)
     result, _ = round_integer(sign, quotient, -exp - 81)
-    return result, result & 0x7FFFFFFF == 0
+    return result, False, result & 0x7FFFFFFF == 0
 
 
 # OPERANDS
@@ -136,10 +142,15 @@ def random_operand(rng):
     # zero times infinity wins over a NaN addend
     (PLUS_ZERO, PLUS_INF, NAN, (NAN, True, False)),
     (MINUS_INF, 0x00000001, power(0), (NAN, True, False)),
-    # NaNs raise nothing
+    # quiet NaNs raise nothing, signalling NaNs raise invalid
     (NAN, PLUS_ZERO, PLUS_INF, (NAN, False, False)),
-    (power(0), 0x7F800001, power(0), (NAN, False, False)),
-    (power(0), power(0), 0xFF800001, (NAN, False, False)),
+    (power(0), 0xFFC12345, power(0), (NAN, False, False)),
+    (power(0), power(0), 0x7FFFFFFF, (NAN, False, False)),
+    (power(0), 0x7F800001, power(0), (NAN, True, False)),
+    (power(0), power(0), 0xFF800001, (NAN, True, False)),
+    (0x7F812345, power(0), power(0), (NAN, True, False)),
+    (0x7FBFFFFF, PLUS_INF, PLUS_ZERO, (NAN, True, False)),
+    (NAN, power(0), 0xFFA00000, (NAN, True, False)),
     # infinite product
     (PLUS_INF, power(0), MINUS_INF, (NAN, True, False)),
     (PLUS_INF, power(0, 1), MINUS_INF, (MINUS_INF, False, False)),
@@ -225,23 +236,25 @@ def test_fma_near_overflow_matches_reference():
 # RECIPROCAL
 
 @pytest.mark.parametrize("d, expected", [
-    (PLUS_ZERO, (PLUS_INF, True)),
-    (MINUS_ZERO, (MINUS_INF, True)),
-    (0x00000001, (PLUS_INF, True)),
-    (0x807FFFFF, (MINUS_INF, True)),
-    (PLUS_INF, (PLUS_ZERO, True)),
-    (MINUS_INF, (MINUS_ZERO, True)),
-    (0x7F800001, (NAN, False)),
-    (0xFFFFFFFF, (NAN, False)),
-    (power(0), (power(0), False)),
-    (power(-126), (power(126), False)),
-    (power(126), (power(-126), False)),
-    (power(126) + 1, (PLUS_ZERO, True)),
-    (power(127, 1), (MINUS_ZERO, True)),
-    (bits(1.0e38), (PLUS_ZERO, True)),
-    (MAX, (PLUS_ZERO, True)),
-    (bits(3.0), (0x3EAAAAAB, False)),
-    (bits(-3.0), (0xBEAAAAAB, False)),
+    (PLUS_ZERO, (PLUS_INF, False, True)),
+    (MINUS_ZERO, (MINUS_INF, False, True)),
+    (0x00000001, (PLUS_INF, False, True)),
+    (0x807FFFFF, (MINUS_INF, False, True)),
+    (PLUS_INF, (PLUS_ZERO, False, True)),
+    (MINUS_INF, (MINUS_ZERO, False, True)),
+    (0x7F800001, (NAN, True, False)),
+    (0xFFBFFFFF, (NAN, True, False)),
+    (0x7FC00001, (NAN, False, False)),
+    (0xFFFFFFFF, (NAN, False, False)),
+    (power(0), (power(0), False, False)),
+    (power(-126), (power(126), False, False)),
+    (power(126), (power(-126), False, False)),
+    (power(126) + 1, (PLUS_ZERO, False, True)),
+    (power(127, 1), (MINUS_ZERO, False, True)),
+    (bits(1.0e38), (PLUS_ZERO, False, True)),
+    (MAX, (PLUS_ZERO, False, True)),
+    (bits(3.0), (0x3EAAAAAB, False, False)),
+    (bits(-3.0), (0xBEAAAAAB, False, False)),
 ])
 def test_recip_rules(d, expected):
     assert fp32.recip(d) == expected

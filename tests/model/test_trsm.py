@@ -154,15 +154,87 @@ def test_infinity_in_last_row_stays_there():
     assert fp32.is_infinite(results[7][0])
 
 
-def test_nan_in_rhs_raises_no_flag():
+def test_quiet_nan_in_rhs_raises_no_flag():
     rng = random.Random(11)
     factor = random_factor(rng, trsm.UPPER, 1)
     rhs = random_rhs(rng, 1)
-    rhs[4][3] = 0x7FA00000
+    rhs[4][3] = 0x7FE00000
     events = run_tile(trsm.UPPER, 1, factor, rhs)
     results = results_of(events[:-1])
     assert events[-1] == (trsm.DONE, 0)
     assert [results[r][3] == fp32.CANONICAL_NAN for r in range(8)] == [True] * 5 + [False] * 3
+
+
+# SIGNALLING NANS
+
+def run_with_status(shape, nb, factor, rhs):
+    beats = [trsm.config_beat(shape, nb)] + trsm.factor_packet(shape, nb, factor)
+    beats += trsm.rhs_packet(rhs)
+    beats.append(trsm.pack_beat(trsm.STATUS_REQ, [0] * 4))
+    events = trsm.run(beats)
+    return [kind for kind, _ in events if kind != trsm.BEAT], status_words(events)
+
+
+def test_signalling_nan_in_rhs_raises_invalid():
+    rng = random.Random(12)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    rhs = random_rhs(rng, 1)
+    rhs[2][12] = 0x7F812345
+    events = run_tile(trsm.LOWER, 1, factor, rhs)
+    results = results_of(events[:-1])
+    assert events[-1] == (trsm.DONE_ERROR, 0)
+    assert [results[r][12] == fp32.CANONICAL_NAN for r in range(8)] == [False] * 2 + [True] * 6
+    done, words = run_with_status(trsm.LOWER, 1, factor, rhs)
+    assert done == [trsm.DONE_ERROR]
+    assert words[0] == trsm.INVALID and words[3] == 0
+
+
+@pytest.mark.parametrize("shape", [trsm.LOWER, trsm.UPPER])
+def test_signalling_nan_as_initial_addend_raises_invalid(shape):
+    rng = random.Random(14)
+    factor = random_factor(rng, shape, 2)
+    rhs = random_rhs(rng, 2)
+    second = 8 if shape == trsm.LOWER else 0
+    rhs[second + 3][5] = 0xFF812345
+    done, words = run_with_status(shape, 2, factor, rhs)
+    assert done == [trsm.DONE_ERROR]
+    assert words[0] == trsm.INVALID and words[3] == 0
+
+
+def test_signalling_nan_in_off_diagonal_block_raises_invalid():
+    rng = random.Random(16)
+    factor = random_factor(rng, trsm.UPPER, 2)
+    factor[2][9] = 0x7F812345
+    done, words = run_with_status(trsm.UPPER, 2, factor, random_rhs(rng, 2))
+    assert done == [trsm.DONE_ERROR]
+    assert words[0] == trsm.INVALID and words[3] == 0
+
+
+@pytest.mark.parametrize("row, column", [(2, 2), (5, 1)])
+def test_signalling_nan_in_diagonal_block_raises_factor_invalid(row, column):
+    rng = random.Random(18)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    factor[row][column] = 0xFF812345
+    beats = [trsm.config_beat(trsm.LOWER, 1)] + trsm.factor_packet(trsm.LOWER, 1, factor)
+    beats += trsm.rhs_packet(random_rhs(rng, 1)) * 2
+    beats.append(trsm.pack_beat(trsm.STATUS_REQ, [0] * 4))
+    events = trsm.run(beats)
+    assert [kind for kind, _ in events if kind != trsm.BEAT] == [trsm.DONE_ERROR] * 2
+    words = status_words(events)
+    assert words[0] == trsm.INVALID and words[3] == trsm.INVALID
+
+
+@pytest.mark.parametrize("word", [0x7F812345, 0x7FC12345])
+def test_nan_outside_triangle_or_quiet_raises_nothing(word):
+    rng = random.Random(20)
+    factor = random_factor(rng, trsm.LOWER, 1)
+    if word == 0x7F812345:
+        factor[1][6] = word
+    else:
+        factor[5][1] = word
+    done, words = run_with_status(trsm.LOWER, 1, factor, random_rhs(rng, 1))
+    assert done == [trsm.DONE]
+    assert words[0] == 0 and words[3] == 0
 
 
 # FLAGS AND ERRORS
