@@ -32,6 +32,7 @@ module ctrl_status #(
   input  logic             factor_tile_uncorrectable,
   input  logic             factor_corrected,
   input  logic             factor_damaged,
+  input  logic             factor_invalid,     // reciprocal of a signalling NaN
   input  logic             factor_zero_pivot,
   input  logic             rhs_tile_corrected,
   input  logic             rhs_tile_uncorrectable,
@@ -148,7 +149,7 @@ module ctrl_status #(
                        factor_corrected,
                        factor_zero_pivot,
                        overflow_seen && inverting,
-                       invalid_seen && inverting};
+                       (invalid_seen && inverting) || factor_invalid};
 
   always_ff @(posedge clk) begin
     if (rst) begin

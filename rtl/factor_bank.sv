@@ -41,6 +41,7 @@ module factor_bank #(
   output logic                   tile_uncorrectable,
   output logic                   factor_corrected,
   output logic                   factor_damaged,
+  output logic                   factor_invalid,
   output logic                   factor_zero_pivot,
 
   output logic                   bank_pending,
@@ -273,6 +274,7 @@ module factor_bank #(
   // RECIPROCALS
   logic        recip_busy;
   logic [31:0] recip_result;
+  logic        recip_invalid;
   logic        recip_zero_pivot;
   logic [2:0]  recip_index;
   logic        recip_start;
@@ -287,6 +289,7 @@ module factor_bank #(
     .busy       (recip_busy),
     .done       (recip_done),
     .result     (recip_result),
+    .invalid    (recip_invalid),
     .zero_pivot (recip_zero_pivot)
   );
 
@@ -298,6 +301,7 @@ module factor_bank #(
     if (recip_done) reciprocal_file[recip_index] <= recip_result;
   end
 
+  assign factor_invalid    = recip_done && recip_invalid;
   assign factor_zero_pivot = recip_done && recip_zero_pivot;
   assign recip_pending     = recip_busy || recip_done;
 

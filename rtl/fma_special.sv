@@ -17,6 +17,7 @@ module fma_special (
   // CLASSES
   logic a_zero, a_infinite, a_nan;
   logic b_zero, b_infinite, b_nan;
+  logic signalling;
   logic product_sign;
 
   fma_classify u_a (
@@ -33,6 +34,8 @@ module fma_special (
     .nan      (b_nan)
   );
 
+  // A NaN with fraction bit 22 clear is signalling
+  assign signalling   = (a_nan && !a[22]) || (b_nan && !b[22]) || (c_nan && !c[22]);
   assign product_sign = a[31] ^ b[31];
 
   // PRECEDENCE
@@ -46,7 +49,8 @@ module fma_special (
       word    = CANONICAL_NAN;
       invalid = 1'b1;
     end else if (a_nan || b_nan || c_nan) begin
-      word = CANONICAL_NAN;
+      word    = CANONICAL_NAN;
+      invalid = signalling;
     end else if (a_infinite || b_infinite) begin
       if (c_infinite && c[31] != product_sign) begin
         word    = CANONICAL_NAN;

@@ -7,6 +7,7 @@ module recip_unit (
   output logic        busy,
   output logic        done,
   output logic [31:0] result,
+  output logic        invalid,
   output logic        zero_pivot
 );
 
@@ -15,7 +16,8 @@ module recip_unit (
     FLUSHED,           // below 2^-126
     ZERO_DIVISOR,
     INFINITE_DIVISOR,
-    NAN_DIVISOR
+    NAN_DIVISOR,
+    SIGNALLING_DIVISOR // NaN with fraction bit 22 clear
   } outcome_t;
 
   // DIVISOR FIELDS
@@ -37,7 +39,8 @@ module recip_unit (
   assign scale_in = 9'd253 - {1'b0, exponent_in} + {8'd0, power_in};
 
   always_comb begin
-    if (exponent_in == 8'hFF)               outcome_in = power_in ? INFINITE_DIVISOR : NAN_DIVISOR;
+    if (exponent_in == 8'hFF && power_in)   outcome_in = INFINITE_DIVISOR;
+    else if (exponent_in == 8'hFF)          outcome_in = fraction_in[22] ? NAN_DIVISOR : SIGNALLING_DIVISOR;
     else if (exponent_in == 8'h00)          outcome_in = ZERO_DIVISOR;   // subnormals count as zero
     else if (scale_in[8] || scale_in == '0) outcome_in = FLUSHED;
     else                                    outcome_in = ROUNDED;
@@ -93,12 +96,14 @@ module recip_unit (
 
   always_ff @(posedge clk) begin
     if (busy && rounding) begin
+      invalid    <= outcome == SIGNALLING_DIVISOR;
       zero_pivot <= outcome == FLUSHED || outcome == ZERO_DIVISOR || outcome == INFINITE_DIVISOR;
       unique case (outcome)
-        ROUNDED:      result <= {sign, magnitude};
-        ZERO_DIVISOR: result <= {sign, 8'hFF, 23'd0};
-        NAN_DIVISOR:  result <= 32'h7FC0_0000;
-        default:      result <= {sign, 31'd0};
+        ROUNDED:            result <= {sign, magnitude};
+        ZERO_DIVISOR:       result <= {sign, 8'hFF, 23'd0};
+        NAN_DIVISOR:        result <= 32'h7FC0_0000;
+        SIGNALLING_DIVISOR: result <= 32'h7FC0_0000;
+        default:            result <= {sign, 31'd0};
       endcase
     end
   end

@@ -296,6 +296,7 @@ module trsm_tile #(
   logic factor_tile_uncorrectable;
   logic factor_corrected;
   logic factor_damaged;
+  logic factor_invalid;
   logic factor_zero_pivot;
   logic rhs_tile_corrected;
   logic rhs_tile_uncorrectable;
@@ -400,6 +401,7 @@ module trsm_tile #(
     .tile_uncorrectable   (factor_tile_uncorrectable),
     .factor_corrected     (factor_corrected),
     .factor_damaged       (factor_damaged),
+    .factor_invalid       (factor_invalid),
     .factor_zero_pivot    (factor_zero_pivot),
     .bank_pending         (factor_bank_pending),
     .recip_pending        (recip_pending)
@@ -507,6 +509,7 @@ module trsm_tile #(
     .factor_tile_uncorrectable (factor_tile_uncorrectable),
     .factor_corrected          (factor_corrected),
     .factor_damaged            (factor_damaged),
+    .factor_invalid            (factor_invalid),
     .factor_zero_pivot         (factor_zero_pivot),
     .rhs_tile_corrected        (rhs_tile_corrected),
     .rhs_tile_uncorrectable    (rhs_tile_uncorrectable),

@@ -28,6 +28,7 @@ module ctrl_inject_row_check (
   input  logic        factor_tile_uncorrectable,
   input  logic        factor_corrected,
   input  logic        factor_damaged,
+  input  logic        factor_invalid,
   input  logic        factor_zero_pivot,
   input  logic        rhs_tile_corrected,
   input  logic        rhs_tile_uncorrectable,

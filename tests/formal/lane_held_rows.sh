@@ -1,7 +1,8 @@
 #!/bin/bash
 # Equivalence of the lane with the release 1.7 lane (tests/formal/release_1_7),
 # whose special word and T index rows take a new value on every cycle, where
-# the lane holds them behind the flags that read them.
+# the lane holds them behind the flags that read them. The lane's signalling
+# NaN term of the invalid flag is tied to 0 first.
 #
 # Both lanes are read by Yosys (an open tool, from the PATH). The held rows
 # (stage2_special_word to stage8_special_word, stage1_index to stage8_index)
@@ -29,6 +30,20 @@ out=${OUT:-$root/build/formal_held}
 rm -rf "$out" && mkdir -p "$out/old" "$out/new"
 cp "$root"/tests/formal/release_1_7/fma_*.sv "$out/old/"
 cp "${LANE_DIR:-$root/rtl}"/fma_*.sv "$out/new/"
+
+# The signalling-NaN term of the invalid flag (release 1.9) is tied to 0,
+# so the proof shows that nothing else of the lane changed. The lane bench
+# checks the term itself against the model.
+python3 - "$out/new/fma_special.sv" <<'PY'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+term = re.compile(r"^  assign signalling   = .*;$", re.M)
+if len(term.findall(text)) != 1:
+    sys.exit("expected one signalling term, found %d" % len(term.findall(text)))
+open(path, "w").write(term.sub("  assign signalling   = 1'b0;", text))
+PY
 if [ "${1:-}" = fault ]; then
   python3 - "$out/new/fma_lane.sv" <<'PY'
 import sys
@@ -99,7 +114,7 @@ if [ "$status" -eq 0 ]; then
   timeout 1800 yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > abc.log 2>&1 || status=$?
 fi
 if [ "$status" -eq 0 ] && grep -q "^Networks are equivalent" abc.log; then
-  echo "HELD ROWS PROOF PASS: the lane equals the release 1.7 lane ($(grep -m1 'i/o =' abc.log | sed 's/.*i\/o/i\/o/' | tr -s ' ')), $out"
+  echo "HELD ROWS PROOF PASS: the lane, its signalling term tied to 0, equals the release 1.7 lane ($(grep -m1 'i/o =' abc.log | sed 's/.*i\/o/i\/o/' | tr -s ' ')), $out"
   exit 0
 fi
 grep -hE "ERROR|Networks are" proof.log yosys.out abc.log 2>/dev/null | head -5 || true

@@ -61,8 +61,8 @@ def write_recip(path, values):
     with open(path, "w") as out:
         out.write(HEADER)
         for divisor in values:
-            bits, pivot = fp32.recip(divisor)
-            out.write(f"{divisor:08x} {bits:08x} {int(pivot)}\n")
+            bits, invalid, pivot = fp32.recip(divisor)
+            out.write(f"{divisor:08x} {bits:08x} {int(invalid)} {int(pivot)}\n")
 
 
 write_recip(args.out / "recip.hex", divisors)

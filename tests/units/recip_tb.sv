@@ -7,6 +7,7 @@ module recip_tb;
   logic        busy;
   logic        done;
   logic [31:0] result;
+  logic        invalid;
   logic        zero_pivot;
 
   recip_unit dut (.*);
@@ -24,9 +25,10 @@ module recip_tb;
   endtask
 
   // HANDSHAKE RULES
-  // done is a single-cycle pulse, and result and zero_pivot only move on
+  // done is a single-cycle pulse, and result and the flags only move on
   // start or while busy.
   logic [31:0] last_result;
+  logic        last_invalid;
   logic        last_pivot;
   logic        last_done;
   logic        last_active;
@@ -34,12 +36,13 @@ module recip_tb;
   always @(posedge clk) begin
     if (!rst) begin
       if (done && last_done) fail("done held for two cycles");
-      if (!last_active && {result, zero_pivot} !== {last_result, last_pivot})
+      if (!last_active && {result, invalid, zero_pivot} !== {last_result, last_invalid, last_pivot})
         fail($sformatf("result moved while idle: %h -> %h", last_result, result));
     end
     last_done   <= done;
-    last_result <= result;
-    last_pivot  <= zero_pivot;
+    last_result  <= result;
+    last_invalid <= invalid;
+    last_pivot   <= zero_pivot;
     last_active <= start || busy;
   end
 
@@ -47,7 +50,7 @@ module recip_tb;
   // 1 ns after each edge, so with no gap the start falls in the cycle of the
   // previous done.
   task automatic divide(input logic [31:0] value, input logic [31:0] want,
-                        input logic want_pivot, input int gap);
+                        input logic want_invalid, input logic want_pivot, input int gap);
     int cycles;
     repeat (gap) begin
       @(posedge clk);
@@ -73,8 +76,9 @@ module recip_tb;
     if (cycles > longest)  longest  = cycles;
     if (cycles < shortest) shortest = cycles;
     if (!done) fail($sformatf("recip %h: no done within 40 cycles", value));
-    else if (result !== want || zero_pivot !== want_pivot)
-      fail($sformatf("recip %h: got %h %b, want %h %b", value, result, zero_pivot, want, want_pivot));
+    else if (result !== want || invalid !== want_invalid || zero_pivot !== want_pivot)
+      fail($sformatf("recip %h: got %h %b %b, want %h %b %b", value, result, invalid, zero_pivot,
+                     want, want_invalid, want_pivot));
   endtask
 
   initial begin
@@ -84,6 +88,7 @@ module recip_tb;
     int          file;
     logic [31:0] value;
     logic [31:0] want;
+    logic        want_invalid;
     logic        want_pivot;
 
     if (!$value$plusargs("vectors=%s", folder)) folder = "build/units/vectors";
@@ -116,8 +121,8 @@ module recip_tb;
     file = $fopen({folder, "/", name, ".hex"}, "r");
     if (file == 0) $fatal(1, "no %s.hex in %s", name, folder);
     while ($fgets(line, file) > 0) begin
-      if ($sscanf(line, "%h %h %h", value, want, want_pivot) != 3) continue;
-      divide(value, want, want_pivot, checked % 3 == 0 ? 0 : checked % 5);
+      if ($sscanf(line, "%h %h %h %h", value, want, want_invalid, want_pivot) != 4) continue;
+      divide(value, want, want_invalid, want_pivot, checked % 3 == 0 ? 0 : checked % 5);
     end
     $fclose(file);
 
