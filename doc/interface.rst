@@ -31,7 +31,8 @@ scan_out         out    16     east   scan chain outputs
 
 A beat is transferred in a cycle where valid and ready are both high. in_ready
 never depends on in_valid in the same cycle, and out_valid never on out_ready.
-Once out_valid is high the beat stays unchanged until it is taken. Every output
+Once out_valid is high the beat stays unchanged until it is taken. The fabric
+likewise holds in_valid high and in_data unchanged until the beat is taken. Every output
 comes straight from a register and every input goes straight into one, with a
 two-entry skid buffer on each stream.
 
@@ -216,10 +217,12 @@ corrected, of the tile's slot and of the factor.
 
 For a discarded CONFIG and a dropped RHS packet, tc_done and tc_error are high
 for one cycle after the beat (the last beat of the packet) has been taken on
-the input, once every earlier tile has had its tc_done and every earlier STATUS
-beat has been taken. With the output stream free this is within 8 cycles. Two
-such pulses are always apart by at least one low cycle. Dropped single beats
-give no tc_done.
+the input, once every earlier tile has had its tc_done, every earlier STATUS
+beat has been taken and an earlier factor's inversion has finished. With the
+output stream free and no inversion running, this is within 8 cycles of the
+last of its beat, that tc_done and that STATUS beat. Any two tc_done pulses,
+of tiles or of refused packets, are apart by at least one low cycle. Dropped
+single beats give no tc_done.
 
 A STATUS beat leaves after the last RESULT beat of every tile that came before
 its request and after the tc_done of every refused packet before it. Its union

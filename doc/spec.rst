@@ -212,7 +212,8 @@ An error flag is any flag but ``corrected``. The flags live in three places:
   factor until the next factor packet.
 - The status union is cleared by a valid configuration. At each tile's
   tc_done it takes the tile's reported flags, and it takes the protocol and
-  uncorrectable flags of discarded configurations and dropped beats.
+  uncorrectable flags of discarded configurations, and the protocol flag of
+  dropped beats and packets, whose words are not decoded.
 
 A tile reports the union of its slot's flags and the factor flags. tc_error is
 asserted with tc_done when that union holds an error flag. A tile's flags are
@@ -730,7 +731,10 @@ nearly all of it:
 
 A tile then takes 7,168 + 24 + 18 = 7,210 cycles (24 bubbles and 18 cycles
 of start and end), against the limit of 7,600. This is the workload run's
-``tile_cycles``.
+``tile_cycles``. It is the interval between the tc_done pulses of consecutive
+tiles while the input keeps a slot loaded and out_ready stays high. A factor
+of NB blocks gives 64 P NB (NB + 1) / 2 + P (NB - 1) + 18 cycles a tile,
+where P is 4 passes with four lanes and 8 with two.
 
 With two lanes (LANES = 2) each lane owns eight columns, and a pass runs
 columns q and q + 8 (q = 0 to 7). A bank row then holds words of two passes.
