@@ -191,8 +191,8 @@ Flags
 =====  ================  ===========================================================
 bit    flag              raised by
 =====  ================  ===========================================================
-0      invalid           a multiply-add of step 2, 3 or 4 above, or a reciprocal of a
-                         signalling NaN
+0      invalid           a multiply-add whose step 2, 3 or 4 above raises it, or a
+                         reciprocal of a signalling NaN
 1      overflow          a multiply-add that rounds to infinity
 2      zero_pivot        a reciprocal of a zero or an infinity, or one that flushes to zero
 3      corrected         a single-bit error corrected at a read

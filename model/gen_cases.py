@@ -825,11 +825,153 @@ def status_reset(case):
     assert case.counts() == (0, 1)
 
 
+# SIGNALLING NANS
+# Of a, b and c, a is a factor word (the broadcast word of an off-diagonal
+# block, or -D[r][k] in the inversion), b a held operand (T[k] of the block
+# row solved first, which is B itself) and c an initial addend (B of a later
+# block row). A pass slot's held operand T[k] is also read by row k's own
+# diagonal term, so the tile flags cannot show a pass slot apart.
+
+def signalling_nans(case):
+    def tile_results(first):
+        beats = [value for kind, value in case.model.events[first:]
+                 if kind == trsm.BEAT and value >> 156 == trsm.RESULT]
+        return trsm.tile_matrix(beats)
+
+    def status_words():
+        beat = [value for kind, value in case.model.events
+                if kind == trsm.BEAT and value >> 156 == trsm.STATUS][-1]
+        return trsm.unpack_beat(beat)[1]
+
+    def expect_status(union, factor_flags, counts):
+        words = status_words()
+        assert words[0] == union and words[3] == factor_flags, words
+        assert case.counts() == counts, case.counts()
+
+    def nan_places(results):
+        return {(r, c) for r, row in enumerate(results) for c, word in enumerate(row)
+                if fp32.is_nan(word)}
+
+    # The rule itself: a signalling NaN as the held operand of a lower NB = 1
+    # tile gives the canonical NaN in its column from its row down.
+    case.config(LOWER, 1, label="config lower NB=1")
+    matrix = case.random_factor(LOWER, 1)
+    for r in range(8):
+        matrix[r][r] = fp32.from_float(case.rng.uniform(1, 4))
+    case.factor(matrix, label="factor with a diagonal in 1..4 and words below it in -1..1")
+    rhs = case.random_rhs(1)
+    rhs[2][12] = 0x7F812345
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with B[2][12] = 0x7F812345 (held operand)") == [trsm.DONE_ERROR]
+    results = tile_results(first)
+    assert nan_places(results) == {(r, 12) for r in range(2, 8)}
+    assert all(results[r][12] == fp32.CANONICAL_NAN for r in range(2, 8))
+    case.status("status request: invalid, one error completion")
+    expect_status(trsm.INVALID, 0, (1, 0))
+
+    # The same factor: signalling NaNs of either sign and the extreme
+    # signalling fractions as held operands, then a tile of quiet NaNs only.
+    rhs = case.random_rhs(1)
+    rhs[0][3] = 0x7F800001
+    rhs[7][9] = 0xFFBFFFFF
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with B[0][3] = 0x7F800001 and B[7][9] = 0xFFBFFFFF "
+                                "(held operands)") == [trsm.DONE_ERROR]
+    assert nan_places(tile_results(first)) == {(r, 3) for r in range(8)} | {(7, 9)}
+    rhs = case.random_rhs(1)
+    rhs[1][6] = 0x7FC00000
+    rhs[5][0] = 0x7FFFFFFF
+    rhs[6][15] = 0xFFC12345
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with quiet NaNs 0x7FC00000, 0x7FFFFFFF and 0xFFC12345 "
+                                "(held operands)") == [trsm.DONE]
+    assert nan_places(tile_results(first)) == ({(r, 6) for r in range(1, 8)}
+                                               | {(5, 0), (6, 0), (7, 0), (6, 15), (7, 15)})
+    case.status("status request: invalid, one error completion since the last request")
+    expect_status(trsm.INVALID, 0, (1, 0))
+
+    # Reciprocal of a signalling NaN: the factor flags hold invalid, and
+    # every tile on the factor reports it.
+    matrix = case.random_factor(LOWER, 1)
+    matrix[2][2] = 0xFF812345
+    case.factor(matrix, label="factor with D[2][2] = 0xFF812345 (reciprocal)")
+    assert case.tile(label="tile 1 on the factor") == [trsm.DONE_ERROR]
+    assert case.tile(label="tile 2 on the factor") == [trsm.DONE_ERROR]
+    case.status("status request: factor flags invalid, two error completions")
+    expect_status(trsm.INVALID, trsm.INVALID, (2, 0))
+
+    # A signalling NaN inside the triangle of an upper diagonal block, off
+    # its diagonal: -D[1][5] is the a operand of the inversion.
+    case.config(UPPER, 1, label="config upper NB=1")
+    matrix = case.random_factor(UPPER, 1)
+    matrix[1][5] = 0x7FA00000
+    case.factor(matrix, label="factor with D[1][5] = 0x7FA00000 (inversion multiply-add)")
+    assert case.tile(label="tile on the factor") == [trsm.DONE_ERROR]
+    case.status("status request: factor flags invalid, one error completion")
+    expect_status(trsm.INVALID, trsm.INVALID, (1, 0))
+
+    # Quiet NaNs inside the triangle (a diagonal word, a triangle word of a
+    # diagonal block and a word of block (1,0)) and in the RHS, and
+    # signalling NaNs outside the triangle, which are never read: no flag.
+    case.config(LOWER, 2, label="config lower NB=2")
+    matrix = case.random_factor(LOWER, 2)
+    matrix[15][15] = 0x7FC12345
+    matrix[12][9] = 0xFFC00000
+    matrix[13][4] = 0x7FC00001
+    matrix[1][6] = 0x7F812345
+    matrix[9][14] = 0xFF800001
+    case.factor(matrix, label="factor with quiet NaNs at D[15][15], D[12][9] and L[13][4], "
+                              "signalling NaNs at D[1][6] and D[9][14] outside the triangle")
+    rhs = case.random_rhs(2)
+    rhs[4][7] = 0x7FC12345
+    rhs[10][0] = 0xFFFFFFFF
+    assert case.tile(rhs, label="tile with quiet NaNs at B[4][7] and B[10][0]") == [trsm.DONE]
+    case.status("status request: no flag, no count")
+    expect_status(0, 0, (0, 0))
+
+    # A signalling NaN as the initial addend of the block row solved second.
+    rhs = case.random_rhs(2)
+    rhs[11][5] = 0xFF812345
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with B[11][5] = 0xFF812345 (initial addend)") == [trsm.DONE_ERROR]
+    assert tile_results(first)[11][5] == fp32.CANONICAL_NAN
+    case.status("status request: invalid, factor flags clear, one error completion")
+    expect_status(trsm.INVALID, 0, (1, 0))
+
+    # A signalling NaN as a broadcast word of block (1,0): every tile reads
+    # it, the inversion does not.
+    matrix = case.random_factor(LOWER, 2)
+    matrix[12][2] = 0xFFA00001
+    case.factor(matrix, label="factor with L[12][2] = 0xFFA00001 (broadcast word)")
+    first = len(case.model.events)
+    assert case.tile(label="tile on the factor") == [trsm.DONE_ERROR]
+    assert {r for r, _ in nan_places(tile_results(first))} == set(range(12, 16))
+    case.status("status request: invalid, factor flags clear, one error completion")
+    expect_status(trsm.INVALID, 0, (1, 0))
+
+    # Upper NB = 2: the block row solved first is block row 1, so B of rows
+    # 8 to 15 are held operands and B of rows 0 to 7 initial addends.
+    case.config(UPPER, 2, label="config upper NB=2")
+    case.factor(label="factor")
+    rhs = case.random_rhs(2)
+    rhs[3][5] = 0xFF812345
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with B[3][5] = 0xFF812345 (initial addend)") == [trsm.DONE_ERROR]
+    assert tile_results(first)[3][5] == fp32.CANONICAL_NAN
+    rhs = case.random_rhs(2)
+    rhs[12][14] = 0x7FBFFFFF
+    first = len(case.model.events)
+    assert case.tile(rhs, label="tile with B[12][14] = 0x7FBFFFFF (held operand)") == [trsm.DONE_ERROR]
+    assert nan_places(tile_results(first)) == {(r, 14) for r in range(13)}
+    case.status("status request: invalid, factor flags clear, two error completions")
+    expect_status(trsm.INVALID, 0, (2, 0))
+
+
 CASES = [nb_lower, nb_upper, r1_t_register, r2_infinities, r4_slot_flags, r5_factor_damaged,
          r7_zero_pivot, errors, protocol, overflow_stall, workload, fma_corners, factor_reset,
          tile_counts, tile_counts_reset, idle_discarded_config, idle_valid_config, idle_dropped_rhs,
          status_spans, status_first, status_inside_drop, idle_status_discard,
-         idle_status_drop, status_reset, idle_config_unread]
+         idle_status_drop, status_reset, idle_config_unread, signalling_nans]
 
 
 def main():
