@@ -21,7 +21,7 @@ SIM_UNIT := poppy verilate
 SIM_CASE_RUNS := \
 	"+test=cases +cases=nb_lower +seed=1" \
 	"+test=cases +cases=nb_upper +seed=2" \
-	"+test=cases +cases=r1_t_register,r2_infinities,fma_corners +seed=3" \
+	"+test=cases +cases=r1_t_register,r2_infinities,fma_corners,signalling_nans +seed=3" \
 	"+test=cases +cases=r4_slot_flags,r5_factor_damaged +seed=4" \
 	"+test=cases +cases=r7_zero_pivot,protocol +seed=5" \
 	"+test=cases +cases=errors +seed=6" \
