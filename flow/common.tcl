@@ -40,15 +40,28 @@ proc repair_hold {margin} {
 
 # The delay cells are kept out of every step but hold repair, which may
 # use them where one cell does the work of several buffers.
+# The functional SDC holds scan_en at 0, which hides its paths to the SE
+# pins, the gates' test enables and the SRAM gate enables. Hold repair lifts
+# that case, so that those paths meet hold as sign-off's scan_enable mode
+# times them.
 proc repair_hold_delays {margin} {
     global hold_delay_cells
     if {[llength $hold_delay_cells]} {
         unset_dont_use $hold_delay_cells
     }
+    unset_case_analysis [get_ports scan_en]
     repair_hold $margin
+    set_case_analysis 0 [get_ports scan_en]
     if {[llength $hold_delay_cells]} {
         set_dont_use $hold_delay_cells
     }
+}
+
+proc worst_hold_with_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set slack [sta::worst_slack -min]
+    set_case_analysis 0 [get_ports scan_en]
+    return $slack
 }
 
 # From the clock tree on, setup is repaired at SS and hold at FF in one

@@ -11,6 +11,11 @@ if {[info exists ::env(FLOW_PLACE_SEED)]} {
     set seed $::env(FLOW_PLACE_SEED)
 }
 puts "PLACE seed $seed"
+
+# scan_en is constant in both modes, so timing-driven placement would buffer
+# its 9,700 loads as a chain with no regard for delay. Its tree is built
+# when the chains are stitched.
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density -random_seed $seed
 
 estimate_parasitics -placement

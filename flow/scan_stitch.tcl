@@ -281,10 +281,10 @@ puts "SCAN leaf crossings inside a branch $leaf_crossings"
 puts [format "SCAN links between flops %.0f um" [expr {double($link_length) / $dbu}]]
 
 # SCAN ENABLE TREE
-# Placement repair may have buffered scan_en already, though it is constant
-# in both modes. Whatever still hangs on the port is grouped by place, a
-# buffer to each group, level by level until the port drives one group.
+# Placement left scan_en alone. Its loads are grouped by place, a buffer to
+# each group, level by level until the port drives one group.
 set scan_enable [port_net scan_en]
+$scan_enable setDoNotTouch 0
 set buffer_master [$db findMaster $scan_enable_buffer]
 set level 0
 while {[llength [$scan_enable getITerms]] > $scan_enable_fanout} {
@@ -323,6 +323,38 @@ while {[llength [$scan_enable getITerms]] > $scan_enable_fanout} {
     puts "SCAN scan_en level $level: $index buffers"
     incr level
 }
+
+# PORT BUFFER
+# The functional SDC holds scan_en by case analysis, so the port buffering
+# of detailed placement leaves it out. The port gets its buffer here,
+# placed at the pin, and the tree hangs behind it.
+set loads [$scan_enable getITerms]
+set net [odb::dbNet_create $block scan_enable_port]
+set port_master [$db findMaster $scan_enable_port_buffer]
+set buffer [odb::dbInst_create $block $port_master scan_enable_port_buffer]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+}
+[$buffer findITerm A] connect $scan_enable
+[$buffer findITerm Y] connect $net
+set pin [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+
+# The later repairs see scan_en as a constant and would rebuild the tree
+# with no regard for its delay, so its nets stay as built. Their buffers
+# can still be resized.
+foreach tree_net [$block getNets] {
+    if {[regexp {^scan_enable_} [$tree_net getName]]} {
+        $tree_net setDoNotTouch 1
+    }
+}
+$scan_enable setDoNotTouch 1
+puts "SCAN scan_en port buffer drives [llength $loads] loads"
 
 global_connect
 finish_stage 5_scan_stitch

@@ -145,6 +145,7 @@ set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_port_buffer BUFx12f_ASAP7_75t_R ;# drives the tree's top level across the core
 set async_inputs {rst_n}
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 set scan_ring_width 5.0              ;# um, rings round a leaf's gate in the chain order
