@@ -282,6 +282,25 @@ proc early_arrival {net} {
     return [get_property [get_ports clk] arrival_min_rise]
 }
 
+# The tree builder sizes each buffer for its own loads, and a feed adds a
+# long wire to the net that it taps. Where that takes the driver's slew over
+# clock_max_slew, the driver becomes the strongest clock buffer.
+proc strengthen_driver {net} {
+    global clock_buffers clock_max_slew
+    set strongest [lindex $clock_buffers end]
+    set driver [net_driver $net]
+    if {$driver eq ""} return
+    set master [[$driver getMaster] getName]
+    if {$master ni $clock_buffers || $master eq $strongest} return
+    estimate_parasitics -placement
+    set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+    if {$slew > $clock_max_slew} {
+        $driver swapMaster [[ord::get_db] findMaster $strongest]
+        puts [format "CLOCK %s on %s made %s for its feeds: %.1f ps of slew" [$driver getName] [$net getName] \
+                  [regsub {_ASAP7.*} $strongest {}] $slew]
+    }
+}
+
 # A macro clock pin weighs fifty flops, and only the largest gate keeps its
 # slew within the clock limit.
 set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
@@ -348,6 +367,7 @@ foreach {gate parent} $choices {
     }
     $gate setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
     $gate setPlacementStatus PLACED
+    strengthen_driver $parent
     puts "CLOCK [[$iterm getInst] getName] on [$gate getName] from [$parent getName]"
     incr index
 }
@@ -471,6 +491,7 @@ foreach {parent members} $feeds {
         $sink connect $net
         drop_unread $old
     }
+    strengthen_driver $parent
     puts "CLOCK port_clock_$index from [$parent getName]: [llength $members] sinks"
     dict set feed_paths $buffer [dict get $paths [lindex $members 0]]
     dict set feed_flops $buffer [concat {*}[lmap sink $members {dict get $sinks $sink}]]
@@ -576,6 +597,7 @@ for {set round 0} {$round < 4} {incr round} {
                 move_feed $buffer $down
                 lassign [feed_leads $flops] down_fast down_slow down_most down_least
                 if {$down_least >= -$port_clock_window} {
+                    strengthen_driver $down
                     drop_unread $net
                     set to "moved to [$down getName]"
                 } else {
@@ -616,6 +638,7 @@ for {set round 0} {$round < 4} {incr round} {
                 }
             }
             if {$kept} {
+                strengthen_driver $up
                 drop_unread $net
                 dict set raised $buffer 1
                 puts [format "CLOCK %s led by %.1f ps at FF, %.1f at SS, moved to %s as %s: %.1f and %.1f" [$buffer getName] \
@@ -653,6 +676,7 @@ for {set round 0} {$round < 4} {incr round} {
         lassign [centre_of [[$sink getInst] getBBox]] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        strengthen_driver $up
         $sink disconnect
         $sink connect $net
         dict set feed_paths $buffer $path
@@ -680,6 +704,7 @@ for {set round 0} {$round < 4} {incr round} {
         place_feed $buffer $up
         set up_lead [sram_lead $pin]
         if {abs($up_lead - $sram_clock_lead) < abs($lead - $sram_clock_lead)} {
+            strengthen_driver $up
             drop_unread $net
             puts [format "CLOCK %s leads by %.1f ps at FF, moved to %s: %.1f" [$buffer getName] $lead [$up getName] $up_lead]
             incr moved
