@@ -23,7 +23,7 @@ read_constraints $sdc
 
 # MISSES
 set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
+set hold [worst_hold_with_scan_enable]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${eco_stage}_before.rpt
 set limits [regexp -all {VIOLATED} [read_file $reports/${eco_stage}_before.rpt]]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps, %d limit misses" $setup $hold $limits]
@@ -319,6 +319,16 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits || [llengt
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+
+    # A repair that changes no cell still drops the wires of the nets that
+    # its undone trials touched, and routing them again cost a lane path
+    # 6.6 ps. Such a round passes its input on unchanged.
+    if {![dict size $touched]} {
+        puts "ECO no cell changed, $eco_from goes on unchanged"
+        file copy -force $build_dir/${eco_from}.odb $build_dir/${eco_stage}.odb
+        puts "STAGE $eco_stage DONE"
+        exit 0
     }
     puts "ECO [dict size $touched] nets rerouted"
     global_route -end_incremental
