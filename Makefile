@@ -282,7 +282,7 @@ SCAN_NETLIST ?= $(BUILD)/5_scan_stitch.v
 CHAIN_REPORT := $(BUILD)/logs/5_scan_stitch.log
 
 .PHONY: checks check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
-  check-gate-timing check-hold-buffers check-port-timing check-spares
+  check-gate-timing check-hold-buffers check-port-timing check-scan-enable check-spares
 
 checks: check-lanes check-gating check-vt check-idle-power check-scan-shift check-clock-edges check-sram-retention \
   check-spares
@@ -330,6 +330,12 @@ check-gate-timing: $(CHECK_DESIGN).v
 
 check-port-timing: $(CHECK_DESIGN).v
 	python3 scripts/port_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/port_timing.rpt
+
+# scan_en at the SE pins, gate test enables and SRAM gate enables, from
+# sign-off's mode scan_enable: the time it needs before the next edge,
+# within the 560 ps that the functional budget leaves at 800 ps.
+check-scan-enable: $(CHECK_DESIGN).v
+	python3 scripts/scan_enable_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/scan_enable.rpt
 
 # The flow's timer against sign-off's on the 200 worst setup endpoints at SS
 # and hold endpoints at FF of the last sign-off run: the flow's own reading
@@ -398,6 +404,7 @@ signoff: signoff-inputs
 	$(MAKE) checks CHECK_DESIGN=$(FINAL)/$(TOP) CHECK_SPEF=$(FINAL)/$(TOP).spef SCAN_NETLIST=$(FINAL)/$(TOP).v
 	$(MAKE) check-gate-timing CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) check-port-timing CHECK_DESIGN=$(FINAL)/$(TOP)
+	$(MAKE) check-scan-enable CHECK_DESIGN=$(FINAL)/$(TOP)
 	$(MAKE) equiv-final
 	$(MAKE) check-hold-buffers CHECK_DESIGN=$(FINAL)/$(TOP)
 
@@ -509,7 +516,8 @@ prove-survivors-fault:
 # release 1.7 lane against the release 1.2 lane, with the loop opened at the
 # registers that both keep (tests/formal/lane_rebalance.sh), and the lane of
 # rtl/, whose special word and T index rows are held, against the release
-# 1.7 lane (tests/formal/lane_held_rows.sh).
+# 1.7 lane with the lane's signalling NaN term tied to 0
+# (tests/formal/lane_held_rows.sh).
 prove-lane:
 	bash tests/formal/lane_rebalance.sh
 	bash tests/formal/lane_held_rows.sh

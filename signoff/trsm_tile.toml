@@ -21,6 +21,24 @@ sdc = ["constraints/trsm_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/trsm_tile_shift.sdc"]
 
+# scan_en as a data input, at the shift period and with the shift mode's
+# port budgets, for the edges where a test program raises or lowers it
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/trsm_tile_scan_enable.sdc"]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["scan_enable"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_enable"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
@@ -51,7 +69,7 @@ reason = "spare lockup latches, one in each spare group, inputs tied and output 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "scan_enable"]
 reason = "asynchronous reset pin, taken through a two-stage synchroniser and released synchronously"
 
 # POWER

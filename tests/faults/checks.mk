@@ -6,7 +6,7 @@ SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_
 
 .PHONY: fault-lanes-balance fault-lanes-loop fault-gating fault-vt fault-idle-power fault-scan-shift fault-open-gate \
   fault-sram-test-enable fault-sram-enable fault-gate-timing fault-readback fault-lockup-wires fault-hold-buffers fault-port-delay fault-port-timing \
-  fault-scan-spare fault-spare-gate fault-spares fault-gate-floor
+  fault-scan-spare fault-spare-gate fault-spares fault-gate-floor fault-scan-enable
 
 # The spare faults need a layout with spares. The stitched global placement
 # that CI checks has none, so there they take the spare stage's layout.
@@ -116,6 +116,16 @@ fault-port-timing: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
 	sed "s/port_clock_/port_feed_/g" $< > $(FAULT_DIR)/port_timing.v
 	python3 scripts/port_timing.py --netlist $(FAULT_DIR)/port_timing.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/port_timing.rpt
+
+# One scan_en load 1 ns later at SS than sign-off's tables give. The
+# undamaged copy must pass first. It runs by hand after make signoff.
+fault-scan-enable: $(FINAL)/$(TOP).v
+	@mkdir -p $(FAULT_DIR)
+	python3 tests/faults/damage_scan_enable.py $(SIGNOFF_TIMING) $(FAULT_DIR)/scan_enable_even
+	python3 scripts/scan_enable_timing.py --netlist $< --timing $(FAULT_DIR)/scan_enable_even --out $(FAULT_DIR)/scan_enable_even.rpt \
+	  > $(FAULT_DIR)/scan_enable_even.log || { tail -3 $(FAULT_DIR)/scan_enable_even.log; echo "the undamaged tables fail: no verdict"; exit 2; }
+	python3 tests/faults/damage_scan_enable.py $(SIGNOFF_TIMING) $(FAULT_DIR)/scan_enable --damage
+	python3 scripts/scan_enable_timing.py --netlist $< --timing $(FAULT_DIR)/scan_enable --out $(FAULT_DIR)/scan_enable.rpt
 
 # Two hundred more hold buffers in front of scan inputs of the routed
 # netlist. It runs by hand after make signoff, like the two around it.
