@@ -432,6 +432,11 @@ delay buffer is needed at an SRAM input. The read path (macro, correction,
 operand registers) gains the same time, and the write, address and enable
 paths into the macros lose it.
 
+The tree builder sizes each buffer for its own loads, and a feed adds a
+long wire to the net that it taps. Where a feed, SRAM or port, takes that
+net's slew over the clock limit of 65 ps at SS in the placement estimate,
+the driver becomes the strongest clock buffer (BUFx12f).
+
 The aim is taken in the placement estimate, which misses part of a feed's
 wire, and every feed loads the net it hangs on. The clock-tree script
 therefore checks the SRAM and port feeds again on the tree as built, in

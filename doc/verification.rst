@@ -23,13 +23,14 @@ units                              check code (every single and double error),  
                                    reciprocal (21,462 divisors), SRAM and clock
                                    gate models, and the lane against the model
                                    (24 directed cases first, the held rows case
-                                   last, 36,037 checks, loop latency asserted)
+                                   last, 36,041 checks, loop latency asserted)
 lane, long run                     the lane bench on 1,000,000 random terms of      ``make test-lane-long``
-                                   seed 7 (1,460,970 checks)
+                                   seed 7 (1,460,972 checks)
 lane against release 1.2           the release 1.7 lane against the release 1.2     ``make prove-lane``
                                    lane, loop opened at the registers both keep;
                                    the lane against the release 1.7 lane, held
-                                   rows kept and every other register cut
+                                   rows kept, every other register cut and the
+                                   signalling NaN term tied to 0
 tile counts                        the counts of ctrl_status alone past 65,535,     ``make test-counts``
                                    each idle case alone with and without long
                                    stalls, 16 one-line mutants of the count logic
@@ -115,6 +116,34 @@ and two checks show it:
   with other values is left to the bench's reset case.
   ``make prove-lane-held-fault`` (stage 5's word on the capture flag) fails
   with a trace of 7 cycles and is in ``make faults``.
+
+Signalling NaNs of release 1.9
+------------------------------
+
+Release 1.9 raises invalid for a signalling NaN operand of a multiply-add
+and for a reciprocal of a signalling NaN (specification, sections
+"Multiply-add", "Reciprocal" and "Flags"). Each level has its own check,
+and each fails on the RTL of release 1.8:
+
+- The model's tests state the rule against the independent reference of
+  ``tests/model/test_fp32.py`` and solve small tiles with a signalling NaN
+  as held operand, initial addend, off-diagonal factor word, diagonal word
+  and triangle word of a diagonal block, beside a quiet NaN and an unread
+  signalling NaN that raise nothing.
+- Half the random NaNs of the lane bench are signalling. On the lane of
+  release 1.8 the default run fails 415 of its 36,041 checks.
+- The reciprocal's unit bench checks invalid beside zero pivot for every
+  divisor (21,462).
+- The bench case ``signalling_nans`` (seed 3 run) puts signalling NaNs in
+  those places, of either sign and at the extreme fractions, in both
+  shapes at NB 1 and 2, each tile followed by a STATUS request, and holds
+  quiet and unread signalling NaNs that raise nothing. On the RTL of
+  release 1.8 it fails at the first tc_error and STATUS beat that should
+  hold invalid, with two lanes as with four. A signalling T word in a pass
+  slot is always read by its own row's diagonal term as well, so the case
+  cannot show that the pass slot itself raises nothing.
+- ``make prove-lane`` ties the lane's signalling term to 0 before the held
+  rows proof, which then shows that nothing else of the lane changed.
 
 Block runs
 ----------
