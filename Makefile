@@ -332,8 +332,8 @@ check-port-timing: $(CHECK_DESIGN).v
 	python3 scripts/port_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/port_timing.rpt
 
 # scan_en at the SE pins, gate test enables and SRAM gate enables, from
-# sign-off's mode scan_enable: the time it needs before the next edge,
-# within the 560 ps that the functional budget leaves at 800 ps.
+# sign-off's mode scan_enable: the time it needs before the next edge and
+# its hold. It fails where a load has no row in the tables.
 check-scan-enable: $(CHECK_DESIGN).v
 	python3 scripts/scan_enable_timing.py --netlist $(CHECK_DESIGN).v --timing $(SIGNOFF_TIMING) --out $(CHECK_DIR)/scan_enable.rpt
 

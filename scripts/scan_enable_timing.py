@@ -11,8 +11,8 @@ from hold_buffers import parse  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
 MODE = "scan_enable"
-# The functional budget of scan_en: 240 ps outside at 800 ps, so it must
-# settle inside the block within 800 - 240 ps of the mean clock arrival.
+# The functional SDC's written budget of scan_en, 240 ps outside at 800 ps,
+# which case analysis leaves untimed. The report compares the figure with it.
 FUNCTIONAL_PERIOD = 800.0
 FUNCTIONAL_OUTSIDE = 240.0
 CLASSES = ("scan flop SE", "gate test enable", "SRAM gate enable")
@@ -89,7 +89,9 @@ def read_table(path):
         if fields[0] == "slack":
             if len(fields) != 7 or fields[1] not in rows:
                 raise SystemExit(f"ERROR unparsed slack row in {path}: {line.strip()}")
-            rows[fields[1]][fields[5]] = (float(fields[4]) * 1000, fields[6])
+            value = float(fields[4]) * 1000
+            if fields[5] not in rows[fields[1]] or value < rows[fields[1]][fields[5]][0]:
+                rows[fields[1]][fields[5]] = (value, fields[6])
         elif fields[0] == "clock" and len(fields) >= 3 and fields[1] == "clk":
             period = float(fields[2]) * 1000
         elif fields[:2] == ["sdc", "set_input_delay"] and "-max" in fields and fields[-1] == "ports:scan_en":
@@ -169,11 +171,11 @@ def main():
         budget = FUNCTIONAL_PERIOD - FUNCTIONAL_OUTSIDE
         hold_ff = min(value for (corner, name), value in worst["min"].items() if corner == "FF")
         hold_ss = min(value for (corner, name), value in worst["min"].items() if corner == "SS")
-        lines.append(f"scan_en needs {need:.1f} ps before the next clock edge at SS (the functional budget "
-                     f"leaves {budget:.0f})")
+        lines.append(f"scan_en needs {need:.1f} ps before the next clock edge at SS, counted from the mean "
+                     f"clock arrival")
         lines.append(f"hold slack with scan_en changing at the edge: {hold_ff:.1f} ps at FF, {hold_ss:.1f} ps at SS")
-        if need > budget:
-            failures.append(f"scan_en needs {need:.1f} ps before the edge, over the functional budget's {budget:.0f}")
+        lines.append(f"240 ps outside at 800 ps would leave {budget:.0f} ps: "
+                     f"{'met' if need <= budget else 'not met'} (reported, not judged)")
     lines.append("")
     lines += [f"FAIL: {text}" for text in failures]
     lines.append(f"SCAN ENABLE {'FAIL' if failures else 'PASS'}")

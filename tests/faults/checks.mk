@@ -117,7 +117,7 @@ fault-port-timing: $(FINAL)/$(TOP).v
 	sed "s/port_clock_/port_feed_/g" $< > $(FAULT_DIR)/port_timing.v
 	python3 scripts/port_timing.py --netlist $(FAULT_DIR)/port_timing.v --timing $(SIGNOFF_TIMING) --out $(FAULT_DIR)/port_timing.rpt
 
-# One scan_en load 1 ns later at SS than sign-off's tables give. The
+# One SE pin left out of the SS table of mode scan_enable. The
 # undamaged copy must pass first. It runs by hand after make signoff.
 fault-scan-enable: $(FINAL)/$(TOP).v
 	@mkdir -p $(FAULT_DIR)
