@@ -203,7 +203,14 @@ Scan
 
 Full scan uses 16 chains of 606 or 607 flops, stitched by clock branch
 (specification, section "Clocks and power"). With scan_en high and the
-clock at 5 ns, chain n shifts from scan_in[n] to scan_out[n]. Every
+clock at 5 ns, chain n shifts from scan_in[n] to scan_out[n]. scan_en must
+settle 867 ps before the clock edge that is to see it, counted from the
+registers' mean clock arrival at SS, and it may change at an edge itself
+(90.8 ps of hold to spare at FF). At the shift period with 1,500 ps outside
+that leaves 2,633 ps. The figures are sign-off's mode scan_enable on the
+routed layout of closure_1_9 (specification, section "Timing budgets"). The
+standalone SDCs and the Liberty models carry no arc of scan_en, because
+they are written for func and shift, which hold it by case analysis. Every
 register clock gate's test enable is scan_en, so shift clocks every
 functional flop. The SRAMs are not scanned and take no clock edge in shift,
 since each SRAM gate's enable is ANDed with inverted scan_en and its test

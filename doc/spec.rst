@@ -591,6 +591,14 @@ shift cycle. With scan_en low the latches feed only unselected scan inputs.
 The stitch runs before the spare cells are placed, so the chains hold
 functional flops only.
 
+Placement leaves the scan_en net alone, and the stitch builds its tree by
+place: a BUFx4 to each group of up to 32 loads, level by level (324 and
+then 12 buffers), and a BUFx12f port buffer at the pin. The later repairs
+see scan_en as a constant, so the tree's nets are kept from them as built;
+their buffers can still be resized. Hold repair lifts the functional SDC's
+case analysis on scan_en, so that its paths meet hold as the scan_enable
+mode times them (section "Timing budgets").
+
 Release 1.4 added the tile counts by an ECO on the routed layout of release
 1.3. Release 1.5 carries that change in the source, and the 32 count
 registers (``u_ctrl_status.corrected_count`` and ``error_count``) and their
@@ -650,16 +658,34 @@ in_data, out_ready)
 stream outputs (in_ready,       300 ps      475                     508
 out_valid, out_data)
 tc_done, tc_error               290 ps      800 - 290 - 25 = 485    518
-scan_en, scan_in, scan_out in   30% of the  800 - 240 - 25 = 535    558
-func                            period,
+scan_out in func                30% of the  800 - 240 - 25 = 535    558
+                                period,
                                 240 ps
+scan_en, scan_in in func        240 ps      not timed in func: see  not timed in func
+                                            below
 rst_n to the synchroniser       one period  800 (set_max_delay)     833
 ==============================  ==========  ======================  ======================
 
 Each inside figure is less the derate on its own path. The outputs hold to
 a minimum output delay of -20 ps (section "Clocks and power"). In shift
 (5 ns) every port but the clock has 1,500 ps, 30% of the shift period,
-outside. The rules that are a share of the period follow it: the lane stage
+outside.
+
+The functional SDC holds scan_en at 0 and the shift SDC holds it at 1, so
+neither times a path from scan_en, and in func scan_in reaches only SI pins
+that scan_en deselects. Their functional delays of 240 ps are written but
+not timed. A third sign-off mode, scan_enable
+(``constraints/trsm_tile_scan_enable.sdc``), times both as data inputs at
+the shift period, with 1,500 ps outside and a minimum of 0, at SS, TT and
+FF, to the 9,699 SE pins, the 448 register gates' test enables and the
+eight SRAM gate enables. In closure_1_9 scan_en needs 867 ps before the
+next clock edge at SS, counted from the mean clock arrival (767 ps at the
+gate test enables, 641 ps at the SE pins), and meets hold with 90.8 ps to
+spare at FF when it changes at the edge itself (``make
+check-scan-enable``). 240 ps outside at 800 ps would leave 560 ps, so
+scan_en cannot change in the functional cycle before an edge that must see
+it. The SRAM gates are clocked ahead of the registers (section "Clocks and
+power"), which costs their enables 164 ps of that time. The rules that are a share of the period follow it: the lane stage
 rule is 10% of it (80 ps) and the port-register window 5% (40 ps).
 
 Lane pipeline

@@ -235,6 +235,22 @@ second); with the fault, the copy also resets inject to 1 and the proof
 fails. Coverage reaches 99.5% of the lines (1,092 of 1,098) and 99.0% of
 the branches (521 of 526).
 
+The signalling NaN rule of release 1.9 moved the draw again. closure_1_9
+catches 27 of the 30 mutants over all modules and 17 of the 20 in control
+logic, and the sign-off command proves mutants 3, 18 and 101 equivalent;
+mutant 18 is the inject_row reset of the paragraph above. The six survivors
+are the changes above under this draw's numbers: 7 (``stage5_term``, proved
+by ``lane_term_flags``), 8 (``reset_factor``), 19 (the factor bank's
+tile_uncorrectable), and in control 103 (the RHS bank's tile_uncorrectable
+reset), 104 (the sequencer's group clear, proved by ``sequencer_group``)
+and 110 (``factor_pending``). ``tests/probes/survivors.py`` keeps the
+numbers of the draw that first held each change and rebuilds each change by
+an edit of its text; on the RTL of release 1.9 it caught its four and
+``make prove-survivors`` passed its three proofs. Coverage reaches 99.5% of
+the lines (1,097 of 1,102) and 99.2% of the branches (524 of 528). The
+zero-times-infinity branch of fma_special is among the lines that the block
+bench never reaches; the lane bench covers it.
+
 Mutants 9, 14 and 15 of the first draw survived until the cases
 ``fma_corners`` (a sum rounded up by the sticky bit alone, and an exponent
 gap of 273 between product and addend) and ``factor_reset`` (a reset while a

@@ -4,7 +4,9 @@ Layout runs
 Every run of trsm_tile past placement is listed here, failed ones too. Slack
 is in ps, setup at SS and hold at FF, from sign-off where it ran and from the
 router's own timing on global routes (GR) where it did not. The commit is the
-one checked out at the time. The flow's own changes were not yet committed
+one checked out at the time. r1 to r5 ran with the flow changes of the
+commits after afb3af5 in the working tree as they grew, and r6 and r7 on a
+copy of it (``release_1_9.rst``). The flow's own changes were not yet committed
 in any of these runs before signoff_5, nor in lead_40 to eco_12, which ran
 with the changes of the next commit in the working tree (fl: the flow's own
 timing on its extraction). sram_icgx1, sram_on_net, bits_32 and bits_16
@@ -168,6 +170,17 @@ seed2_c        2026-12-25  cd1d8e2  sign-off ``--only``, FAIL        +32.6      
 seed3_c        2026-12-25  cd1d8e2  sign-off ``--only``, PASS        +47.7      0    +12.9      0         n/a    n/a
 release_1_7    2026-12-25  f501129  clean checkout, release, PASS;   +44.0      0    +13.3      0         0      7,024.8 um2
                                     every own check PASS
+ref18          2026-12-25  fd6cc7b  clean copy, whole sign-off, PASS +19.8      0    +11.7      0         0      6,969.7 um2
+so             2026-12-25  fd6cc7b  ``--only timing`` with mode      +19.8      0    -67.3      0         n/a    n/a
+                                    scan_enable, FAIL
+r1             2026-12-25  afb3af5  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
+r2             2026-12-25  afb3af5  final database                   +18.3 fl   0    +14.1 fl   0         0      n/a
+r3             2026-12-25  afb3af5  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
+r4             2026-12-25  afb3af5  ``--only timing``, FAIL (clocks) +21.1      0    +12.6      0         n/a    n/a
+r5             2026-12-25  afb3af5  whole sign-off, FAIL             +21.9      0    +12.6      0         0      6,946.9 um2
+r6, r7         2026-12-25  afb3af5  final database on a copy         +18.3 fl   0    +14.1 fl   0         0      n/a
+closure_1_9    2026-12-25  50d5f63  sign-off ``--record``, PASS;     +21.9      0    +11.9      0         0      6,932.5 um2
+                                    every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
@@ -233,13 +246,18 @@ Records
   (``release_1_8/timer_compare_*.rpt``), leakage, each lane's spread, the
   seeds, the drop-in comparison with release 1.7's views
   (``release_1_8/drop_in_closure_1_8.txt``) and the release run release_1_8.
+- ``release_1_9.rst``: signalling NaNs and scan_en's timing: scan_en on
+  release 1.8's layout (ref18, so), the runs r1 to r7 with their causes and
+  fixes, scan_en before and after (``release_1_9/scan_enable_*.rpt``), the
+  tree by size and level, and the release run release_1_9.
 - ``lane_regions.rst``: the cause of each lane's stage spread and a region
   for each lane, with and without regions over five seeds (base, regions)
   and two seeds of the later flow (head). Slack of the seed runs is the
   worst over the seeds.
 
 Sign-off writes ``signoff.csv`` with ``--record``. It holds the figures of
-closure_1_8 (``release_1_8.rst``). Those of closure_1_7 are in its history
+closure_1_9 (``release_1_9.rst``). Those of closure_1_8 are in its history
+at commit d4aef83. Those of closure_1_7 are in its history
 at commit 8eb2f3e. Those of release 1.6 (trsm_tile and
 trsm_tile-eco2) are in its history at commit 8b61d0f. Those of
 closure_1_5b (``release_1_5.rst``), the clean-checkout sign-off of release
