@@ -141,16 +141,16 @@ Sign-off and own checks of closure_1_9
 
 Standard cells at SS with the workload's activity (mW, full load / idle):
 
-================  ====================  ====================
-group             release 1.8           release 1.9
-================  ====================  ====================
-registers         9,858, 8.176 / 0.107  9,859, 8.209 / 0.108
-clock tree        859, 3.913 / 0.542    982, 4.080 / 0.560
-logic             28,872, 4.953 / 0.077 28,607, 4.938 / 0.076
-clock gates       506, 0.346 / 0.038    506, 0.347 / 0.038
-standard cells    17.387 / 0.764        17.575 / 0.783
-block, estimate   21.137 / 1.795        21.326 / 1.814
-================  ====================  ====================
+================  ======================  ======================
+group             release 1.8             release 1.9
+================  ======================  ======================
+registers         9,858, 8.176 / 0.107    9,859, 8.209 / 0.108
+clock tree        859, 3.913 / 0.542      982, 4.080 / 0.560
+logic             28,872, 4.953 / 0.077   28,607, 4.938 / 0.076
+clock gates       506, 0.346 / 0.038      506, 0.347 / 0.038
+standard cells    17.387 / 0.764          17.575 / 0.783
+block, estimate   21.137 / 1.795          21.326 / 1.814
+================  ======================  ======================
 
 The tree builder made a different tree on the new placement: 982 cells
 against 859 (351 BUFx4 against 188), with five buffers at level 2 where

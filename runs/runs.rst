@@ -170,15 +170,16 @@ seed2_c        2026-12-25  cd1d8e2  sign-off ``--only``, FAIL        +32.6      
 seed3_c        2026-12-25  cd1d8e2  sign-off ``--only``, PASS        +47.7      0    +12.9      0         n/a    n/a
 release_1_7    2026-12-25  f501129  clean checkout, release, PASS;   +44.0      0    +13.3      0         0      7,024.8 um2
                                     every own check PASS
-ref18          2026-12-25  fd6cc7b  clean copy, whole sign-off, PASS +19.8      0    +11.7      0         0      6,969.7 um2
+ref18          2026-12-25  fd6cc7b  clean copy, whole, PASS          +19.8      0    +11.7      0         0      6,969.7 um2
 so             2026-12-25  fd6cc7b  ``--only timing`` with mode      +19.8      0    -67.3      0         n/a    n/a
                                     scan_enable, FAIL
 r1             2026-12-25  afb3af5  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
 r2             2026-12-25  afb3af5  final database                   +18.3 fl   0    +14.1 fl   0         0      n/a
 r3             2026-12-25  afb3af5  clock tree stage, stopped        n/a        n/a  n/a        n/a       n/a    n/a
-r4             2026-12-25  afb3af5  ``--only timing``, FAIL (clocks) +21.1      0    +12.6      0         n/a    n/a
+r4             2026-12-25  afb3af5  ``--only timing``, FAIL          +21.1      0    +12.6      0         n/a    n/a
 r5             2026-12-25  afb3af5  whole sign-off, FAIL             +21.9      0    +12.6      0         0      6,946.9 um2
-r6, r7         2026-12-25  afb3af5  final database on a copy         +18.3 fl   0    +14.1 fl   0         0      n/a
+r6             2026-12-25  afb3af5  final database on a copy         +17.6 fl   0    +14.1 fl   0         0      n/a
+r7             2026-12-25  afb3af5  final database on a copy         +18.3 fl   0    +14.1 fl   0         0      n/a
 closure_1_9    2026-12-25  50d5f63  sign-off ``--record``, PASS;     +21.9      0    +11.9      0         0      6,932.5 um2
                                     every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
