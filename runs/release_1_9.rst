@@ -164,10 +164,59 @@ inputs, 160 on in_data), and the 50 spare groups hold 1.67% with the
 farthest register 19.71 um away. The routed netlist is EQUIVALENT to the
 RTL, and the tile and factor load times stay 7,210 and 8,358 cycles.
 
+Release run
+-----------
+
+release_1_9: ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff``,
+``make handoff-readback`` and ``make handoff-drop-in`` on a clean checkout
+of commit 047ef5f (the release commit, which drops ``tb/pending``) with an
+empty HOME, pinned to eight cores for the flow and four for the checks,
+20 minutes. It rebuilt closure_1_9's DEF (4450d700b104) and GDS
+(40c4da02764a) byte for byte.
+
+::
+
+  SIGNOFF PASS trsm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       21 of 21 items passed
+  CHECK FLOORPLAN PASSED
+  LANE BALANCE PASS
+  GATED SHARE PASS
+  VT SHARE PASS
+  IDLE POWER PASS
+  SCAN SHIFT PASS
+  CLOCK EDGES PASS
+  SRAM RETENTION PASS
+  SPARE CHECK PASS
+  GATE TIMING PASS
+  PORT TIMING PASS
+  SCAN ENABLE PASS
+  HOLD BUFFERS PASS
+  Verdict: EQUIVALENT
+  PORTS AGREE: 360 ports within 0.5 ps once the credit is taken off (func and shift, SS and FF)
+  LEF COMPARE PASS
+  FF hold out_data 3.5 ps
+  READBACK PASS
+  MEAN CLOCK ARRIVAL AT THE REGISTERS
+  corner      before     after    change   limit
+  FF           174.2     167.1      -7.1       5
+  SS           317.8     315.0      -2.8      10
+  DROP-IN FAIL
+
+The Liberty models hold scan_en as a pin with no arc, since they are
+written from the func mode, which holds it at 0. The drop-in comparison
+is against release 1.7's views, as in release 1.8; every stream and tc_*
+pin group moves by more than 5 ps at FF
+(``release_1_9/drop_in_release_1_9.txt``).
+
+CI (``.ci/run``) on a clean checkout of commit 7018a64 with an empty HOME,
+on three cores (12 to 14), passed in 21 minutes with 26 fault targets
+caught and none missed.
+
 Not checked
 -----------
 
 - The strengthening rule did not act in the released layout, and r1's
   placement was not run with it.
 - The placement seeds were not run for this release.
-- The hand-off views and the read-back are the release run's (below).
+- ``make prove-survivors`` ran on a copy of the working tree with the RTL
+  of this release, not on the release checkout.

@@ -182,6 +182,8 @@ r6             2026-12-25  afb3af5  final database on a copy         +17.6 fl   
 r7             2026-12-25  afb3af5  final database on a copy         +18.3 fl   0    +14.1 fl   0         0      n/a
 closure_1_9    2026-12-25  50d5f63  sign-off ``--record``, PASS;     +21.9      0    +11.9      0         0      6,932.5 um2
                                     every own check PASS
+release_1_9    2026-12-25  047ef5f  clean checkout, release, PASS;   +21.9      0    +11.9      0         0      6,932.5 um2
+                                    every own check PASS
 =============  ==========  =======  ===============================  =========  ===  =========  ========  =====  ==========
 
 Records
